@@ -1,0 +1,358 @@
+Cerise-SYNC specification
+=========================
+
+Cerise-SYNC is the TDD timing synchronizer of a 5G NR smart repeater. It
+finds the donor cell in two antenna streams, tracks the cell's 10 ms frame and
+drives the repeater's eight gain-path and ramp controls (``fe_ctrl``) on the
+cell's symbol boundaries. The block is one flat level, ``cerise_sync``, on
+sky130hd at 76.8 MHz, with about 38,000 standard cells around seven SRAM
+macros. Ports and registers are specified in the interface description; this
+document covers function, numerics, clocking and physical plan.
+
+Numerology
+----------
+
+We design for 30 kHz subcarrier spacing, the only spacing at which the search
+rate and the 256-point FFT fit together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - 7.68 Msps
+     - 3.84 Msps
+     - core cycles
+   * - useful symbol
+     - 256 samples
+     - 128 samples
+     - 2,560
+   * - symbol with normal cyclic prefix (18 samples)
+     - 274
+     - 137
+     - 2,740
+   * - first symbol of a slot (cyclic prefix 22)
+     - 278
+     - 139
+     - 2,780
+   * - slot (0.5 ms, 14 symbols)
+     - 3,840
+     - 1,920
+     - 38,400
+   * - frame (10 ms, 20 slots, 280 symbols)
+     - 76,800
+     - 38,400
+     - 768,000
+
+The frame counter runs at core_clk, ten core cycles per 7.68 Msps sample.
+Symbol ``n`` of the frame (``n`` = 0 to 279, slot ``j = n div 14``, symbol
+in slot ``l = n mod 14``) starts at frame count
+
+``B(n) = 38400 j + (l = 0 ? 0 : 2780 + 2740 (l - 1))``
+
+and we write ``B(280) = 768000``. The 2,048-sample ring holds 267 us. An SSB
+spans 4 symbols (143 us) and, for case C, starts in symbols 2 or 8 of a slot,
+so all four of its symbols have the normal cyclic prefix. A cell sends up to
+eight SSBs per burst, 16,440 core cycles apart within a slot, every 5 to
+160 ms.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   rx_clk | core_clk
+   samples -> FIFO -> gain -> requantize 8 bit -> sample ring (4 x 512x32)
+                         \-> half-band /2 -> requantize 4 bit -> delay line
+   delay line -> correlator lanes -> combine, threshold -> peak tracker
+   peak -> SSB engine: weights, combining, FFT (2 x 256x32), SSS, i_SSB,
+           channel estimate, equalize -> soft-bit buffer (256x32) -> AXI
+   peak -> frame tracker (lock, loop, NCO, frame counter) -> TDD switch -> fe_ctrl
+
+Ingress
+~~~~~~~
+
+The rx_clk side registers the sample port and writes each valid pair of
+samples into a dual-clock FIFO of eight words, with Gray-coded pointers and
+two-flop synchronizers. A sample that finds the FIFO full is dropped and
+counted. The core side pops one word whenever the FIFO is not empty. All
+later stages are paced by these words, never by a free-running count.
+
+Each 12-bit component ``x`` of antenna ``a`` is scaled by the 8-bit unsigned
+gain ``g_a`` (4 fraction bits, so 16 is unity):
+
+``x_g = sat12((x g_a + 8) >> 4)``
+
+where ``>>`` is an arithmetic shift and ``satN`` saturates to an N-bit two's
+complement range. The ring takes ``r = sat8((x_g + 8) >> 4)`` for every
+component, packed as ``{ant1 I, ant1 Q, ant0 I, ant0 Q}`` in one 32-bit word.
+The ring write index ``n`` counts samples since the core domain left reset.
+
+The half-band decimator uses the taps ``(-1, 0, 9, 16, 9, 0, -1) / 32`` and
+produces output ``m`` when input ``n = 2m + 1`` arrives:
+
+``y(m) = sat12((-x(2m+1) + 9 x(2m-1) + 16 x(2m-2) + 9 x(2m-3) - x(2m-5) + 16) >> 5)``
+
+with ``x`` the gained samples (zero before the first sample). ``y(m)`` is
+centred on input ``2m - 2``. The search requantizer gives
+
+``q = sat4((y + 2^(s-1)) >> s)`` for ``s`` = SEARCH_SHIFT from 1 to 11, and
+``q = sat4(y)`` for ``s`` = 0.
+
+Delay line and correlator array
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The delay line holds the last 128 search samples of both antennas (4-bit I
+and Q each, 2,048 bits) and shifts once per 3.84 Msps sample behind a clock
+gate. For each new sample ``m`` the array computes, for antenna ``a`` and PSS
+sequence ``s`` (``N_ID2`` = 0, 1, 2),
+
+``C(a, s, m) = sum over k = 0..127 of q_a(m - 127 + k) conj(c_s(k))``
+
+where ``c_s(k) = sgn(Re p_s(k)) + j sgn(Im p_s(k))``, ``sgn(0) = +1``, and
+``p_s`` is the time-domain PSS at 3.84 Msps,
+
+``p_s(k) = sum over n = 0..126 of d_PSS,s(n) exp(j 2 pi (n - 64) k / 128)``.
+
+``d_PSS`` is the sequence of 3GPP TS 38.211, clause 7.4.2.2.1. PSS subcarrier
+``n`` is SSB subcarrier ``56 + n`` and baseband frequency index ``n - 64``.
+Each product is a sum of ``+-I +-Q`` terms, so a lane needs no multiplier.
+``C`` fits 13 bits per component.
+
+The array has LANES lanes (top parameter). Each lane serves one antenna and
+owns a contiguous run of that antenna's 384 operations, ordered by tap and
+then by sequence (operation ``o = 3k + s``). A lane therefore reads a window
+of at most eight delay-line entries through a small multiplexer. Partial sums
+pass from lane to lane in a pipelined chain, which adds one sample of latency.
+LANES must be 42, 44, 46 or 48 (21 to 24 lanes per antenna, at most 19
+operations each), and an elaboration check rejects any other value. The array
+then finishes every sample in at most 19 core cycles, one cycle less than the
+average sample spacing of 20, which absorbs the rx_clk tolerance.
+
+Combining, threshold and peak tracker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each sample the combiner forms
+
+``M_s(m) = sum over a of (Re C(a,s,m))^2 + (Im C(a,s,m))^2``  (27 bits)
+
+and the window energy
+
+``E(m) = sum over a, k = 0..127 of q_a,I(m-k)^2 + q_a,Q(m-k)^2``  (16 bits).
+
+The best sequence ``s*`` has the largest ``M_s`` (the lowest ``s`` on a tie).
+Sample ``m`` is a candidate when ``64 M_s*(m) > THRESHOLD E(m)``. The peak
+tracker keeps the largest candidate. It confirms that candidate as a peak
+when PEAK_WINDOW further samples have passed with no larger candidate, and
+then waits for the next candidate. A confirmed peak carries:
+
+- ``N_ID2 = s*`` and the metric ``M_s*``,
+- its frame position, the frame count of the core cycle in which sample ``m``
+  entered the delay line,
+- its ring start ``P0 = 2m - 256`` in ring write index units, the first
+  useful sample of the PSS symbol at 7.68 Msps. SSB symbol ``l`` (0 to 3)
+  then starts at ``P0 + 274 l``.
+
+SSB engine
+~~~~~~~~~~
+
+The engine starts on a confirmed peak when ENGINE_EN is set, it is idle, the
+soft-bit buffer is released and, with ENGINE_FILTER set, the peak's ``N_ID2``
+equals ENGINE_NID2 and its frame position lies in the engine window. A peak
+that arrives while the engine is busy is counted and ignored. A peak that
+would start the engine while the buffer is still held is counted as skipped
+and raises SSB_SKIPPED. Each run takes these steps in order.
+
+1. Combining weights. For both antennas,
+   ``w_a = sum over k = 0..255 of r_a(P0 + k) conj(c7(k))``, where ``c7`` is
+   the sign-quantized PSS of the peak's ``N_ID2`` at 7.68 Msps
+   (``exp(j 2 pi (n - 64) k / 256)``). The smallest shift ``h`` from 0 to 10
+   that brings all four components into -128 to 127 is applied to all of
+   them: ``v_a = w_a >> h``.
+2. Symbol 2 is read from the ring, combined as
+   ``z = sat16((conj(v_0) r_0 + conj(v_1) r_1) >> 2)`` per component, written
+   in bit-reversed order into FFT buffer 0, and transformed.
+3. SSS search over the 336 ``N_ID1`` hypotheses on the FFT of symbol 2.
+4. ``i_SSB`` detection on the DMRS of symbol 2, then equalization of symbol
+   2's PBCH resource elements while it is still in the buffer.
+5. Symbol 1, then symbol 3: combine, transform, estimate the channel and
+   equalize.
+
+The engine holds its results (cell identity, ``i_SSB``, metrics, the
+starting peak's frame position, ``N_ID2`` and ``P0``) with the soft bits until
+firmware writes SOFTBIT_RELEASE. This ties the soft bits to the peak that
+produced them.
+
+Before each ring read the engine checks that the sample is already written and
+not yet overwritten (``n_write - 2048 <= index < n_write``). It waits for a
+sample not yet written. It abandons the run on an overwritten one, counts a
+ring overrun and raises SSB_OVERRUN. At the order above the run ends about
+270 us after the PSS starts, ahead of the 302 us at which symbol 1 is
+overwritten.
+
+FFT
+~~~
+
+The 256-point radix-2 decimation-in-time FFT runs out of place between the
+two buffers, one butterfly every two cycles (two reads from one macro and
+two writes to the other), so a stage takes 256 cycles and a transform 2,048.
+Samples are 16-bit I and Q in one word (I in bits 31:16). Stage ``t`` (1 to
+8) has span ``h = 2^(t-1)``. For top index ``a = 2hg + j`` and bottom
+``b = a + h`` it uses twiddle ``W_k = (wr_k, wi_k)`` with ``k = j 128 / h``,
+``wr_k = round(32767 cos(2 pi k / 256))`` and
+``wi_k = round(-32767 sin(2 pi k / 256))`` (halves away from zero):
+
+``t_r = (B_r wr - B_i wi + 2^14) >> 15``,
+``t_i = (B_r wi + B_i wr + 2^14) >> 15``,
+
+``A' = sat16((A + t + 1) >> 1)``, ``B' = sat16((A - t + 1) >> 1)``
+per component. The result is the DFT divided by 256, in natural order. SSB
+subcarrier ``sc`` (0 to 239) is in bin ``(sc - 120) mod 256``.
+
+SSS search
+~~~~~~~~~~
+
+For each hypothesis ``N_ID1`` (0 to 335), with ``N_ID2`` from the peak,
+
+``A = sum over n = 0..126 of d_SSS(n) X(bin(56 + n))``
+
+with ``d_SSS`` from 3GPP TS 38.211, clause 7.4.2.3.1. The metric is
+``|Re A| + |Im A|``. The largest wins, the lowest ``N_ID1`` on a tie, and
+``N_ID = 3 N_ID1 + N_ID2``. At least 16 hypotheses run in parallel, so the
+search takes 21 passes over the 127 subcarriers.
+
+PBCH DMRS, i_SSB and channel estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The DMRS follows 3GPP TS 38.211, clauses 7.4.1.4.1 and 7.4.3.1.3, with
+``L_max = 8``, so ``c_init = 2^11 (i + 1)(floor(N_ID / 4) + 1) + 2^6 (i + 1) +
+(N_ID mod 4)`` for SSB index ``i``. We use the unscaled symbols
+``rt(m) = (1 - 2c(2m)) + j(1 - 2c(2m + 1))``. With ``v = N_ID mod 4`` the
+DMRS of symbol 1 sit at ``k = v, v+4, ..., v+236`` (``m`` = 0 to 59), of
+symbol 2 at ``k = v .. v+44`` and ``192+v .. 236+v`` in steps of 4
+(``m`` = 60 to 83), and of symbol 3 as in symbol 1 (``m`` = 84 to 143).
+
+``i_SSB`` is the ``i`` (0 to 7) that maximizes ``|Re D| + |Im D|`` with
+``D = sum over m = 60..83 of X(bin(k_m)) conj(rt_i(m))``, the lowest on a tie.
+
+Each group of four subcarriers ``4g .. 4g+3`` holds one DMRS. Its estimate
+``H_g = X(bin(k_m)) conj(rt(m))`` serves the group's three data elements.
+
+Equalization and soft bits
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a PBCH data element ``X``, ``u = X conj(H_g)`` and the two soft bits are
+``sat8(Re u >> SOFT_SHIFT)`` and ``sat8(Im u >> SOFT_SHIFT)``. A positive
+value favours bit 0. Data elements are numbered ``e`` = 0 to 431 in order of
+subcarrier and then symbol (symbol 1: 180, symbol 2 on subcarriers 0 to 47
+and 192 to 239: 72, symbol 3: 180), as 3GPP TS 38.211, clause 7.3.3.3,
+maps them. Soft bit ``2e`` is the real part and ``2e + 1`` the imaginary part.
+Soft bit ``b`` is byte ``b mod 4`` (bits ``8(b mod 4) + 7 .. 8(b mod 4)``) of
+word ``b div 4``, 216 words in all.
+
+Frame tracker
+~~~~~~~~~~~~~
+
+The frame count ``f`` (0 to 767,999) advances each core cycle by a step of
+0, 1 or 2. The step is 1 unless the NCO's carry or a pending phase correction
+adds or drops one count. The raw count ``f + step`` wraps by subtracting
+768,000 when it reaches 768,000.
+
+The NCO adds the signed 32-bit frequency word to a 32-bit phase accumulator
+every cycle. An overflow past ``2^32`` adds a count and an underflow below
+zero drops one. A pending phase correction applies one count per cycle in
+cycles with no NCO carry. The accumulate-and-correct step closes in one cycle.
+
+The tracker has two states. While searching it only reports peaks and
+``fe_ctrl`` shows SAFE_STATE. Firmware decodes the PBCH of one beam and then
+writes FRAME_OFFSET, LOCK_CFG and EXPECTED_POS and issues the lock command.
+In the lock cycle the frame count becomes ``(f + FRAME_OFFSET) mod 768000``,
+the half-frame index is loaded from LOCK_CFG, the phase accumulator and the
+pending correction clear and the miss count clears.
+
+Once locked, a burst is due in half frame ``h`` when ``h mod P`` equals the
+programmed phase ``mod P``, ``P`` being the SSB period in half frames. In a
+due half frame the expected frame position is ``X = EXPECTED_POS + 384000``
+for the second half frame and ``EXPECTED_POS`` for the first. A peak steers
+the loop only when it has the locked ``N_ID2``, falls in a due half frame and
+lies within 180 counts (one cyclic prefix) of ``X``. Its error
+``e = position - X`` updates the loop once:
+
+``freq = sat32(freq - (e << KI_SHIFT))`` and ``pending = -(e >> KP_SHIFT)``
+
+Every other peak is counted in OTHER_PEAKS and never steers the loop. When
+the frame count crosses ``X + 16384`` in a due half frame that had no
+steering peak, the miss count rises. At MISS_LIMIT misses (0 counts as 1)
+lock is dropped, ``fe_ctrl`` returns to SAFE_STATE and LOCK_LOST is raised.
+A steering peak clears the miss count.
+
+Events and the crossing rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Because the step is sometimes 0 or 2, no event is detected by equality. The
+tracker keeps the current symbol ``S`` and its end ``B(S+1)``, which is
+768,000 for symbol 279. An event at position ``T`` fires in the cycle whose
+previous count ``f`` and raw count ``f + step`` (before the wrap subtraction)
+satisfy ``f < T <= f + step``. An event at frame position 0 is therefore
+taken as 768,000 and is never lost at the wrap, and a skipped or repeated
+count neither loses nor doubles an event. After the lock cycle's jump the
+tracker finds the symbol of the new count by a walk of at most 280 cycles,
+during which no events fire.
+
+TDD switch
+~~~~~~~~~~
+
+The pattern holds a 2-bit code for each of the 280 symbols. Output ``i`` has
+a lead ``L_i`` (0 to 2,700 core cycles) and a truth table ``TT_i`` of four
+bits, one per code. Its event for symbol ``S + 1`` is at ``B(S+1) - L_i``,
+and at that event ``fe_ctrl[i]`` takes ``TT_i[code(S + 1)]`` (symbol 0 after
+symbol 279). The pin changes exactly three core cycles after the clock edge
+at which the frame count reaches or passes the event position, and
+``fe_ctrl`` is driven straight from registers. The first event of each output
+after the lock command sets its first pattern value. Until then, and
+whenever the tracker is not locked, the output shows its SAFE_STATE bit.
+
+Resets
+------
+
+Each domain has its own active-low reset port and synchronizer. In the core
+and cfg domains the synchronized reset acts synchronously on its own clock,
+so assertion and release are timed across the 2:1 paths. The rx domain
+resets asynchronously and releases synchronously. In test_mode the
+synchronizers are bypassed and each domain's reset follows its port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - effect
+   * - rx
+     - The FIFO's write side clears. The rx reset is synchronized into the core
+       domain and clears the read side, so both pointers restart together.
+       Samples during the reset are dropped and not counted. Search and
+       tracking continue on an empty stream.
+   * - core
+     - Every core register clears: frame count 0, tracker searching, engine
+       idle, ring index 0, soft-bit buffer released, ``fe_ctrl`` = 0. The
+       core reset is synchronized into the rx domain and clears the FIFO's
+       write side. The AXI port stays up. Soft-bit reads and command writes
+       complete with SLVERR, a read in flight completes with SLVERR, and status
+       reads return reset values.
+   * - cfg
+     - Every register returns to its reset value and the AXI ready outputs
+       stay low. The core sees the cfg reset as a timed level: it drops lock,
+       so ``fe_ctrl`` shows SAFE_STATE, whose reset value is 0, until firmware
+       has rewritten the configuration and issued the lock command again. The
+       soft-bit buffer is released. Search continues with reset settings.
+
+Events from the core to the cfg domain are levels or are held for a full
+cfg_clk cycle, and a cfg write acts exactly once in the core domain.
+
+Modes
+-----
+
+``func`` runs the three clocks with ``scan_en`` = 0 and ``test_mode`` = 0.
+``shift`` runs every clock port at 50 ns (20 MHz) with ``scan_en`` = 1 and
+``test_mode`` = 1. Full scan uses the kit's scan flops in 16 chains that
+never cross a clock domain (13 on core_clk, 2 on cfg_clk, 1 on rx_clk), so no
+lockup latch is needed. Clock gates are ``sdlclkp`` cells with their test
+enable on ``scan_en``. No chain ends on a synchronizer's first stage.
