@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who worked concrete cases through it. A second reading of the plan later
+added five cases (R2-1 to R2-5), and the changes the specification makes to
+the plan were reviewed once more (R3). Each row gives the failing case, its
+severity, the fix, and the test or run that covers it. Bench runs are named by
+their ``+test`` plusarg.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A case C cell sends SSBs on several beams 16,440 cycles apart. If every
+       confirmed peak steers the loop, it settles between beams and
+       ``fe_ctrl`` switches three symbols off. A neighbour with the same
+       ``N_ID2`` or a noise crossing pulls it the same way.
+     - high
+     - Firmware locks the tracker to one beam after decoding its PBCH. Once
+       locked, only peaks of the locked ``N_ID2`` within 180 counts of the
+       expected position steer the loop; all others are counted. Missed
+       bursts drop lock, drive SAFE_STATE and raise LOCK_LOST.
+     - ``beams``: two equal beams, a neighbour and a noise crossing; then
+       the locked beam disappears
+   * - DR-2
+     - rx_clk is asynchronous in frequency. An array that needs all 20 cycles
+       of a sample overflows the FIFO at a few ppm fast.
+     - high
+     - The sample path is paced by valids, and the array takes at most 19
+       cycles per sample.
+     - ``rx_fast``, ``rx_slow`` at 0.5% (sample_drops 0);
+       ``search_cycles_per_sample`` in ``workload``
+   * - DR-3
+     - With an odd lane count the runs need 21 cycles, and an alternating
+       array leaves one antenna's combining weight 20 ms old, which can cancel
+       the combined signal.
+     - medium
+     - LANES is 42, 44, 46 or 48 and both antennas are searched every sample;
+       an elaboration check rejects other values. Combining weights come from
+       a PSS correlation on the ring's samples of both antennas at the peak.
+     - elaboration check seen to fail on LANES = 40; ``phase`` (equal
+       antennas, phase and frequency offset, soft bits against the model)
+   * - DR-4
+     - The NCO step adds or drops one count, so equality compares miss or
+       double events, and a step across 767,999 runs past the wrap.
+     - medium
+     - Wrap by subtracting 768,000; detect every event as a crossing of the
+       raw count; leads up to 2,700 cycles.
+     - ``nco_wrap``: steps on boundary, lead and wrap positions, exactly one
+       event each, latency fixed
+   * - DR-5
+     - An asynchronous cfg reset inside the setup window of the ``fe_ctrl``
+       registers; a core reset losing a soft-bit read response; single-cycle
+       events lost or doubled between the 2:1 domains.
+     - medium
+     - Core and cfg resets act synchronously on their own clocks and reach the
+       other domain as timed levels; a read in flight ends with SLVERR;
+       events are levels or held a full cfg cycle; a cfg write acts once.
+     - ``reset_phase``, ``reset_core``, ``reset_cfg``
+   * - DR-6
+     - Two ring banks and two FFT buffers do not fit one row of a core 2,616 um
+       wide.
+     - high
+     - North row: ring banks 1 to 3. South row: ring bank 0, both FFT buffers
+       and the soft-bit buffer. Port-0 sides share 60 um channels, port-1
+       sides 20 um gaps.
+     - floorplan check in CI; global route without overflow at the channels
+   * - DR-7
+     - An early SRAM clock group is not needed, pushes every flop later
+       against the 3.5 ns cap, and shrinks by half at ff, outside the 0.2 ns
+       tolerance.
+     - medium
+     - Every group is planned at 0; a non-zero offset only where placed
+       timing shows the need, stated at ss and ff.
+     - skew schedule before clock tree synthesis; routed latency per group
+       at ss and ff
+   * - DR-8
+     - Met4 straps over the macros short their obstructions; met4 stopped at
+       the macros leaves the band fed from the channels only.
+     - medium
+     - Met5 straps across the core, met4 over band and channels with a halo
+       around each macro, via4 to each macro's met4 supply rails.
+     - sign-off grid, IR drop and routing checks
+   * - DR-9
+     - A dout pin allows 27.6 fF, about 80 um of wire, and no buffer may sit
+       in the half-period read path.
+     - medium
+     - Read-capture registers take dout with no logic in between and are held
+       within 80 um of routing by placement regions.
+     - sign-off capacitance check on the 224 dout nets at ss
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - A lead of 1 puts an event at 767,999. When the NCO adds a count at
+       767,998 the count wraps to 0 and a test on the wrapped count never sees
+       the event. An event at 0 is never crossed at all.
+     - high
+     - The crossing test uses the raw count before the 768,000 subtraction,
+       and the end of symbol 279 is taken as 768,000.
+     - ``nco_wrap``: skipped and repeated counts at the wrap for leads 0, 1
+       and 2
+   * - R2-2
+     - Firmware read beam 0's soft bits beside beam 1's later peak position
+       and locked six symbols off.
+     - high
+     - The engine holds the starting peak's frame position, ``N_ID2``,
+       ``P0``, cell identity and ``i_SSB`` with the soft bits until release.
+     - ``cases``: a second beam follows while the results are held
+   * - R2-3
+     - A weak first beam keeps the engine busy when the decodable second
+       beam arrives, in every burst.
+     - medium
+     - ENGINE_FILTER with a target ``N_ID2`` and a frame-position window
+       lets only a matching peak start the engine.
+     - ``cases``: a non-matching peak leaves the engine free
+   * - R2-4
+     - The effect of a cfg reset alone on a locked tracker was undefined, and
+       firmware rewriting a live configuration switches on a partial one.
+     - medium
+     - A cfg reset drops lock; ``fe_ctrl`` shows SAFE_STATE (0 after reset)
+       until firmware issues the lock command again.
+     - ``reset_cfg`` and ``cases``
+   * - R2-5
+     - Without an SSB period the tracker counts empty windows as misses and a
+       healthy 160 ms cell loses lock in 40 ms.
+     - medium
+     - LOCK_CFG gives the SSB period and the burst half-frame phase; misses
+       count only in half frames where a burst is due. The alternating lane
+       mode, whose switching period was also undefined, is not built.
+     - ``cases`` (160 ms period, no misses in non-due half frames) and
+       ``beams`` (5 ms, lock lost)
