@@ -150,3 +150,103 @@ Second reading
        mode, whose switching period was also undefined, is not built.
      - ``cases`` (160 ms period, no misses in non-due half frames) and
        ``beams`` (5 ms, lock lost)
+
+Review of the specification's changes
+-------------------------------------
+
+The changes the specification makes to the plan (lane counts, the crossing
+rule and alignment, the loop and its windows, the held engine results, the
+reset rules and the AXI collisions) were reviewed by a reviewer with no part
+in them, working concrete cycle-level cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - One peak tracker for all three sequences: a synchronized neighbour with
+       another ``N_ID2`` and a larger metric two samples later replaces the
+       donor's candidate, so the donor never steers and lock is lost after
+       MISS_LIMIT bursts. ENGINE_FILTER can then never start on the donor.
+     - high
+     - One tracker per ``N_ID2``; peaks confirmed together are reported one
+       per cycle.
+     - ``beams`` (neighbour peak); the model's peak list against the bench
+   * - R3-2
+     - Eight ``i_SSB`` hypotheses one after another, each with a 1,600-step
+       Gold run-in, start symbol 1's read at about 26,900 cycles after
+       ``P0``, past its overwrite at 23,220, so every run ends in
+       SSB_OVERRUN. The stated run time checked the wrong deadline.
+     - high
+     - Hypotheses in parallel with a shared or skipped run-in; deadlines for
+       the start of symbol 1's and symbol 3's reads stated.
+     - ``workload`` (soft bits, DROP_COUNT overruns 0)
+   * - R3-3
+     - With a short PEAK_WINDOW a direct path and an echo 6 samples later are
+       both confirmed inside the window and both steer, so the count settles
+       60 counts off.
+     - medium
+     - Only the first accepted peak of a half frame steers.
+     - ``beams``
+   * - R3-4
+     - Collisions on one register or resource without a stated outcome: an
+       interrupt clear against a new event, LOCK against a loss of lock or a
+       steering update, NCO_FREQ against an update, SOFTBIT_RELEASE against a
+       starting peak, NCO_FREQ writes during a core reset.
+     - medium
+     - Each outcome stated in the interface's collision table.
+     - ``axi``, ``cases``
+   * - R3-5
+     - A lock command landing between ``X + 181`` and ``X + 16383`` of a due
+       half frame counts that half frame's earlier burst as a miss.
+     - low
+     - A half frame counts only if its window start was crossed while locked
+       and aligned.
+     - ``beams``
+   * - R3-6
+     - The half-frame index loaded by LOCK is ambiguous when the new count
+       lands near 384,000.
+     - low
+     - LOCK_CFG gives the first half's index; the tracker adds one for a count
+       of 384,000 or more.
+     - ``beams``
+   * - R3-7
+     - An alignment walk that searches for the lock cycle's count ends one
+       symbol behind when the jump lands just before a boundary.
+     - low
+     - The walk compares the present count each cycle and ends only when it
+       lies in the found symbol.
+     - ``nco_wrap``
+   * - R3-8
+     - The ring's written and overwritten checks fail across the 24-bit wrap
+       of the index, every 2.18 s.
+     - low
+     - The checks are stated modulo ``2^24``.
+     - not covered by a bench run (a run would need 2.2 s of samples); listed
+       as open
+   * - R3-9
+     - MISS_LIMIT had more bits than the miss count; cfg reset and core-state
+       fields; out-of-range KP_SHIFT, KI_SHIFT and window start.
+     - low
+     - MISS_LIMIT is 4 bits; core-state fields keep their values through a cfg
+       reset; clamp rules stated.
+     - ``axi``, ``reset_cfg``
+   * - R3-10
+     - An rx reset clears the write pointer at once while the read side sees
+       it through a synchronizer, so a mixed pointer value can pop stale
+       words.
+     - low
+     - Words in the FIFO when a reset begins are discarded.
+     - ``reset_rx``
+   * - R3-11
+     - The smallest allowed lane count, 42, is already the plan's 40,200-cell
+       estimate, so LANES no longer tunes the size downwards.
+     - low
+     - None. 42 to 48 lanes keep one spare cycle per sample for the rx_clk
+       tolerance (DR-2); the first synthesis sets LANES within that range.
+     - cell count of the first synthesis in runs/

@@ -103,10 +103,12 @@ returns the value from before the write. While the cfg domain is in reset
 AWREADY, WREADY and ARREADY are low. In the first cycle after the cfg reset
 ends the slave accepts transfers normally.
 
-While only the core domain is in reset, reads of the soft-bit window and
-writes with a command bit set complete with SLVERR, a soft-bit read already in
-flight completes with SLVERR, ordinary register writes complete with OKAY, and
-status fields from the core read as their reset values. In the first cycle
+While only the core domain is in reset, reads of the soft-bit window, writes
+to NCO_FREQ and writes with a command bit set complete with SLVERR, a
+soft-bit read already in flight completes with SLVERR, and status fields from
+the core read as their reset values. Ordinary register writes complete with
+OKAY, and the ordinary fields of a CTRL write that ends with SLVERR are still
+written. In the first cycle
 after the core reset ends every access behaves normally.
 
 Registers
@@ -206,8 +208,8 @@ written and always reads 0. Counters saturate at their all-ones value.
      - LOOP_CFG
      - RW
      - 0x04000A01
-     - [4:0] KP_SHIFT (0 to 20), [12:8] KI_SHIFT (0 to 20), [31:24]
-       MISS_LIMIT
+     - [4:0] KP_SHIFT, [12:8] KI_SHIFT (each 0 to 20; larger values act as
+       20), [27:24] MISS_LIMIT (0 acts as 1)
    * - 0x03C
      - NCO_FREQ
      - RW
@@ -246,7 +248,8 @@ written and always reads 0. Counters saturate at their all-ones value.
      - ENGINE_WIN_START
      - RW
      - 0
-     - [19:0] start of the engine's frame-position window
+     - [19:0] start of the engine's frame-position window (768,000 or more is
+       taken as 0)
    * - 0x074
      - ENGINE_WIN_LEN
      - RW
@@ -332,5 +335,15 @@ Where requests meet
      - counted in SKIP_COUNT, SSB_SKIPPED raised, held results unchanged
    * - LOCK and UNLOCK in one write
      - UNLOCK wins
+   * - IRQ_STATUS clear in the same cycle as a new event of that bit
+     - the event wins and the bit stays set
+   * - LOCK acting in the same core cycle as a loss of lock or a steering
+       update
+     - LOCK takes effect and the loss or update of that cycle is discarded
+   * - NCO_FREQ write acting in the same core cycle as a steering update
+     - firmware's word is loaded and the update of that cycle is discarded
+   * - SOFTBIT_RELEASE acting in the same core cycle as a peak that would
+       start the engine
+     - the release is seen first and the peak starts the engine
    * - access in the first cycle after a reset ends
      - handled as in normal operation

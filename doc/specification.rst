@@ -139,13 +139,16 @@ and the window energy
 
 ``E(m) = sum over a, k = 0..127 of q_a,I(m-k)^2 + q_a,Q(m-k)^2``  (16 bits).
 
-The best sequence ``s*`` has the largest ``M_s`` (the lowest ``s`` on a tie).
-Sample ``m`` is a candidate when ``64 M_s*(m) > THRESHOLD E(m)``. The peak
-tracker keeps the largest candidate. It confirms that candidate as a peak
-when PEAK_WINDOW further samples have passed with no larger candidate, and
-then waits for the next candidate. A confirmed peak carries:
+Sample ``m`` is a candidate of sequence ``s`` when
+``64 M_s(m) > THRESHOLD E(m)``. The peak tracker runs one tracker for each
+sequence, so a stronger neighbour with another ``N_ID2`` never hides the
+donor. Each keeps its largest candidate and confirms it as a peak when
+PEAK_WINDOW further samples have passed with no larger candidate of that
+sequence, and then waits for the next candidate. Peaks confirmed at the same
+sample are reported one per cycle, lowest ``N_ID2`` first. A confirmed peak
+carries:
 
-- ``N_ID2 = s*`` and the metric ``M_s*``,
+- ``N_ID2 = s`` and the metric ``M_s``,
 - its frame position, the frame count of the core cycle in which sample ``m``
   entered the delay line,
 - its ring start ``P0 = 2m - 256`` in ring write index units, the first
@@ -182,12 +185,20 @@ starting peak's frame position, ``N_ID2`` and ``P0``) with the soft bits until
 firmware writes SOFTBIT_RELEASE. This ties the soft bits to the peak that
 produced them.
 
-Before each ring read the engine checks that the sample is already written and
-not yet overwritten (``n_write - 2048 <= index < n_write``). It waits for a
-sample not yet written. It abandons the run on an overwritten one, counts a
-ring overrun and raises SSB_OVERRUN. At the order above the run ends about
-270 us after the PSS starts, ahead of the 302 us at which symbol 1 is
-overwritten.
+Ring indices are 24 bits and wrap. Before each read the engine forms
+``d = (n_write - index) mod 2^24``. A sample with ``d`` from 1 to 2,048 is
+read, one with ``d`` of ``2^24 - 2047`` or more is not yet written and is
+waited for, and any other is overwritten: the engine abandons the run, counts
+a ring overrun and raises SSB_OVERRUN.
+
+The deadlines count from the write of ring index ``P0``. Symbol 2's last
+sample is written at about 8,050 cycles, and the FFT (2,048) and the SSS
+search (21 passes of 127 bins) end near 12,800. The eight ``i_SSB``
+hypotheses run in parallel, with the Gold sequence's 1,600-step run-in
+shared or skipped by its linear jump, so symbol 1's read starts near 16,500
+cycles. It must start before index ``P0 + 2322`` is written (23,220 cycles),
+and symbol 3's before ``P0 + 2870`` (28,700). A run ends about 300 us after
+the PSS starts.
 
 FFT
 ~~~
@@ -266,22 +277,29 @@ The tracker has two states. While searching it only reports peaks and
 ``fe_ctrl`` shows SAFE_STATE. Firmware decodes the PBCH of one beam and then
 writes FRAME_OFFSET, LOCK_CFG and EXPECTED_POS and issues the lock command.
 In the lock cycle the frame count becomes ``(f + FRAME_OFFSET) mod 768000``,
-the half-frame index is loaded from LOCK_CFG, the phase accumulator and the
-pending correction clear and the miss count clears.
+the half-frame index becomes LOCK_CFG's index plus one when the new count is
+384,000 or more, the phase accumulator and the pending correction clear and
+the miss count clears. LOCK_CFG therefore gives the index of the first half
+of the frame, and firmware need not know the exact cycle in which the command
+acts. The half-frame index advances at every crossing of 0 and 384,000, also
+during the alignment walk.
 
 Once locked, a burst is due in half frame ``h`` when ``h mod P`` equals the
 programmed phase ``mod P``, ``P`` being the SSB period in half frames. In a
 due half frame the expected frame position is ``X = EXPECTED_POS + 384000``
 for the second half frame and ``EXPECTED_POS`` for the first. A peak steers
 the loop only when it has the locked ``N_ID2``, falls in a due half frame and
-lies within 180 counts (one cyclic prefix) of ``X``. Its error
+lies within 180 counts (one cyclic prefix) of ``X``, and only the first such
+peak of a half frame steers, so an echo cannot pull the loop twice. Its error
 ``e = position - X`` updates the loop once:
 
 ``freq = sat32(freq - (e << KI_SHIFT))`` and ``pending = -(e >> KP_SHIFT)``
 
 Every other peak is counted in OTHER_PEAKS and never steers the loop. When
 the frame count crosses ``X + 16384`` in a due half frame that had no
-steering peak, the miss count rises. At MISS_LIMIT misses (0 counts as 1)
+steering peak, the miss count rises. A half frame counts only if its window
+start ``X - 180`` was crossed while locked and after the alignment walk, so a
+burst that came just before the lock command is not taken as a miss. At MISS_LIMIT misses (0 counts as 1)
 lock is dropped, ``fe_ctrl`` returns to SAFE_STATE and LOCK_LOST is raised.
 A steering peak clears the miss count.
 
@@ -296,7 +314,10 @@ satisfy ``f < T <= f + step``. An event at frame position 0 is therefore
 taken as 768,000 and is never lost at the wrap, and a skipped or repeated
 count neither loses nor doubles an event. After the lock cycle's jump the
 tracker finds the symbol of the new count by a walk of at most 280 cycles,
-during which no events fire.
+during which no events fire. The walk compares the present count in every
+cycle and ends only when ``B(S) <= f < B(S+1)`` holds for the count of that
+cycle, so a jump that lands just before a boundary still ends in the right
+symbol.
 
 TDD switch
 ~~~~~~~~~~
@@ -328,7 +349,8 @@ synchronizers are bypassed and each domain's reset follows its port.
    * - rx
      - The FIFO's write side clears. The rx reset is synchronized into the core
        domain and clears the read side, so both pointers restart together.
-       Samples during the reset are dropped and not counted. Search and
+       Words still in the FIFO when the reset begins are discarded, and
+       samples during the reset are dropped and not counted. Search and
        tracking continue on an empty stream.
    * - core
      - Every core register clears: frame count 0, tracker searching, engine
@@ -338,8 +360,9 @@ synchronizers are bypassed and each domain's reset follows its port.
        complete with SLVERR, a read in flight completes with SLVERR, and status
        reads return reset values.
    * - cfg
-     - Every register returns to its reset value and the AXI ready outputs
-       stay low. The core sees the cfg reset as a timed level: it drops lock,
+     - Every cfg register returns to its reset value and the AXI ready
+       outputs stay low. Fields that show core state (status, counters,
+       NCO_FREQ's present word, frame position) keep it. The core sees the cfg reset as a timed level: it drops lock,
        so ``fe_ctrl`` shows SAFE_STATE, whose reset value is 0, until firmware
        has rewritten the configuration and issued the lock command again. The
        soft-bit buffer is released. Search continues with reset settings.
