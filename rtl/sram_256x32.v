@@ -1,0 +1,27 @@
+// 256 x 32 single-port view of the kit's 1 kB dual-port SRAM macro
+module sram_256x32 (
+    input  wire        clk,
+    input  wire        cs,
+    input  wire        we,
+    input  wire [7:0]  addr,
+    input  wire [31:0] wdata,
+    output wire [31:0] rdata
+);
+
+    // rdata is valid from just after the falling edge of the read cycle and
+    // must be captured by a register with no logic in front of it.
+    sky130_sram_1kbyte_1rw1r_32x256_8 u_sram (
+        .clk0   (clk),
+        .csb0   (~cs),
+        .web0   (~we),
+        .wmask0 (4'hf),
+        .addr0  (addr),
+        .din0   (wdata),
+        .dout0  (rdata),
+        .clk1   (clk),
+        .csb1   (1'b1),
+        .addr1  (8'd0),
+        .dout1  ()
+    );
+
+endmodule
