@@ -1,0 +1,169 @@
+"""Self-checks of the reference model. Exits non-zero on the first failure."""
+
+import sys
+
+import numpy as np
+
+from model import chain, sequences, signal, tdd
+
+failures = []
+
+
+def check(name, condition, detail=""):
+    print("%-28s %s %s" % (name, "ok" if condition else "FAIL", detail))
+    if not condition:
+        failures.append(name)
+
+
+# Sequences
+def test_sequences():
+    check("pss first elements", list(sequences.pss(0)[:7]) == [1, -1, -1, 1, -1, -1, -1])
+    balanced = [int(x.sum()) for x in (sequences.PSS_X, sequences.SSS_X0, sequences.SSS_X1)]
+    check("m-sequence balance", balanced == [64, 64, 64], str(balanced))
+    check("sss first elements", list(sequences.sss(0, 0)[:8]) == [1] * 8)
+
+    # c(n) with Nc = 0 and c_init = 5, worked out by hand from the recursions
+    expected = [0, 0, 1] + [0] * 28 + [1, 1, 1, 0]
+    check("gold first bits", list(sequences.gold(5, 35, nc=0)) == expected)
+
+    # 2^11 (i + 1)(N_ID div 4 + 1) + 2^6 (i + 1) + N_ID mod 4, by hand
+    check("dmrs c_init", (sequences.dmrs_cinit(0, 0), sequences.dmrs_cinit(233, 5))
+          == (2112, 725377))
+
+    columns = sequences.gold_x2_jump()
+    c_init = sequences.dmrs_cinit(233, 5)
+    state = sequences.gold_x1_start()
+    for j in range(31):
+        if (c_init >> j) & 1:
+            state ^= columns[j]
+    direct = sequences.gold(c_init, 31)
+    check("gold jump table", [(state >> i) & 1 for i in range(31)] == list(direct))
+
+    for nid in (0, 5, 10, 1007):
+        dmrs = set(sequences.dmrs_positions(nid))
+        data = set(sequences.pbch_positions(nid))
+        ok = len(dmrs) == 144 and len(data) == 432 and not dmrs & data
+        ok = ok and all((1, k) in dmrs | data for k in range(240))
+        check("ssb map nid %d" % nid, ok)
+
+    check("twiddles", (sequences.TWIDDLE_WR[0], sequences.TWIDDLE_WI[64],
+                       sequences.TWIDDLE_WR[32], sequences.TWIDDLE_WI[32])
+          == (32767, -32767, 23170, -23170))
+
+
+# PSS correlation
+def test_pss_correlation():
+    for s in range(3):
+        reference = np.conj(sequences.c_s(s))
+        lags = []
+        for t in range(3):
+            p = sequences.pss_time(t, 128)
+            circular = [abs(np.dot(np.roll(p, -lag), reference)) for lag in range(128)]
+            lags.append((int(np.argmax(circular)), max(circular)))
+        best = max(range(3), key=lambda t: lags[t][1])
+        check("pss reference %d" % s, best == s and lags[s][0] == 0,
+              "lag %d, ratio %.1f" % (lags[s][0], lags[s][1] / max(l[1] for t, l in enumerate(lags) if t != s)))
+
+
+# Ingress
+def test_halfband_phase():
+    x = np.zeros(20, dtype=np.int64)
+    x[8] = 32
+    x[9] = 64
+    y = chain.halfband(x)
+    # worked by hand: y(4) = (-64 + 16) >> 5, y(5) = (9*64 + 16*32 + 16) >> 5,
+    # y(6) = (9*64 + 16) >> 5, y(7) = (-64 + 16) >> 5
+    check("halfband", list(y) == [0, 0, 0, 0, -2, 34, 18, -2, 0, 0], str(list(y)))
+
+
+# FFT
+def test_fft():
+    rng = np.random.default_rng(3)
+    errors = []
+    for _ in range(20):
+        z = rng.integers(-12000, 12000, 256) + 1j * rng.integers(-12000, 12000, 256)
+        x_re, x_im = chain.fft256(z.real.astype(np.int64), z.imag.astype(np.int64))
+        errors.append(x_re + 1j * x_im - np.fft.fft(z) / 256)
+    errors = np.abs(np.concatenate(errors))
+    worst = errors.max()
+    rms = np.sqrt(np.mean(errors ** 2))
+
+    # Rounding half up in every stage biases bin 0 by about 2.7 LSB, and
+    # eight stages of rounding bound the error near 6 LSB.
+    check("fft against numpy", worst < 6.5 and rms < 1.5,
+          "worst %.2f LSB, rms %.2f LSB" % (worst, rms))
+
+
+# Peak tracker
+def test_peak_tracker():
+    metric = np.array([5, 9, 7, 9, 3, 0, 0, 8, 0, 0, 0, 0])
+    candidate = metric > 4
+    peaks = chain.track_peaks(metric, candidate, 3)
+    found = [(p.m, p.metric, p.confirmed) for p in peaks]
+    check("peak tracker", found == [(1, 9, 4), (7, 8, 10)], str(found))
+
+
+# Clean SSB through the whole chain
+def test_clean_ssb():
+    nid, issb, start = 3 * 300 + 2, 6, 700
+    burst = signal.Burst(nid, issb, start, (400, 250j))
+    samples = signal.receive(start + 2400, [burst], noise_rms=2.0, seed=11)
+    sample_i, sample_q = signal.quantize(samples)
+    settings = chain.Settings(gain=(16, 16), search_shift=7, peak_window=64,
+                              threshold=4096, soft_shift=6)
+    stream, result, engine = chain.run(sample_i, sample_q, settings)
+    peaks = [(p.p0, p.nid2) for p in result.peaks]
+    check("clean ssb peak", peaks == [(start, nid % 3)], str(peaks))
+    if engine is None:
+        check("clean ssb engine", False)
+        return
+    check("clean ssb n_id", engine.nid == nid, str(engine.nid))
+    check("clean ssb i_ssb", engine.issb == issb, str(engine.issb))
+    errors = int(((engine.soft_bits < 0).astype(int) != burst.pbch_bits).sum())
+    check("clean ssb soft bits", errors == 0, "%d errors" % errors)
+
+
+# Frame counter and switch
+def test_frame():
+    check("symbol boundaries", [tdd.boundary(n) for n in (1, 2, 14, 279, 280)]
+          == [2780, 5520, 38400, 765260, 768000])
+    rng = np.random.default_rng(7)
+    steps = list(rng.choice([0, 1, 2], size=800000, p=[0.2, 0.6, 0.2]))
+    pattern = list(rng.integers(0, 4, tdd.SYMBOLS))
+    switch = tdd.Switch(pattern, [0, 1, 2, 40, 1000, 2699, 2700, 3000], [0x6, 0x9, 0xF, 0x0, 0x5, 0xA, 0x3, 0xC])
+    start = tdd.FRAME - 20000
+    events, _ = tdd.run_switch(start, steps, switch)
+
+    # Expected events from the unwrapped count: each position fires in the
+    # first cycle whose next count reaches it.
+    reached = start + np.cumsum(steps)
+    expected = []
+    for frame in range(3):
+        for n in range(1, tdd.SYMBOLS + 1):
+            for output, lead in enumerate(switch.leads):
+                position = frame * tdd.FRAME + tdd.boundary(n) - min(lead, tdd.MAX_LEAD)
+                if start < position <= reached[-1]:
+                    cycle = int(np.searchsorted(reached, position))
+                    expected.append((cycle, output, n % tdd.SYMBOLS, switch.value(output, n)))
+    got = sorted((e.cycle, e.output, e.symbol, e.value) for e in events)
+    check("one event per boundary", got == sorted(expected),
+          "%d events, %d expected" % (len(got), len(expected)))
+
+
+def main():
+    test_sequences()
+    test_pss_correlation()
+    test_halfband_phase()
+    test_fft()
+    test_peak_tracker()
+    test_clean_ssb()
+    test_frame()
+    if failures:
+        print("%d failed: %s" % (len(failures), ", ".join(failures)))
+        return 1
+    print("all passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
