@@ -103,12 +103,14 @@ Delay line and correlator array
 
 The delay line holds the last 128 search samples of both antennas (4-bit I
 and Q each, 2,048 bits) and shifts once per 3.84 Msps sample behind a clock
-gate. For each new sample ``m`` the array computes, for antenna ``a`` and PSS
-sequence ``s`` (``N_ID2`` = 0, 1, 2),
+gate. It is cleared by the core reset, so search samples before the first
+count as zero in ``C`` and ``E``. For each new sample ``m`` the array
+computes, for antenna ``a`` and PSS sequence ``s`` (``N_ID2`` = 0, 1, 2),
 
 ``C(a, s, m) = sum over k = 0..127 of q_a(m - 127 + k) conj(c_s(k))``
 
-where ``c_s(k) = sgn(Re p_s(k)) + j sgn(Im p_s(k))``, ``sgn(0) = +1``, and
+where ``c_s(k) = sgn(Re p_s(k)) + j sgn(Im p_s(k))``, ``sgn(0) = +1`` (this
+sets the signs of ``Im p_s(0)`` and ``Im p_s(64)``, which are exactly zero), and
 ``p_s`` is the time-domain PSS at 3.84 Msps,
 
 ``p_s(k) = sum over n = 0..126 of d_PSS,s(n) exp(j 2 pi (n - 64) k / 128)``.
@@ -142,11 +144,13 @@ and the window energy
 Sample ``m`` is a candidate of sequence ``s`` when
 ``64 M_s(m) > THRESHOLD E(m)``. The peak tracker runs one tracker for each
 sequence, so a stronger neighbour with another ``N_ID2`` never hides the
-donor. Each keeps its largest candidate and confirms it as a peak when
-PEAK_WINDOW further samples have passed with no larger candidate of that
-sequence, and then waits for the next candidate. Peaks confirmed at the same
-sample are reported one per cycle, lowest ``N_ID2`` first. A confirmed peak
-carries:
+donor. Each keeps its largest candidate. A later candidate of that sequence
+replaces it only when its ``M_s`` is strictly larger, and is otherwise
+dropped. A tracker confirms its candidate ``m`` as a peak when samples
+``m + 1`` to ``m + PEAK_WINDOW`` have passed with no larger candidate of that
+sequence, and then waits for a candidate after sample ``m + PEAK_WINDOW``.
+Peaks confirmed at the same sample are reported one per cycle, lowest
+``N_ID2`` first. A confirmed peak carries:
 
 - ``N_ID2 = s`` and the metric ``M_s``,
 - its frame position, the frame count of the core cycle in which sample ``m``
@@ -216,7 +220,8 @@ Samples are 16-bit I and Q in one word (I in bits 31:16). Stage ``t`` (1 to
 ``t_i = (B_r wi + B_i wr + 2^14) >> 15``,
 
 ``A' = sat16((A + t + 1) >> 1)``, ``B' = sat16((A - t + 1) >> 1)``
-per component. The result is the DFT divided by 256, in natural order. SSB
+per component, where ``t`` keeps its full 18-bit width and is never
+saturated. The result is the DFT divided by 256, in natural order. SSB
 subcarrier ``sc`` (0 to 239) is in bin ``(sc - 120) mod 256``.
 
 SSS search
@@ -253,12 +258,12 @@ Equalization and soft bits
 
 For a PBCH data element ``X``, ``u = X conj(H_g)`` and the two soft bits are
 ``sat8(Re u >> SOFT_SHIFT)`` and ``sat8(Im u >> SOFT_SHIFT)``. A positive
-value favours bit 0. Data elements are numbered ``e`` = 0 to 431 in order of
-subcarrier and then symbol (symbol 1: 180, symbol 2 on subcarriers 0 to 47
-and 192 to 239: 72, symbol 3: 180), as 3GPP TS 38.211, clause 7.3.3.3,
-maps them. Soft bit ``2e`` is the real part and ``2e + 1`` the imaginary part.
-Soft bit ``b`` is byte ``b mod 4`` (bits ``8(b mod 4) + 7 .. 8(b mod 4)``) of
-word ``b div 4``, 216 words in all.
+value favours bit 0. Data elements are numbered ``e`` = 0 to 431 with the
+subcarrier running fastest, symbol by symbol (symbol 1: 180, symbol 2 on
+subcarriers 0 to 47 and 192 to 239: 72, symbol 3: 180), as 3GPP TS 38.211,
+clause 7.3.3.3, maps them. Soft bit ``2e`` is the real part and ``2e + 1``
+the imaginary part. Soft bit ``b`` is byte ``b mod 4`` (bits
+``8(b mod 4) + 7 .. 8(b mod 4)``) of word ``b div 4``, 216 words in all.
 
 Frame tracker
 ~~~~~~~~~~~~~
