@@ -1,8 +1,8 @@
 // Radix-2 butterfly, one every two cycles on a shared multiplier pair.
 // The bottom word B comes first (phase high) and the top word A one cycle
 // later, both straight from a capture register. We form t = B W over two
-// cycles, real part first, then A' and B' over the next two. A' leaves in
-// the fifth cycle after B arrived (phase high again) and B' in the sixth.
+// cycles, real part first, then A' and B' over the next two. A' leaves
+// four cycles after B arrived (phase high again) and B' one cycle later.
 module fft_butterfly (
     input  wire        clk,
     input  wire        phase,
@@ -44,6 +44,8 @@ module fft_butterfly (
     wire [31:0] product_round = {17'd0, 1'b1, 13'd0, phase};
     wire [31:0] product_sum = product0 + product_addend + product_round;
 
+    // Seventeen bits hold every t without saturation, because the twiddle
+    // parts never exceed 32767 and so |p0 -+ p1| stays below 2^31.
     reg signed [16:0] twiddled;
 
     always @(posedge clk) begin

@@ -22,7 +22,7 @@ module fft_core (
 );
 
     // Issue step of the last write of a stage. Writes trail reads by seven
-    // steps: two for the read, five in the butterfly.
+    // steps, three through the macro and capture and four in the butterfly.
     localparam [8:0] LAST_STEP = 9'd262;
     localparam [7:0] WRITE_DELAY = 8'd7;
 
