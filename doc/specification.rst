@@ -191,12 +191,12 @@ produced them.
 
 Ring indices are 24 bits and wrap. Before each read the engine forms
 ``d = (n_write - index) mod 2^24``. A sample with ``d`` from 1 to 2,048 is
-read, one with ``d`` of ``2^24 - 2047`` or more is not yet written and is
-waited for, and any other is overwritten: the engine abandons the run, counts
+read, one with ``d`` of 0 or of ``2^24 - 2047`` or more is not yet written
+and is waited for, and any other is overwritten: the engine abandons the run, counts
 a ring overrun and raises SSB_OVERRUN.
 
 The deadlines count from the write of ring index ``P0``. Symbol 2's last
-sample is written at about 8,050 cycles, and the FFT (2,048) and the SSS
+sample is written at about 8,050 cycles, and the FFT (2,104) and the SSS
 search (21 passes of 127 bins) end near 12,800. The eight ``i_SSB``
 hypotheses run in parallel, with the Gold sequence's 1,600-step run-in
 shared or skipped by its linear jump, so symbol 1's read starts near 16,500
@@ -209,7 +209,8 @@ FFT
 
 The 256-point radix-2 decimation-in-time FFT runs out of place between the
 two buffers, one butterfly every two cycles (two reads from one macro and
-two writes to the other), so a stage takes 256 cycles and a transform 2,048.
+two writes to the other). A stage takes 256 cycles of reads and 7 more while
+the butterfly pipeline drains, so a transform takes 2,104 cycles.
 Samples are 16-bit I and Q in one word (I in bits 31:16). Stage ``t`` (1 to
 8) has span ``h = 2^(t-1)``. For top index ``a = 2hg + j`` and bottom
 ``b = a + h`` it uses twiddle ``W_k = (wr_k, wi_k)`` with ``k = j 128 / h``,
