@@ -90,37 +90,3 @@ def quantize(stream, bits=12):
     sample_i = np.clip(np.round(stream.real), low, high).astype(np.int64)
     sample_q = np.clip(np.round(stream.imag), low, high).astype(np.int64)
     return sample_i, sample_q
-
-
-# Stream files
-def write_stream(path, sample_i, sample_q, header=None):
-    with open(path, "w") as handle:
-        if header:
-            handle.write("// %s\n" % header)
-        for n in range(len(sample_i)):
-            word = 0
-            for antenna in range(2):
-                word = (word << 12) | (int(sample_i[n, antenna]) & 0xFFF)
-                word = (word << 12) | (int(sample_q[n, antenna]) & 0xFFF)
-            handle.write("%012x\n" % word)
-
-
-def _signed12(value):
-    return value - 4096 if value & 0x800 else value
-
-
-def read_stream(path):
-    words = []
-    with open(path) as handle:
-        for line in handle:
-            line = line.split("//")[0].strip()
-            if line:
-                words.append(int(line, 16))
-    sample_i = np.zeros((len(words), 2), dtype=np.int64)
-    sample_q = np.zeros((len(words), 2), dtype=np.int64)
-    for n, word in enumerate(words):
-        for antenna in range(2):
-            shift = 24 * (1 - antenna)
-            sample_i[n, antenna] = _signed12((word >> (shift + 12)) & 0xFFF)
-            sample_q[n, antenna] = _signed12((word >> shift) & 0xFFF)
-    return sample_i, sample_q

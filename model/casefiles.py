@@ -1,0 +1,98 @@
+"""Readers and writers for the files in tests/cases."""
+
+import numpy as np
+
+from model import chain
+
+SETTING_KEYS = ("gain0", "gain1", "search_shift", "peak_window", "threshold", "soft_shift")
+
+
+def _signed12(value):
+    return value - 4096 if value & 0x800 else value
+
+
+def _lines(path):
+    with open(path) as handle:
+        for line in handle:
+            line = line.split("//")[0].strip()
+            if line:
+                yield line
+
+
+# Sample streams, one 48-bit word {ant0 I, ant0 Q, ant1 I, ant1 Q} a line
+def write_stream(path, sample_i, sample_q, header):
+    with open(path, "w") as handle:
+        handle.write("// %s\n" % header)
+        for n in range(len(sample_i)):
+            word = 0
+            for antenna in range(2):
+                word = (word << 12) | (int(sample_i[n, antenna]) & 0xFFF)
+                word = (word << 12) | (int(sample_q[n, antenna]) & 0xFFF)
+            handle.write("%012x\n" % word)
+
+
+def read_stream(path):
+    words = [int(line, 16) for line in _lines(path)]
+    sample_i = np.zeros((len(words), 2), dtype=np.int64)
+    sample_q = np.zeros((len(words), 2), dtype=np.int64)
+    for n, word in enumerate(words):
+        for antenna in range(2):
+            shift = 24 * (1 - antenna)
+            sample_i[n, antenna] = _signed12((word >> (shift + 12)) & 0xFFF)
+            sample_q[n, antenna] = _signed12((word >> shift) & 0xFFF)
+    return sample_i, sample_q
+
+
+# Settings and expected values, one "name value" pair a line
+def read_settings(path):
+    values = {}
+    for line in _lines(path):
+        fields = line.split()
+        if len(fields) == 2 and fields[0] in SETTING_KEYS:
+            values[fields[0]] = int(fields[1])
+    return chain.Settings(gain=(values["gain0"], values["gain1"]),
+                          search_shift=values["search_shift"],
+                          peak_window=values["peak_window"],
+                          threshold=values["threshold"],
+                          soft_shift=values["soft_shift"])
+
+
+def settings_pairs(settings):
+    return [("gain0", settings.gain[0]), ("gain1", settings.gain[1]),
+            ("search_shift", settings.search_shift), ("peak_window", settings.peak_window),
+            ("threshold", settings.threshold), ("soft_shift", settings.soft_shift)]
+
+
+def result_pairs(result, engine):
+    pairs = [("peaks", len(result.peaks))]
+    if result.peaks:
+        peak = result.peaks[0]
+        pairs += [("p0", peak.p0), ("nid2", peak.nid2), ("metric", peak.metric),
+                  ("peak_sample", peak.m), ("confirm_sample", peak.confirm_sample)]
+    if engine is not None:
+        pairs += [("nid", engine.nid), ("nid1", engine.nid1), ("issb", engine.issb),
+                  ("sss_metric", engine.sss_metric), ("weight_shift", engine.weight_shift)]
+    return pairs
+
+
+def write_expected(path, header, settings, result, engine):
+    with open(path, "w") as handle:
+        handle.write("// %s\n" % header)
+        for key, value in settings_pairs(settings) + result_pairs(result, engine):
+            handle.write("%s %d\n" % (key, value))
+
+
+def write_peaks(path, header, result):
+    with open(path, "w") as handle:
+        handle.write("// %s\n" % header)
+        handle.write("// p0 nid2 metric peak_sample confirm_sample\n")
+        for peak in result.peaks:
+            handle.write("%d %d %d %d %d\n" % (peak.p0, peak.nid2, peak.metric,
+                                               peak.m, peak.confirm_sample))
+
+
+def write_soft_bits(path, header, engine):
+    with open(path, "w") as handle:
+        handle.write("// %s\n" % header)
+        for word in engine.words:
+            handle.write("%08x\n" % word)
