@@ -221,7 +221,7 @@ Samples are 16-bit I and Q in one word (I in bits 31:16). Stage ``t`` (1 to
 ``t_i = (B_r wi + B_i wr + 2^14) >> 15``,
 
 ``A' = sat16((A + t + 1) >> 1)``, ``B' = sat16((A - t + 1) >> 1)``
-per component, where ``t`` keeps its full 18-bit width and is never
+per component, where ``t`` keeps its full 17-bit width and is never
 saturated. The result is the DFT divided by 256, in natural order. SSB
 subcarrier ``sc`` (0 to 239) is in bin ``(sc - 120) mod 256``.
 
