@@ -98,7 +98,8 @@ has its own reference for those.
 The self-test checks the sequences against values worked by hand, the PSS
 references at their correlation lag, the half-band taps, the FFT against
 NumPy, the peak tracker on a short metric sequence, a clean SSB through the
-whole chain, and the switch events under random steps across the frame wrap.
+whole chain, the switch events under random steps across the frame wrap,
+and the NCO's steps and loop update on a few values worked by hand.
 The FFT agrees with NumPy to within 3.7 LSB. Most of that is bin 0, where the
 rounding of each stage adds about a quarter LSB of bias and eight stages add
 up to about 2.7 LSB.

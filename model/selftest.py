@@ -150,6 +150,19 @@ def test_frame():
           "%d events, %d expected" % (len(got), len(expected)))
 
 
+def test_nco():
+    nco = tdd.Nco(freq=1 << 31, pending=-3)
+    steps = tdd.nco_steps(nco, 8)
+    check("nco carry and correction", steps == [0, 2, 0, 2, 0, 2, 1, 2], str(steps))
+
+    nco = tdd.Nco(freq=-(1 << 31) + 4)
+    nco.steer(5, 10, 1)
+    first = (nco.freq, nco.pending)
+    nco.steer(-3, 0, 1)
+    check("loop update", (first, (nco.freq, nco.pending)) == ((-(1 << 31), -2), (-(1 << 31) + 3, 2)),
+          str((first, (nco.freq, nco.pending))))
+
+
 def main():
     test_sequences()
     test_pss_correlation()
@@ -158,6 +171,7 @@ def main():
     test_peak_tracker()
     test_clean_ssb()
     test_frame()
+    test_nco()
     if failures:
         print("%d failed: %s" % (len(failures), ", ".join(failures)))
         return 1

@@ -3,7 +3,6 @@
 from dataclasses import dataclass
 
 FRAME = 768000
-HALF_FRAME = 384000
 SYMBOLS = 280
 SLOT = 38400
 PIN_DELAY = 3
@@ -61,11 +60,6 @@ class Nco:
     def steer(self, error, ki_shift, kp_shift):
         self.freq = sat32(self.freq - (error << ki_shift))
         self.pending = -(error >> kp_shift)
-
-
-def accepts(position, nid2, locked_nid2, due, expected):
-    """A peak steers the loop only from the locked N_ID2, in a due half frame, near X."""
-    return due and nid2 == locked_nid2 and abs(position - expected) <= 180
 
 
 # TDD switch
