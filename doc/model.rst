@@ -59,6 +59,10 @@ All commands run from the repository root and take a few seconds.
      - writes ``expected.txt``, ``peaks.txt`` and ``softbits.hex`` for a
        stream, with the settings read from a file such as a case's
        ``expected.txt``
+   * - ``python3 -m model.run_stream STREAM --settings FILE --trace DIR``
+     - writes the search samples, ``M_s`` and ``E`` of every search sample,
+       the weights and hypothesis metrics, and each symbol's combined
+       samples and FFT output as ``{I, Q}`` words, for debugging
    * - ``python3 -m model.sequences --dump DIR``
      - writes the ROM tables as ``$readmemh`` files
 

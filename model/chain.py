@@ -230,6 +230,7 @@ class Engine:
     sss_metrics: np.ndarray
     issb: int
     issb_metrics: np.ndarray
+    combined: dict
     spectra: dict
     soft_bits: np.ndarray
     words: list
@@ -328,10 +329,12 @@ def run_engine(stream, peak, settings):
     p0 = peak.p0
     weights, shift = combining_weights(stream, p0, peak.nid2)
     soft_bits = np.zeros(864, dtype=np.int64)
+    combined = {}
     spectra = {}
 
     # symbol 2: SSS, i_SSB, edges of the PBCH
-    x_re, x_im = fft256(*combine_symbol(stream, p0 + 2 * SYMBOL_STRIDE, weights))
+    combined[2] = combine_symbol(stream, p0 + 2 * SYMBOL_STRIDE, weights)
+    x_re, x_im = fft256(*combined[2])
     spectra[2] = (x_re, x_im)
     nid1, sss_metrics = sss_search(x_re, x_im, peak.nid2)
     nid = 3 * nid1 + peak.nid2
@@ -341,13 +344,14 @@ def run_engine(stream, peak, settings):
 
     # symbols 1 and 3
     for symbol in (1, 3):
-        x_re, x_im = fft256(*combine_symbol(stream, p0 + symbol * SYMBOL_STRIDE, weights))
+        combined[symbol] = combine_symbol(stream, p0 + symbol * SYMBOL_STRIDE, weights)
+        x_re, x_im = fft256(*combined[symbol])
         spectra[symbol] = (x_re, x_im)
         estimate = channel_estimate(x_re, x_im, nid, issb, symbol)
         equalize(x_re, x_im, estimate, nid, symbol, settings.soft_shift, soft_bits)
 
     return Engine(weights, shift, nid1, nid, int(sss_metrics[nid1]), sss_metrics,
-                  issb, issb_metrics, spectra, soft_bits, pack_soft_bits(soft_bits))
+                  issb, issb_metrics, combined, spectra, soft_bits, pack_soft_bits(soft_bits))
 
 
 def run(sample_i, sample_q, settings):
