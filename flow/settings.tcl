@@ -1,0 +1,149 @@
+# Layout settings, by stage
+
+# design and kit
+set top cerise_sync
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set kit_copy $::env(KIT_COPY)
+set out $::env(FLOW_OUT)
+set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+set dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
+
+proc read_libraries {} {
+    global platform cell_libs kit_copy sram_masters
+    read_lef $platform/lef/sky130_fd_sc_hd.tlef
+    read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+    foreach master $sram_masters {
+        read_lef $kit_copy/$master.lef
+    }
+    define_corners ss ff
+    read_liberty -corner ss $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
+    read_liberty -corner ff $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib
+    foreach master $sram_masters {
+        read_liberty -corner ss $kit_copy/$master.lib
+        read_liberty -corner ff $kit_copy/$master.lib
+    }
+}
+
+proc read_constraints {} {
+    global platform dont_use
+    read_sdc $::env(SDC_FUNC)
+    source $platform/setRC.tcl
+    set_dont_use $dont_use
+}
+
+# floorplan
+set utilization 0.48
+set aspect_limit 1.5
+set core_margin 30.0
+set site unithd
+set row_height 2.72
+set port0_channel 60.0
+set port1_gap 20.0
+set macro_halo 5.0
+# Router grid of 15 met2 tracks. A macro edge 0.8 um past a grid line leaves
+# the channel mouths their capacity.
+set route_grid 6.9
+set route_grid_offset 0.8
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+
+# placement regions
+# Each SRAM read is captured by a register at its dout0 pin, which allows about
+# 80 um of wire. Registers of four neighbouring bits share one region.
+set capture_bits_per_region 4
+set capture_region_margin 10.0
+set capture_region_depth 30.0
+set butterfly_registers {u_fft.a[* u_fft.w[*}
+set nco_registers {u_tracker.phase[*}
+set butterfly_bound_depth 150.0
+set nco_bound_size 120.0
+
+# power grid
+set supply_power VPWR
+set supply_ground VGND
+set rail_width 0.48
+set strap4_width 1.6
+set strap4_pitch 27.14
+set strap4_offset 6.785
+set strap5_width 1.6
+set strap5_pitch 27.2
+set strap5_offset 13.6
+set ring_width 5.0
+set ring_spacing 2.0
+set ring_offset 4.0
+set grid_halo 2.0
+
+# routing layers
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# scan
+# Chains 0 to 12 are on core_clk, 13 and 14 on cfg_clk and 15 on rx_clk.
+set scan_chains {core_clk 13 cfg_clk 2 rx_clk 1}
+set scan_enable scan_en
+
+# clock domain of a flop
+# The clock pin is followed back through clock gates and buffers to its port.
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        if {$net eq "NULL"} { return "" }
+        foreach term [$net getBTerms] {
+            if {[$term getIoType] eq "INPUT"} { return [$term getName] }
+        }
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver [$term getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set source [$driver findITerm CLK]
+        if {$source eq "NULL"} { set source [$driver findITerm A] }
+        if {$source eq "NULL"} { return "" }
+        set net [$source getNet]
+    }
+    return ""
+}
+
+# synchronizer first stages
+# A flop whose D comes straight from a port, a tie cell or a flop of another
+# domain is the first stage of a synchronizer, and no chain may end on one.
+proc first_stage {inst clock_of} {
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} { return 1 }
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} continue
+        set driver [$term getInst]
+        if {[string match *conb* [[$driver getMaster] getName]]} { return 1 }
+        if {[dict exists $clock_of $driver] && [dict get $clock_of $driver] ne [dict get $clock_of $inst]} { return 1 }
+    }
+    return 0
+}
+
+# global placement
+set place_density 0.60
+
+# Worst and total negative setup slack of each clock's endpoints, in one line
+# for the run table.
+proc report_clock_slack {stage} {
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        with_output_to_variable text {
+            report_checks -path_delay max -path_group $name -group_path_count 100000 -format end -slack_max 0.0 -digits 3
+        }
+        set total 0.0
+        foreach line [split $text \n] {
+            if {[lindex $line end] eq "(VIOLATED)"} { set total [expr {$total + [lindex $line end-1]}] }
+        }
+        with_output_to_variable worst {
+            report_checks -path_delay max -path_group $name -format end -digits 3
+        }
+        set wns "met"
+        foreach line [split $worst \n] {
+            if {[lindex $line end] in {(MET) (VIOLATED)}} { set wns [lindex $line end-1] }
+        }
+        puts [format "%s: %-8s WNS %s ns, TNS %.3f ns" $stage $name $wns $total]
+    }
+}

@@ -1,0 +1,90 @@
+include = "signoff/cerise_sync.limits.toml"
+design = "design.json"
+
+# cfg_clk is core_clk divided by two outside the block, rising edges aligned
+related_clocks = [["core_clk", "cfg_clk"]]
+
+[files]
+synth = "build/flow/synth/cerise_sync.v"
+def = "build/flow/final.def"
+gds = "build/flow/cerise_sync.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAMs by the run-time copies of their views
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = { typical = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lib", slow = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lib", fast = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lib" }
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib = { typical = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lib", slow = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lib", fast = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lib" }
+
+# every port: a buffer outside and 10 fF of load
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# scan ports idle in functional mode at 40% of their chain's period
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.5, 5.2]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 5.2]
+
+# the tester's budget in shift mode
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [1.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.macro_pin]]
+name = ["u_ring.u_bank*.u_sram/addr0*", "u_ring.u_bank*.u_sram/addr1*", "u_ring.u_bank*.u_sram/wmask0*",
+        "u_fft.u_buf*.u_sram/addr0*", "u_fft.u_buf*.u_sram/addr1*", "u_fft.u_buf*.u_sram/wmask0*",
+        "u_pbch.u_softbits.u_sram/addr0*", "u_pbch.u_softbits.u_sram/addr1*", "u_pbch.u_softbits.u_sram/wmask0*"]
+reason = "the macros' Liberty limits address and mask slew to 0.04 ns, which no cell meets; the SDC's 0.75 ns holds there"
+
+
+# the sample FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.*wr*gray*", "u_ingress.*rd*gray*"]
+reason = "Gray-coded FIFO pointers into two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.*mem*"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n", "rx_rst_n"]
+modes = ["func"]
+reason = "each reset port enters its domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n", "rx_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester drives each reset from its port"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
