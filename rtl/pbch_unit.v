@@ -236,13 +236,15 @@ module pbch_unit (
         end
     end
 
-    // Channel estimate H = X conj(rt), rt = (1 - 2c(2m)) + j(1 - 2c(2m+1))
-    wire [16:0] x_re_wide = {x_re[15], x_re};
-    wire [16:0] x_im_wide = {x_im[15], x_im};
-    wire [16:0] re_by_real = gold_bits[0] ? -x_re_wide : x_re_wide;
-    wire [16:0] im_by_real = gold_bits[0] ? -x_im_wide : x_im_wide;
-    wire [16:0] re_by_imag = gold_bits[1] ? -x_re_wide : x_re_wide;
-    wire [16:0] im_by_imag = gold_bits[1] ? -x_im_wide : x_im_wide;
+    // Channel estimate H = X conj(rt), rt = (1 - 2c(2m)) + j(1 - 2c(2m+1)).
+    // With s = XI + XQ and d = XI - XQ, H is (s, -d), (d, s), (-d, -s) or
+    // (-s, d) for the bit pairs 00, 01, 10 and 11 of c(2m), c(2m+1).
+    wire [16:0] x_sum = {x_re[15], x_re} + {x_im[15], x_im};
+    wire [16:0] x_difference = {x_re[15], x_re} - {x_im[15], x_im};
+    wire [16:0] h_re_magnitude = (gold_bits[0] == gold_bits[1]) ? x_sum : x_difference;
+    wire [16:0] h_im_magnitude = (gold_bits[0] == gold_bits[1]) ? x_difference : x_sum;
+    wire [16:0] h_re_next = gold_bits[0] ? -h_re_magnitude : h_re_magnitude;
+    wire [16:0] h_im_next = gold_bits[1] ? h_im_magnitude : -h_im_magnitude;
 
     reg  [16:0] h_re;
     reg  [16:0] h_im;
@@ -252,8 +254,8 @@ module pbch_unit (
 
     always @(posedge clk) begin
         if (x_dmrs) begin
-            h_re <= re_by_real + im_by_imag;
-            h_im <= im_by_real - re_by_imag;
+            h_re <= h_re_next;
+            h_im <= h_im_next;
         end
     end
 
@@ -443,7 +445,8 @@ module pbch_unit (
     );
 
     // Read data leaves the macro after the falling edge, so it goes straight
-    // into sb_rd_data with no logic in front.
+    // into sb_rd_data every cycle with no enable in front. The word is valid
+    // in the cycle of sb_rd_ack.
     always @(posedge clk) begin
         if (rst) begin
             read_capture <= 1'b0;
@@ -455,9 +458,7 @@ module pbch_unit (
     end
 
     always @(posedge clk) begin
-        if (read_capture) begin
-            sb_rd_data <= sram_rdata;
-        end
+        sb_rd_data <= sram_rdata;
     end
 
 endmodule
