@@ -96,7 +96,9 @@ command bit acts only if its byte is strobed. It accepts a read when no read
 response is pending and answers on R in the next cycle, except in the
 soft-bit window, whose data comes through the core domain a few cycles later.
 Unmapped addresses read 0 and ignore writes, with OKAY. Address bits 1:0 are
-ignored.
+ignored. The ready outputs are registered: AWREADY and WREADY rise in the
+cycle after the slave sees AWVALID and WVALID both high, and ARREADY in the
+cycle after it sees ARVALID.
 
 A read and a write accepted in the same cycle are independent: the read
 returns the value from before the write. While the cfg domain is in reset
@@ -281,7 +283,8 @@ written and always reads 0. Counters saturate at their all-ones value.
      - RO
      - 0
      - [19:0] frame count during the core cycle that ends at the cfg_clk edge
-       where the read address is accepted, [28:20] symbol index
+       where the read address is accepted, [28:20] symbol index (one cycle
+       behind the count at a symbol boundary)
    * - 0x08C
      - DROP_COUNT
      - RO, write clears
@@ -307,7 +310,7 @@ written and always reads 0. Counters saturate at their all-ones value.
      - RO
      - 
      - soft bits ``4w`` to ``4w + 3``, one signed byte each; addresses
-       0xB60 to 0xBFC read 0
+       0xB60 to 0xBFC read 0 like unmapped ones
 
 Where requests meet
 -------------------
@@ -327,8 +330,8 @@ Where requests meet
      - returns the held soft bits of the last run
    * - pattern or truth-table write while that symbol's event fires
      - the value used is the one held one core cycle after the event; a write
-       whose B response has completed before the event is always used, a
-       later one never, and one in between may go either way
+       whose B response has completed before the event is always used, one
+       accepted after that cycle never, and one in between may go either way
    * - peak while the engine is busy
      - counted in PEAK_COUNT[31:16], ignored
    * - peak while the soft-bit buffer is held
@@ -342,6 +345,9 @@ Where requests meet
      - LOCK takes effect and the loss or update of that cycle is discarded
    * - NCO_FREQ write acting in the same core cycle as a steering update
      - firmware's word is loaded and the update of that cycle is discarded
+   * - DROP_COUNT or SEARCH_CYCLES write acting in the same core cycle as an
+       update of that counter
+     - the counter clears and then takes the update
    * - SOFTBIT_RELEASE acting in the same core cycle as a peak that would
        start the engine
      - the release is seen first and the peak starts the engine

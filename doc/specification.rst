@@ -301,7 +301,8 @@ peak of a half frame steers, so an echo cannot pull the loop twice. Its error
 
 ``freq = sat32(freq - (e << KI_SHIFT))`` and ``pending = -(e >> KP_SHIFT)``
 
-Every other peak is counted in OTHER_PEAKS and never steers the loop. When
+Every other peak that arrives while locked is counted in OTHER_PEAKS and
+never steers the loop. When
 the frame count crosses ``X + 16384`` in a due half frame that had no
 steering peak, the miss count rises. A half frame counts only if its window
 start ``X - 180`` was crossed while locked and after the alignment walk, so a
