@@ -19,9 +19,7 @@ module antenna_combiner (
 );
 
     reg  [31:0] capture;
-    reg  [3:0]  phase;
-    reg  [3:0]  operand_phase;
-    reg  [3:0]  product_phase;
+    reg  [5:0]  step;
     reg  [7:0]  weight;
     reg  [7:0]  operand_a;
     reg  [7:0]  operand_b;
@@ -35,18 +33,18 @@ module antenna_combiner (
     wire [7:0] r1_i = capture[31:24];
     wire [7:0] r1_q = capture[23:16];
 
-    // Phase sequence
+    // Phase p selects its operands in step p, multiplies in step p + 1 and
+    // accumulates in step p + 2.
     always @(posedge clk) begin
         if (rst) begin
-            phase <= 4'd0;
-            operand_phase <= 4'd0;
-            product_phase <= 4'd0;
+            step <= 6'd0;
         end else begin
-            phase <= {phase[2:0], sample_valid};
-            operand_phase <= phase;
-            product_phase <= operand_phase;
+            step <= {step[4:0], sample_valid};
         end
     end
+
+    wire [3:1] phase = step[3:1];
+    wire [3:0] product_phase = step[5:2];
 
     always @(posedge clk) begin
         if (sample_valid) begin

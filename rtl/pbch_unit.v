@@ -39,7 +39,7 @@ module pbch_unit (
     reg  [1:0]  symbol_held;
     reg  [2:0]  hypothesis;
     reg  [10:0] scaled_id;
-    reg  [21:0] best_c_init;
+    reg  [10:0] best_scaled_id;
     reg  [2:0]  best_issb;
     reg  [22:0] best_metric;
     reg  [6:0]  seek_count;
@@ -56,9 +56,10 @@ module pbch_unit (
     wire       returned = bin_valid && (state != IDLE);
 
     // c_init = 2^11 (i + 1)(N_ID div 4 + 1) + 2^6 (i + 1) + N_ID mod 4
-    wire [3:0]  hypothesis_next = {1'b0, hypothesis} + 4'd1;
-    wire [21:0] hypothesis_c_init = {scaled_id, 1'b0, hypothesis_next, 4'd0, nid[1:0]};
-    wire [21:0] c_init = detecting ? hypothesis_c_init : best_c_init;
+    wire [2:0]  sequence_issb = detecting ? hypothesis : best_issb;
+    wire [10:0] sequence_scaled_id = detecting ? scaled_id : best_scaled_id;
+    wire [3:0]  sequence_issb_next = {1'b0, sequence_issb} + 4'd1;
+    wire [21:0] c_init = {sequence_scaled_id, 1'b0, sequence_issb_next, 4'd0, nid[1:0]};
     wire [7:0]  id_step = nid[9:2] + 8'd1;
 
     // Symbol 2 carries the PBCH only on groups 0 to 11 and 48 to 59
@@ -293,34 +294,31 @@ module pbch_unit (
         if ((state == COMPARE) && ((hypothesis == 3'd0) || (hypothesis_metric > best_metric))) begin
             best_metric <= hypothesis_metric;
             best_issb <= hypothesis;
-            best_c_init <= hypothesis_c_init;
+            best_scaled_id <= scaled_id;
         end
     end
 
     // Equalization u = X conj(H) over four cycles:
     // XI HI + XQ HQ for the real part, then XQ HI - XI HQ for the imaginary part.
-    reg  [2:0]  select_phase;
-    reg  [3:0]  operand_phase;
-    reg  [3:0]  product_phase;
+    reg  [5:0]  data_step;
     reg  [15:0] operand_x;
     reg  [16:0] operand_h;
     reg  [32:0] product;
     reg  [33:0] soft_sum;
-    reg         soft_valid;
 
+    // Phase p selects its operands in step p - 1 (phase 0 with x_data),
+    // multiplies in step p and accumulates in step p + 1.
     always @(posedge clk) begin
         if (rst) begin
-            select_phase <= 3'd0;
-            operand_phase <= 4'd0;
-            product_phase <= 4'd0;
-            soft_valid <= 1'b0;
+            data_step <= 6'd0;
         end else begin
-            select_phase <= {select_phase[1:0], x_data};
-            operand_phase <= {select_phase[2:0], x_data};
-            product_phase <= operand_phase;
-            soft_valid <= product_phase[1] || product_phase[3];
+            data_step <= {data_step[4:0], x_data};
         end
     end
+
+    wire [2:0] select_phase = data_step[2:0];
+    wire [3:0] product_phase = data_step[4:1];
+    wire       soft_valid = data_step[3] || data_step[5];
 
     always @(posedge clk) begin
         if (x_data) begin
@@ -386,8 +384,7 @@ module pbch_unit (
         end
     end
 
-    assign pipeline_busy = x_dmrs || x_data || h_valid || (select_phase != 3'd0) || (operand_phase != 4'd0)
-                           || (product_phase != 4'd0) || soft_valid;
+    assign pipeline_busy = x_dmrs || x_data || h_valid || (data_step != 6'd0);
 
     // Soft-bit buffer port. An engine write takes the cycle and a waiting
     // firmware read goes in the next one.

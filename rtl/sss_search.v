@@ -221,6 +221,12 @@ module sss_search (
     genvar lane;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
+            reg  [11:0] low_re;
+            reg  [11:0] low_im;
+            reg  [10:0] high_re;
+            reg  [10:0] high_im;
+            reg         carry_re;
+            reg         carry_im;
             wire        negative = term_negative[lane];
             wire [11:0] low_re_term = term_re[11:0] ^ {12{negative}};
             wire [11:0] low_im_term = term_im[11:0] ^ {12{negative}};
@@ -230,12 +236,6 @@ module sss_search (
             wire [12:0] low_im_next = {1'b0, low_im} + {1'b0, low_im_term} + {12'd0, negative};
             wire [22:0] above_re = chain_re[23*(lane+1) +: 23];
             wire [22:0] above_im = chain_im[23*(lane+1) +: 23];
-            reg  [11:0] low_re;
-            reg  [11:0] low_im;
-            reg  [10:0] high_re;
-            reg  [10:0] high_im;
-            reg         carry_re;
-            reg         carry_im;
 
             always @(posedge clk) begin
                 if (shifting) begin
