@@ -197,12 +197,13 @@ a ring overrun and raises SSB_OVERRUN.
 
 The deadlines count from the write of ring index ``P0``. Symbol 2's last
 sample is written at about 8,050 cycles, and the FFT (2,104) and the SSS
-search (21 passes of 127 bins) end near 12,800. The eight ``i_SSB``
-hypotheses run in parallel, with the Gold sequence's 1,600-step run-in
-shared or skipped by its linear jump, so symbol 1's read starts near 16,500
-cycles. It must start before index ``P0 + 2322`` is written (23,220 cycles),
-and symbol 3's before ``P0 + 2870`` (28,700). A run ends about 300 us after
-the PSS starts.
+search (21 passes of 127 bins, 3,150 cycles with ranking) end near 13,300.
+The eight ``i_SSB`` hypotheses then run one after another, each entering the
+Gold sequence through its linear 1,600-step jump rather than a run-in, which
+takes about 760 cycles. Symbol 1's read starts near 14,500 cycles. It must
+start before index ``P0 + 2322`` is written (23,220 cycles), and symbol 3's
+before ``P0 + 2870`` (28,700). A run ends about 23,000 cycles (300 us) after
+``P0`` is written.
 
 FFT
 ~~~
