@@ -183,8 +183,10 @@ in them, working concrete cycle-level cases.
        ``P0``, past its overwrite at 23,220, so every run ends in
        SSB_OVERRUN. The stated run time checked the wrong deadline.
      - high
-     - Hypotheses in parallel with a shared or skipped run-in; deadlines for
-       the start of symbol 1's and symbol 3's reads stated.
+     - Each hypothesis enters the Gold sequence through its linear 1,600-step
+       jump, so all eight take about 760 cycles and symbol 1's read starts
+       near 14,500 cycles; deadlines for symbol 1's and symbol 3's reads
+       stated.
      - ``workload`` (soft bits, DROP_COUNT overruns 0)
    * - R3-3
      - With a short PEAK_WINDOW a direct path and an echo 6 samples later are
