@@ -39,7 +39,7 @@ module frame_tracker (
     output reg  [19:0] prev_count,
     output reg  [19:0] raw_count,
     output reg  [8:0]  symbol,
-    output reg  [19:0] next_boundary,
+    output wire [19:0] next_boundary,
     output wire        event_enable,
 
     // status
@@ -55,12 +55,13 @@ module frame_tracker (
     localparam [19:0] FRAME_LENGTH = 20'd768000;
     localparam [19:0] HALF_FRAME = 20'd384000;
     localparam [19:0] LAST_COUNT = 20'd767999;
-    localparam [19:0] FIRST_BOUNDARY = 20'd2780;
+    localparam [17:0] FIRST_QUARTER = 18'd695;
     localparam [19:0] MISS_DELAY = 20'd16384;
 
     reg [31:0] phase;
     reg [8:0]  pending;
     reg [3:0]  symbol_in_slot;
+    reg [17:0] boundary_quarter;
     reg [4:0]  half_index;
     reg [3:0]  misses;
     reg        burst_steered;
@@ -86,9 +87,9 @@ module frame_tracker (
     wire [19:0] wrapped_plus1 = at_last ? 20'd0 : count_plus1;
     wire [19:0] wrapped_plus2 = at_last ? 20'd1 : (at_second_last ? 20'd0 : count_plus2);
 
-    // Lock target
+    // Lock target, the nominal step of one plus the offset
     wire [19:0] offset = (frame_offset > LAST_COUNT) ? 20'd0 : frame_offset;
-    wire [20:0] offset_sum = {1'b0, frame_pos} + {1'b0, offset};
+    wire [20:0] offset_sum = {1'b0, frame_pos} + {1'b0, offset} + 21'd1;
     wire [20:0] offset_wrapped = offset_sum - {1'b0, FRAME_LENGTH};
     wire [19:0] lock_target = offset_wrapped[20] ? offset_sum[19:0] : offset_wrapped[19:0];
     wire lock_target_half = (lock_target >= HALF_FRAME);
@@ -128,29 +129,30 @@ module frame_tracker (
     wire symbol_advance = aligning ? (walk_behind & ~frame_wrapped) : boundary_crossed;
     wire walk_restart = aligning & frame_wrapped;
     wire walk_done = aligning & ~walk_behind;
-    wire [19:0] symbol_length = (symbol_in_slot == 4'd13) ? 20'd2780 : 20'd2740;
+    // Every boundary is a multiple of four, so only its upper bits are held.
+    wire [17:0] quarter_length = (symbol_in_slot == 4'd13) ? 18'd695 : 18'd685;
 
     always @(posedge clk) begin
         if (rst) begin
             symbol <= 9'd0;
             symbol_in_slot <= 4'd0;
-            next_boundary <= FIRST_BOUNDARY;
+            boundary_quarter <= FIRST_QUARTER;
             aligning <= 1'b0;
         end else if (lock_now | walk_restart) begin
             symbol <= 9'd0;
             symbol_in_slot <= 4'd0;
-            next_boundary <= FIRST_BOUNDARY;
+            boundary_quarter <= FIRST_QUARTER;
             aligning <= lock_now;
         end else begin
             if (symbol_advance) begin
                 if (symbol == 9'd279) begin
                     symbol <= 9'd0;
                     symbol_in_slot <= 4'd0;
-                    next_boundary <= FIRST_BOUNDARY;
+                    boundary_quarter <= FIRST_QUARTER;
                 end else begin
                     symbol <= symbol + 9'd1;
                     symbol_in_slot <= (symbol_in_slot == 4'd13) ? 4'd0 : symbol_in_slot + 4'd1;
-                    next_boundary <= next_boundary + symbol_length;
+                    boundary_quarter <= boundary_quarter + quarter_length;
                 end
             end
             if (walk_done) begin
@@ -159,6 +161,7 @@ module frame_tracker (
         end
     end
 
+    assign next_boundary = {boundary_quarter, 2'b00};
     assign event_enable = locked & ~aligning;
 
     // Half-frame index and burst schedule
