@@ -17,14 +17,14 @@ module axi_regs (
     input  wire [3:0]   s_axi_wstrb,
     input  wire         s_axi_wvalid,
     output wire         s_axi_wready,
-    output reg  [1:0]   s_axi_bresp,
+    output wire [1:0]   s_axi_bresp,
     output reg          s_axi_bvalid,
     input  wire         s_axi_bready,
     input  wire [11:0]  s_axi_araddr,
     input  wire         s_axi_arvalid,
     output wire         s_axi_arready,
     output reg  [31:0]  s_axi_rdata,
-    output reg  [1:0]   s_axi_rresp,
+    output wire [1:0]   s_axi_rresp,
     output reg          s_axi_rvalid,
     input  wire         s_axi_rready,
     output reg          irq,
@@ -96,8 +96,6 @@ module axi_regs (
     output reg          cfg_in_reset
 );
 
-    localparam [1:0]  OKAY = 2'b00;
-    localparam [1:0]  SLVERR = 2'b10;
     localparam [11:0] LEAD_MAX = 12'd2700;
 
     localparam [9:0] ADDR_ID = 10'h000;
@@ -142,12 +140,18 @@ module axi_regs (
     reg        write_ready;
     reg        read_ready;
     reg        softbit_wait;
+    reg        write_error;
+    reg        read_error;
     integer    i;
 
     // Handshakes
     assign s_axi_awready = write_ready & ~cfg_rst;
     assign s_axi_wready = write_ready & ~cfg_rst;
     assign s_axi_arready = read_ready & ~cfg_rst;
+
+    // Responses are OKAY or SLVERR
+    assign s_axi_bresp = {write_error, 1'b0};
+    assign s_axi_rresp = {read_error, 1'b0};
 
     wire write_accept = s_axi_awvalid & s_axi_wvalid & write_ready;
     wire read_accept = s_axi_arvalid & read_ready;
@@ -239,12 +243,12 @@ module axi_regs (
         if (cfg_rst) begin
             write_ready <= 1'b0;
             s_axi_bvalid <= 1'b0;
-            s_axi_bresp <= OKAY;
+            write_error <= 1'b0;
         end else begin
             write_ready <= ~write_ready & s_axi_awvalid & s_axi_wvalid & ~s_axi_bvalid;
             if (write_accept) begin
                 s_axi_bvalid <= 1'b1;
-                s_axi_bresp <= (core_write & core_in_reset) ? SLVERR : OKAY;
+                write_error <= core_write & core_in_reset;
             end else if (s_axi_bready) begin
                 s_axi_bvalid <= 1'b0;
             end
@@ -372,32 +376,32 @@ module axi_regs (
             read_ready <= 1'b0;
             softbit_wait <= 1'b0;
             s_axi_rvalid <= 1'b0;
-            s_axi_rresp <= OKAY;
+            read_error <= 1'b0;
             s_axi_rdata <= 32'd0;
         end else begin
             read_ready <= ~read_ready & s_axi_arvalid & ~s_axi_rvalid & ~softbit_wait;
             if (read_accept) begin
                 if (softbit_read & core_in_reset) begin
                     s_axi_rvalid <= 1'b1;
-                    s_axi_rresp <= SLVERR;
+                    read_error <= 1'b1;
                     s_axi_rdata <= 32'd0;
                 end else if (softbit_read) begin
                     softbit_wait <= 1'b1;
                 end else begin
                     s_axi_rvalid <= 1'b1;
-                    s_axi_rresp <= OKAY;
+                    read_error <= 1'b0;
                     s_axi_rdata <= read_value;
                 end
             end else if (softbit_wait) begin
                 if (core_in_reset) begin
                     softbit_wait <= 1'b0;
                     s_axi_rvalid <= 1'b1;
-                    s_axi_rresp <= SLVERR;
+                    read_error <= 1'b1;
                     s_axi_rdata <= 32'd0;
                 end else if (softbit_done) begin
                     softbit_wait <= 1'b0;
                     s_axi_rvalid <= 1'b1;
-                    s_axi_rresp <= OKAY;
+                    read_error <= 1'b0;
                     s_axi_rdata <= softbit_data;
                 end
             end else if (s_axi_rready) begin
