@@ -283,10 +283,11 @@ cycles with no NCO carry. The accumulate-and-correct step closes in one cycle.
 The tracker has two states. While searching it only reports peaks and
 ``fe_ctrl`` shows SAFE_STATE. Firmware decodes the PBCH of one beam and then
 writes FRAME_OFFSET, LOCK_CFG and EXPECTED_POS and issues the lock command.
-In the lock cycle the frame count becomes ``(f + FRAME_OFFSET) mod 768000``,
-the half-frame index becomes LOCK_CFG's index plus one when the new count is
-384,000 or more, the phase accumulator and the pending correction clear and
-the miss count clears. LOCK_CFG therefore gives the index of the first half
+In the lock cycle the frame count becomes
+``(f + 1 + FRAME_OFFSET) mod 768000``, so an offset of 0 leaves it
+undisturbed. In the same cycle the half-frame index becomes LOCK_CFG's
+index plus one when the new count is 384,000 or more, the phase accumulator
+and the pending correction clear and the miss count clears. LOCK_CFG therefore gives the index of the first half
 of the frame, and firmware need not know the exact cycle in which the command
 acts. The half-frame index advances at every crossing of 0 and 384,000, also
 during the alignment walk.
