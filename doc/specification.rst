@@ -287,9 +287,9 @@ In the lock cycle the frame count becomes
 ``(f + 1 + FRAME_OFFSET) mod 768000``, so an offset of 0 leaves it
 undisturbed. In the same cycle the half-frame index becomes LOCK_CFG's
 index plus one when the new count is 384,000 or more, the phase accumulator
-and the pending correction clear and the miss count clears. LOCK_CFG therefore gives the index of the first half
-of the frame, and firmware need not know the exact cycle in which the command
-acts. The half-frame index advances at every crossing of 0 and 384,000, also
+and the pending correction clear and the miss count clears. LOCK_CFG
+therefore gives the index of the first half of the frame, and firmware need
+not know the exact cycle in which the command acts. The half-frame index advances at every crossing of 0 and 384,000, also
 during the alignment walk.
 
 Once locked, a burst is due in half frame ``h`` when ``h mod P`` equals the
