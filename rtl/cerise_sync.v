@@ -51,14 +51,18 @@ module cerise_sync #(
     wire core_rst_n_sync;
     wire cfg_rst_n_sync;
 
-    reset_sync u_core_rst_sync (
+    reset_sync #(
+        .SYNC_ASSERT (1)
+    ) u_core_rst_sync (
         .clk       (core_clk),
         .rst_n_in  (core_rst_n),
         .test_mode (test_mode),
         .rst_n_out (core_rst_n_sync)
     );
 
-    reset_sync u_cfg_rst_sync (
+    reset_sync #(
+        .SYNC_ASSERT (1)
+    ) u_cfg_rst_sync (
         .clk       (cfg_clk),
         .rst_n_in  (cfg_rst_n),
         .test_mode (test_mode),
