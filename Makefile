@@ -125,6 +125,7 @@ ci-flow: $(BUILD)/placed.def
 # layout picture of the placed design
 PICTURE ?= runs/placed.png
 picture: $(BUILD)/detailed.def
+	@mkdir -p $(dir $(PICTURE))
 	PICTURE_DEF=$(BUILD)/detailed.def PICTURE_PNG=$(PICTURE) QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit scripts/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 $(BUILD)/detailed.def: $(BUILD)/detailed.odb

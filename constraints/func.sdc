@@ -3,8 +3,10 @@
 # clocks
 create_clock -name core_clk -period 13.0208 -waveform {0 6.5104} [get_ports core_clk]
 # cfg_clk is core_clk divided by two outside the block, rising edges aligned,
-# so paths between the two are timed as ordinary 2:1 paths.
-create_clock -name cfg_clk -period 26.0417 -waveform {0 13.0208} [get_ports cfg_clk]
+# so paths between the two are timed as ordinary 2:1 paths. Its period is
+# written as exactly twice core_clk's (26.0416 ns, not the rounded 26.0417),
+# or the timer finds edges 0.1 ps apart and times the 2:1 paths in no time.
+create_clock -name cfg_clk -period 26.0416 -waveform {0 13.0208} [get_ports cfg_clk]
 create_clock -name rx_clk -period 32.5521 -waveform {0 16.2760} [get_ports rx_clk]
 
 set_clock_uncertainty -setup 0.4 [all_clocks]

@@ -79,9 +79,9 @@ for {set row $first_row} {$row < $first_row + 20} {incr row} {
     }
 }
 set core_x [expr {ceil($core_margin / 0.46) * 0.46}]
-set rows [expr {round($core_height / $row_height)}]
+set rows [expr {int(ceil($core_height / $row_height))}]
 set best_gap $route_grid
-foreach candidate [list $rows [expr {$rows + 1}] [expr {$rows + 2}] [expr {$rows - 1}] [expr {$rows - 2}]] {
+foreach candidate [list $rows [expr {$rows + 1}] [expr {$rows + 2}] [expr {$rows + 3}] [expr {$rows + 4}]] {
     set top_edge [expr {$core_y + $candidate * $row_height}]
     set gap [grid_gap [expr {$top_edge - $bank_height}]]
     if {$gap < $best_gap} {
@@ -271,14 +271,11 @@ foreach inst $srams {
 # butterfly and NCO bounds
 # The butterfly's operand registers stay over the two FFT buffers and the NCO
 # near the east pins, so that neither is spread thin across the band.
-proc matching_insts {patterns} {
+proc matching_insts {pattern} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$inst getName]]} {
-                lappend found $inst
-                break
-            }
+        if {[regexp $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+            lappend found $inst
         }
     }
     return $found
@@ -360,6 +357,30 @@ foreach net_name [list $supply_power $supply_ground] pin_name {vccd1 vssd1} {
             }
         }
     }
+}
+
+# met5 to the west and east ring
+# On one layer only the inner ring's net can reach the ring sides across the
+# rows of straps. Its straps are carried out to it, and the outer net is fed
+# from the north and south sides through met4.
+set inner_net [$block findNet $supply_power]
+set ring_inner [um [expr {$ring_offset + $ring_width / 2}]]
+set reach {}
+foreach wire [$inner_net getSWires] {
+    foreach shape [$wire getWires] {
+        if {[$shape isVia] || [$shape getTechLayer] ne $met5 || [$shape getWireShapeType] ne "STRIPE"} continue
+        if {[$shape getDX] <= [$shape getDY]} continue
+        if {[$shape xMin] - [$core_box xMin] < [um $strap5_pitch]} {
+            lappend reach [list [expr {[$core_box xMin] - $ring_inner}] [$shape yMin] [$shape xMin] [$shape yMax]]
+        }
+        if {[$core_box xMax] - [$shape xMax] < [um $strap5_pitch]} {
+            lappend reach [list [$shape xMax] [$shape yMin] [expr {[$core_box xMax] + $ring_inner}] [$shape yMax]]
+        }
+    }
+}
+set bridges [odb::dbSWire_create $inner_net ROUTED]
+foreach box $reach {
+    odb::dbSBox_create $bridges $met5 {*}$box STRIPE
 }
 
 # block supply pins on the ring

@@ -10,3 +10,4 @@ global_placement -timing_driven -density $place_density
 report_design_area
 
 write_db $out/global.odb
+write_def $out/global.def

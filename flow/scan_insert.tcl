@@ -64,3 +64,4 @@ puts $report $used
 close $report
 
 write_db $out/scan.odb
+write_def $out/scan.def

@@ -56,8 +56,8 @@ set pin_layer_vertical met2
 set capture_bits_per_region 4
 set capture_region_margin 10.0
 set capture_region_depth 30.0
-set butterfly_registers {u_fft.a[* u_fft.w[*}
-set nco_registers {u_tracker.phase[*}
+set butterfly_registers {^u_fft\.u_butterfly\.}
+set nco_registers {^u_tracker\.(phase|frame_pos|pending)}
 set butterfly_bound_depth 150.0
 set nco_bound_size 120.0
 

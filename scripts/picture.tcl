@@ -6,4 +6,11 @@ foreach lef [glob $::env(KIT_COPY)/*.lef] {
     read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -width 1600 $::env(PICTURE_PNG)
+
+# The supply wires would hide the cells, so this copy drops them.
+foreach net [[ord::get_db_block] getNets] {
+    foreach wire [$net getSWires] {
+        odb::dbSWire_destroy $wire
+    }
+}
+save_image -width 1200 $::env(PICTURE_PNG)

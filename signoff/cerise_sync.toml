@@ -62,12 +62,12 @@ reason = "the macros' Liberty limits address and mask slew to 0.04 ns, which no 
 # the sample FIFO
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingress.*wr*gray*", "u_ingress.*rd*gray*"]
-reason = "Gray-coded FIFO pointers into two-flop synchronizers"
+from = ["u_ingress.u_fifo.write_gray", "u_ingress.u_fifo.read_gray", "u_ingress.u_fifo.armed"]
+reason = "Gray-coded FIFO pointers and the write side's armed flag, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ingress.*mem*"]
+from = ["u_ingress.u_fifo.words"]
 reason = "FIFO words, read only behind the synchronized write pointer"
 
 # resets
