@@ -32,7 +32,7 @@ export RTL_FILES := $(RTL)
 
 SETTINGS := flow/settings.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
 
-.PHONY: all synth floorplan scan place_global scan_stitch place ci-flow early equiv check-floorplan \
+.PHONY: all synth floorplan scan place_global scan_stitch place cts ci-flow early equiv check-floorplan \
 	check-floorplan-catches kit picture clean FORCE
 .DELETE_ON_ERROR:
 
@@ -63,6 +63,7 @@ $(BUILD)/sums/scan.sum: $(BUILD)/floorplan.odb flow/scan_insert.tcl $(SETTINGS)
 $(BUILD)/sums/global.sum: $(BUILD)/scan.odb flow/place_global.tcl $(SETTINGS)
 $(BUILD)/sums/stitch.sum: $(BUILD)/global.odb flow/scan_stitch.tcl $(SETTINGS)
 $(BUILD)/sums/detail.sum: $(BUILD)/placed.odb flow/place_detail.tcl $(SETTINGS)
+$(BUILD)/sums/cts.sum: $(BUILD)/detailed.odb flow/cts.tcl $(SETTINGS)
 
 # stages
 synth: $(SYNTH_NETLIST)
@@ -91,6 +92,10 @@ $(BUILD)/placed.def $(BUILD)/placed.v: $(BUILD)/placed.odb
 place: $(BUILD)/detailed.odb
 $(BUILD)/detailed.odb: $(BUILD)/sums/detail.sum
 	$(call run_layout,flow/place_detail.tcl,$(BUILD)/logs/place_detail.log)
+
+cts: $(BUILD)/cts.odb
+$(BUILD)/cts.odb: $(BUILD)/sums/cts.sum
+	$(call run_layout,flow/cts.tcl,$(BUILD)/logs/cts.log)
 
 # checks of the placed design
 early: $(BUILD)/placed.def

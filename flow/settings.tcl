@@ -147,3 +147,11 @@ proc report_clock_slack {stage} {
         puts [format "%s: %-8s WNS %s ns, TNS %.3f ns" $stage $name $wns $total]
     }
 }
+
+# clock tree
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_max_skew 0.3
+set cfg_balance_cell sky130_fd_sc_hd__clkbuf_4
+set cfg_balance_tolerance 0.1
+set hold_margin 0.1
