@@ -16,6 +16,7 @@ SRAM_LEFS := $(foreach sram,$(SRAMS),$(KIT_COPY)/$(sram).lef)
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.v)
 
 include tools/tools.mk
+include mk/checks.mk
 
 export TOP THREADS FLOW_HOME PDK_ROOT
 export FLOW_OUT := $(BUILD)
@@ -32,7 +33,7 @@ export RTL_FILES := $(RTL)
 
 SETTINGS := flow/settings.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
 
-.PHONY: all synth floorplan scan place_global scan_stitch place cts ci-flow early equiv check-floorplan \
+.PHONY: all synth floorplan scan place_global scan_stitch place cts route_global ci-flow early equiv check-floorplan \
 	check-floorplan-catches kit picture clean FORCE
 .DELETE_ON_ERROR:
 
@@ -64,6 +65,7 @@ $(BUILD)/sums/global.sum: $(BUILD)/scan.odb flow/place_global.tcl $(SETTINGS)
 $(BUILD)/sums/stitch.sum: $(BUILD)/global.odb flow/scan_stitch.tcl $(SETTINGS)
 $(BUILD)/sums/detail.sum: $(BUILD)/placed.odb flow/place_detail.tcl $(SETTINGS)
 $(BUILD)/sums/cts.sum: $(BUILD)/detailed.odb flow/cts.tcl $(SETTINGS)
+$(BUILD)/sums/route_global.sum: $(BUILD)/cts.odb flow/route_global.tcl $(SETTINGS)
 
 # stages
 synth: $(SYNTH_NETLIST)
@@ -96,6 +98,10 @@ $(BUILD)/detailed.odb: $(BUILD)/sums/detail.sum
 cts: $(BUILD)/cts.odb
 $(BUILD)/cts.odb: $(BUILD)/sums/cts.sum
 	$(call run_layout,flow/cts.tcl,$(BUILD)/logs/cts.log)
+
+route_global: $(BUILD)/route_global.odb
+$(BUILD)/route_global.odb: $(BUILD)/sums/route_global.sum
+	$(call run_layout,flow/route_global.tcl,$(BUILD)/logs/route_global.log)
 
 # checks of the placed design
 early: $(BUILD)/placed.def
