@@ -388,3 +388,74 @@ Modes
 never cross a clock domain (13 on core_clk, 2 on cfg_clk, 1 on rx_clk), so no
 lockup latch is needed. Clock gates are ``sdlclkp`` cells with their test
 enable on ``scan_en``. No chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+Utilization is the area of standard cells, taps and macros over the core
+area, at the start of placement with the scan flops in. The first synthesis
+at LANES = 42 gave 40,262 cells. With scan flops and taps the cells take
+0.623 mm2 and the macros 1.710 mm2, so 48% gives a core of 4.860 mm2. We fix
+the core at 2,686.86 x 1,808.80 um (aspect 1.485) inside a die of 2,747.22 x
+1,890.48 um. The width is set by the south row of macros and the height by
+48%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - macros from the west, with orientation
+     - length (um)
+   * - north, top edge on the core edge
+     - ring bank 1 (MY), 60 um channel, ring bank 2 (R0), 20 um gap, ring
+       bank 3 (MY)
+     - 2,129.3
+   * - south, bottom edge on the core edge
+     - ring bank 0 (R180), 60 um channel, FFT buffer 0 (MX), 20 um gap, FFT
+       buffer 1 (R180), 60 um channel, soft-bit buffer (MX)
+     - 2,262.4
+
+Every macro faces its port-0 pins towards the band of logic between the rows
+(973 um tall) or into a 60 um channel that it shares with a neighbour, and
+its port-1 ties into a 20 um gap. The macro edges that face the band lie
+0.8 um above a multiple of 6.9 um, which keeps the router's met2 tracks free
+at the channel mouths. Soft blockages over the channels keep logic out of
+them, and a 5 um halo surrounds every macro. The band follows the data flow:
+FIFO and ingress at the west pins, the ring control between the ring banks,
+the delay line and lanes in the middle, the peak and frame trackers towards
+the east pins, and the FFT and PBCH logic over the three south-east buffers.
+
+Three kinds of placement region hold registers that the placer would spread
+at this density. The read-capture registers of every SRAM sit in strips
+along its port-0 edge, within 80 um of routing of their ``dout0`` pins
+(DR-9). The butterfly operands sit in a bound within 150 um of the FFT
+buffers, and the NCO registers in a 120 um bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - side
+     - place
+   * - ``sample_*``, ``rx_clk``, ``rx_rst_n``
+     - west
+     - 489 to 1,424 um, facing the ingress
+   * - ``s_axi_*``, ``irq``, ``cfg_clk``, ``cfg_rst_n``
+     - north
+     - 2,175 to 2,737 um, east of ring bank 3
+   * - ``fe_ctrl``
+     - east
+     - 489 to 1,424 um
+   * - ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_*``
+     - south
+     - 2,308 to 2,737 um, east of the soft-bit buffer
+
+The south row leaves the core edge free only east of the soft-bit buffer, so
+the core_clk root enters there rather than in the middle of the south edge.
+
+Signals route on met1 to met4. The grid has met1 followpins, met4 straps of
+1.6 um at a 27.14 um pitch over the band and channels, stopping at a halo
+around each macro, and met5 straps of 1.6 um at a 27.2 um pitch across the
+whole core, macros included. Via4 joins met5 to each macro's met4 supply
+rails, and a 5 um core ring on met5 carries the block's power pins on all
+four sides. Each SRAM counts 6 mW for the static drop.
