@@ -33,7 +33,7 @@ export RTL_FILES := $(RTL)
 
 SETTINGS := flow/settings.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
 
-.PHONY: all synth floorplan scan place_global scan_stitch place cts route_global ci-flow early equiv check-floorplan \
+.PHONY: all synth floorplan scan place_global scan_stitch place cts route_global route_detail ci-flow early equiv check-floorplan \
 	check-floorplan-catches kit picture clean FORCE
 .DELETE_ON_ERROR:
 
@@ -66,6 +66,7 @@ $(BUILD)/sums/stitch.sum: $(BUILD)/global.odb flow/scan_stitch.tcl $(SETTINGS)
 $(BUILD)/sums/detail.sum: $(BUILD)/placed.odb flow/place_detail.tcl $(SETTINGS)
 $(BUILD)/sums/cts.sum: $(BUILD)/detailed.odb flow/cts.tcl $(SETTINGS)
 $(BUILD)/sums/route_global.sum: $(BUILD)/cts.odb flow/route_global.tcl $(SETTINGS)
+$(BUILD)/sums/route_detail.sum: $(BUILD)/route_global.odb flow/route_detail.tcl $(SETTINGS)
 
 # stages
 synth: $(SYNTH_NETLIST)
@@ -102,6 +103,10 @@ $(BUILD)/cts.odb: $(BUILD)/sums/cts.sum
 route_global: $(BUILD)/route_global.odb
 $(BUILD)/route_global.odb: $(BUILD)/sums/route_global.sum
 	$(call run_layout,flow/route_global.tcl,$(BUILD)/logs/route_global.log)
+
+route_detail: $(BUILD)/route_detail.odb
+$(BUILD)/route_detail.odb: $(BUILD)/sums/route_detail.sum
+	$(call run_layout,flow/route_detail.tcl,$(BUILD)/logs/route_detail.log)
 
 # checks of the placed design
 early: $(BUILD)/placed.def

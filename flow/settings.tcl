@@ -123,7 +123,7 @@ proc first_stage {inst clock_of} {
 }
 
 # global placement
-set place_density 0.60
+set place_density 0.40
 
 # Worst and total negative setup slack of each clock's endpoints, in one line
 # for the run table.
@@ -155,3 +155,10 @@ set clock_max_skew 0.3
 set cfg_balance_cell sky130_fd_sc_hd__clkbuf_4
 set cfg_balance_tolerance 0.1
 set hold_margin 0.1
+
+# global routing
+# Lower layers give up more of their capacity to pins and vias. These shares
+# follow what flat sky130 blocks with SRAMs routed with.
+set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_margin 30

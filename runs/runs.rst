@@ -1,11 +1,13 @@
 Runs
 ====
 
-Every run is of the full RTL. Setup figures are at ss 1.60 V 100 C with ideal
-clocks and placement parasitics, and hold is the worst over ss and ff. The
+Every run is of the full RTL. Setup figures are at ss 1.60 V 100 C, and hold
+is the worst over ss and ff. Up to detailed placement the clocks are ideal and
+the wires estimated from placement; from run 4 on the figures are those of
+the last stage reached, with built clock trees and global-route wires. The
 SRAMs are timed with their typical model at every corner, so every figure that
-crosses a macro is an estimate. Nothing has been routed yet, so the DRC column
-is empty.
+crosses a macro is an estimate. Overflow counts the tracks over capacity after
+global routing.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +25,7 @@ is empty.
      - +0.52 / -4.42 / +16.24
      - -253.6
      - +0.085
-     - not recorded
+     - not routed
      - not routed
      - 2,382,271
    * - 2 (:doc:`first_placement`)
@@ -31,7 +33,7 @@ is empty.
      - +0.58 / -4.01 / +16.06
      - -253.4
      - +0.083
-     - not recorded
+     - not routed
      - not routed
      - 2,377,957
    * - 3 (:doc:`first_placement`)
@@ -39,9 +41,33 @@ is empty.
      - +0.94 / +5.44 / +15.90
      - 0.0
      - +0.085
-     - 0.093
+     - not routed
      - not routed
      - 2,381,762
+   * - 4 (:doc:`placement_density`)
+     - global route
+     - +0.25 / +5.37 / +16.16
+     - 0.0
+     - +0.084
+     - 204
+     - not routed
+     - 2,397,965
+   * - 5 (:doc:`placement_density`)
+     - global route
+     - +0.58 / +4.97 / +16.07
+     - 0.0
+     - +0.081
+     - 22
+     - not routed
+     - 2,406,359
+   * - 6 (:doc:`placement_density`)
+     - global route
+     - +0.55 / +5.23 / +15.79
+     - 0.0
+     - +0.080
+     - 1
+     - not routed
+     - 2,402,681
 
 Area is that of all cells and macros after detailed placement. The core is
 2,685.94 x 1,808.80 um (4.858 mm2) from run 3 on.

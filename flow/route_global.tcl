@@ -1,0 +1,25 @@
+# Global routing, antenna repair and timing on routed wires
+
+source flow/settings.tcl
+read_libraries
+read_db $out/cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+foreach {layer share} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
+global_route -congestion_report_file $out/congestion.rpt -verbose
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+check_antennas
+
+estimate_parasitics -global_routing
+report_clock_slack global_route
+report_worst_slack -min -digits 3
+report_design_area
+
+write_db $out/route_global.odb
+write_guides $out/route_global.guide
