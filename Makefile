@@ -33,8 +33,8 @@ export RTL_FILES := $(RTL)
 
 SETTINGS := flow/settings.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
 
-.PHONY: all synth floorplan scan place_global scan_stitch place cts route_global route_detail ci-flow early equiv check-floorplan \
-	check-floorplan-catches kit picture clean FORCE
+.PHONY: all synth floorplan scan place_global scan_stitch place cts route_global route_detail finish gds ci-flow early equiv check-floorplan \
+	check-floorplan-catches kit picture signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -67,6 +67,8 @@ $(BUILD)/sums/detail.sum: $(BUILD)/placed.odb flow/place_detail.tcl $(SETTINGS)
 $(BUILD)/sums/cts.sum: $(BUILD)/detailed.odb flow/cts.tcl $(SETTINGS)
 $(BUILD)/sums/route_global.sum: $(BUILD)/cts.odb flow/route_global.tcl $(SETTINGS)
 $(BUILD)/sums/route_detail.sum: $(BUILD)/route_global.odb flow/route_detail.tcl $(SETTINGS)
+$(BUILD)/sums/finish.sum: $(BUILD)/route_detail.odb flow/finish.tcl $(SETTINGS)
+$(BUILD)/sums/gds.sum: $(BUILD)/final.def scripts/merge_gds.py $(SRAM_LEFS)
 
 # stages
 synth: $(SYNTH_NETLIST)
@@ -108,6 +110,19 @@ route_detail: $(BUILD)/route_detail.odb
 $(BUILD)/route_detail.odb: $(BUILD)/sums/route_detail.sum
 	$(call run_layout,flow/route_detail.tcl,$(BUILD)/logs/route_detail.log)
 
+finish: $(BUILD)/final.odb
+$(BUILD)/final.odb: $(BUILD)/sums/finish.sum
+	$(call run_layout,flow/finish.tcl,$(BUILD)/logs/finish.log)
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb
+
+gds: $(BUILD)/$(TOP).gds
+$(BUILD)/$(TOP).gds: $(BUILD)/sums/gds.sum
+	klayout -zz -r scripts/merge_gds.py -rd tech=$(PLATFORM)/sky130hd.lyt \
+		-rd lefs="$(abspath $(PLATFORM)/lef/sky130_fd_sc_hd.tlef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS))" \
+		-rd routed_def=$(BUILD)/final.def -rd top=$(TOP) -rd out=$@ \
+		-rd gds="$(PLATFORM)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(SRAM_KIT)/gds/$(sram).gds)" \
+		> $(BUILD)/logs/gds.log 2>&1
+
 # checks of the placed design
 early: $(BUILD)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def
@@ -137,6 +152,10 @@ ci-flow: $(BUILD)/placed.def
 	$(MAKE) equiv
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-catches
+
+# the whole sign-off run on the finished layout
+signoff: $(BUILD)/$(TOP).gds $(BUILD)/final.def
+	signoff run $(SIGNOFF_CONFIG)
 
 # layout picture of the placed design
 PICTURE ?= runs/placed.png

@@ -162,3 +162,6 @@ set hold_margin 0.1
 set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
+
+# finish
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

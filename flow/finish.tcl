@@ -1,0 +1,23 @@
+# Fill, final database, netlist and parasitics
+
+source flow/settings.tcl
+read_libraries
+read_db $out/route_detail.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+filler_placement $fill_cells
+global_connect
+check_placement
+
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog $out/final.v
+
+# parasitics and timing at the slow corner
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing
+write_spef $out/final.spef
+report_clock_slack final
+report_worst_slack -min -digits 3
