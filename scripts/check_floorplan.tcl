@@ -60,6 +60,16 @@ foreach inst $srams {
     verdict "grid $name" [expr {[near $offset 0] || [near $offset $route_grid]}] "band edge at [format %.3f $band_edge] um"
     set gap [expr {$row eq "north" ? [um [expr {[$core yMax] - [$box yMax]}]] : [um [expr {[$box yMin] - [$core yMin]}]]}]
     verdict "flush $name" [expr {$gap < $row_height}] "[format %.2f $gap] um from the core edge"
+    set on_grid [expr {[$box xMin] % 5 == 0 && [$box yMin] % 5 == 0}]
+    set overlaps {}
+    foreach other $srams {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            lappend overlaps [$other getName]
+        }
+    }
+    verdict "legal $name" [expr {$on_grid && ![llength $overlaps]}] [expr {[llength $overlaps] ? "overlaps $overlaps" : $on_grid ? "on the 5 nm grid, no overlap" : "off the 5 nm grid"}]
     set halo [$inst getHalo]
     verdict "halo $name" [expr {$halo ne "NULL" && [um [$halo xMin]] >= $macro_halo - 0.001}] "[expr {$halo eq "NULL" ? "none" : [um [$halo xMin]]}] um"
 }
@@ -128,25 +138,54 @@ foreach {clock count} $scan_chains {
         incr chain_index
     }
 }
+# The next scan flop or port along a chain, through the buffers and inverter
+# pairs that repair may have put in.
+proc scan_successor {net} {
+    set nets [list $net]
+    for {set depth 0} {$depth < 24 && [llength $nets]} {incr depth} {
+        set further {}
+        foreach net $nets {
+            foreach term [$net getITerms] {
+                if {[[$term getMTerm] getName] eq "SCD"} { return [list flop [$term getInst]] }
+            }
+            foreach term [$net getBTerms] {
+                if {[string match scan_out* [$term getName]]} { return [list port $term] }
+            }
+            foreach term [$net getITerms] {
+                set cell [$term getInst]
+                if {[$term isInputSignal] && [regexp {__(buf_|bufbuf_|clkbuf_|dlygate|dlymetal|clkdlybuf|inv_|clkinv_)} [[$cell getMaster] getName]]} {
+                    foreach output [$cell getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend further [$output getNet] }
+                    }
+                }
+            }
+        }
+        set nets $further
+    }
+    return {}
+}
+
 set chain_faults {}
 dict for {index clock} $expected_chains {
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]
     set last ""
     set length 0
-    while {$net ne "NULL"} {
-        set next ""
-        foreach term [$net getITerms] {
-            if {[[$term getMTerm] getName] eq "SCD"} { set next [$term getInst] }
+    set end ""
+    while {1} {
+        set step [scan_successor $net]
+        if {![llength $step]} break
+        lassign $step kind object
+        if {$kind eq "port"} {
+            set end [$object getName]
+            break
         }
-        if {$next eq ""} break
-        if {[dict get $clock_of $next] ne $clock} { lappend chain_faults "chain $index reaches [dict get $clock_of $next]" }
-        set last $next
+        if {[dict get $clock_of $object] ne $clock} { lappend chain_faults "chain $index reaches [dict get $clock_of $object]" }
+        set last $object
         incr length
-        set net [[$next findITerm Q] getNet]
+        set net [[$object findITerm Q] getNet]
     }
-    set out [[$block findBTerm "scan_out\[$index\]"] getNet]
-    if {$last eq "" || [[$last findITerm Q] getNet] ne $out} {
-        lappend chain_faults "chain $index does not reach scan_out\[$index\]"
+    if {$end ne "scan_out\[$index\]"} {
+        lappend chain_faults "chain $index ends at [expr {$end eq "" ? "no port" : $end}]"
     } elseif {[first_stage $last $clock_of]} {
         lappend chain_faults "chain $index ends on a synchronizer's first stage"
     }
