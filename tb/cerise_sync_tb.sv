@@ -576,6 +576,8 @@ module cerise_sync_tb;
         void'($value$plusargs("seed=%d", seed));
         $display("RUN %s seed %0d core period %0.4f ns rx period %0.4f ns", test, seed, core_period_ns,
                  32.5521 / (1.0 + rx_ppm * 1.0e-6));
+        // after every helper's own start-up
+        #1;
         make_pss_waves(200.0);
         case (test)
             "workload":    run_workload();

@@ -435,8 +435,83 @@
         wait_cycles(20);
     endtask
 
+    // The model's settings and event list for four NCO words
+    int          model_freq [4];
+    int          model_start [4];
+    logic [31:0] model_truth;
+    logic [31:0] model_pattern [18];
+    int          model_events;
+    int          model_event [137][7];
+
+    task automatic load_nco_case();
+        int    file;
+        string line;
+        string key;
+        int    value;
+        int    fields [7];
+        file = $fopen("tests/cases/nco_wrap/settings.txt", "r");
+        while (file != 0 && !$feof(file)) begin
+            line = "";
+            void'($fgets(line, file));
+            if ($sscanf(line, "%s %d", key, value) == 2) begin
+                for (int i = 0; i < 8; i++) begin
+                    if (key == $sformatf("lead_%0d", i)) leads[i] = value;
+                end
+                for (int w = 0; w < 18; w++) begin
+                    if (key == $sformatf("pattern_%0d", w)) model_pattern[w] = value;
+                end
+                for (int e = 0; e < 4; e++) begin
+                    if (key == $sformatf("episode_%0d_freq", e)) model_freq[e] = value;
+                    if (key == $sformatf("episode_%0d_start", e)) model_start[e] = value;
+                end
+                if (key == "truth") model_truth = value;
+            end
+        end
+        if (file != 0) begin
+            $fclose(file);
+        end
+        model_events = 0;
+        file = $fopen("tests/cases/nco_wrap/events.txt", "r");
+        while (file != 0 && !$feof(file) && model_events < 137) begin
+            line = "";
+            void'($fgets(line, file));
+            if ($sscanf(line, "%d %d %d %d %d %d %d", fields[0], fields[1], fields[2], fields[3], fields[4],
+                        fields[5], fields[6]) == 7) begin
+                for (int f = 0; f < 7; f++) begin
+                    model_event[model_events][f] = fields[f];
+                end
+                model_events++;
+            end
+        end
+        if (file != 0) begin
+            $fclose(file);
+        end
+        for (int i = 0; i < 8; i++) begin
+            truths[i] = model_truth[4 * i +: 4];
+        end
+    endtask
+
+    // the switch settings of the model's case, to the block and the reference
+    task automatic program_model_switch();
+        for (int w = 0; w < 18; w++) begin
+            write_register(PATTERN + 12'(4 * w), model_pattern[w]);
+            for (int j = 0; j < 16; j++) begin
+                if (16 * w + j < 280) begin
+                    reference.pattern[16 * w + j] = model_pattern[w][2 * j +: 2];
+                end
+            end
+        end
+        for (int i = 0; i < 8; i++) begin
+            write_register(LEAD + 12'(4 * i), leads[i]);
+            reference.lead[i] = leads[i];
+            reference.truth[i] = truths[i];
+        end
+        write_register(TRUTH, model_truth);
+        write_register(SAFE_STATE, safe_value);
+        reference.safe_state = safe_value;
+    endtask
+
     task automatic run_nco_wrap();
-        logic [31:0] freqs [4] = '{32'h7FFFFFFF, 32'h80000001, 32'h40000000, 32'hC0000000};
         int          skips;
         int          repeats;
         int          skip_total;
@@ -447,13 +522,66 @@
         longint      edge1;
         int          count1;
         int          symbol1;
+        int          first;
+        int          matched;
+        int          listed;
 
         start_block();
-        program_switch(0);
+        load_nco_case();
+        check("nco_case", model_events > 100, $sformatf("%0d events in the model's list", model_events));
+
+        // the reference against the model's event list, with no block involved
+        for (int i = 0; i < 8; i++) begin
+            reference.lead[i] = leads[i];
+            reference.truth[i] = truths[i];
+        end
+        for (int w = 0; w < 18; w++) begin
+            for (int j = 0; j < 16; j++) begin
+                if (16 * w + j < 280) begin
+                    reference.pattern[16 * w + j] = model_pattern[w][2 * j +: 2];
+                end
+            end
+        end
+        for (int e = 0; e < 4; e++) begin
+            reference.replay(model_start[e], longint'(model_freq[e]), 12000);
+            matched = 0;
+            listed = 0;
+            first = -1;
+            for (int k = 0; k < model_events; k++) begin
+                if (model_event[k][0] == e) begin
+                    if (listed < reference.log_count
+                        && model_event[k][1] == reference.log_cycle[listed]
+                        && model_event[k][2] == reference.log_output[listed]
+                        && model_event[k][3] == reference.log_symbol[listed]
+                        && model_event[k][4] == reference.log_value[listed]
+                        && model_event[k][5] == reference.log_position[listed]
+                        && model_event[k][6] == reference.log_step[listed]) begin
+                        matched++;
+                    end else if (first < 0) begin
+                        first = k;
+                    end
+                    listed++;
+                end
+            end
+            check($sformatf("reference_against_model_%0d", e), matched == listed && listed == reference.log_count,
+                  (first < 0) ? $sformatf("word %0d: %0d events equal to the model's list", model_freq[e], matched)
+                              : $sformatf("word %0d: %0d of %0d equal, the reference has %0d, first difference at model line %0d",
+                                          model_freq[e], matched, listed, reference.log_count, first));
+        end
+
+        // the block through the wrap with the same settings and words
+        program_model_switch();
         skip_total = 0;
         repeat_total = 0;
-        for (int e = 0; e < 8; e++) begin
-            nco_episode($sformatf("nco_wrap_%0d", e), freqs[e % 4], FRAME - 4500 + 13 * e, skips, repeats);
+        // Where the steps fall at the wrap depends on the cycle the lock acts
+        // in, so episodes go on, each landing a little later, until both a
+        // skipped and a repeated count have met the wrap.
+        for (int e = 0; e < 16; e++) begin
+            if (e >= 8 && skip_total > 0 && repeat_total > 0) begin
+                break;
+            end
+            nco_episode($sformatf("nco_wrap_%0d", e), model_freq[e % 4], model_start[e % 4] + 13 * (e / 4), skips,
+                        repeats);
             skip_total += skips;
             repeat_total += repeats;
         end

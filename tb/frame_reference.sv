@@ -48,6 +48,17 @@ module frame_reference (
     logic [7:0] free_outputs;
     int         free_symbol;
 
+    // event log of a replay, to hold the reference against the model's list
+    localparam int LOG_LENGTH = 256;
+    bit         logging = 0;
+    int         log_count;
+    int         log_cycle [LOG_LENGTH];
+    int         log_output [LOG_LENGTH];
+    int         log_symbol [LOG_LENGTH];
+    int         log_value [LOG_LENGTH];
+    int         log_position [LOG_LENGTH];
+    int         log_step [LOG_LENGTH];
+
     // results, counted on hypothesis 0 of those alive
     int         events [8];
     int         step_counts [3];
@@ -279,6 +290,30 @@ module frame_reference (
         return (h < 0) ? -1 : count[h];
     endfunction
 
+    // Run the rule alone from a count and a clear phase accumulator, with
+    // cycle 0 the first step, and log every event
+    task automatic replay(input int start_count, input longint word, input int cycles);
+        freq = word;
+        hypotheses = 1;
+        alive[0] = 1;
+        phase[0] = 0;
+        count[0] = start_count;
+        expected[0] = safe_state;
+        for (int i = 0; i < outputs; i++) begin
+            next_symbol[0][i] = first_event_symbol(start_count, i);
+            due_edge[0][i] = -1;
+            due_free[0][i] = 0;
+        end
+        logging = 1;
+        log_count = 0;
+        for (int c = 0; c < cycles; c++) begin
+            evaluate(c + 1, 0);
+        end
+        logging = 0;
+        hypotheses = 0;
+        clear_counts();
+    endtask
+
     task automatic stop();
         tracking = 0;
     endtask
@@ -325,6 +360,15 @@ module frame_reference (
                     due_value[h][i] = pin_value(i, n);
                     due_free[h][i] = free_outputs[i] && (free_symbol == n % SYMBOLS);
                     next_symbol[h][i] = (n == SYMBOLS) ? 1 : n + 1;
+                    if (logging && h == first && log_count < LOG_LENGTH) begin
+                        log_cycle[log_count] = int'(edge_index - 1);
+                        log_output[log_count] = i;
+                        log_symbol[log_count] = n % SYMBOLS;
+                        log_value[log_count] = due_value[h][i];
+                        log_position[log_count] = previous;
+                        log_step[log_count] = step;
+                        log_count++;
+                    end
                     if (h == first) begin
                         events[i]++;
                         if (position >= FRAME - 2) begin

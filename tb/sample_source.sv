@@ -18,7 +18,7 @@ module sample_source #(
 
     // waveforms, one 48-bit word {ant0 I, ant0 Q, ant1 I, ant1 Q} a sample
     logic [47:0] wave [WAVES][WAVE_LENGTH];
-    int          wave_length [WAVES];
+    int          wave_length [WAVES] = '{default: 0};
 
     // placements in stream sample index
     int          place_wave [PLACEMENTS];
@@ -46,9 +46,6 @@ module sample_source #(
         silent = 0;
         samples = 0;
         cycle_in_sample = 0;
-        for (int w = 0; w < WAVES; w++) begin
-            wave_length[w] = 0;
-        end
     end
 
     // stream files as the model writes them, comments after //
