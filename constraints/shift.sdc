@@ -59,6 +59,18 @@ foreach {clock inputs outputs first last} $domain_ports {
     set_output_delay {*}$reference -min 0.0 $output_ports
 }
 
+# rx_clk and core_clk crossing
+# The FIFO's pointer synchronizers take the rx crossing on their D pins, which
+# shift mode does not use. The tester runs both clocks from one source, but
+# in function they have no relation, so the crossing keeps its functional
+# bound and the hold check into the first stage is dropped, as in func.sdc.
+set_max_delay 13.0 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
+set_max_delay 13.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
+set write_pointer_sync [get_pins -hierarchical u_ingress*u_wr*sync*stage1*/D]
+set read_pointer_sync [get_pins -hierarchical u_ingress*u_rd*sync*stage1*/D]
+set_false_path -hold -from [get_clocks rx_clk] -to $write_pointer_sync
+set_false_path -hold -from [get_clocks core_clk] -to $read_pointer_sync
+
 # design rules
 # The SRAMs' Liberty limits address and mask slew to 0.04 ns, which no cell
 # meets. The run-time copy of their view drops that limit, and this design-wide

@@ -10,8 +10,7 @@ set block [ord::get_db_block]
 
 # SRAM clock pins
 # The tree builder would give the macros a tree of their own, clocked ahead of
-# the flops. Their clock pins come off the net now and go onto the leaf that
-# clocks their own read-capture registers once the tree stands.
+# the flops. Their clock pins come off the net while the tree is built.
 set sram_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -31,16 +30,44 @@ foreach inst [$block getInsts] {
     }
 }
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
+# Each macro gets a buffer of its own beside its clk0 pin, driven from the net
+# above its capture registers' leaf. It stands level with that leaf, so the
+# macro is clocked with its registers, and the leaf keeps its own slew.
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+set sram_buffer_master [$db findMaster $sram_clock_buffer]
+set sram_nets [dict create]
 foreach entry $sram_clocks {
     lassign $entry term capture old
-    if {$capture ne ""} {
-        $term connect [[$capture findITerm CLK] getNet]
-    } else {
-        $term connect $old
+    set inst [$term getInst]
+    if {![dict exists $sram_nets $inst]} {
+        set source $old
+        if {$capture ne ""} {
+            set leaf [[$capture findITerm CLK] getNet]
+            foreach load [$leaf getITerms] {
+                if {[$load isOutputSignal]} { set source [[[$load getInst] findITerm A] getNet] }
+            }
+        }
+        regsub -all {[^A-Za-z0-9]+} "[$inst getName]_clock" _ name
+        set buffer [odb::dbInst_create $block $sram_buffer_master $name]
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm X] connect $net
+        set pin [[$inst findITerm clk0] getBBox]
+        set box [$inst getBBox]
+        set north [expr {[$box yMin] > ([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+        set y [expr {$north ? [$box yMin] - 10 * $dbu : [$box yMax] + 8 * $dbu}]
+        $buffer setLocation [$pin xMin] $y
+        $buffer setPlacementStatus PLACED
+        dict set sram_nets $inst $net
     }
+    $term connect [dict get $sram_nets $inst]
 }
+global_connect
 
 # Port budgets now count from each clock's mean arrival at its registers.
 set ::clock_tree_built 1

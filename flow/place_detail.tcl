@@ -12,6 +12,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 estimate_parasitics -placement
 report_clock_slack start
+buffer_ports -inputs -outputs
 repair_design
 detailed_placement
 estimate_parasitics -placement

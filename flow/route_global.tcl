@@ -16,6 +16,16 @@ global_route -congestion_report_file $out/congestion.rpt -verbose
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 check_antennas
 
+# Slew and capacitance repair on routed wire estimates, then the touched
+# nets are routed again.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
 estimate_parasitics -global_routing
 report_clock_slack global_route
 report_worst_slack -min -digits 3

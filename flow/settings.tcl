@@ -25,9 +25,13 @@ proc read_libraries {} {
     }
 }
 
+# The layout reads the functional constraints with scan_en and test_mode
+# free, so that repair buffers both nets and shift paths get hold repair.
+# Sign-off holds them in each mode by case analysis.
 proc read_constraints {} {
     global platform dont_use
     read_sdc $::env(SDC_FUNC)
+    unset_case_analysis [get_ports {scan_en test_mode}]
     source $platform/setRC.tcl
     set_dont_use $dont_use
 }
@@ -150,9 +154,14 @@ proc report_clock_slack {stage} {
 
 # clock tree
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# Large clusters and the strongest buffer keep core_clk's insertion delay
+# under the specification's 3.5 ns at ss across a band 2.7 mm wide.
+set clock_buffers {sky130_fd_sc_hd__clkbuf_16}
+set clock_cluster_size 40
+set clock_cluster_diameter 120
 set clock_max_skew 0.3
 set cfg_balance_cell sky130_fd_sc_hd__clkbuf_4
+set sram_clock_buffer sky130_fd_sc_hd__clkbuf_8
 set cfg_balance_tolerance 0.1
 set hold_margin 0.1
 
