@@ -290,17 +290,19 @@
         check("sample_drops", data == 0, $sformatf("DROP_COUNT %08h", data));
     endtask
 
+    // first symbols of the eight SSBs of a case C burst
+    int ssb_symbols [8] = '{2, 8, 16, 22, 30, 36, 44, 50};
+
     // 1. workload
     task automatic run_workload();
         logic [31:0] data;
         int          repeats;
-        longint      start;
         longint      spacing;
-        bit          seen;
-        int          landing;
         int          count;
+        int          offset;
+        int          x_target;
 
-        repeats = 3;
+        repeats = 4;
         void'($value$plusargs("repeats=%d", repeats));
         start_block();
         source.set_noise(0, seed);
@@ -311,8 +313,9 @@
         write_search_settings();
         write_register(CTRL, SEARCH_EN | ENGINE_EN);
 
-        // repeats of the case stream, each on an even ring offset
-        spacing = ((case_length + 4000) / 2) * 2;
+        // repeats of the case stream on even ring offsets, close enough to
+        // keep the engine busy about half the time
+        spacing = ((case_length + 1000) / 2) * 2;
         for (int r = 0; r < repeats; r++) begin
             source.place(CASE_STREAM, r * spacing, 16);
         end
@@ -322,12 +325,19 @@
             check_case_run($sformatf("workload_ssb%0d", r), r * spacing, r * spacing, r == 0);
             write_register(CTRL, SEARCH_EN | ENGINE_EN | SOFTBIT_RELEASE);
             if (r == 0) begin
-                // lock like firmware, then keep the switch checked through the rest
+                // Lock as firmware does after decoding the first SSB. Block
+                // i_SSB of case C starts in its symbol of the list below, the
+                // PSS's useful part one cyclic prefix later, and the peak
+                // 2,570 counts and the measured pipeline delay after that.
+                x_target = reference.boundary(ssb_symbols[case_issb]) + 180 + 2570 + measured_latency;
+                offset = offset_for(peak_position, x_target);
                 program_switch(1);
                 predict_count(40, count);
-                landing = quiet_landing(count + 5000);
-                lock_with_offset(offset_for(count, landing), (PERIOD_160MS << 4) | (31 << 8) | case_nid2,
-                                 SEARCH_EN | ENGINE_EN, 2000);
+                while (!quiet((count + offset) % FRAME, 20, 900)) begin
+                    wait_cycles(50);
+                    predict_count(40, count);
+                end
+                lock_with_offset(offset, (2 << 4) | case_nid2, SEARCH_EN | ENGINE_EN, x_target);
                 reference.begin_compare(core_edge + 1);
                 reference.latency_max = 0;
                 reference.latency_min = 1 << 30;
@@ -675,6 +685,7 @@
         longint      edge_index;
         longint      expected_freq;
         int          error_value;
+        int          landing;
         int          symbol;
 
         bursts = 2;
@@ -754,22 +765,23 @@
                 reference.begin_compare(core_edge + 1);
                 expected_freq -= longint'(error_value) <<< 10;
                 if (b == bursts) begin
-                    // The misses only need the count to pass X + 16384, so
-                    // the NCO word speeds the count to 1.5 per cycle. A lock
-                    // with no offset leaves the count in place and clears
-                    // the phase accumulator, which the reference needs.
+                    // The misses only need the count to pass X + 16384. A
+                    // new lock moves the count to just before the next X
+                    // and clears the phase accumulator, and the NCO word
+                    // then runs the count at 1.5 per cycle to the second.
                     read_register(NCO_FREQ, data);
                     check("beams_loop_word", longint'($signed(data)) == expected_freq,
                           $sformatf("NCO_FREQ %08h after the steering errors, expected %0d", data, expected_freq));
                     write_register(NCO_FREQ, 32'h7FFF_FFFF);
                     reference.end_compare();
                     reference.freq = 64'sh7FFF_FFFF;
-                    predict_count(60, count);
-                    while (!quiet(count, 100, 900)) begin
-                        wait_cycles(50);
-                        predict_count(60, count);
+                    landing = expected_pos - 6000 + FRAME;
+                    while (!quiet(landing % FRAME, 100, 1200)) begin
+                        landing += 37;
                     end
-                    lock_with_offset(0, (PERIOD_5MS << 4) | 2, SEARCH_EN, expected_pos);
+                    landing = landing % FRAME;
+                    predict_count(90, count);
+                    lock_with_offset(offset_for(count, landing), (PERIOD_5MS << 4) | 2, SEARCH_EN, expected_pos);
                     reference.begin_compare(core_edge + 1);
                 end
             end else if (b == bursts + 1) begin
@@ -822,8 +834,7 @@
         int          landing;
 
         start_block();
-        peak_window = 8;
-        write_search_settings();
+        beam_settings();
         program_switch(0);
 
         // (b) the engine's results belong to the peak that started it
@@ -1027,8 +1038,7 @@
         logic [31:0] peaks_before;
         bit          seen;
         start_block();
-        peak_window = 8;
-        write_search_settings();
+        beam_settings();
         for (int b = 0; b < 14; b++) begin
             source.place(PSS0 + b % 3, 2000 + 1500 * b, 16);
         end
@@ -1052,6 +1062,8 @@
     task automatic core_reset_cycle(input string name, input int phase, input longint at_edge);
         logic [31:0] data;
         logic [31:0] held_word;
+        int          word_index;
+        longint      assert_edge;
         int          response;
         int          write_response;
         int          read_response;
@@ -1064,18 +1076,24 @@
         longint      snapshot_edge;
         int          symbol;
 
-        // a soft-bit read in flight when the reset is asserted
-        read_register(SOFTBIT + 12'h010, held_word);
+        // a soft-bit read in flight when the reset is asserted, on a word
+        // that is not zero
+        word_index = 0;
+        do begin
+            word_index++;
+            read_register(SOFTBIT + 12'(4 * word_index), held_word);
+        end while (held_word == 0 && word_index < SOFT_WORDS - 1);
         if (at_edge > 0) begin
             wait_until_edge(at_edge - 4);
         end
-        axi.read_start(SOFTBIT + 12'h010);
+        axi.read_start(SOFTBIT + 12'(4 * word_index));
         do @(negedge core_clk); while (cfg_clk != phase[0]);
         core_rst_n = 1'b0;
+        assert_edge = core_edge;
         axi.read_finish(data, response);
-        check({name, "_read_in_flight"}, response == SLVERR || (response == OKAY && data === held_word),
-              $sformatf("response %0d with %08h (held word %08h), accepted at %0d, answered at %0d, reset at %0d",
-                        response, data, held_word, axi.ar_edge, axi.r_edge, core_edge));
+        check({name, "_read_in_flight"}, held_word != 0 && (response == SLVERR || (response == OKAY && data === held_word)),
+              $sformatf("response %0d with %08h (held word %0d is %08h), accepted at %0d, reset at %0d, answered at %0d",
+                        response, data, word_index, held_word, axi.ar_edge, assert_edge, axi.r_edge));
 
         // during the reset
         wait_cycles(6);
@@ -1156,9 +1174,9 @@
         longint      reset_sample;
         longint      expected_start;
         start_block();
-        peak_window = 8;
-        write_search_settings();
-        source.place(PSS1, 2000, 16);
+        load_beams();
+        beam_settings();
+        source.place(BEAM0, 2000, 16);
         write_register(CTRL, SEARCH_EN | ENGINE_EN);
         start_stream();
         wait_ssb_done(300000, done);
@@ -1200,8 +1218,7 @@
         int          failures;
 
         start_block();
-        peak_window = 8;
-        write_search_settings();
+        beam_settings();
         pss_before = 2000;
         source.place(PSS1, pss_before, 16);
         write_register(CTRL, SEARCH_EN | ENGINE_EN);
@@ -1280,9 +1297,10 @@
         bit          seen;
 
         start_block();
-        peak_window = 8;
-        write_search_settings();
-        for (int b = 0; b < 8; b++) begin
+        load_beams();
+        beam_settings();
+        source.place(BEAM0, 2000, 16);
+        for (int b = 1; b < 8; b++) begin
             source.place(PSS0 + b % 3, 2000 + 2500 * b, 16);
         end
         write_register(CTRL, SEARCH_EN | ENGINE_EN);
@@ -1554,10 +1572,18 @@
         // pattern writes against the event of their symbol
         axi_pattern_collision();
 
-        // DROP_COUNT and SEARCH_CYCLES clear on a write
+        // SEARCH_CYCLES clears on a write and stays 0 with no samples to search
+        source.silent = 1;
+        wait_cycles(200);
         write_register(SEARCH_CYCLES, 0);
+        wait_cycles(100);
         read_register(SEARCH_CYCLES, data);
-        check("axi_write_clears", data[7:0] <= 20, $sformatf("SEARCH_CYCLES %0d just after a clearing write", data[7:0]));
+        source.silent = 0;
+        wait_cycles(400);
+        read_register(SEARCH_CYCLES, read_data);
+        check("axi_write_clears", data == 0 && read_data[7:0] > 0 && read_data[7:0] <= 19,
+              $sformatf("SEARCH_CYCLES %0d after a clearing write with the stream stopped, %0d once it runs again",
+                        data, read_data[7:0]));
     endtask
 
     // A pattern write whose B response completes before the event is used,
