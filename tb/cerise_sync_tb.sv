@@ -315,14 +315,6 @@ module cerise_sync_tb;
         data = axi.read_data;
     endtask
 
-    task automatic expect_register(input string name, input logic [11:0] address,
-                                   input logic [31:0] mask, input logic [31:0] value);
-        logic [31:0] data;
-        read_register(address, data);
-        check(name, (data & mask) === (value & mask),
-              $sformatf("%03h read %08h, expected %08h under mask %08h", address, data, value, mask));
-    endtask
-
     task automatic wait_cycles(input int cycles);
         repeat (cycles) @(negedge core_clk);
     endtask
@@ -344,22 +336,6 @@ module cerise_sync_tb;
 
     task automatic read_status(output logic [31:0] data);
         read_register(STATUS, data);
-    endtask
-
-    task automatic wait_status(input int bit_index, input logic value, input int limit_cycles,
-                               output bit reached);
-        logic [31:0] data;
-        longint      limit;
-        limit = core_edge + limit_cycles;
-        reached = 0;
-        while (core_edge < limit) begin
-            read_register(STATUS, data);
-            if (data[bit_index] === value) begin
-                reached = 1;
-                return;
-            end
-            wait_cycles(40);
-        end
     endtask
 
     // irq pin with only the given bits enabled
@@ -493,66 +469,8 @@ module cerise_sync_tb;
         return position;
     endfunction
 
-    // Lock so that the count lands near the given value, then anchor the
-    // reference on FRAME_POS snapshots. The lock acts in the core within a
-    // few cycles of the write, which the hypotheses cover.
     longint lock_write_edge;
     int     lock_landing;
-
-    task automatic lock_at(input int landing, input logic [31:0] lock_cfg, input logic [31:0] control,
-                           input logic [31:0] expected_pos, input bit anchor);
-        longint edge0;
-        int     count0;
-        int     symbol0;
-        longint edge1;
-        int     count1;
-        int     symbol1;
-        real    rate;
-        int     offset;
-        longint lead_cycles;
-        int     survivors;
-
-        // rate from two snapshots, then the offset for a write some 20 cycles on
-        read_frame_pos(edge0, count0, symbol0);
-        wait_cycles(61);
-        read_frame_pos(edge1, count1, symbol1);
-        rate = real'(((count1 - count0) % FRAME + FRAME) % FRAME) / real'(edge1 - edge0);
-        lead_cycles = (core_edge - edge1) + 30;
-        offset = int'(((longint'(landing) - count1 - longint'(rate * real'(lead_cycles))) % FRAME + FRAME) % FRAME);
-
-        write_register(FRAME_OFFSET, offset);
-        write_register(EXPECTED_POS, expected_pos);
-        write_register(LOCK_CFG, lock_cfg);
-        write_register(CTRL, control | LOCK);
-        lock_write_edge = axi.aw_edge;
-        if (!anchor) begin
-            return;
-        end
-
-        wait_cycles(24);
-        read_frame_pos(edge0, count0, symbol0);
-        lock_landing = count0;
-        reference.start(edge0, count0, lock_write_edge, edge0 - 2);
-        for (int r = 0; r < 4; r++) begin
-            wait_cycles(5 + 3 * r);
-            read_frame_pos(edge1, count1, symbol1);
-            survivors = reference.confirm(edge1, count1);
-        end
-        check("lock_anchor", survivors > 0,
-              $sformatf("count %0d near %0d after the lock, %0d hypotheses agree with the snapshots",
-                        count0, landing, survivors));
-    endtask
-
-    // The walk has ended when FRAME_POS reports the symbol of its count
-    task automatic check_symbol_index(input string name);
-        longint edge_index;
-        int     count;
-        int     symbol;
-        read_frame_pos(edge_index, count, symbol);
-        check(name, symbol == reference.symbol_at(count),
-              $sformatf("FRAME_POS count %0d symbol %0d, expected symbol %0d", count, symbol,
-                        reference.symbol_at(count)));
-    endtask
 
     task automatic compare_window(input string name, input int cycles);
         reference.clear_counts();

@@ -73,8 +73,6 @@ module frame_reference (
     longint     pending_event_edge [8];
     logic [7:0] previous_pins;
     logic [7:0] previous_pins_seen;
-    longint     free_event_edge;
-    logic       free_event_value;
 
     function automatic int boundary(input int n);
         int slot;
@@ -135,10 +133,6 @@ module frame_reference (
     end
 
     // settings
-    task automatic set_lead(input int output_index, input int value);
-        lead[output_index] = (value > MAX_LEAD) ? MAX_LEAD : value;
-    endtask
-
     task automatic set_code(input int symbol, input logic [1:0] code);
         pattern[symbol] = code;
     endtask
@@ -398,10 +392,6 @@ module frame_reference (
                 if (due_edge[h][i] == edge_index) begin
                     if (due_free[h][i]) begin
                         expected[h][i] = fe_ctrl[i];
-                        if (h == first) begin
-                            free_event_edge = edge_index - PIN_DELAY;
-                            free_event_value = fe_ctrl[i];
-                        end
                     end else begin
                         expected[h][i] = due_value[h][i];
                     end
