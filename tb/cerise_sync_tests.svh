@@ -947,6 +947,28 @@
         wait_cycles(20);
     endtask
 
+    // Edge of the next switch event at least 60 cycles ahead whose edge has
+    // the given parity (0 for an edge shared with cfg_clk), from the
+    // reference with a frequency word of 0
+    function automatic longint next_event_edge(input int phase);
+        longint best;
+        longint candidate;
+        int     now;
+        int     n;
+        best = -1;
+        now = reference.present_count();
+        for (int i = 0; i < 8; i++) begin
+            n = reference.symbol_at((now + 60 + reference.lead[i]) % FRAME) + 1;
+            for (int k = 0; k < 2; k++) begin
+                candidate = edge_of_count(reference.event_position(n + k, i) % FRAME);
+                if (candidate % 2 == phase && (best < 0 || candidate < best)) begin
+                    best = candidate;
+                end
+            end
+        end
+        return best;
+    endfunction
+
     // cfg reset on a locked tracker: lock drops, fe_ctrl shows the reset
     // SAFE_STATE of 0 until firmware locks again
     task automatic cfg_reset_on_lock(input string name, input int phase);
@@ -957,6 +979,7 @@
         int          response;
         bit          first_ok;
         longint      assert_edge;
+        longint      event_edge;
         int          safe_latency;
 
         program_switch(1);
@@ -966,23 +989,28 @@
         compare_window({name, "_locked"}, 6000);
         read_register(PEAK_COUNT, peaks_before);
 
-        // assert on the chosen core phase of the cfg cycle
-        do @(negedge core_clk); while (cfg_clk != phase[0]);
+        // Assert half a cycle before a switch event on the chosen phase, with
+        // a soft-bit read in flight that the reset cuts off
+        event_edge = next_event_edge(phase);
+        wait_until_edge(event_edge - 12);
+        axi.read_start(SOFTBIT + 12'h020);
+        wait_until_edge(event_edge - 1);
         cfg_rst_n = 1'b0;
         assert_edge = core_edge;
         axi_abort = 1'b1;
+        axi.read_finish(data, response);
         reference.stop();
         reference.safe_state = 8'h00;
 
         // the core drops lock through the timed reset level; 16 cycles allow
         // the synchronizer, the level and the output register
-        safe_latency = 0;
-        while (fe_ctrl !== 8'h00 && safe_latency < 64) begin
+        while (fe_ctrl !== 8'h00 && core_edge < assert_edge + 64) begin
             @(negedge core_clk);
-            safe_latency++;
         end
+        safe_latency = int'(core_edge - assert_edge);
         check({name, "_safe_latency"}, safe_latency <= 16,
-              $sformatf("fe_ctrl at the reset SAFE_STATE 0 %0d cycles after cfg_rst_n fell", safe_latency));
+              $sformatf("fe_ctrl at the reset SAFE_STATE 0 %0d cycles after cfg_rst_n fell before the event at %0d",
+                        safe_latency, event_edge));
         reference.begin_compare(core_edge + 1);
         watch_ready = 1;
         ready_in_reset = 0;
@@ -1084,10 +1112,14 @@
             read_register(SOFTBIT + 12'(4 * word_index), held_word);
         end while (held_word == 0 && word_index < SOFT_WORDS - 1);
         if (at_edge > 0) begin
-            wait_until_edge(at_edge - 4);
+            // the reset port falls half a cycle before the event's edge
+            wait_until_edge(at_edge - 12);
+            axi.read_start(SOFTBIT + 12'(4 * word_index));
+            wait_until_edge(at_edge - 1);
+        end else begin
+            axi.read_start(SOFTBIT + 12'(4 * word_index));
+            do @(negedge core_clk); while (cfg_clk != phase[0]);
         end
-        axi.read_start(SOFTBIT + 12'(4 * word_index));
-        do @(negedge core_clk); while (cfg_clk != phase[0]);
         core_rst_n = 1'b0;
         assert_edge = core_edge;
         axi.read_finish(data, response);
@@ -1315,8 +1347,7 @@
             landing = quiet_landing((count + 3000) % FRAME);
             lock_with_offset(offset_for(count, landing), (PERIOD_160MS << 4) | (31 << 8) | 3,
                              SEARCH_EN | ENGINE_EN, 2000);
-            event_edge = edge_of_count(reference.event_position(reference.symbol_at(reference.present_count() + 600) + 1, 0));
-            event_edge = event_edge - (event_edge % 2) + phase;
+            event_edge = next_event_edge(phase);
             core_reset_cycle($sformatf("reset_phase_core_%0d", phase), phase, event_edge);
             reference.stop();
             reference.safe_state = 8'h3C;
