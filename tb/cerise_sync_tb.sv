@@ -365,7 +365,7 @@ module cerise_sync_tb;
         watch_unknown = 1;
     endtask
 
-    // Search settings and helpers shared by the runs
+    // search settings of the runs
     int gain0 = 16;
     int gain1 = 16;
     int search_shift = 6;
@@ -494,7 +494,7 @@ module cerise_sync_tb;
         void'($value$plusargs("seed=%d", seed));
         $display("RUN %s seed %0d core period %0.4f ns rx period %0.4f ns", test, seed, core_period_ns,
                  32.5521 / (1.0 + rx_ppm * 1.0e-6));
-        // after every helper's own start-up
+        // once the other modules have started
         #1;
         make_pss_waves(200.0);
         case (test)

@@ -293,7 +293,7 @@
     // first symbols of the eight SSBs of a case C burst
     int ssb_symbols [8] = '{2, 8, 16, 22, 30, 36, 44, 50};
 
-    // 1. workload
+    // workload: the case stream, a firmware lock and the switch
     task automatic run_workload();
         logic [31:0] data;
         int          repeats;
@@ -357,7 +357,7 @@
         print_figures();
     endtask
 
-    // 7, 8. rx_clk off nominal
+    // rx_fast, rx_slow: rx_clk 0.5% off nominal
     task automatic run_rx_rate(input string name);
         logic [31:0] data;
         start_block();
@@ -381,7 +381,7 @@
         print_figures();
     endtask
 
-    // 9. equal antennas with phase and frequency offset
+    // phase: equal antennas with phase and frequency offset
     task automatic run_phase();
         start_block();
         source.set_noise(0, seed);
@@ -396,7 +396,7 @@
         check_case_run("phase", 0, 0, 0);
     endtask
 
-    // 10. NCO steps on boundary, lead and wrap positions
+    // nco_wrap: NCO steps on boundary, lead and wrap positions
     task automatic nco_episode(input string name, input logic [31:0] freq, input int landing_target,
                                output int skips, output int repeats);
         int     count;
@@ -665,7 +665,7 @@
         write_search_settings();
     endtask
 
-    // 6. beams, neighbour and a crossing of another N_ID2; loss of lock
+    // beams: two beams, a neighbour and a crossing of another N_ID2; loss of lock
     task automatic run_beams();
         logic [31:0] data;
         longint      burst [8];
@@ -819,7 +819,7 @@
                         after_total - before_total, after_other - before_other, steering));
     endtask
 
-    // 12. held results, engine filter, cfg reset on a lock, SSB period
+    // cases: held results, engine filter, cfg reset on a lock, SSB period
     task automatic run_cases();
         logic [31:0] data;
         logic [31:0] held_id;
@@ -837,7 +837,7 @@
         beam_settings();
         program_switch(0);
 
-        // (b) the engine's results belong to the peak that started it
+        // the engine's results belong to the peak that started it
         load_beams();
         beam_settings();
         source.place(BEAM0, 3000, 16);
@@ -887,7 +887,7 @@
         read_status(data);
         check("held_released", data[SOFTBITS_HELD] == 0, $sformatf("STATUS %08h", data));
 
-        // (c) with the filter on, a non-matching first peak leaves the engine
+        // with the filter on, a non-matching first peak leaves the engine
         // free for beam 1 inside the window
         write_register(ENGINE_CFG, (soft_shift << 16) | 2);
         predict_count(0, count);
@@ -912,10 +912,10 @@
         write_register(CTRL, SEARCH_EN | ENGINE_EN | ENGINE_FILTER | SOFTBIT_RELEASE);
         write_register(CTRL, SEARCH_EN);
 
-        // (d) cfg reset alone on a live lock
+        // cfg reset alone on a live lock
         cfg_reset_on_lock("cases_cfg_reset", 0);
 
-        // (e) SSB period: no misses in half frames with no burst due
+        // SSB period: no misses in half frames with no burst due
         period_miss("period_160ms_not_due", (PERIOD_160MS << 4) | (7 << 8) | (2 << 16) | 3, 2000, 800, 0);
         period_miss("period_5ms_due", (PERIOD_5MS << 4) | 3, 2000, 800, 1);
         period_miss("period_160ms_due", (PERIOD_160MS << 4) | (7 << 8) | (7 << 16) | 3, 2000, 800, 1);
@@ -1060,7 +1060,7 @@
         reference.safe_state = safe_value;
     endtask
 
-    // 4. cfg reset alone in mid-traffic
+    // reset_cfg: cfg reset alone in mid-traffic
     task automatic run_reset_cfg();
         logic [31:0] data;
         logic [31:0] peaks_before;
@@ -1197,7 +1197,7 @@
         check({name, "_released_buffer"}, data[LOCKED] == 0 && data[SOFTBITS_HELD] == 0, $sformatf("STATUS %08h", data));
     endtask
 
-    // 3. core reset alone in mid-traffic
+    // reset_core: core reset alone in mid-traffic
     task automatic run_reset_core();
         logic [31:0] data;
         bit          done;
@@ -1235,7 +1235,7 @@
         core_reset_cycle("reset_core_odd", 1, 0);
     endtask
 
-    // 2. rx reset alone in mid-traffic
+    // reset_rx: rx reset alone in mid-traffic
     task automatic run_reset_rx();
         logic [31:0] data;
         bit          done;
@@ -1319,7 +1319,7 @@
                                           : reference.first_mismatch);
     endtask
 
-    // 11. resets on both core phases of a cfg cycle, at events, reads and interrupts
+    // reset_phase: resets on both core phases of a cfg cycle, at events, reads and interrupts
     task automatic run_reset_phase();
         logic [31:0] data;
         int          count;
@@ -1365,7 +1365,7 @@
         end
     endtask
 
-    // 5. registers, masks and the outcomes where requests meet
+    // axi: registers, masks and the outcomes where requests meet
     typedef struct {
         logic [11:0] address;
         logic [31:0] reset;
