@@ -1245,6 +1245,8 @@
         longint      pss_after;
         longint      accepted;
         longint      first_after;
+        longint      ring_before;
+        longint      expected_start;
         int          response;
         int          reads;
         int          failures;
@@ -1306,6 +1308,33 @@
         check("reset_rx_first_sample", done && data[23:0] == 24'(accepted + useful_start(pss_after) - first_after),
               $sformatf("SSB_START %0d, expected %0d from %0d samples before the reset and none lost after it",
                         data[23:0], accepted + useful_start(pss_after) - first_after, accepted));
+        write_register(CTRL, SEARCH_EN | ENGINE_EN | SOFTBIT_RELEASE);
+
+        // A second reset just after a valid's capture edge, with that word on
+        // its way into the FIFO. Words in the FIFO are discarded, so up to two
+        // may be lost, and none may come out twice or stale. P0 is even, so
+        // an odd start can read one higher.
+        source.wait_samples(source.samples + 40);
+        @(posedge rx_clk iff source.cycle_in_sample == 1);
+        #(3.0);
+        ring_before = accepted + source.samples - first_after;
+        accepted = source.samples;
+        rx_rst_n = 1'b0;
+        repeat (24) @(negedge rx_clk);
+        @(posedge rx_clk iff source.cycle_in_sample == 2);
+        @(negedge rx_clk);
+        rx_rst_n = 1'b1;
+        first_after = source.samples;
+        pss_after = first_after + 2000;
+        source.place(PSS1, pss_after, 16);
+        wait_ssb_done(300000, done);
+        read_register(SSB_START, data);
+        expected_start = ring_before + useful_start(pss_after) - first_after;
+        check("reset_rx_words_in_fifo", done && data[23:0] <= 24'(expected_start + 1)
+              && data[23:0] >= 24'(expected_start - 2),
+              $sformatf("SSB_START %0d, %0d to %0d with up to two words in the FIFO discarded", data[23:0],
+                        expected_start - 2, expected_start + 1));
+
         read_register(DROP_COUNT, data);
         check("reset_rx_no_drop_count", data == 0, $sformatf("DROP_COUNT %08h", data));
         read_register(IRQ_STATUS, data);
@@ -1403,6 +1432,8 @@
         int          wrong;
         int          count;
         int          landing;
+        longint      write_edge;
+        longint      read_edge;
         bit          done;
         bit          seen;
 
@@ -1491,6 +1522,8 @@
 
         // a read and a write accepted in the same cycle
         wrong = 0;
+        write_edge = 0;
+        read_edge = 0;
         for (int k = 0; k < 3; k++) begin
             logic [11:0] address;
             address = (k == 0) ? SAFE_STATE : (k == 1) ? TRUTH : PATTERN + 12'h010;
@@ -1501,11 +1534,15 @@
                 axi.read(address, read_data, response);
             join
             axi.trace = 0;
+
+            // The read-back below moves ar_edge, so keep the pair's edges first.
+            write_edge = axi.aw_edge;
+            read_edge = axi.ar_edge;
             read_register(address, data);
-            if (axi.aw_edge != axi.ar_edge || read_data != 32'h11 || data != 32'h22) begin
+            if (write_edge != read_edge || read_data != 32'h11 || data != 32'h22) begin
                 wrong++;
-                $display("AXI same cycle %03h: accepted at %0d and %0d, read %08h then %08h", address, axi.aw_edge,
-                         axi.ar_edge, read_data, data);
+                $display("AXI same cycle %03h: accepted at %0d and %0d, read %08h then %08h", address, write_edge,
+                         read_edge, read_data, data);
             end
             write_register(address, 0);
         end
