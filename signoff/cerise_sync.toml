@@ -20,11 +20,13 @@ sdc = ["constraints/shift.sdc"]
 # SRAMs by the run-time copies of their views
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 lib = { typical = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lib", slow = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lib", fast = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lib" }
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 lib = { typical = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lib", slow = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lib", fast = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lib" }
 
