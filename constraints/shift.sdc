@@ -62,12 +62,12 @@ foreach {clock inputs outputs first last} $domain_ports {
 # rx_clk and core_clk crossing
 # The FIFO's pointer synchronizers take the rx crossing on their D pins, which
 # shift mode does not use. The tester runs both clocks from one source, but
-# in function they have no relation, so the crossing keeps its functional
+# in function they have no relation, so the pointers keep their functional
 # bound and the hold check into the first stage is dropped, as in func.sdc.
-set_max_delay 13.0 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
-set_max_delay 13.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
 set write_pointer_sync [get_pins -hierarchical u_ingress*u_wr*sync*stage1*/D]
 set read_pointer_sync [get_pins -hierarchical u_ingress*u_rd*sync*stage1*/D]
+set_max_delay 13.0 -ignore_clock_latency -from [get_clocks rx_clk] -to $write_pointer_sync
+set_max_delay 13.0 -ignore_clock_latency -from [get_clocks core_clk] -to $read_pointer_sync
 set_false_path -hold -from [get_clocks rx_clk] -to $write_pointer_sync
 set_false_path -hold -from [get_clocks core_clk] -to $read_pointer_sync
 

@@ -51,9 +51,9 @@ foreach entry $sram_clocks {
                 if {[$load isOutputSignal]} { set source [[[$load getInst] findITerm A] getNet] }
             }
         }
-        regsub -all {[^A-Za-z0-9]+} "[$inst getName]_clock" _ name
-        set buffer [odb::dbInst_create $block $sram_buffer_master $name]
-        set net [odb::dbNet_create $block $name]
+        regsub -all {[^A-Za-z0-9]+} [$inst getName] _ name
+        set buffer [odb::dbInst_create $block $sram_buffer_master ${name}_clock_buffer]
+        set net [odb::dbNet_create $block ${name}_clock]
         $net setSigType CLOCK
         [$buffer findITerm A] connect $source
         [$buffer findITerm X] connect $net

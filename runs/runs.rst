@@ -3,8 +3,10 @@ Runs
 
 Every run is of the full RTL. Setup figures are at ss 1.60 V 100 C, and hold
 is the worst over ss and ff. Up to detailed placement the clocks are ideal and
-the wires estimated from placement; from run 4 on the figures are those of
-the last stage reached, with built clock trees and global-route wires. The
+the wires estimated from placement; runs 4 to 6 give the figures of global
+routing with built clock trees, and from run 7 on they are sign-off's, on
+extracted parasitics of the routed layout, with WNS as the worst setup slack
+over all clocks. The
 SRAMs are timed with their typical model at every corner, so every figure that
 crosses a macro is an estimate. Overflow counts the tracks over capacity after
 global routing.
@@ -68,6 +70,30 @@ global routing.
      - 1
      - not routed
      - 2,402,681
+   * - 7 (:doc:`signoff_timing`)
+     - routed, sign-off timing
+     - +0.62 (all clocks)
+     - 0.0
+     - -1.680 (shift)
+     - 1
+     - 0
+     - 2,402,681
+   * - 8 (:doc:`signoff_timing`)
+     - routed, sign-off timing
+     - -14.54 (shift recovery)
+     - -231
+     - +0.095
+     - 0
+     - 0
+     - 2,409,745
+   * - 9 (:doc:`signoff_timing`)
+     - routed, sign-off timing
+     - +0.80 (all clocks)
+     - 0.0
+     - +0.095
+     - 0
+     - 0
+     - 2,409,745
 
-Area is that of all cells and macros after detailed placement. The core is
+Area is that of all cells and macros at the last stage reached. The core is
 2,685.94 x 1,808.80 um (4.858 mm2) from run 3 on.
