@@ -42,8 +42,6 @@ module axi_lite_master (
 
     int transfers;
 
-    bit trace = 0;
-
     // responses other than OKAY to the plain register accesses
     int unexpected;
 
@@ -89,9 +87,6 @@ module axi_lite_master (
         forever begin
             wait (write_request);
             tick();
-            if (trace) begin
-                $display("AXI edge %0d: write %03h presented", core_edge, write_address);
-            end
             awaddr = write_address;
             wdata = write_data;
             wstrb = write_strobe;
@@ -140,9 +135,6 @@ module axi_lite_master (
         forever begin
             wait (read_request);
             tick();
-            if (trace) begin
-                $display("AXI edge %0d: read %03h presented", core_edge, read_address);
-            end
             araddr = read_address;
             arvalid = 1'b1;
             waited = 0;

@@ -1528,12 +1528,10 @@
             logic [11:0] address;
             address = (k == 0) ? SAFE_STATE : (k == 1) ? TRUTH : PATTERN + 12'h010;
             write_register(address, 32'h11);
-            axi.trace = (k == 0);
             fork
                 axi.write(address, 32'h22, 4'hF, write_response);
                 axi.read(address, read_data, response);
             join
-            axi.trace = 0;
 
             // The read-back below moves ar_edge, so keep the pair's edges first.
             write_edge = axi.aw_edge;
@@ -1546,7 +1544,9 @@
             end
             write_register(address, 0);
         end
-        check("axi_read_write_same_cycle", wrong == 0, "the read returns the value from before the write");
+        check("axi_read_write_same_cycle", wrong == 0,
+              $sformatf("3 pairs, the last accepted together at edge %0d, each read returning the value from before its write",
+                        read_edge));
 
         // The model's beam case: beam 0 starts the engine, the stronger cell
         // of N_ID2 0 and beam 1 come while it is busy, and the neighbour
