@@ -685,6 +685,7 @@
         longint      edge_index;
         longint      expected_freq;
         int          error_value;
+        int          expected_delta;
         int          landing;
         int          symbol;
 
@@ -701,14 +702,16 @@
         // An acquisition burst, steering bursts 5 ms apart, then two bursts
         // without the locked beam. Beam 1 follows at 16,440 cycles, the
         // neighbour after it, and a PSS of N_ID2 0 crosses either inside the
-        // locked beam's window or far from it.
+        // locked beam's window or far from it. The second steering burst
+        // comes two samples late, so that its error of about 20 drives the
+        // proportional correction as well.
         burst[0] = 2000;
         for (int b = 1; b < 8; b++) begin
             burst[b] = 6000 + (b - 1) * 38400;
         end
         for (int b = 0; b <= bursts + 2; b++) begin
             if (b <= bursts) begin
-                source.place(BEAM0, burst[b], 16);
+                source.place(BEAM0, burst[b] + ((b == 2) ? 2 : 0), 16);
             end
             source.place(BEAM1, burst[b] + 1644, 16);
             source.place(NEIGHBOUR, burst[b] + 3644, 16);
@@ -752,11 +755,15 @@
                 read_register(TRACK_STATUS, data);
                 error_value = int'($signed(data[8:0]));
                 steering++;
+                // The count moves by the pending correction -(e >> KP_SHIFT),
+                // and by one more for a positive error, whose negative word
+                // underflows the clear accumulator at once.
                 delta = ((count - predicted) % FRAME + FRAME + FRAME / 2) % FRAME - FRAME / 2;
-                check($sformatf("beams_steer_%0d", b), $signed(data[8:0]) >= -180 && $signed(data[8:0]) <= 180
-                      && delta >= -2 && delta <= 2 && data[15:12] == 0,
-                      $sformatf("error %0d, count moved %0d against the reference, miss count %0d",
-                                $signed(data[8:0]), delta, data[15:12]));
+                expected_delta = -(error_value >>> 1) - ((error_value > 0) ? 1 : 0);
+                check($sformatf("beams_steer_%0d", b), error_value >= -180 && error_value <= 180
+                      && delta == expected_delta && data[15:12] == 0,
+                      $sformatf("error %0d, count moved %0d against the reference (expected %0d), miss count %0d",
+                                error_value, delta, expected_delta, data[15:12]));
                 read_register(PEAK_POS, data);
                 $display("BEAMS burst %0d: PEAK_POS %0d N_ID2 %0d, X %0d", b, data[19:0], data[21:20], x_position);
                 reference.freq = 0;
