@@ -150,6 +150,7 @@ module corr_combine (
     reg [1:0]  current_nid2;
 
     wire [26:0] sum_next = (product_first ? 27'd0 : sum) + product[26:0];
+    wire        above_threshold = {sum_next, 6'd0} > {1'b0, threshold_energy};
 
     always @(posedge clk) begin
         if (product_valid && product_threshold) begin
@@ -170,8 +171,20 @@ module corr_combine (
             metric_valid <= product_valid && product_last && (current_nid2 == 2'd2);
             if (product_valid && product_last) begin
                 current_nid2 <= (current_nid2 == 2'd2) ? 2'd0 : current_nid2 + 2'd1;
-                metrics[current_nid2*27 +: 27] <= sum_next;
-                candidates[current_nid2]       <= {sum_next, 6'd0} > {1'b0, threshold_energy};
+                case (current_nid2)
+                    2'd0: begin
+                        metrics[26:0] <= sum_next;
+                        candidates[0] <= above_threshold;
+                    end
+                    2'd1: begin
+                        metrics[53:27] <= sum_next;
+                        candidates[1]  <= above_threshold;
+                    end
+                    default: begin
+                        metrics[80:54] <= sum_next;
+                        candidates[2]  <= above_threshold;
+                    end
+                endcase
             end
         end
     end
