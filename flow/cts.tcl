@@ -126,6 +126,7 @@ foreach inst [lrange [$block getInsts] $after_setup end] {
 }
 puts [format "cts: %d hold cells, %.1f%% of cell area" $hold_cells [expr {100 * $hold_area / $cell_area_before}]]
 detailed_placement
+keep_registers_in_regions
 check_placement
 
 estimate_parasitics -placement

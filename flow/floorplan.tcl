@@ -209,8 +209,9 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -mi
 
 # read-capture regions
 # Each SRAM read is captured by a register straight at its dout0 pin. Registers
-# of neighbouring bits share a fenced region in the band just off the macro's
-# port-0 edge, which holds their wires under the pin's capacitance limit.
+# of neighbouring bits share a region in the band just off the macro's port-0
+# edge, which holds their wires under the pin's capacitance limit. The regions
+# are inclusive, since repair buffers that join no group land in them too.
 proc make_region {name box_list kind members} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
@@ -264,7 +265,7 @@ foreach inst $srams {
             set y2 [expr {$y1 + $depth}]
         }
         regsub -all {[^A-Za-z0-9]+} "[$inst getName]_capture_$first" _ name
-        make_region $name [list [list $x1 $y1 $x2 $y2]] EXCLUSIVE $members
+        make_region $name [list [list $x1 $y1 $x2 $y2]] INCLUSIVE $members
     }
 }
 

@@ -18,6 +18,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 detailed_placement
+keep_registers_in_regions
 check_placement
 
 estimate_parasitics -placement

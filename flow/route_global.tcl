@@ -24,6 +24,7 @@ repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+keep_registers_in_regions
 global_route -end_incremental
 
 estimate_parasitics -global_routing

@@ -54,6 +54,17 @@ set tap_distance 14
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
 
+# Repair puts the buffers that it adds behind a grouped register into that
+# register's group, and places them outside its region. Only the registers
+# themselves stay in the regions' groups.
+proc keep_registers_in_regions {} {
+    foreach group [[ord::get_db_block] getGroups] {
+        foreach inst [$group getInsts] {
+            if {![[$inst getMaster] isSequential]} { $group removeInst $inst }
+        }
+    }
+}
+
 # placement regions
 # Each SRAM read is captured by a register at its dout0 pin, which allows about
 # 80 um of wire. Registers of four neighbouring bits share one region.

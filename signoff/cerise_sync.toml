@@ -30,6 +30,11 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 lib = { typical = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lib", slow = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lib", fast = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lib" }
 
+# clock ports, driven by the chip's clock generator
+[[timing.port]]
+name = "*_clk"
+driver = "sky130_fd_sc_hd__clkbuf_8"
+
 # every port: a buffer outside and 10 fF of load
 [[timing.port]]
 name = "*"
