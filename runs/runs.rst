@@ -94,6 +94,14 @@ global routing.
      - 0
      - 0
      - 2,409,745
+   * - 10 (:doc:`clock_tree`)
+     - routed, sign-off timing
+     - +0.92 (all clocks)
+     - 0.0
+     - +0.101
+     - 2
+     - 0
+     - 2,411,281
 
 Area is that of all cells and macros at the last stage reached. The core is
-2,685.94 x 1,808.80 um (4.858 mm2) from run 3 on.
+2,686.86 x 1,808.80 um (4.860 mm2) in run 10, with an aspect of 1.485.
