@@ -104,4 +104,4 @@ global routing.
      - 2,411,281
 
 Area is that of all cells and macros at the last stage reached. The core is
-2,686.86 x 1,808.80 um (4.860 mm2) in run 10, with an aspect of 1.485.
+2,687.32 x 1,808.80 um (4.861 mm2) in run 10, with an aspect of 1.486.
