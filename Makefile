@@ -34,7 +34,7 @@ export RTL_FILES := $(RTL)
 SETTINGS := flow/settings.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
 
 .PHONY: all synth floorplan scan place_global scan_stitch place cts route_global route_detail finish gds ci-flow early equiv check-floorplan \
-	check-floorplan-catches kit picture signoff clean FORCE
+	check-floorplan-catches kit picture signoff views clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -152,6 +152,16 @@ ci-flow: $(BUILD)/placed.def
 	$(MAKE) equiv
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-catches
+
+# hand-off views, one session a corner
+VIEW_CORNERS := ss tt ff
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib)
+$(BUILD)/views/$(TOP)_%.lib: $(BUILD)/final.odb flow/views.tcl $(BUILD)/views/func_view.sdc
+	VIEW_CORNER=$* SDC_VIEW=$(BUILD)/views/func_view.sdc \
+		$(call run_layout,flow/views.tcl,$(BUILD)/logs/views_$*.log)
+$(BUILD)/views/func_view.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
 
 # the whole sign-off run on the finished layout
 signoff: $(BUILD)/$(TOP).gds $(BUILD)/final.def
