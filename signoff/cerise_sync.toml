@@ -85,10 +85,10 @@ modes = ["func"]
 reason = "each reset port enters its domain's reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cfg_rst_n", "rx_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester drives each reset from its port"
+scheme = "reset"
+from = ["u_core_rst_sync.stage2"]
+modes = ["func"]
+reason = "the core domain's reset also enters the rx side's reset synchronizer, so that both FIFO pointers restart together"
 
 [[inserted]]
 hold = { scan_en = 0 }
