@@ -90,6 +90,17 @@ from = ["u_core_rst_sync.stage2"]
 modes = ["func"]
 reason = "the core domain's reset also enters the rx side's reset synchronizer, so that both FIFO pointers restart together"
 
+# AXI4-Lite port
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are whole words, so address bits 1:0 are ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the port answers OKAY or SLVERR only, whose low response bit is 0"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
