@@ -19,6 +19,7 @@
     localparam int PSS2 = 2;
     localparam int CASE_STREAM = 3;
     localparam int BEAM_WAVE = 4;
+    localparam int SECOND_STREAM = 7;
 
     task automatic make_pss_waves(input real amplitude);
         source.make_pss(PSS0, 0, amplitude);
@@ -155,7 +156,9 @@
     int  case_sss_metric;
     bit  case_loaded;
 
-    task automatic load_case(input string name);
+    // A case with its own settings on another case's stream names that
+    // stream's folder and slot.
+    task automatic load_case(input string name, input string stream_name = "", input int slot = CASE_STREAM);
         int    file;
         string key;
         int    value;
@@ -164,7 +167,7 @@
         logic [31:0] word;
 
         case_loaded = 0;
-        source.load(CASE_STREAM, {"tests/cases/", name, "/stream.hex"}, case_length);
+        source.load(slot, {"tests/cases/", (stream_name == "") ? name : stream_name, "/stream.hex"}, case_length);
         file = $fopen({"tests/cases/", name, "/expected.txt"}, "r");
         if (file == 0 || case_length == 0) begin
             check({"case_", name}, 0, "stream or expected values missing");
@@ -211,6 +214,33 @@
         case_loaded = (words == SOFT_WORDS);
     endtask
 
+    // The position is the frame count when search sample m entered the
+    // delay line, m being the sample of input 2m + 1 = P0 + 257. The path
+    // from the port is fixed but for the rx_clk phase and the FIFO's read
+    // spacing, which together move it by up to two cycles.
+    localparam int PEAK_LATENCY_MIN = 17;
+    localparam int PEAK_LATENCY_MAX = 20;
+
+    int peak_latency;
+
+    task automatic check_peak_position(input string name, input longint stream_p0);
+        longint peak_sample;
+        longint arrival;
+        longint snapshot_edge;
+        int     snapshot;
+        int     symbol;
+        int     predicted;
+
+        peak_sample = stream_p0 + 257;
+        arrival = source.edge_of_sample(peak_sample);
+        read_frame_pos(snapshot_edge, snapshot, symbol);
+        predicted = ((snapshot - int'(snapshot_edge - 1 - arrival)) % FRAME + FRAME) % FRAME;
+        peak_latency = ((peak_position - predicted) % FRAME + FRAME + FRAME / 2) % FRAME - FRAME / 2;
+        check({name, "_position"}, peak_latency >= PEAK_LATENCY_MIN && peak_latency <= PEAK_LATENCY_MAX,
+              $sformatf("PEAK_POS %0d, %0d cycles after sample %0d reached the port", peak_position,
+                        peak_latency, peak_sample));
+    endtask
+
     // Play one case with its stream at the given ring index and check the
     // confirmed peak and the engine's results against the expected values
     int measured_latency;
@@ -220,13 +250,6 @@
         logic [31:0] data;
         bit          seen;
         bit          done;
-        longint      peak_sample;
-        longint      arrival;
-        longint      snapshot_edge;
-        int          snapshot;
-        int          symbol;
-        int          predicted;
-        int          difference;
 
         wait_peak(400000, seen);
         check({name, "_peak"}, seen, "confirmed peak within 400,000 cycles");
@@ -237,23 +260,9 @@
         check({name, "_peak_metric"}, peak_metric == case_metric,
               $sformatf("metric %0d, expected %0d", peak_metric, case_metric));
 
-        // The position is the frame count when sample m reached the delay
-        // line, m being the search sample of input 2m + 1 = P0 + 257. From
-        // the port that takes the rx register, the FIFO's two-flop crossing,
-        // gain, half-band and requantizer, which we allow 4 to 24 cycles.
         if (check_position) begin
-            peak_sample = stream_start + case_p0 + 257;
-            arrival = source.edge_of_sample(peak_sample);
-            read_frame_pos(snapshot_edge, snapshot, symbol);
-            predicted = (snapshot - int'(snapshot_edge - 1 - arrival)) % FRAME;
-            if (predicted < 0) begin
-                predicted += FRAME;
-            end
-            difference = ((peak_position - predicted) % FRAME + FRAME) % FRAME;
-            measured_latency = difference;
-            check({name, "_peak_position"}, difference >= 4 && difference <= 24,
-                  $sformatf("PEAK_POS %0d, %0d cycles after sample %0d reached the port", peak_position,
-                            difference, peak_sample));
+            check_peak_position({name, "_peak"}, stream_start + case_p0);
+            measured_latency = peak_latency;
         end
 
         wait_ssb_done(60000, done);
@@ -372,9 +381,9 @@
         source.place(CASE_STREAM, 0, 16);
         source.place(CASE_STREAM, ((case_length + 3000) / 2) * 2, 16);
         start_stream();
-        check_case_run({name, "_ssb0"}, 0, 0, 0);
+        check_case_run({name, "_ssb0"}, 0, 0, 1);
         write_register(CTRL, SEARCH_EN | ENGINE_EN | SOFTBIT_RELEASE);
-        check_case_run({name, "_ssb1"}, ((case_length + 3000) / 2) * 2, ((case_length + 3000) / 2) * 2, 0);
+        check_case_run({name, "_ssb1"}, ((case_length + 3000) / 2) * 2, ((case_length + 3000) / 2) * 2, 1);
         read_register(IRQ_STATUS, data);
         check({name, "_no_drop_irq"}, (data & (IRQ_SAMPLE_DROP | IRQ_SSB_OVERRUN)) == 0,
               $sformatf("IRQ_STATUS %08h, irq %b", data, irq));
@@ -383,6 +392,8 @@
 
     // phase: equal antennas with phase and frequency offset
     task automatic run_phase();
+        longint second_start;
+
         start_block();
         source.set_noise(0, seed);
         load_case("ssb_phase");
@@ -393,7 +404,19 @@
         write_register(CTRL, SEARCH_EN | ENGINE_EN);
         source.place(CASE_STREAM, 0, 16);
         start_stream();
-        check_case_run("phase", 0, 0, 0);
+        check_case_run("phase", 0, 0, 1);
+
+        // ssb_single's stream again with odd gains, whose low bits move the
+        // ring words, the metric and the soft bits
+        write_register(CTRL, SEARCH_EN | ENGINE_EN | SOFTBIT_RELEASE);
+        second_start = (((source.samples > case_length) ? source.samples : case_length) / 2) * 2 + 200;
+        load_case("ssb_odd_gain", "ssb_single", SECOND_STREAM);
+        if (!case_loaded) begin
+            return;
+        end
+        write_search_settings();
+        source.place(SECOND_STREAM, second_start, 16);
+        check_case_run("odd_gain", second_start, second_start, 1);
     endtask
 
     // nco_wrap: NCO steps on boundary, lead and wrap positions
@@ -631,13 +654,18 @@
         write_register(CTRL, UNLOCK);
     endtask
 
-    // Peak at a stream index, for the runs that use their own PSS waves
-    task automatic expect_peak(input string name, input int nid2, input int limit_cycles);
+    // Peak of an expected N_ID2, and its position where the stream index of
+    // its P0 is given
+    task automatic expect_peak(input string name, input int nid2, input int limit_cycles,
+                               input longint stream_p0 = -1);
         bit seen;
         wait_peak(limit_cycles, seen);
         check(name, seen && peak_nid2 == nid2,
               seen ? $sformatf("peak N_ID2 %0d at %0d, metric %0d", peak_nid2, peak_position, peak_metric)
                    : "no peak");
+        if (seen && stream_p0 >= 0) begin
+            check_peak_position(name, stream_p0);
+        end
     endtask
 
     // model beam waveforms: PSS at line 18, N_ID 341 (N_ID2 2) and its
@@ -720,7 +748,7 @@
         write_register(CTRL, SEARCH_EN);
         start_stream();
 
-        expect_peak("beams_acquire", 2, 200000);
+        expect_peak("beams_acquire", 2, 200000, useful_start(burst[0]));
         position = peak_position;
 
         // Lock so that the next burst of beam 0 falls on EXPECTED_POS, in a
@@ -839,6 +867,7 @@
         int          first_position;
         int          count;
         int          landing;
+        longint      filter_start;
 
         start_block();
         beam_settings();
@@ -852,9 +881,9 @@
         source.place(NEIGHBOUR, 12000, 16);
         write_register(CTRL, SEARCH_EN | ENGINE_EN);
         start_stream();
-        expect_peak("held_first_peak", 2, 200000);
+        expect_peak("held_first_peak", 2, 200000, 3018);
         first_position = peak_position;
-        expect_peak("held_second_beam", 2, 40000);
+        expect_peak("held_second_beam", 2, 40000, 3018 + 1644);
         read_register(PEAK_COUNT, data);
         check("held_busy_count", data[31:16] == 1, $sformatf("PEAK_COUNT %08h, one peak while busy", data));
         wait_ssb_done(80000, done);
@@ -870,7 +899,7 @@
         for (int w = 0; w < SOFT_WORDS; w++) begin
             first_words[w] = soft_words[w];
         end
-        expect_peak("held_third_peak", 2, 120000);
+        expect_peak("held_third_peak", 2, 120000, 12018);
         wait_cycles(200);
         read_register(SKIP_COUNT, data);
         check("held_skip_count", data[15:0] == 1, $sformatf("SKIP_COUNT %0d", data[15:0]));
@@ -898,17 +927,18 @@
         // free for beam 1 inside the window
         write_register(ENGINE_CFG, (soft_shift << 16) | 2);
         predict_count(0, count);
-        source.place(PSS0, source.samples + 3000, 16);
-        source.place(BEAM1, source.samples + 3000 + 1644, 16);
+        filter_start = ((source.samples + 3000) / 4) * 4 + 2;
+        source.place(PSS0, filter_start, 16);
+        source.place(BEAM1, filter_start + 1644, 16);
         write_register(ENGINE_WIN_START, (count + 30000 + 16440 - 2000) % FRAME);
         write_register(ENGINE_WIN_LEN, 6000);
         write_register(CTRL, SEARCH_EN | ENGINE_EN | ENGINE_FILTER);
-        expect_peak("filter_other_peak", 0, 80000);
+        expect_peak("filter_other_peak", 0, 80000, useful_start(filter_start));
         wait_cycles(100);
         read_status(data);
         check("filter_engine_free", data[ENGINE_BUSY] == 0 && data[SOFTBITS_HELD] == 0,
               $sformatf("STATUS %08h after the non-matching peak", data));
-        expect_peak("filter_matching_peak", 2, 40000);
+        expect_peak("filter_matching_peak", 2, 40000, useful_start(filter_start + 1644));
         first_position = peak_position;
         wait_ssb_done(80000, done);
         read_register(SSB_POS, data);
@@ -1110,6 +1140,7 @@
         int          count;
         longint      snapshot_edge;
         int          symbol;
+        longint      register_latency;
 
         // a soft-bit read in flight when the reset is asserted, on a word
         // that is not zero
@@ -1134,11 +1165,16 @@
               $sformatf("response %0d with %08h (held word %0d is %08h), accepted at %0d, reset at %0d, answered at %0d",
                         response, data, word_index, held_word, axi.ar_edge, assert_edge, axi.r_edge));
 
-        // during the reset
+        // During the reset no soft-bit read goes to the core, so the slave
+        // answers it in the next cycle as it does an ordinary register.
         wait_cycles(6);
         check({name, "_fe_ctrl_zero"}, fe_ctrl === 8'h00, $sformatf("fe_ctrl %02h", fe_ctrl));
+        read_register(ID, data);
+        register_latency = axi.r_edge - axi.ar_edge;
         axi.read(SOFTBIT, data, response);
-        check({name, "_softbit_slverr"}, response == SLVERR, $sformatf("response %0d", response));
+        check({name, "_softbit_slverr"}, response == SLVERR && axi.r_edge - axi.ar_edge == register_latency,
+              $sformatf("response %0d after %0d cycles, %0d for a register", response, axi.r_edge - axi.ar_edge,
+                        register_latency));
         axi.write(CTRL, SEARCH_EN | ENGINE_EN | SOFTBIT_RELEASE, 4'hF, response);
         check({name, "_command_slverr"}, response == SLVERR, $sformatf("response %0d", response));
         read_register(CTRL, data);
@@ -1240,6 +1276,26 @@
                         data[23:0], expected_start));
         write_register(CTRL, SEARCH_EN | ENGINE_EN | SOFTBIT_RELEASE);
         core_reset_cycle("reset_core_odd", 1, 0);
+
+        // Core reset pulses of one cycle, at three points of a search sample,
+        // each followed by a PSS of another N_ID2. A pulse must restart the
+        // combiner's sequence count with the rest of the core, whatever work
+        // is in its pipeline.
+        write_register(CTRL, SEARCH_EN);
+        for (int k = 0; k < 3; k++) begin
+            source.wait_samples(source.samples + 41);
+            wait_cycles(7 * k);
+            core_rst_n = 1'b0;
+            wait_cycles(1);
+            core_rst_n = 1'b1;
+            wait_cycles(4);
+            write_register(IRQ_STATUS, IRQ_PEAK);
+            source.place(PSS0 + k, source.samples + 400, 16);
+            expect_peak($sformatf("reset_core_pulse_%0d", k), k, 40000);
+            read_register(PEAK_COUNT, data);
+            check($sformatf("reset_core_pulse_%0d_count", k), data == 1,
+                  $sformatf("PEAK_COUNT %08h since the pulse", data));
+        end
     endtask
 
     // reset_rx: rx reset alone in mid-traffic
@@ -1257,17 +1313,55 @@
         int          response;
         int          reads;
         int          failures;
+        int          drops;
+        bit          seen;
 
         start_block();
         beam_settings();
-        pss_before = 2000;
-        source.place(PSS1, pss_before, 16);
+        write_register(IRQ_ENABLE, IRQ_SAMPLE_DROP);
         write_register(CTRL, SEARCH_EN | ENGINE_EN);
         start_stream();
+
+        // Nine samples on consecutive rx cycles into the empty FIFO all fit.
+        // The first word's pop is back on the rx side through the two
+        // synchronizers about six rx cycles after its write, before the
+        // ninth sample comes.
+        source.wait_samples(300);
+        source.burst = 9;
+        source.wait_samples(340);
+        read_register(DROP_COUNT, data);
+        check("reset_rx_burst_fits", data == 0 && irq === 1'b0,
+              $sformatf("DROP_COUNT %08h, irq %b after nine samples in nine rx cycles", data, irq));
+
+        // A long burst fills the FIFO. The samples that find it full are
+        // dropped and counted, and the ring index then lags the stream by
+        // exactly that count, which the PSS after it shows. The FIFO drains
+        // only at the margin of the core's pace, so allow it 300 samples.
+        source.wait_samples(400);
+        source.burst = 80;
+        source.wait_samples(480);
+        seen = irq;
+        source.wait_samples(800);
+        read_register(DROP_COUNT, data);
+        drops = int'(data[15:0]);
+        read_register(IRQ_STATUS, data);
+        check("reset_rx_burst_irq", seen && (data & IRQ_SAMPLE_DROP) != 0,
+              $sformatf("irq %b at the end of the burst, IRQ_STATUS %08h, %0d of 80 samples dropped", seen, data,
+                        drops));
+        write_register(DROP_COUNT, 0);
+        write_register(IRQ_STATUS, IRQ_SAMPLE_DROP);
+        write_register(IRQ_ENABLE, 0);
+        read_register(DROP_COUNT, data);
+        check("reset_rx_drop_count_clears", data == 0, $sformatf("DROP_COUNT %08h after a write", data));
+
+        // an even ring start, whatever the count
+        pss_before = 2000 + drops % 2;
+        source.place(PSS1, pss_before, 16);
         wait_ssb_done(300000, done);
         read_register(SSB_START, data);
-        check("reset_rx_ring_index", done && data[23:0] == 24'(useful_start(pss_before)),
-              $sformatf("SSB_START %0d for a PSS starting at sample %0d", data[23:0], useful_start(pss_before)));
+        check("reset_rx_ring_index", done && drops > 0 && data[23:0] == 24'(useful_start(pss_before) - drops),
+              $sformatf("SSB_START %0d for a PSS starting at sample %0d, %0d samples dropped in the burst",
+                        data[23:0], useful_start(pss_before), drops));
         write_register(CTRL, SEARCH_EN | ENGINE_EN | SOFTBIT_RELEASE);
 
         program_switch(1);
@@ -1283,7 +1377,7 @@
         @(negedge rx_clk);
         @(negedge rx_clk);
         #(7.3);
-        accepted = source.samples;
+        accepted = source.samples - drops;
         rx_rst_n = 1'b0;
         fork
             begin
@@ -1308,7 +1402,7 @@
         check("reset_rx_axi_unaffected", failures == 0, $sformatf("%0d of %0d reads across the rx reset failed", failures, reads));
 
         // the first sample after release lands at ring index accepted
-        pss_after = first_after + 2000;
+        pss_after = first_after + 2000 + accepted % 2;
         source.place(PSS2, pss_after, 16);
         wait_ssb_done(300000, done);
         read_register(SSB_START, data);
@@ -1319,8 +1413,9 @@
 
         // A second reset just after a valid's capture edge, with that word on
         // its way into the FIFO. Words in the FIFO are discarded, so up to two
-        // may be lost, and none may come out twice or stale. P0 is even, so
-        // an odd start can read one higher.
+        // may be lost, and none may come out twice or stale. The PSS is placed
+        // for an even start with none lost. P0 is even, so an odd start can
+        // read one higher.
         source.wait_samples(source.samples + 40);
         @(posedge rx_clk iff source.cycle_in_sample == 1);
         #(3.0);
@@ -1332,7 +1427,7 @@
         @(negedge rx_clk);
         rx_rst_n = 1'b1;
         first_after = source.samples;
-        pss_after = first_after + 2000;
+        pss_after = first_after + 2000 + ring_before % 2;
         source.place(PSS1, pss_after, 16);
         wait_ssb_done(300000, done);
         read_register(SSB_START, data);

@@ -31,6 +31,7 @@ module sample_source #(
 
     bit          running;
     bit          silent;
+    int          burst;
     longint      samples;
     int          cycle_in_sample;
     longint      edge_of [EDGE_HISTORY];
@@ -44,6 +45,7 @@ module sample_source #(
         noise_state = 32'h1234_5678;
         running = 0;
         silent = 0;
+        burst = 0;
         samples = 0;
         cycle_in_sample = 0;
     end
@@ -202,16 +204,21 @@ module sample_source #(
         return {clip(sum[0]), clip(sum[1]), clip(sum[2]), clip(sum[3])};
     endfunction
 
-    // one valid in four rx_clk cycles, driven half a cycle before capture
+    // One valid in four rx_clk cycles, driven half a cycle before capture.
+    // A burst sends its samples on consecutive cycles, faster than the port
+    // allows, to overflow the FIFO.
     always @(negedge rx_clk) begin
         logic [47:0] word;
-        if (running && cycle_in_sample == 0 && !silent) begin
+        if (running && (cycle_in_sample == 0 || burst > 0) && !silent) begin
             word = compose(samples);
             sample_ant0 = word[47:24];
             sample_ant1 = word[23:0];
             sample_valid = 1'b1;
             edge_of[int'(samples % EDGE_HISTORY)] = core_edge;
             samples++;
+            if (burst > 0) begin
+                burst--;
+            end
         end else begin
             sample_valid = 1'b0;
         end
