@@ -115,6 +115,10 @@ $(BUILD)/final.odb: $(BUILD)/sums/finish.sum
 	$(call run_layout,flow/finish.tcl,$(BUILD)/logs/finish.log)
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb
 
+# the finished database under the name that the clock-target check reads
+$(BUILD)/routed.odb: $(BUILD)/final.odb
+	cp $< $@
+
 gds: $(BUILD)/$(TOP).gds
 $(BUILD)/$(TOP).gds: $(BUILD)/sums/gds.sum
 	klayout -zz -r scripts/merge_gds.py -rd tech=$(PLATFORM)/sky130hd.lyt \
