@@ -52,6 +52,13 @@ and the whole tree comes earlier.
      - 3.39
      - 0.31
 
-The margin of 0.11 ns is still small. Any later change to the placement can
+The project's clock-target check agrees on the routed database of run 10
+(core_clk insertion 3.40 ns at ss, unscheduled skew 0.33 ns, SRAM group
++0.16 ns and cfg group +0.18 ns against their planned 0 at ss, within the
+0.2 ns tolerance). On the database right after the tree, timed with
+placement wires, it reads 3.83 ns and an SRAM offset of +0.33 ns, so that
+stage fails the check although the routed layout passes.
+
+The margin of 0.1 ns is still small. Any later change to the placement can
 move the tree by a tenth of a nanosecond either way, so the insertion delay
 has to be read again after every run that reaches the clock tree.
