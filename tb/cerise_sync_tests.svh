@@ -406,6 +406,11 @@
         start_stream();
         check_case_run("phase", 0, 0, 1);
 
+        // A run whose first case failed would only repeat the wait.
+        if (errors > 0) begin
+            return;
+        end
+
         // ssb_single's stream again with odd gains, whose low bits move the
         // ring words, the metric and the soft bits
         write_register(CTRL, SEARCH_EN | ENGINE_EN | SOFTBIT_RELEASE);
