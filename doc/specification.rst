@@ -459,3 +459,21 @@ around each macro, and met5 straps of 1.6 um at a 27.2 um pitch across the
 whole core, macros included. Via4 joins met5 to each macro's met4 supply
 rails, and a 5 um core ring on met5 carries the block's power pins on all
 four sides. Each SRAM counts 6 mW for the static drop.
+
+Clocking
+--------
+
+core_clk enters at the south edge east of the soft-bit buffer and feeds about
+11,300 registers and the seven macros' ``clk0`` pins. The tree builder splits
+it two ways at each level, so the band takes eight levels of clkbuf_16, about
+0.43 ns each at ss. Each SRAM's ``clk0`` hangs on the leaf that also clocks
+its read-capture registers, so the half-period read path sees no skew of its
+own. cfg_clk gets its own tree, balanced to the mean latency of core_clk's
+registers so that the 2:1 paths see the two clocks as one. rx_clk's tree
+serves the FIFO's write side and the sample registers at the west pins.
+
+The insertion limit of 3.5 ns at ss leaves little room: the routed tree of
+run 10 measures 3.39 ns, and the skew among unscheduled registers 0.31 ns.
+Every group of the skew schedule is planned at zero offset, and clock gates
+(the delay line and the lane accumulators) sit in the tree like any leaf
+buffer.
