@@ -13,7 +13,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 estimate_parasitics -placement
 report_clock_slack start
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap

@@ -140,6 +140,12 @@ proc first_stage {inst clock_of} {
 # global placement
 set place_density 0.40
 
+# repair
+# Extraction at sign-off reads a few slews above the placement estimate, so
+# repair keeps a tenth of each slew and capacitance limit in hand.
+set slew_margin 10
+set cap_margin 10
+
 # Worst and total negative setup slack of each clock's endpoints, in one line
 # for the run table.
 proc report_clock_slack {stage} {

@@ -102,6 +102,14 @@ global routing.
      - 2
      - 0
      - 2,411,281
+   * - 11 (:doc:`repair_margin`)
+     - routed, sign-off timing, DRC and LVS of run 10
+     - +0.93 (all clocks)
+     - 0.0
+     - +0.105
+     - 6
+     - 0
+     - 2,411,067
 
 Area is that of all cells and macros at the last stage reached. The core is
-2,687.32 x 1,808.80 um (4.861 mm2) in run 10, with an aspect of 1.486.
+2,687.32 x 1,808.80 um (4.861 mm2) in runs 10 and 11, with an aspect of 1.486.
