@@ -103,7 +103,7 @@ global routing.
      - 0
      - 2,411,281
    * - 11 (:doc:`repair_margin`)
-     - routed, sign-off timing, DRC and LVS of run 10
+     - routed, sign-off timing
      - +0.93 (all clocks)
      - 0.0
      - +0.105
