@@ -30,10 +30,12 @@ export SYNTH_LIBS := $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
 export SYNTH_LEFS := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
 export DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
 export RTL_FILES := $(RTL)
+export ECO_SPEF_DIR ?=
+ECO_SPEF := $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef))
 
 SETTINGS := flow/settings.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
 
-.PHONY: all synth floorplan scan place_global scan_stitch place cts route_global route_detail finish gds ci-flow early equiv check-floorplan \
+.PHONY: all synth floorplan scan place_global scan_stitch place cts route_global route_detail eco finish gds ci-flow early equiv check-floorplan \
 	check-floorplan-catches kit picture signoff views clean FORCE
 .DELETE_ON_ERROR:
 
@@ -67,7 +69,8 @@ $(BUILD)/sums/detail.sum: $(BUILD)/placed.odb flow/place_detail.tcl $(SETTINGS)
 $(BUILD)/sums/cts.sum: $(BUILD)/detailed.odb flow/cts.tcl $(SETTINGS)
 $(BUILD)/sums/route_global.sum: $(BUILD)/cts.odb flow/route_global.tcl $(SETTINGS)
 $(BUILD)/sums/route_detail.sum: $(BUILD)/route_global.odb flow/route_detail.tcl $(SETTINGS)
-$(BUILD)/sums/finish.sum: $(BUILD)/route_detail.odb flow/finish.tcl $(SETTINGS)
+$(BUILD)/sums/eco.sum: $(BUILD)/route_detail.odb flow/eco.tcl $(SETTINGS) $(ECO_SPEF)
+$(BUILD)/sums/finish.sum: $(BUILD)/eco.odb flow/finish.tcl $(SETTINGS)
 $(BUILD)/sums/gds.sum: $(BUILD)/final.def scripts/merge_gds.py $(SRAM_LEFS)
 
 # stages
@@ -109,6 +112,12 @@ $(BUILD)/route_global.odb: $(BUILD)/sums/route_global.sum
 route_detail: $(BUILD)/route_detail.odb
 $(BUILD)/route_detail.odb: $(BUILD)/sums/route_detail.sum
 	$(call run_layout,flow/route_detail.tcl,$(BUILD)/logs/route_detail.log)
+
+# Repairs on the routed layout, optionally on sign-off's parasitics
+# (ECO_SPEF_DIR, one SPEF for each corner, of the layout that this stage reads).
+eco: $(BUILD)/eco.odb
+$(BUILD)/eco.odb: $(BUILD)/sums/eco.sum
+	$(call run_layout,flow/eco.tcl,$(BUILD)/logs/eco.log)
 
 finish: $(BUILD)/final.odb
 $(BUILD)/final.odb: $(BUILD)/sums/finish.sum

@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 read_libraries
-read_db $out/route_detail.odb
+read_db $out/eco.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints
