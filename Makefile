@@ -177,8 +177,15 @@ $(BUILD)/views/func_view.sdc: $(SDC_FUNC)
 	sed '/set_driving_cell/d' $< > $@
 
 # the whole sign-off run on the finished layout
-signoff: $(BUILD)/$(TOP).gds $(BUILD)/final.def
-	signoff run $(SIGNOFF_CONFIG)
+# Sign-off of the whole block, then the project's own checks of what it does
+# not measure. Every step runs even when an earlier one fails.
+signoff: $(BUILD)/$(TOP).gds $(BUILD)/final.def views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) || status=1; \
+	$(MAKE) scan-check || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) clock-check || status=1; \
+	exit $$status
 
 # layout picture of the placed design
 PICTURE ?= runs/placed.png
