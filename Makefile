@@ -176,7 +176,6 @@ $(BUILD)/views/func_view.sdc: $(SDC_FUNC)
 	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
 
-# the whole sign-off run on the finished layout
 # Sign-off of the whole block, then the project's own checks of what it does
 # not measure. Every step runs even when an earlier one fails.
 signoff: $(BUILD)/$(TOP).gds $(BUILD)/final.def views
