@@ -36,7 +36,7 @@ ECO_SPEF := $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef))
 SETTINGS := flow/settings.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
 
 .PHONY: all synth floorplan scan place_global scan_stitch place cts route_global route_detail eco finish gds ci-flow early equiv check-floorplan \
-	check-floorplan-catches kit picture signoff views clean FORCE
+	check-floorplan-catches kit picture picture-routed signoff views clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -193,6 +193,11 @@ picture: $(BUILD)/detailed.def
 	PICTURE_DEF=$(BUILD)/detailed.def PICTURE_PNG=$(PICTURE) QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit scripts/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 $(BUILD)/detailed.def: $(BUILD)/detailed.odb
+
+# small picture of the routed layout for the README
+picture-routed: $(BUILD)/final.def
+	PICTURE_WIDTH=640 PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=runs/routed.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit scripts/picture.tcl > $(BUILD)/logs/picture_routed.log 2>&1
 
 clean:
 	rm -rf $(BUILD)
