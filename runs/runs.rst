@@ -110,6 +110,14 @@ global routing.
      - 6
      - 0
      - 2,411,067
+   * - 11, whole sign-off (:doc:`signoff_full`)
+     - routed, every check, both modes
+     - +0.93 (all clocks)
+     - 0.0
+     - +0.105
+     - 6
+     - 0
+     - 2,411,067
 
 Area is that of all cells and macros at the last stage reached. The core is
 2,687.32 x 1,808.80 um (4.861 mm2) in runs 10 and 11, with an aspect of 1.486.
