@@ -394,10 +394,10 @@ Floorplan
 
 Utilization is the area of standard cells, taps and macros over the core
 area, at the start of placement with the scan flops in. The first synthesis
-at LANES = 42 gave 40,262 cells. With scan flops and taps the cells take
-0.623 mm2 and the macros 1.710 mm2, so 48% gives a core of 4.860 mm2. We fix
-the core at 2,686.86 x 1,808.80 um (aspect 1.485) inside a die of 2,747.22 x
-1,890.48 um. The width is set by the south row of macros and the height by
+at LANES = 42 gave 40,262 cells, and the frozen RTL gives 40,755. With scan
+flops and taps the cells take 0.623 mm2 and the macros 1.710 mm2, so 48%
+gives a core of 4.861 mm2. We fix the core at 2,687.32 x 1,808.80 um (aspect
+1.486) inside a die of 2,747.68 x 1,890.48 um. The width is set by the south row of macros and the height by
 48%.
 
 .. list-table::
