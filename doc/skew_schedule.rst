@@ -52,5 +52,33 @@ Limits
    * - each group's routed offset against the plan, at ss and at ff
      - 0.2 ns
 
-The routed latency of each group is measured at ss and ff by the project's
-own clock script and reported under runs/ against this table.
+Routed result
+-------------
+
+The project's clock check measured the routed layout of run 11 with extracted
+parasitics (``runs/own_checks.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - planned (ns)
+     - measured at ss (ns)
+     - measured at ff (ns)
+   * - sram
+     - 0
+     - +0.156
+     - +0.078
+   * - fe_out
+     - 0
+     - +0.006
+     - +0.014
+   * - cfg
+     - 0
+     - +0.160
+     - +0.008
+
+core_clk's insertion delay is 3.30 ns at ss and the skew among unscheduled
+flops 0.28 ns at ss and 0.09 ns at ff, so every group lands within 0.2 ns of
+its plan at both corners. The SRAM and cfg groups come late at ss because
+their leaves are lighter than the average core_clk leaf.
