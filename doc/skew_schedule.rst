@@ -80,5 +80,6 @@ parasitics (``runs/own_checks.rst``).
 
 core_clk's insertion delay is 3.30 ns at ss and the skew among unscheduled
 flops 0.28 ns at ss and 0.09 ns at ff, so every group lands within 0.2 ns of
-its plan at both corners. The SRAM and cfg groups come late at ss because
-their leaves are lighter than the average core_clk leaf.
+its plan at both corners. The SRAM and cfg groups leave only 0.04 ns of the
+tolerance at ss, so the check must be read again after every run that
+changes the tree.
