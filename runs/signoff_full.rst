@@ -18,8 +18,12 @@ record, because ``runs/signoff.csv`` did not exist yet::
             error run: runs/signoff.csv has no row for cerise_sync: run once with --record, and commit it
     SIGNOFF FAIL cerise_sync (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
 
-A second whole run with ``--record`` on the same layout writes the record,
-whose check then has nothing to compare.
+A second whole run with ``--record`` on the same layout wrote the record,
+whose check then has nothing to compare, and every other check passed again::
+
+    PASS  drc          3 of 3 items passed
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cerise_sync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
