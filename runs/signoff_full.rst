@@ -82,3 +82,8 @@ every corner, and on 6 mW for each macro in the IR drop, so every path
 through a macro and the drop are estimates. The rtl check proved all but 109
 of 38,662 compare points. The 109 bits of the combiner's window energy rest
 on 20,000 random cycles.
+
+A fresh clone of commit 13af09b rebuilt the layout with ``make gds`` in two
+and a half minutes, and its ``final.def`` is byte for byte the one signed off
+(sha256 ``b286dfcc...``). The GDS differs only in the time stamps that the
+merge writes.
