@@ -85,5 +85,5 @@ on 20,000 random cycles.
 
 A fresh clone of commit 13af09b rebuilt the layout with ``make gds`` in two
 and a half minutes, and its ``final.def`` is byte for byte the one signed off
-(sha256 ``b286dfcc...``). The GDS differs only in the time stamps that the
-merge writes.
+(sha256 ``b286dfcc...``). The two GDS files differ as files, and KLayout's
+layout comparison finds them identical.
