@@ -100,3 +100,9 @@ max = 0
 [[goal]]
 figure = "bench_switch_latency_cycles"
 max = 4
+
+# frozen outline: die 2,747.68 x 1,890.48 um at 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 5194000
+max = 5194500
