@@ -144,7 +144,8 @@ written and always reads 0. Counters saturate at their all-ones value.
      - RO
      - 0
      - [0] LOCKED, [1] ENGINE_BUSY, [2] SOFTBITS_HELD, [3] CORE_IN_RESET,
-       [4] ALIGNING
+       [4] ALIGNING, [5] SEARCH_ANTENNA (antenna searched now with LANES of
+       21 to 41, else 0)
    * - 0x00C
      - IRQ_STATUS
      - RW1C
@@ -177,7 +178,8 @@ written and always reads 0. Counters saturate at their all-ones value.
      - PEAK_POS
      - RO
      - 0
-     - last confirmed peak: [19:0] frame position, [21:20] N_ID2
+     - last confirmed peak: [19:0] frame position, [21:20] N_ID2, [22]
+       antenna searched when its sample entered (0 with LANES of 42 to 48)
    * - 0x024
      - PEAK_METRIC
      - RO

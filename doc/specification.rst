@@ -120,15 +120,74 @@ sets the signs of ``Im p_s(0)`` and ``Im p_s(64)``, which are exactly zero), and
 Each product is a sum of ``+-I +-Q`` terms, so a lane needs no multiplier.
 ``C`` fits 13 bits per component.
 
-The array has LANES lanes (top parameter). Each lane serves one antenna and
-owns a contiguous run of that antenna's 384 operations, ordered by tap and
-then by sequence (operation ``o = 3k + s``). A lane therefore reads a window
-of at most eight delay-line entries through a small multiplexer. Partial sums
-pass from lane to lane in a pipelined chain, which adds one sample of latency.
-LANES must be 42, 44, 46 or 48 (21 to 24 lanes per antenna, at most 19
-operations each), and an elaboration check rejects any other value. The array
-then finishes every sample in at most 19 core cycles, one cycle less than the
-average sample spacing of 20, which absorbs the rx_clk tolerance.
+The array has LANES lanes (top parameter). Each lane owns a contiguous run
+of one antenna's 384 operations, ordered by tap and then by sequence
+(operation ``o = 3k + s``), so it reads a window of at most eight delay-line
+entries through a small multiplexer. Partial sums pass from lane to lane in
+a pipelined chain, which adds one sample of latency. A lane takes at most 19
+operations, so the array finishes every sample in at most 19 core cycles, one
+cycle less than the average sample spacing of 20, which absorbs the rx_clk
+tolerance. LANES selects one of two modes, and an elaboration check rejects
+every other value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - mode
+     - lanes per antenna
+     - operations per lane
+   * - 42, 44, 46, 48
+     - both antennas every sample
+     - LANES / 2
+     - ``ceil(384 / (LANES / 2))``, 19 to 16
+   * - 21 to 41
+     - one antenna at a time, alternating
+     - LANES, all on the searched antenna
+     - ``ceil(384 / LANES)``, 19 to 10
+
+LANES of 20 would need 20 operations a lane, all 20 cycles of a sample, and
+leave nothing for the rx_clk tolerance, so it is rejected. The shipped block
+has LANES = 42.
+
+Alternating antennas
+~~~~~~~~~~~~~~~~~~~~
+
+With LANES from 21 to 41 the array correlates only the searched antenna
+``a``. ``C`` of the other antenna is zero, so ``M_s`` below holds one term.
+The window energy ``E`` still sums both antennas, so a THRESHOLD gives
+about half the detection ratio that it gives with both antennas searched.
+Firmware that wants the same false-alarm rate per antenna programs half the
+value.
+
+Antenna 0 is searched after the core reset. The searched antenna toggles in
+two ways.
+
+- While the frame tracker searches (not locked), a dwell count counts the
+  samples that enter the delay line. When it reaches 614,400 (160 ms at
+  3.84 Msps) the antenna toggles and the count restarts from zero. Every SSB
+  period up to 160 ms therefore puts at least one burst on each antenna.
+  The count clears on the core reset, on LOCK and when lock ends (loss of
+  lock or UNLOCK), so each antenna is kept for at least 160 ms in search.
+- While locked, the antenna toggles in the core cycle in which the
+  half-frame index advances (at a crossing of 0 or 384,000, not at its load
+  by LOCK) into a due half frame (``h mod P`` equal to the
+  burst phase ``mod P``, as in the frame tracker below). Each burst is
+  therefore searched on the other antenna from the one before. The first SSB
+  of a burst starts at least 2 symbols (71 us, 272 samples) into its half
+  frame, well after the blanking below.
+
+A toggle takes effect for the next sample that enters the delay line. The
+lanes' chain then still holds partial sums of the old antenna, so the
+correlations of the first LANES samples that enter after a toggle are
+forced to zero (no candidate can come from them). The peak trackers keep
+their state across a toggle. A confirmed peak reports the antenna that was
+searched when its sample entered (PEAK_POS[22]). STATUS[5] shows the
+antenna searched now. Both read 0 with LANES of 42 to 48.
+
+The SSB engine is the same in both modes. Its combining weights come from
+the ring's samples of both antennas at the peak, so a beam found on one
+antenna is still decoded from both.
 
 Combining, threshold and peak tracker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
