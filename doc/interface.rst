@@ -200,7 +200,8 @@ written and always reads 0. Counters saturate at their all-ones value.
      - EXPECTED_POS
      - RW
      - 0
-     - [18:0] expected peak position within the half frame (180 to 367,615)
+     - [18:0] expected peak position within the half frame (180 to 367,615;
+       at least ``20 LANES + 180`` with LANES of 21 to 41)
    * - 0x034
      - LOCK_CFG
      - RW

@@ -123,71 +123,106 @@ Each product is a sum of ``+-I +-Q`` terms, so a lane needs no multiplier.
 The array has LANES lanes (top parameter). Each lane owns a contiguous run
 of one antenna's 384 operations, ordered by tap and then by sequence
 (operation ``o = 3k + s``), so it reads a window of at most eight delay-line
-entries through a small multiplexer. Partial sums pass from lane to lane in
-a pipelined chain, which adds one sample of latency. A lane takes at most 19
-operations, so the array finishes every sample in at most 19 core cycles, one
-cycle less than the average sample spacing of 20, which absorbs the rx_clk
-tolerance. LANES selects one of two modes, and an elaboration check rejects
-every other value.
+entries through a small multiplexer. A lane takes at most 19 operations, so
+the array finishes every sample in at most 19 core cycles, one cycle less
+than the average sample spacing of 20, which absorbs the rx_clk tolerance.
+
+Partial sums pass from lane to lane, one lane per sample. An antenna's ``L``
+lanes work on ``L`` correlations at once: in the sample time of sample ``n``
+lane ``j`` adds its terms of ``C(n + L - 1 - j)``, reading the entries that
+this correlation will need, which are ``L - 1 - j`` places younger. The last
+lane therefore completes ``C(n)`` while sample ``n`` is in the line, and each
+correlation collects its terms over ``L`` consecutive sample times.
+
+LANES selects one of two modes, and an elaboration check rejects every other
+value.
 
 .. list-table::
    :header-rows: 1
 
    * - LANES
      - mode
-     - lanes per antenna
+     - lanes per antenna ``L``
      - operations per lane
+     - SEARCH_CYCLES
    * - 42, 44, 46, 48
      - both antennas every sample
      - LANES / 2
-     - ``ceil(384 / (LANES / 2))``, 19 to 16
+     - runs of ``ceil(384 / L)`` from lane 0, the last lane takes the rest
+     - ``ceil(384 / L)``: 19, 18, 17, 16
    * - 21 to 41
      - one antenna at a time, alternating
      - LANES, all on the searched antenna
-     - ``ceil(384 / LANES)``, 19 to 10
+     - balanced: the first ``384 mod L`` lanes take ``ceil(384 / L)``, the
+       others ``floor(384 / L)``
+     - ``ceil(384 / L)``: 19 at 21, 13 at 30, 10 at 40 and 41
 
-LANES of 20 would need 20 operations a lane, all 20 cycles of a sample, and
-leave nothing for the rx_clk tolerance, so it is rejected. The shipped block
-has LANES = 42.
+SEARCH_CYCLES reads exactly the value in the table once a sample has been
+searched. LANES of 20 would need 20 operations a lane, all 20 cycles of a
+sample, and leave nothing for the rx_clk tolerance, so it is rejected. Odd
+values from 43 to 47 are rejected too, because the both-antenna mode splits
+the lanes evenly between the antennas. The shipped block has LANES = 42.
 
 Alternating antennas
 ~~~~~~~~~~~~~~~~~~~~
 
 With LANES from 21 to 41 the array correlates only the searched antenna
-``a``. ``C`` of the other antenna is zero, so ``M_s`` below holds one term.
-The window energy ``E`` still sums both antennas, so a THRESHOLD gives
-about half the detection ratio that it gives with both antennas searched.
-Firmware that wants the same false-alarm rate per antenna programs half the
-value.
+``a``, and ``C`` of the other antenna is zero, so ``M_s`` below holds one
+term. The energy used in the threshold test is then ``2 E_a``, twice the
+searched antenna's own window energy, where ``E_a`` sums antenna ``a``'s
+terms of ``E`` below. A weak antenna is thus judged against its own noise
+and not against the sum of both.
+
+In noise, ``64 M_s / E`` is the sum of two unit exponential variables with
+both antennas searched and one such variable with one antenna, so a given
+THRESHOLD gives more false alarms in the alternating mode. With
+``t = THRESHOLD / 64``, the same false-alarm rate per sample needs
+``THRESHOLD' = 64 (t - ln(1 + t))``. The reset value 1,024 becomes about 843.
 
 Antenna 0 is searched after the core reset. The searched antenna toggles in
 two ways.
 
 - While the frame tracker searches (not locked), a dwell count counts the
-  samples that enter the delay line. When it reaches 614,400 (160 ms at
-  3.84 Msps) the antenna toggles and the count restarts from zero. Every SSB
-  period up to 160 ms therefore puts at least one burst on each antenna.
-  The count clears on the core reset, on LOCK and when lock ends (loss of
-  lock or UNLOCK), so each antenna is kept for at least 160 ms in search.
+  samples that enter the delay line, whether SEARCH_EN is set or not. When
+  it reaches 622,592 (162.1 ms at 3.84 Msps) the antenna toggles and the
+  count restarts from zero. The dwell is longer than the longest SSB period
+  (160 ms) plus a whole burst (2 ms), so every antenna sees at least one
+  whole burst in each dwell, and because it is no multiple of 5 ms, the
+  bursts move 2.1 ms against the toggles from one dwell to the next.
 - While locked, the antenna toggles in the core cycle in which the
   half-frame index advances (at a crossing of 0 or 384,000, not at its load
-  by LOCK) into a due half frame (``h mod P`` equal to the
-  burst phase ``mod P``, as in the frame tracker below). Each burst is
-  therefore searched on the other antenna from the one before. The first SSB
-  of a burst starts at least 2 symbols (71 us, 272 samples) into its half
-  frame, well after the blanking below.
+  by LOCK) into a due half frame (``h mod P`` equal to the burst phase
+  ``mod P``, as in the frame tracker below). Each burst is therefore searched
+  on the other antenna from the one before.
 
-A toggle takes effect for the next sample that enters the delay line. The
-lanes' chain then still holds partial sums of the old antenna, so the
-correlations of the first LANES samples that enter after a toggle are
-forced to zero (no candidate can come from them). The peak trackers keep
-their state across a toggle. A confirmed peak reports the antenna that was
-searched when its sample entered (PEAK_POS[22]). STATUS[5] shows the
-antenna searched now. Both read 0 with LANES of 42 to 48.
+The dwell count clears on the core reset, in the LOCK cycle and whenever
+lock ends (loss of lock, UNLOCK or the cfg reset), so each antenna is kept
+for at least 162.1 ms in search. In a cycle where LOCK acts, the count
+clears and no toggle happens. In a cycle where lock ends, no locked toggle
+happens.
+
+A toggle takes effect for the first sample that enters the delay line after
+the toggle's core cycle. A sample that enters in that cycle belongs to the
+old antenna. Because every lane then switches at once, the correlations of
+the first ``LANES - 1`` samples that enter after the toggle collect terms of
+both antennas. They are forced to zero, so no candidate can come from them. The
+peak trackers keep their state across a toggle. A confirmed peak reports
+the antenna that was searched when its sample entered (PEAK_POS[22]), and
+STATUS[5] shows the antenna searched now. Both read 0 with LANES of 42
+to 48.
+
+While locked, the blanked samples lie at the start of a due half frame. The
+first SSB of a burst starts at least two symbols (276 samples, 5,520 counts)
+into its half frame once firmware has aligned the frame count with the
+donor's frames, far beyond the at most 40 blanked samples (800 counts).
+Firmware must keep EXPECTED_POS at least ``20 LANES + 180`` counts in the
+alternating mode, so that the locked beam never falls among them.
 
 The SSB engine is the same in both modes. Its combining weights come from
 the ring's samples of both antennas at the peak, so a beam found on one
-antenna is still decoded from both.
+antenna is still decoded from both. MISS_LIMIT should be 2 or more in the
+alternating mode, since a beam that is strong on one antenna only can be
+missed in every second burst.
 
 Combining, threshold and peak tracker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -201,7 +236,8 @@ and the window energy
 ``E(m) = sum over a, k = 0..127 of q_a,I(m-k)^2 + q_a,Q(m-k)^2``  (16 bits).
 
 Sample ``m`` is a candidate of sequence ``s`` when
-``64 M_s(m) > THRESHOLD E(m)``. The peak tracker runs one tracker for each
+``64 M_s(m) > THRESHOLD E(m)``, with ``2 E_a(m)`` in place of ``E(m)`` in
+the alternating mode. The peak tracker runs one tracker for each
 sequence, so a stronger neighbour with another ``N_ID2`` never hides the
 donor. Each keeps its largest candidate. A later candidate of that sequence
 replaces it only when its ``M_s`` is strictly larger, and is otherwise
