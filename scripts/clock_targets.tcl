@@ -54,9 +54,10 @@ set limits [dict create hold_share 8.0 utilization [expr {100 * $utilization}] u
 set plan [dict create]
 foreach table [rst_tables $schedule_file] {
     set header [lindex $table 0]
-    if {[lindex $header 0] eq "group"} {
-        set ss_column [lsearch -glob $header "offset at ss*"]
-        set ff_column [lsearch -glob $header "offset at ff*"]
+    set ss_column [lsearch -glob $header "offset at ss*"]
+    set ff_column [lsearch -glob $header "offset at ff*"]
+    # The routed-result table also starts with "group", but has no planned offsets.
+    if {[lindex $header 0] eq "group" && $ss_column >= 0 && $ff_column >= 0} {
         foreach row [lrange $table 1 end] {
             dict set plan [lindex $row 0] ss [lindex $row $ss_column]
             dict set plan [lindex $row 0] ff [lindex $row $ff_column]
