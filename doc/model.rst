@@ -24,9 +24,10 @@ Modules
        the FFT twiddles
    * - ``model/chain.py``
      - gain, ring and search requantizers, half-band decimator, correlation,
-       ``M_s`` and ``E``, candidates and the three peak trackers, and the SSB
-       engine: weights, combining, FFT, SSS search, ``i_SSB``, channel
-       estimate, equalization and soft-bit words
+       ``M_s`` and ``E``, the searched antenna with LANES of 21 to 41,
+       candidates and the three peak trackers, and the SSB engine: weights,
+       combining, FFT, SSS search, ``i_SSB``, channel estimate, equalization
+       and soft-bit words
    * - ``model/tdd.py``
      - frame count with steps of 0, 1 and 2, ``B(n)``, the crossing rule,
        the NCO step and loop update, and the ``fe_ctrl`` events of each
@@ -102,11 +103,55 @@ has its own reference for those.
 The self-test checks the sequences against values worked by hand, the PSS
 references at their correlation lag, the half-band taps, the FFT against
 NumPy, the peak tracker on a short metric sequence, a clean SSB through the
-whole chain, the switch events under random steps across the frame wrap,
-and the NCO's steps and loop update on a few values worked by hand.
+whole chain, the antenna toggles and blanking of the alternating mode, the
+switch events under random steps across the frame wrap, and the NCO's steps
+and loop update on a few values worked by hand.
 The FFT agrees with NumPy to within 3.7 LSB. Most of that is bin 0, where the
 rounding of each stage adds about a quarter LSB of bias and eight stages add
 up to about 2.7 LSB.
+
+Alternating antennas
+--------------------
+
+``Settings.lanes`` is the LANES parameter, 42 by default. From 21 to 41 the
+chain searches one antenna at a time. ``M_s`` then takes only the searched
+antenna's correlation, the samples after each toggle are blanked, and every
+peak carries the antenna that was searched when its sample entered. At 42 to
+48 nothing changes, and the case files come out as before.
+
+The searched antenna depends on when the block is locked, which the chain
+cannot know from the stream. A run therefore passes a list of
+``chain.Lock`` intervals in search samples:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - meaning
+   * - ``sample``
+     - first search sample that enters after LOCK acts
+   * - ``count``
+     - frame count when that sample enters, after the lock's jump
+   * - ``index``, ``period_code``, ``phase``
+     - the half-frame index, SSB period code and burst phase of LOCK_CFG
+   * - ``end``
+     - first search sample after UNLOCK or the loss of lock, or ``None``
+
+Outside these intervals the dwell count runs from the stream start or the
+end of the last lock, and toggles the antenna every 614,400 samples, which
+is exact. Inside them the count advances by 20 a sample, the nominal rate,
+and each crossing of a half frame into a due one toggles the antenna. That
+puts the toggle within a sample or two of the block's, so a case must keep
+its signals well away from these crossings. ``antenna_toggles`` lists the
+first sample on each new antenna, for example ``[614400, 1228800]`` for a
+stream of 1.3 million search samples with no lock.
+
+In a settings file for ``run_stream.py`` the lane count is the pair
+``lanes 21`` and each lock is a line
+``lock sample count index period_code phase end``, with ``end`` of -1 for a
+lock that lasts. ``peaks.txt`` then has a sixth column, the antenna, and
+the trace's ``search.txt`` two more, the antenna and a 1 for a blanked
+sample.
 
 Synthesized signals
 -------------------

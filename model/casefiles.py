@@ -4,7 +4,8 @@ import numpy as np
 
 from model import chain
 
-SETTING_KEYS = ("gain0", "gain1", "search_shift", "peak_window", "threshold", "soft_shift")
+SETTING_KEYS = ("gain0", "gain1", "search_shift", "peak_window", "threshold", "soft_shift", "lanes")
+LOCK_KEYS = ("sample", "count", "index", "period_code", "phase", "end")
 
 
 def _signed12(value):
@@ -54,13 +55,38 @@ def read_settings(path):
                           search_shift=values["search_shift"],
                           peak_window=values["peak_window"],
                           threshold=values["threshold"],
-                          soft_shift=values["soft_shift"])
+                          soft_shift=values["soft_shift"],
+                          lanes=values.get("lanes", 42))
 
 
+# Locked intervals, one "lock sample count index period_code phase end" line
+# each in search samples, with end -1 for a lock that lasts
+def read_locks(path):
+    locks = []
+    for line in _lines(path):
+        fields = line.split()
+        if fields[0] == "lock" and len(fields) == 1 + len(LOCK_KEYS):
+            values = [int(value) for value in fields[1:]]
+            lock = chain.Lock(*values)
+            lock.end = None if lock.end < 0 else lock.end
+            locks.append(lock)
+    return locks
+
+
+def lock_lines(locks):
+    return ["lock %d %d %d %d %d %d" % (lock.sample, lock.count, lock.index, lock.period_code,
+                                        lock.phase, -1 if lock.end is None else lock.end)
+            for lock in locks]
+
+
+# The lane count is written only where it differs from the shipped 42.
 def settings_pairs(settings):
-    return [("gain0", settings.gain[0]), ("gain1", settings.gain[1]),
-            ("search_shift", settings.search_shift), ("peak_window", settings.peak_window),
-            ("threshold", settings.threshold), ("soft_shift", settings.soft_shift)]
+    pairs = [("gain0", settings.gain[0]), ("gain1", settings.gain[1]),
+             ("search_shift", settings.search_shift), ("peak_window", settings.peak_window),
+             ("threshold", settings.threshold), ("soft_shift", settings.soft_shift)]
+    if settings.lanes != 42:
+        pairs.append(("lanes", settings.lanes))
+    return pairs
 
 
 def result_pairs(result, engine):
@@ -69,26 +95,32 @@ def result_pairs(result, engine):
         peak = result.peaks[0]
         pairs += [("p0", peak.p0), ("nid2", peak.nid2), ("metric", peak.metric),
                   ("peak_sample", peak.m), ("confirm_sample", peak.confirm_sample)]
+        if result.antenna is not None:
+            pairs.append(("antenna", peak.antenna))
     if engine is not None:
         pairs += [("nid", engine.nid), ("nid1", engine.nid1), ("issb", engine.issb),
                   ("sss_metric", engine.sss_metric), ("weight_shift", engine.weight_shift)]
     return pairs
 
 
-def write_expected(path, header, settings, result, engine):
+def write_expected(path, header, settings, result, engine, locks=()):
     with open(path, "w") as handle:
         handle.write("// %s\n" % header)
         for key, value in settings_pairs(settings) + result_pairs(result, engine):
             handle.write("%s %d\n" % (key, value))
+        for line in lock_lines(locks):
+            handle.write(line + "\n")
 
 
+# With alternating antennas each peak also carries its antenna.
 def write_peaks(path, header, result):
+    alternating = result.antenna is not None
     with open(path, "w") as handle:
         handle.write("// %s\n" % header)
-        handle.write("// p0 nid2 metric peak_sample confirm_sample\n")
+        handle.write("// p0 nid2 metric peak_sample confirm_sample%s\n" % (" antenna" if alternating else ""))
         for peak in result.peaks:
-            handle.write("%d %d %d %d %d\n" % (peak.p0, peak.nid2, peak.metric,
-                                               peak.m, peak.confirm_sample))
+            handle.write("%d %d %d %d %d" % (peak.p0, peak.nid2, peak.metric, peak.m, peak.confirm_sample))
+            handle.write(" %d\n" % peak.antenna if alternating else "\n")
 
 
 def write_soft_bits(path, header, engine):

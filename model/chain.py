@@ -14,6 +14,15 @@ class Settings:
     peak_window: int = 64
     threshold: int = 0x400
     soft_shift: int = 10
+    lanes: int = 42
+
+    def __post_init__(self):
+        if not (21 <= self.lanes <= 41 or self.lanes in (42, 44, 46, 48)):
+            raise ValueError("LANES of %d is neither 21 to 41 nor 42, 44, 46 or 48" % self.lanes)
+
+    def alternating(self):
+        """One antenna searched at a time, with LANES of 21 to 41."""
+        return self.lanes < 42
 
     def search_shift_used(self):
         return min(self.search_shift, 11)
@@ -135,6 +144,7 @@ class Peak:
     nid2: int
     metric: int
     confirmed: int = 0
+    antenna: int = 0
 
     @property
     def p0(self):
@@ -152,6 +162,8 @@ class Search:
     energy: np.ndarray
     candidate: np.ndarray
     peaks: list = field(default_factory=list)
+    antenna: np.ndarray = None
+    blanked: np.ndarray = None
 
 
 def track_peaks(metric, candidate, window, nid2=0):
@@ -174,18 +186,108 @@ def track_peaks(metric, candidate, window, nid2=0):
     return peaks
 
 
-def search(stream, settings):
+# Alternating antennas
+DWELL = 614400
+HALF_FRAME = 384000
+HALF_FRAME_INDEX = 32
+COUNTS_PER_SAMPLE = 20
+
+
+@dataclass
+class Lock:
+    """One locked interval, in search samples.
+
+    sample is the first search sample to enter after LOCK acts and count the
+    frame count then, end the first one after the lock ends (None if never).
+    The frame count runs at the nominal COUNTS_PER_SAMPLE, so the crossings
+    placed from it are exact only to a sample or so. Cases keep their bursts
+    well away from them.
+    """
+    sample: int
+    count: int
+    index: int = 0
+    period_code: int = 0
+    phase: int = 0
+    end: int = None
+
+    def period(self):
+        return 1 << min(self.period_code, 5)
+
+    def due(self, half_frame):
+        return half_frame % self.period() == self.phase % self.period()
+
+    def toggles(self, stop):
+        """First search sample after each crossing into a due half frame."""
+        stop = stop if self.end is None else min(stop, self.end)
+        half_frame = (self.index + (self.count >= HALF_FRAME)) % HALF_FRAME_INDEX
+        samples = []
+        crossing = (self.count // HALF_FRAME + 1) * HALF_FRAME
+        while True:
+            sample = self.sample + -(-(crossing - self.count) // COUNTS_PER_SAMPLE)
+            if sample >= stop:
+                return samples
+            half_frame = (half_frame + 1) % HALF_FRAME_INDEX
+            if self.due(half_frame):
+                samples.append(sample)
+            crossing += HALF_FRAME
+
+
+def antenna_toggles(count, locks=()):
+    """Search samples that are the first on a new antenna.
+
+    The dwell count restarts at the stream start and at each end of lock,
+    and runs only while searching.
+    """
+    toggles = []
+    search_start = 0
+    for lock in sorted(locks, key=lambda lock: lock.sample):
+        toggles += range(search_start + DWELL, min(lock.sample + 1, count), DWELL)
+        toggles += lock.toggles(count)
+        if lock.end is None:
+            return toggles
+        search_start = lock.end
+    toggles += range(search_start + DWELL, count, DWELL)
+    return toggles
+
+
+def searched_antennas(count, lanes, locks=()):
+    """Antenna searched when each sample entered, and the blanked samples."""
+    antenna = np.zeros(count, dtype=np.int64)
+    blanked = np.zeros(count, dtype=bool)
+    for toggle in antenna_toggles(count, locks):
+        antenna[toggle:] ^= 1
+        blanked[toggle:toggle + lanes] = True
+    return antenna, blanked
+
+
+def alternating_metrics(corr_re, corr_im, antenna, blanked):
+    """M_s(m) from the searched antenna alone, zero where blanked."""
+    samples = np.arange(corr_re.shape[2])
+    metrics = corr_re[antenna, :, samples].T ** 2 + corr_im[antenna, :, samples].T ** 2
+    metrics[:, blanked] = 0
+    return metrics
+
+
+def search(stream, settings, locks=()):
     corr_re, corr_im = correlate(stream.search_i, stream.search_q)
-    metrics = combine(corr_re, corr_im)
+    antenna = blanked = None
+    if settings.alternating():
+        antenna, blanked = searched_antennas(len(stream.search_i), settings.lanes, locks)
+        metrics = alternating_metrics(corr_re, corr_im, antenna, blanked)
+    else:
+        metrics = combine(corr_re, corr_im)
     energy = window_energy(stream.search_i, stream.search_q)
     candidate = 64 * metrics > settings.threshold * energy[None, :]
     peaks = []
     for s in range(3):
         peaks += track_peaks(metrics[s], candidate[s], settings.peak_window_used(), s)
+    if antenna is not None:
+        for peak in peaks:
+            peak.antenna = int(antenna[peak.m])
 
     # report order: by confirming sample, then lowest N_ID2
     peaks.sort(key=lambda peak: (peak.confirmed, peak.nid2))
-    return Search(metrics, energy, candidate, peaks)
+    return Search(metrics, energy, candidate, peaks, antenna, blanked)
 
 
 # FFT
@@ -354,10 +456,10 @@ def run_engine(stream, peak, settings):
                   issb, issb_metrics, combined, spectra, soft_bits, pack_soft_bits(soft_bits))
 
 
-def run(sample_i, sample_q, settings):
+def run(sample_i, sample_q, settings, locks=()):
     """Ingress and search over a whole stream, then the engine on the first peak."""
     stream = ingress(sample_i, sample_q, settings)
-    result = search(stream, settings)
+    result = search(stream, settings, locks)
     engine = None
     if result.peaks:
         engine = run_engine(stream, result.peaks[0], settings)

@@ -123,6 +123,68 @@ def test_clean_ssb():
     check("clean ssb soft bits", errors == 0, "%d errors" % errors)
 
 
+# Alternating antennas
+def test_antenna_schedule():
+    toggles = chain.antenna_toggles(1300000)
+    check("dwell toggles", toggles == [614400, 1228800], str(toggles))
+
+    # The lock lands at 374,000 and every half frame is due, so the count
+    # reaches 384,000 after 500 samples and each later crossing 19,200 on.
+    # The dwell restarts when the lock ends at 200,000.
+    lock = chain.Lock(100000, 374000, end=200000)
+    toggles = chain.antenna_toggles(1300000, [lock])
+    expected = [100500, 119700, 138900, 158100, 177300, 196500, 814400]
+    check("toggles while locked", toggles == expected, str(toggles))
+
+    # 10 ms period, phase 1: half frames 1 and 3 are due, 2 and 4 are not
+    lock = chain.Lock(0, 100000, index=0, period_code=1, phase=1)
+    toggles = chain.antenna_toggles(80000, [lock])
+    check("due half frames", toggles == [14200, 52600], str(toggles))
+
+    # index 31 loaded in the second half frame wraps to 0, and 1 is due
+    lock = chain.Lock(0, 400000, index=31, period_code=5, phase=1)
+    toggles = chain.antenna_toggles(100000, [lock])
+    check("half-frame index wrap", toggles == [18400], str(toggles))
+
+
+def toggle_at(sample):
+    """A lock whose first crossing puts the toggle on the given search sample."""
+    return [chain.Lock(100, chain.HALF_FRAME - chain.COUNTS_PER_SAMPLE * (sample - 100))]
+
+
+def test_alternating_search():
+    nid, start = 3 * 300 + 2, 700
+    burst = signal.Burst(nid, 6, start, (0, 400))
+    samples = signal.receive(start + 2400, [burst], noise_rms=2.0, seed=11)
+    sample_i, sample_q = signal.quantize(samples)
+
+    def peaks(lanes, locks=()):
+        settings = chain.Settings(gain=(16, 16), search_shift=7, peak_window=64,
+                                  threshold=4096, soft_shift=6, lanes=lanes)
+        stream = chain.ingress(sample_i, sample_q, settings)
+        result = chain.search(stream, settings, locks)
+        return stream, [(p.m, p.nid2, p.metric, p.antenna) for p in result.peaks]
+
+    stream, found = peaks(21)
+    check("other antenna unsearched", found == [], str(found))
+
+    # A toggle well before the PSS finds it on antenna 1, with antenna 1's
+    # correlation alone as the metric.
+    corr_re, corr_im = chain.correlate(stream.search_i, stream.search_q)
+    m = (start + 256) // 2
+    alone = int(corr_re[1, 2, m] ** 2 + corr_im[1, 2, m] ** 2)
+    _, found = peaks(21, toggle_at(m - 200))
+    check("beam on antenna 1", found == [(m, 2, alone, 1)], str(found))
+
+    # The correlations of the first LANES samples after the toggle are zero,
+    # so the peak survives only when it is the sample after them.
+    for lanes in (21, 40):
+        _, after = peaks(lanes, toggle_at(m - lanes))
+        _, inside = peaks(lanes, toggle_at(m - lanes + 1))
+        check("blanking at %d lanes" % lanes, after == [(m, 2, alone, 1)] and all(p[0] != m for p in inside),
+              "%s, then %s" % (after, inside))
+
+
 # Frame counter and switch
 def test_frame():
     check("symbol boundaries", [tdd.boundary(n) for n in (1, 2, 14, 279, 280)]
@@ -170,6 +232,8 @@ def main():
     test_fft()
     test_peak_tracker()
     test_clean_ssb()
+    test_antenna_schedule()
+    test_alternating_search()
     test_frame()
     test_nco()
     if failures:
