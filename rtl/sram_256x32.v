@@ -9,7 +9,8 @@ module sram_256x32 (
 );
 
     // rdata is valid from just after the falling edge of the read cycle and
-    // must be captured by a register with no logic in front of it.
+    // must be captured by a register with no logic in front of it. Port 1 is
+    // never enabled, so its clock is held low and stays off the clock tree.
     sky130_sram_1kbyte_1rw1r_32x256_8 u_sram (
         .clk0   (clk),
         .csb0   (~cs),
@@ -18,7 +19,7 @@ module sram_256x32 (
         .addr0  (addr),
         .din0   (wdata),
         .dout0  (rdata),
-        .clk1   (clk),
+        .clk1   (1'b0),
         .csb1   (1'b1),
         .addr1  (8'd0),
         .dout1  ()
