@@ -14,59 +14,55 @@ set block [ord::get_db_block]
 set sram_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set capture ""
-    foreach term [$inst getITerms] {
-        if {[string match dout0* [[$term getMTerm] getName]] && [$term getNet] ne "NULL"} {
-            foreach load [[$term getNet] getITerms] {
-                if {[[[$load getInst] getMaster] isSequential] && [$load getInst] ne $inst} { set capture [$load getInst] }
+    set term [$inst findITerm clk0]
+    if {[$term getNet] eq "NULL"} continue
+    set captures {}
+    foreach dout [$inst getITerms] {
+        if {![string match dout0* [[$dout getMTerm] getName]] || [$dout getNet] eq "NULL"} continue
+        foreach load [[$dout getNet] getITerms] {
+            if {[$load getInst] ne $inst && [[[$load getInst] getMaster] isSequential]} {
+                lappend captures [$load getInst]
             }
         }
     }
-    foreach pin {clk0 clk1} {
-        set term [$inst findITerm $pin]
-        if {[$term getNet] eq "NULL"} continue
-        lappend sram_clocks [list $term $capture [$term getNet]]
-        $term disconnect
+    if {![llength $captures]} {
+        error "cts: no capture register on [$inst getName]/dout0"
     }
+    lappend sram_clocks [list $term $captures]
+    $term disconnect
 }
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
-# Each macro gets a buffer of its own beside its clk0 pin, driven from the net
-# above its capture registers' leaf. It stands level with that leaf, so the
-# macro is clocked with its registers, and the leaf keeps its own slew.
-set db [ord::get_db]
-set dbu [$block getDefUnits]
-set sram_buffer_master [$db findMaster $sram_clock_buffer]
-set sram_nets [dict create]
+# Each macro's clk0 joins the leaf of its capture register nearest to the
+# pin, so the macro is clocked with that leaf's registers. The pin adds 7 fF.
 foreach entry $sram_clocks {
-    lassign $entry term capture old
-    set inst [$term getInst]
-    if {![dict exists $sram_nets $inst]} {
-        set source $old
-        if {$capture ne ""} {
-            set leaf [[$capture findITerm CLK] getNet]
-            foreach load [$leaf getITerms] {
-                if {[$load isOutputSignal]} { set source [[[$load getInst] findITerm A] getNet] }
-            }
+    lassign $entry term captures
+    set pin [$term getBBox]
+    set nearest ""
+    set shortest 0
+    foreach capture $captures {
+        set box [$capture getBBox]
+        set distance [expr {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])}]
+        if {$nearest eq "" || $distance < $shortest} {
+            set nearest $capture
+            set shortest $distance
         }
-        regsub -all {[^A-Za-z0-9]+} [$inst getName] _ name
-        set buffer [odb::dbInst_create $block $sram_buffer_master ${name}_clock_buffer]
-        set net [odb::dbNet_create $block ${name}_clock]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $source
-        [$buffer findITerm X] connect $net
-        set pin [[$inst findITerm clk0] getBBox]
-        set box [$inst getBBox]
-        set north [expr {[$box yMin] > ([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
-        set y [expr {$north ? [$box yMin] - 10 * $dbu : [$box yMax] + 8 * $dbu}]
-        $buffer setLocation [$pin xMin] $y
-        $buffer setPlacementStatus PLACED
-        dict set sram_nets $inst $net
     }
-    $term connect [dict get $sram_nets $inst]
+    $term connect [[$nearest findITerm CLK] getNet]
 }
+
+# core_clk pin buffer
+# The pin sits at the south edge and the tree's root near the middle of the
+# core, about 1 mm away. A strong buffer at the pin drives that wire, which the
+# chip's clock driver would otherwise see.
+set dbu [$block getDefUnits]
+set core_box [$block getCoreArea]
+set pin_box [[$block findBTerm core_clk] getBBox]
+insert_buffer -buffer_cell $clock_root_buffer -net [[$block findBTerm core_clk] getNet] \
+    -location [list [expr {[$pin_box xCenter] / double($dbu)}] [expr {[$core_box yMin] / double($dbu) + 2.0}]] \
+    -buffer_name core_clk_pin_buffer -net_name core_clk_pin
 global_connect
 
 # Port budgets now count from each clock's mean arrival at its registers.
@@ -77,34 +73,33 @@ estimate_parasitics -placement
 report_clock_slack tree
 
 # cfg_clk against core_clk
-# The cfg tree is far shallower than the core tree. Buffers at its root bring
-# its mean arrival to core_clk's, so that the 2:1 paths see no skew.
-set cfg_net [[$block findBTerm cfg_clk] getNet]
+# The cfg tree is far shallower than the core tree. Buffers at its pin bring
+# its mean arrival to core_clk's, so that the 2:1 paths see no skew. A strong
+# buffer drives the wire to the tree's root, and the balance buffers ahead of
+# it drive only each other, so that their delay hardly changes once routed.
 set pin_box [[$block findBTerm cfg_clk] getBBox]
-set core_box [$block getCoreArea]
-set location [list [expr {[$pin_box xCenter] / double([$block getDefUnits])}] \
-    [expr {([$core_box yMax] - 20000) / double([$block getDefUnits])}]]
-set gap [expr {[mean_clock_arrival core_clk ss] - [mean_clock_arrival cfg_clk ss]}]
+set location [list [expr {[$pin_box xCenter] / double($dbu)}] [expr {[$core_box yMax] / double($dbu) - 20.0}]]
+insert_buffer -buffer_cell $clock_root_buffer -net [[$block findBTerm cfg_clk] getNet] -location $location \
+    -buffer_name cfg_clk_pin_buffer -net_name cfg_clk_pin
+estimate_parasitics -placement
+set gap [expr {[mean_register_latency core_clk] - [mean_register_latency cfg_clk]}]
 set added 0
-while {$gap > $cfg_balance_tolerance && $added < 24} {
-    insert_buffer -buffer_cell $cfg_balance_cell -net $cfg_net -location $location \
+set step 0.0
+while {$added < 24} {
+    if {$step > 0 && $gap < $step / 2} break
+    if {$step == 0 && $gap <= $cfg_balance_tolerance} break
+    insert_buffer -buffer_cell $cfg_balance_cell -net [[$block findBTerm cfg_clk] getNet] -location $location \
         -buffer_name cfg_clk_balance -net_name cfg_clk_balance
     incr added
     estimate_parasitics -placement
-    set next [expr {[mean_clock_arrival core_clk ss] - [mean_clock_arrival cfg_clk ss]}]
-    if {abs($next) > abs($gap)} {
-        puts "cts: last balance buffer overshoots"
-        set gap $next
-        break
-    }
+    set next [expr {[mean_register_latency core_clk] - [mean_register_latency cfg_clk]}]
+    set step [expr {$gap - $next}]
     set gap $next
 }
 puts [format "cts: %d buffers ahead of the cfg_clk tree, %.3f ns left at ss" $added $gap]
 report_clock_skew -digits 3
 foreach clock {core_clk cfg_clk rx_clk} {
-    foreach corner {ss ff} {
-        puts [format "cts: %s mean latency at %s %.3f ns" $clock $corner [mean_clock_arrival $clock $corner]]
-    }
+    puts [format "cts: %s mean latency at ss %.3f ns" $clock [mean_register_latency $clock]]
 }
 
 # repair

@@ -67,6 +67,62 @@ lassign [layout_state $block] cells_before nets_before
 # repairs
 remove_fillers
 global_route -start_incremental
+
+# cfg_clk balance trim
+# The balance buffers were counted on placement estimates, which put the core
+# tree about 0.2 ns later at ss than extraction does, while the compact cfg
+# tree hardly moves. Each buffer's delay is read here from the extracted
+# chain, and buffers next to the port come out while that brings the gap at
+# both corners closer to zero. Late arrivals are the slow corner's, early ones
+# the fast corner's.
+proc mean_arrival {clock property} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins -clock $clock] {
+        set arrival [get_property $pin $property]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    expr {$total / $count}
+}
+
+set chain {}
+set net [[$block findBTerm cfg_clk] getNet]
+while {1} {
+    set next ""
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal] && [string match cfg_clk_balance* [[$term getInst] getName]]} { set next [$term getInst] }
+    }
+    if {$next eq ""} break
+    lappend chain $next
+    set net [[$next findITerm X] getNet]
+}
+set gap_ss [expr {[mean_arrival core_clk arrival_max_rise] - [mean_arrival cfg_clk arrival_max_rise]}]
+set gap_ff [expr {[mean_arrival core_clk arrival_min_rise] - [mean_arrival cfg_clk arrival_min_rise]}]
+set best 0
+set best_error [expr {max(abs($gap_ss), abs($gap_ff))}]
+set shift_ss 0.0
+set shift_ff 0.0
+for {set count 1} {$count <= [llength $chain]} {incr count} {
+    set buffer [lindex $chain [expr {$count - 1}]]
+    set input [get_pins [$buffer getName]/A]
+    set output [get_pins [$buffer getName]/X]
+    set shift_ss [expr {$shift_ss + [get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}]
+    set shift_ff [expr {$shift_ff + [get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
+    set error [expr {max(abs($gap_ss + $shift_ss), abs($gap_ff + $shift_ff))}]
+    if {$error < $best_error} {
+        set best $count
+        set best_error $error
+    }
+}
+puts [format "eco: cfg_clk gap %.3f ns at ss and %.3f ns at ff, %d of %d balance buffers removed, %.3f ns expected at worst" \
+    $gap_ss $gap_ff $best [llength $chain] $best_error]
+if {$best > 0} {
+    remove_buffers {*}[lmap buffer [lrange $chain 0 [expr {$best - 1}]] { $buffer getName }]
+    set hold_before [sta::worst_slack -min]
+}
+
 if {$limits_before > 0} {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }

@@ -169,6 +169,21 @@ proc report_clock_slack {stage} {
     }
 }
 
+# Mean late arrival of a clock at its registers' clock pins. With the slow
+# and fast corners loaded, the late arrival is the slow corner's.
+proc mean_register_latency {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins -clock $clock] {
+        set arrival [get_property $pin arrival_max_rise]
+        # The SRAMs' port 1 clock pins are tied low and have no arrival.
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    expr {$count ? $total / $count : 0.0}
+}
+
 # clock tree
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 # Large clusters and the strongest buffer keep core_clk's insertion delay
@@ -178,7 +193,6 @@ set clock_cluster_size 40
 set clock_cluster_diameter 120
 set clock_max_skew 0.3
 set cfg_balance_cell sky130_fd_sc_hd__clkbuf_4
-set sram_clock_buffer sky130_fd_sc_hd__clkbuf_8
 set cfg_balance_tolerance 0.1
 set hold_margin 0.1
 
