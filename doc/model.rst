@@ -115,9 +115,10 @@ Alternating antennas
 
 ``Settings.lanes`` is the LANES parameter, 42 by default. From 21 to 41 the
 chain searches one antenna at a time. ``M_s`` then takes only the searched
-antenna's correlation, the samples after each toggle are blanked, and every
-peak carries the antenna that was searched when its sample entered. At 42 to
-48 nothing changes, and the case files come out as before.
+antenna's correlation, the threshold test takes ``2 E_a`` in place of ``E``,
+the first LANES - 1 samples after each toggle are blanked, and every peak
+carries the antenna that was searched when its sample entered. At 42 to 48
+nothing changes, and the case files come out as before.
 
 The searched antenna depends on when the block is locked, which the chain
 cannot know from the stream. A run therefore passes a list of
@@ -138,20 +139,21 @@ cannot know from the stream. A run therefore passes a list of
      - first search sample after UNLOCK or the loss of lock, or ``None``
 
 Outside these intervals the dwell count runs from the stream start or the
-end of the last lock, and toggles the antenna every 614,400 samples, which
+end of the last lock, and toggles the antenna every 622,592 samples, which
 is exact. Inside them the count advances by 20 a sample, the nominal rate,
 and each crossing of a half frame into a due one toggles the antenna. That
 puts the toggle within a sample or two of the block's, so a case must keep
 its signals well away from these crossings. ``antenna_toggles`` lists the
-first sample on each new antenna, for example ``[614400, 1228800]`` for a
-stream of 1.3 million search samples with no lock.
+first sample on each new antenna, for example ``[622592, 1245184]`` for a
+stream of 1.3 million search samples with no lock. A dwell that would end
+on a lock's own sample is dropped, as LOCK clears the count in its cycle.
 
 In a settings file for ``run_stream.py`` the lane count is the pair
 ``lanes 21`` and each lock is a line
 ``lock sample count index period_code phase end``, with ``end`` of -1 for a
 lock that lasts. ``peaks.txt`` then has a sixth column, the antenna, and
 the trace's ``search.txt`` two more, the antenna and a 1 for a blanked
-sample.
+sample. Its ``E`` column is then ``2 E_a``.
 
 Synthesized signals
 -------------------

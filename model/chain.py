@@ -24,6 +24,11 @@ class Settings:
         """One antenna searched at a time, with LANES of 21 to 41."""
         return self.lanes < 42
 
+    def operations_per_lane(self):
+        """Core cycles the array takes for one search sample."""
+        lanes = self.lanes if self.alternating() else self.lanes // 2
+        return -(-384 // lanes)
+
     def search_shift_used(self):
         return min(self.search_shift, 11)
 
@@ -130,12 +135,16 @@ def combine(corr_re, corr_im):
     return (corr_re ** 2 + corr_im ** 2).sum(axis=0)
 
 
-def window_energy(search_i, search_q):
-    energy = np.zeros(len(search_i), dtype=np.int64)
+def antenna_energy(search_i, search_q):
+    """E_a(m), shape (2, samples)."""
+    energy = np.zeros((2, len(search_i)), dtype=np.int64)
     for a in range(2):
-        energy += _windows(search_i[:, a] ** 2).sum(axis=1)
-        energy += _windows(search_q[:, a] ** 2).sum(axis=1)
+        energy[a] = _windows(search_i[:, a] ** 2).sum(axis=1) + _windows(search_q[:, a] ** 2).sum(axis=1)
     return energy
+
+
+def window_energy(search_i, search_q):
+    return antenna_energy(search_i, search_q).sum(axis=0)
 
 
 @dataclass
@@ -187,7 +196,7 @@ def track_peaks(metric, candidate, window, nid2=0):
 
 
 # Alternating antennas
-DWELL = 614400
+DWELL = 622592
 HALF_FRAME = 384000
 HALF_FRAME_INDEX = 32
 COUNTS_PER_SAMPLE = 20
@@ -216,32 +225,35 @@ class Lock:
     def due(self, half_frame):
         return half_frame % self.period() == self.phase % self.period()
 
-    def toggles(self, stop):
-        """First search sample after each crossing into a due half frame."""
+    def crossings(self, stop):
+        """(first search sample after it, new half-frame index, due) for each crossing."""
         stop = stop if self.end is None else min(stop, self.end)
         half_frame = (self.index + (self.count >= HALF_FRAME)) % HALF_FRAME_INDEX
-        samples = []
         crossing = (self.count // HALF_FRAME + 1) * HALF_FRAME
+        found = []
         while True:
             sample = self.sample + -(-(crossing - self.count) // COUNTS_PER_SAMPLE)
             if sample >= stop:
-                return samples
+                return found
             half_frame = (half_frame + 1) % HALF_FRAME_INDEX
-            if self.due(half_frame):
-                samples.append(sample)
+            found.append((sample, half_frame, self.due(half_frame)))
             crossing += HALF_FRAME
+
+    def toggles(self, stop):
+        return [sample for sample, _, due in self.crossings(stop) if due]
 
 
 def antenna_toggles(count, locks=()):
     """Search samples that are the first on a new antenna.
 
     The dwell count restarts at the stream start and at each end of lock,
-    and runs only while searching.
+    and runs only while searching. A dwell that would end on the lock's own
+    sample is taken as cleared by LOCK.
     """
     toggles = []
     search_start = 0
     for lock in sorted(locks, key=lambda lock: lock.sample):
-        toggles += range(search_start + DWELL, min(lock.sample + 1, count), DWELL)
+        toggles += range(search_start + DWELL, min(lock.sample, count), DWELL)
         toggles += lock.toggles(count)
         if lock.end is None:
             return toggles
@@ -251,12 +263,16 @@ def antenna_toggles(count, locks=()):
 
 
 def searched_antennas(count, lanes, locks=()):
-    """Antenna searched when each sample entered, and the blanked samples."""
+    """Antenna searched when each sample entered, and the blanked samples.
+
+    The first LANES - 1 correlations after a toggle hold terms of both
+    antennas and are blanked.
+    """
     antenna = np.zeros(count, dtype=np.int64)
     blanked = np.zeros(count, dtype=bool)
     for toggle in antenna_toggles(count, locks):
         antenna[toggle:] ^= 1
-        blanked[toggle:toggle + lanes] = True
+        blanked[toggle:toggle + lanes - 1] = True
     return antenna, blanked
 
 
@@ -269,14 +285,17 @@ def alternating_metrics(corr_re, corr_im, antenna, blanked):
 
 
 def search(stream, settings, locks=()):
+    """Candidates and peaks. energy is the one of the threshold test, E or 2 E_a."""
     corr_re, corr_im = correlate(stream.search_i, stream.search_q)
     antenna = blanked = None
     if settings.alternating():
         antenna, blanked = searched_antennas(len(stream.search_i), settings.lanes, locks)
         metrics = alternating_metrics(corr_re, corr_im, antenna, blanked)
+        own = antenna_energy(stream.search_i, stream.search_q)
+        energy = 2 * own[antenna, np.arange(len(antenna))]
     else:
         metrics = combine(corr_re, corr_im)
-    energy = window_energy(stream.search_i, stream.search_q)
+        energy = window_energy(stream.search_i, stream.search_q)
     candidate = 64 * metrics > settings.threshold * energy[None, :]
     peaks = []
     for s in range(3):

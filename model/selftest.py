@@ -126,14 +126,14 @@ def test_clean_ssb():
 # Alternating antennas
 def test_antenna_schedule():
     toggles = chain.antenna_toggles(1300000)
-    check("dwell toggles", toggles == [614400, 1228800], str(toggles))
+    check("dwell toggles", toggles == [622592, 1245184], str(toggles))
 
     # The lock lands at 374,000 and every half frame is due, so the count
     # reaches 384,000 after 500 samples and each later crossing 19,200 on.
     # The dwell restarts when the lock ends at 200,000.
     lock = chain.Lock(100000, 374000, end=200000)
     toggles = chain.antenna_toggles(1300000, [lock])
-    expected = [100500, 119700, 138900, 158100, 177300, 196500, 814400]
+    expected = [100500, 119700, 138900, 158100, 177300, 196500, 822592]
     check("toggles while locked", toggles == expected, str(toggles))
 
     # 10 ms period, phase 1: half frames 1 and 3 are due, 2 and 4 are not
@@ -156,6 +156,10 @@ def test_alternating_search():
     nid, start = 3 * 300 + 2, 700
     burst = signal.Burst(nid, 6, start, (0, 400))
     samples = signal.receive(start + 2400, [burst], noise_rms=2.0, seed=11)
+
+    # antenna 0 carries noise alone, loud enough to reach the search samples
+    rng = np.random.default_rng(12)
+    samples[:, 0] += 150 * (rng.standard_normal(len(samples)) + 1j * rng.standard_normal(len(samples)))
     sample_i, sample_q = signal.quantize(samples)
 
     def peaks(lanes, locks=()):
@@ -176,11 +180,19 @@ def test_alternating_search():
     _, found = peaks(21, toggle_at(m - 200))
     check("beam on antenna 1", found == [(m, 2, alone, 1)], str(found))
 
-    # The correlations of the first LANES samples after the toggle are zero,
-    # so the peak survives only when it is the sample after them.
+    # The threshold test takes twice the searched antenna's own energy.
+    settings = chain.Settings(gain=(16, 16), search_shift=7, threshold=4096, lanes=21)
+    result = chain.search(stream, settings, toggle_at(m - 200))
+    own = chain.antenna_energy(stream.search_i, stream.search_q)
+    used = (int(result.energy[m - 201]), int(result.energy[m]))
+    check("own-antenna energy", used == (2 * own[0, m - 201], 2 * own[1, m]) and own[0, m] > 0,
+          "2 E_0 before the toggle and 2 E_1 at the peak: %s" % (used,))
+
+    # The correlations of the first LANES - 1 samples after the toggle are
+    # zero, so the peak survives only when it is the sample after them.
     for lanes in (21, 40):
-        _, after = peaks(lanes, toggle_at(m - lanes))
-        _, inside = peaks(lanes, toggle_at(m - lanes + 1))
+        _, after = peaks(lanes, toggle_at(m - lanes + 1))
+        _, inside = peaks(lanes, toggle_at(m - lanes + 2))
         check("blanking at %d lanes" % lanes, after == [(m, 2, alone, 1)] and all(p[0] != m for p in inside),
               "%s, then %s" % (after, inside))
 
