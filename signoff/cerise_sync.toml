@@ -17,6 +17,14 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Probes bound into the design's modules check its internal signals. This
+# testbench counts for coverage and mutants only, and is not run at a release.
+[[extra_bench]]
+top = "internal_tb"
+files = ["tb/axi_lite_master.sv", "tb/sample_source.sv", "tb/internal_probes.sv", "tb/internal_tb.sv"]
+timescale = "1ns/1fs"
+plusargs = ["+test=wrap", "+test=overrun", "+test=collisions", "+test=loop"]
+
 # SRAMs by the run-time copies of their views
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
