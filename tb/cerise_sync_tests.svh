@@ -1744,7 +1744,11 @@
         read_register(CTRL, data);
         check("axi_command_reads_zero", data == (SEARCH_EN | ENGINE_EN), $sformatf("CTRL %08h", data));
 
-        // pattern writes against the event of their symbol
+        // Pattern writes against the event of their symbol. Leads above
+        // 2,700 on outputs 3 and 6 must act as 2,700, which the reference
+        // takes.
+        leads[3] = 4095;
+        leads[6] = 2701;
         axi_pattern_collision();
 
         // SEARCH_CYCLES clears on a write and stays 0 with no samples to search
@@ -1759,6 +1763,112 @@
         check("axi_write_clears", data == 0 && read_data[7:0] > 0 && read_data[7:0] <= 19,
               $sformatf("SEARCH_CYCLES %0d after a clearing write with the stream stopped, %0d once it runs again",
                         data, read_data[7:0]));
+
+        axi_search_clamps();
+        axi_window_clamp();
+    endtask
+
+    // SEARCH_SHIFT 15 acts as 11 and PEAK_WINDOW 0 as 1. With GAIN 255 the
+    // model finds one peak in ssb_single at these settings, of metric
+    // 25,900, confirmed when ring index 1,279 of the stream arrives; with
+    // the shift taken as 15 every search sample is 0 and no peak comes.
+    localparam int CLAMPED_METRIC = 25900;
+    localparam int CLAMPED_CONFIRM = 1279;
+
+    task automatic axi_search_clamps();
+        logic [31:0] data;
+        longint      start;
+        longint      arrival;
+        int          peaks_before;
+        int          delay;
+        bit          seen;
+
+        load_case("ssb_single", "", SECOND_STREAM);
+        if (!case_loaded) begin
+            return;
+        end
+        gain0 = 255;
+        gain1 = 255;
+        search_shift = 15;
+        peak_window = 0;
+        write_search_settings();
+        write_register(CTRL, SEARCH_EN);
+        write_register(IRQ_STATUS, 32'h3F);
+        read_register(PEAK_COUNT, data);
+        peaks_before = int'(data[15:0]);
+        start = ((source.samples + 1000) / 2) * 2;
+        source.place(SECOND_STREAM, start, 16);
+        wait_peak(80000, seen);
+        arrival = source.edge_of_sample(start + CLAMPED_CONFIRM);
+        delay = int'(peak_seen_edge - arrival);
+        check("axi_search_shift_clamp", seen && peak_nid2 == 2 && peak_metric == CLAMPED_METRIC,
+              $sformatf("peak N_ID2 %0d, metric %0d with SEARCH_SHIFT 15, %0d as for 11", peak_nid2, peak_metric,
+                        CLAMPED_METRIC));
+        check("axi_peak_window_clamp", seen && delay > 0 && delay < 75,
+              $sformatf("PEAK interrupt %0d cycles after sample %0d of the stream, which confirms with PEAK_WINDOW 1",
+                        delay, CLAMPED_CONFIRM));
+        source.wait_samples(start + case_length + 200);
+        read_register(PEAK_COUNT, data);
+        check("axi_clamped_peaks", int'(data[15:0]) - peaks_before == 1,
+              $sformatf("%0d peaks in the stream, the model has 1", int'(data[15:0]) - peaks_before));
+    endtask
+
+    // ENGINE_WIN_START of 768,000 or more is taken as 0. A peak at p lies
+    // outside a window [0, p - 20000), but inside the window that a start
+    // of 1,048,575 would give if it were taken as it is.
+    task automatic axi_window_clamp();
+        logic [31:0] data;
+        longint      pss_start;
+        int          predicted;
+        bit          seen;
+        bit          done;
+
+        gain0 = 16;
+        gain1 = 16;
+        search_shift = 6;
+        peak_window = 64;
+        threshold = 32'h400;
+        write_search_settings();
+        write_register(ENGINE_CFG, (soft_shift << 16) | 2);
+        write_register(ENGINE_WIN_START, 32'hFFFFF);
+        write_register(CTRL, SEARCH_EN | ENGINE_EN | ENGINE_FILTER | SOFTBIT_RELEASE);
+        write_register(IRQ_STATUS, 32'h3F);
+        for (int k = 0; k < 2; k++) begin
+            do begin
+                pss_start = ((source.samples + 600) / 2) * 2;
+                predict_peak(pss_start, predicted);
+                if (predicted < 30000) begin
+                    wait_cycles(4000);
+                end
+            end while (predicted < 30000);
+            write_register(ENGINE_WIN_LEN, (k == 0) ? predicted - 20000 : predicted + 20000);
+            source.place(PSS2, pss_start, 16);
+            expect_peak($sformatf("axi_window_peak_%0d", k), 2, 20000, useful_start(pss_start));
+            wait_cycles(20);
+            read_status(data);
+            if (k == 0) begin
+                check("axi_window_start_clamp", !data[ENGINE_BUSY],
+                      $sformatf("STATUS %08h for a peak at %0d, window start 1,048,575, length %0d", data, peak_position,
+                                predicted - 20000));
+            end else begin
+                wait_ssb_done(60000, done);
+                read_register(SSB_POS, data);
+                check("axi_window_start_clamp_inside", done && data[19:0] == 20'(peak_position),
+                      $sformatf("SSB_DONE %0d, SSB_POS %0d for a peak at %0d, length %0d", done, data[19:0],
+                                peak_position, predicted + 20000));
+            end
+        end
+        write_register(CTRL, SEARCH_EN | ENGINE_EN | SOFTBIT_RELEASE);
+    endtask
+
+    // Frame position of the peak of a PSS to be placed at a stream index,
+    // for a count running at one a cycle
+    task automatic predict_peak(input longint pss_start, output int position);
+        int     count;
+        longint arrival;
+        predict_count(0, count);
+        arrival = 10 * (pss_start + 275 - source.samples) + 5;
+        position = int'((longint'(count) + arrival + PEAK_LATENCY_MIN + 1) % FRAME);
     endtask
 
     // A pattern write whose B response completes before the event is used,
