@@ -13,8 +13,14 @@ foreach lef $env(SYNTH_LEFS) {
 }
 set_dont_use [concat $env(DONT_USE_CELLS) {sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*}]
 
-# design
-read_rtl -top $top {*}$env(RTL_FILES)
+# design, with top parameters from SYNTH_PARAMETERS as NAME=VALUE words
+set parameters {}
+if {[info exists env(SYNTH_PARAMETERS)]} {
+    foreach parameter $env(SYNTH_PARAMETERS) {
+        lappend parameters -parameter $parameter
+    }
+}
+read_rtl -top $top {*}$parameters {*}$env(RTL_FILES)
 
 # Registers keep their names and are not merged, so that the sign-off check of
 # the netlist against the RTL can pair them.
