@@ -148,6 +148,23 @@ equiv: $(BUILD)/placed.v
 	tclsh scripts/equiv_job.tcl $(TOP) "$(SYNTH_LIBS)" > $(EQUIV_DIR)/job.yaml
 	$(call run_equiv,$(EQUIV_DIR),job.yaml,equiv.log)
 
+# The present RTL synthesized at LANES = 42 against the RTL frozen with the
+# outline, taken from git history.
+FROZEN_COMMIT := f2665d3
+FROZEN_BUILD ?= build/equiv-frozen
+FROZEN_DIR = $(realpath $(dir $(FROZEN_BUILD)))/$(notdir $(FROZEN_BUILD))/equiv
+FROZEN_RTL = $(FROZEN_BUILD)/frozen
+.PHONY: equiv-frozen
+equiv-frozen:
+	$(MAKE) synth BUILD=$(FROZEN_BUILD) SYNTH_PARAMETERS=LANES=42
+	@rm -rf $(FROZEN_DIR) $(FROZEN_RTL) && mkdir -p $(FROZEN_DIR)/inputs $(FROZEN_RTL)
+	git archive $(FROZEN_COMMIT) design.json rtl | tar -x -C $(FROZEN_RTL)
+	files=$$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' $(FROZEN_RTL)) && \
+		$(call write_reference,$(FROZEN_DIR)/inputs/reference.v,$$files)
+	tclsh scripts/remove_ports.tcl $(FROZEN_BUILD)/synth/$(TOP).v $(FROZEN_DIR)/inputs/netlist.v scan_out
+	tclsh scripts/equiv_job.tcl $(TOP) "$(SYNTH_LIBS)" > $(FROZEN_DIR)/job.yaml
+	$(call run_equiv,$(FROZEN_DIR),job.yaml,equiv.log)
+
 check-floorplan: $(BUILD)/placed.odb
 	CHECK_DB=$(BUILD)/placed.odb $(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/logs/check_floorplan.log) \
 		|| { cat $(BUILD)/logs/check_floorplan.log | grep -i "check:" ; exit 1; }
