@@ -44,6 +44,8 @@ module frame_tracker (
 
     // status
     output reg         locked,
+    output wire        lock_start,
+    output wire        due_half_start,
     output reg         aligning,
     output reg         lock_lost,
     output reg  [31:0] freq,
@@ -296,6 +298,11 @@ module frame_tracker (
     wire [4:0] misses_next = {1'b0, misses} + 5'd1;
     wire burst_missed = locked & miss_crossed & raw_burst_due & window_armed & ~burst_steered;
     wire lock_drop = burst_missed & (misses_next >= {1'b0, limit});
+
+    // For the searched antenna: the lock command acting, and the half-frame
+    // index advancing into a due half frame while lock holds
+    assign lock_start = lock_now;
+    assign due_half_start = locked & half_crossed & raw_burst_due & ~lock_now & ~unlock_now & ~lock_drop;
 
     always @(posedge clk) begin
         if (rst) begin
