@@ -8,6 +8,7 @@
     "rtl/clock_gate.v",
     "rtl/corr_lane.v",
     "rtl/delay_line.v",
+    "rtl/antenna_select.v",
     "rtl/corr_array.v",
     "rtl/corr_combine.v",
     "rtl/fft_butterfly.v",

@@ -44,6 +44,9 @@ module cerise_sync #(
     output wire [15:0] scan_out
 );
 
+    // LANES of 21 to 41 search one antenna at a time
+    localparam ALTERNATE = (LANES < 42);
+
     // Chains are stitched after placement
     assign scan_out = 16'd0;
 
@@ -144,6 +147,14 @@ module cerise_sync #(
     wire [19:0]  peak_fpos;
     wire [23:0]  peak_start;
     wire [19:0]  frame_pos;
+    wire         search_antenna;
+    wire         sample_antenna;
+    wire         sample_blanked;
+    wire         window_antenna;
+    wire         peak_antenna;
+    wire         locked;
+    wire         lock_start;
+    wire         due_half_start;
 
     ingress u_ingress (
         .rx_clk        (rx_clk),
@@ -174,35 +185,49 @@ module cerise_sync #(
         .search_en           (search_en),
         .srch_valid          (srch_valid),
         .srch_data           (srch_data),
+        .locked              (locked),
+        .lock_start          (lock_start),
+        .due_half_start      (due_half_start),
         .corr_valid          (corr_valid),
         .corr_data           (corr_data),
         .window_in           (window_in),
         .window_out          (window_out),
         .sample_entered      (sample_entered),
         .search_cycles_valid (search_cycles_valid),
-        .search_cycles       (search_cycles)
+        .search_cycles       (search_cycles),
+        .search_antenna      (search_antenna),
+        .sample_antenna      (sample_antenna),
+        .sample_blanked      (sample_blanked),
+        .window_antenna      (window_antenna)
     );
 
-    corr_combine u_combine (
-        .clk          (core_clk),
-        .rst          (core_rst),
-        .corr_valid   (corr_valid),
-        .corr_data    (corr_data),
-        .window_in    (window_in),
-        .window_out   (window_out),
-        .threshold    (threshold),
-        .metric_valid (metric_valid),
-        .metrics      (metrics),
-        .candidates   (candidates)
+    corr_combine #(
+        .ALTERNATE (ALTERNATE)
+    ) u_combine (
+        .clk            (core_clk),
+        .rst            (core_rst),
+        .corr_valid     (corr_valid),
+        .corr_data      (corr_data),
+        .window_in      (window_in),
+        .window_out     (window_out),
+        .window_antenna (window_antenna),
+        .threshold      (threshold),
+        .metric_valid   (metric_valid),
+        .metrics        (metrics),
+        .candidates     (candidates)
     );
 
-    peak_tracker u_peak (
+    peak_tracker #(
+        .ALTERNATE (ALTERNATE)
+    ) u_peak (
         .clk            (core_clk),
         .rst            (core_rst),
         .search_en      (search_en),
         .peak_window    (peak_window),
         .frame_pos      (frame_pos),
         .sample_entered (sample_entered),
+        .sample_antenna (sample_antenna),
+        .sample_blanked (sample_blanked),
         .metric_valid   (metric_valid),
         .metrics        (metrics),
         .candidates     (candidates),
@@ -210,7 +235,8 @@ module cerise_sync #(
         .peak_nid2      (peak_nid2),
         .peak_metric    (peak_metric),
         .peak_fpos      (peak_fpos),
-        .peak_start     (peak_start)
+        .peak_start     (peak_start),
+        .peak_antenna   (peak_antenna)
     );
 
     // Sample ring and FFT
@@ -399,7 +425,6 @@ module cerise_sync #(
     wire [19:0] next_boundary;
     wire [8:0]  symbol;
     wire        event_enable;
-    wire        locked;
     wire        aligning;
     wire        lock_lost;
     wire [31:0] freq;
@@ -434,6 +459,8 @@ module cerise_sync #(
         .next_boundary   (next_boundary),
         .event_enable    (event_enable),
         .locked          (locked),
+        .lock_start      (lock_start),
+        .due_half_start  (due_half_start),
         .aligning        (aligning),
         .lock_lost       (lock_lost),
         .freq            (freq),

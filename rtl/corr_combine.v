@@ -2,14 +2,18 @@
 // One shared multiplier first forms THRESHOLD E(m) and then squares the twelve
 // correlation components, one per cycle, which are summed per sequence into M_s.
 // Each M_s is tested against THRESHOLD E(m) as it completes. E(m) is kept as a
-// running sum of the squared 4-bit entries entering and leaving the window.
-module corr_combine (
+// running sum of the squared 4-bit entries entering and leaving the window, and
+// with ALTERNATE each antenna's E_a is kept and 2 E_a of the searched one is used.
+module corr_combine #(
+    parameter ALTERNATE = 0
+) (
     input  wire         clk,
     input  wire         rst,
     input  wire         corr_valid,
     input  wire [155:0] corr_data,
     input  wire [15:0]  window_in,
     input  wire [15:0]  window_out,
+    input  wire         window_antenna,
     input  wire [15:0]  threshold,
 
     // M_s from bit 27 s, and the candidate flag of each sequence
@@ -32,16 +36,58 @@ module corr_combine (
         end
     endfunction
 
-    // Window energy E(m)
+    // Squares of one antenna's two components
+    function [8:0] antenna_energy;
+        input [7:0] half;
+        begin
+            antenna_energy = entry_energy({8'd0, half});
+        end
+    endfunction
+
+    // Window energy E(m), with ALTERNATE antenna 0's E_0(m)
+    wire [8:0] energy_in;
+    wire [8:0] energy_out;
     reg [15:0] energy;
+
+    generate
+        if (ALTERNATE) begin : g_antenna0_terms
+            assign energy_in = antenna_energy(window_in[7:0]);
+            assign energy_out = antenna_energy(window_out[7:0]);
+        end else begin : g_all_terms
+            assign energy_in = entry_energy(window_in);
+            assign energy_out = entry_energy(window_out);
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (rst) begin
             energy <= 16'd0;
         end else if (corr_valid) begin
-            energy <= energy + {7'd0, entry_energy(window_in)} - {7'd0, entry_energy(window_out)};
+            energy <= energy + {7'd0, energy_in} - {7'd0, energy_out};
         end
     end
+
+    // Energy of the threshold test, E(m) or 2 E_a(m) of the searched antenna.
+    // E_a is at most 128 x 2 x 64, so 2 E_a still fits 16 bits.
+    wire [15:0] test_energy;
+
+    generate
+        if (ALTERNATE) begin : g_own_energy
+            reg [14:0] energy1;
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    energy1 <= 15'd0;
+                end else if (corr_valid) begin
+                    energy1 <= energy1 + {6'd0, antenna_energy(window_in[15:8])} - {6'd0, antenna_energy(window_out[15:8])};
+                end
+            end
+
+            assign test_energy = window_antenna ? {energy1, 1'b0} : {energy[14:0], 1'b0};
+        end else begin : g_whole_energy
+            assign test_energy = energy;
+        end
+    endgenerate
 
     // Component queue, shifted out one per cycle after THRESHOLD x E
     reg [155:0] components;
@@ -80,7 +126,7 @@ module corr_combine (
 
     always @(posedge clk) begin
         operand_a         <= feed_threshold ? threshold : {3'd0, magnitude};
-        operand_b         <= feed_threshold ? energy : {3'd0, magnitude};
+        operand_b         <= feed_threshold ? test_energy : {3'd0, magnitude};
         operand_threshold <= feed_threshold;
         operand_first     <= (feed_count == 4'd12) || (feed_count == 4'd8) || (feed_count == 4'd4);
         operand_last      <= (feed_count == 4'd9) || (feed_count == 4'd5) || (feed_count == 4'd1);

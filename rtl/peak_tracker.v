@@ -2,9 +2,12 @@
 // Each tracker holds its largest candidate until PEAK_WINDOW further samples
 // pass with no larger candidate of that sequence, then reports it with its frame
 // position and ring start. Peaks confirmed on the same sample leave one per
-// cycle, lowest N_ID2 first. Frame positions are queued as samples enter the
-// delay line and taken back in order as their metrics arrive.
-module peak_tracker (
+// cycle, lowest N_ID2 first. Frame positions, and with ALTERNATE the searched
+// antenna and blanking, are queued as samples enter the delay line and taken
+// back in order as their metrics arrive.
+module peak_tracker #(
+    parameter ALTERNATE = 0
+) (
     input  wire        clk,
     input  wire        rst,
     input  wire        search_en,
@@ -12,6 +15,8 @@ module peak_tracker (
     input  wire [19:0] frame_pos,
 
     input  wire        sample_entered,
+    input  wire        sample_antenna,
+    input  wire        sample_blanked,
     input  wire        metric_valid,
     input  wire [80:0] metrics,
     input  wire [2:0]  candidates,
@@ -20,7 +25,8 @@ module peak_tracker (
     output reg  [1:0]  peak_nid2,
     output reg  [26:0] peak_metric,
     output reg  [19:0] peak_fpos,
-    output reg  [23:0] peak_start
+    output reg  [23:0] peak_start,
+    output wire        peak_antenna
 );
 
     // Frame positions of samples in flight
@@ -50,6 +56,29 @@ module peak_tracker (
 
     wire [19:0] position = position_queue[position_read];
 
+    // Antenna and blanking of samples in flight. A blanked sample takes no
+    // candidate, which is all that its zeroed correlations would do.
+    wire antenna;
+    wire blanked;
+
+    generate
+        if (ALTERNATE) begin : g_sample_flags
+            reg [1:0] flag_queue [0:3];
+
+            always @(posedge clk) begin
+                if (sample_entered) begin
+                    flag_queue[position_write] <= {sample_blanked, sample_antenna};
+                end
+            end
+
+            assign blanked = flag_queue[position_read][1];
+            assign antenna = flag_queue[position_read][0];
+        end else begin : g_no_sample_flags
+            assign blanked = 1'b0;
+            assign antenna = 1'b0;
+        end
+    endgenerate
+
     // Sample index m since reset, for P0 = 2m - 256
     reg [22:0] sample_index;
 
@@ -69,6 +98,7 @@ module peak_tracker (
     wire [26:0] held_metric [0:2];
     wire [19:0] held_fpos [0:2];
     wire [23:0] held_start [0:2];
+    wire [2:0]  held_antenna;
 
     wire [2:0] next_report = reporting & ~(reporting - 3'd1);
     wire [1:0] report_nid2 = next_report[0] ? 2'd0 : (next_report[1] ? 2'd1 : 2'd2);
@@ -85,7 +115,7 @@ module peak_tracker (
             reg [23:0] best_start;
 
             wire [26:0] metric = metrics[nid2*27 +: 27];
-            wire        take = candidates[nid2] && (!holding || metric > best);
+            wire        take = candidates[nid2] && !blanked && (!holding || metric > best);
             wire        confirm = holding && !take && (passed + 7'd1 >= window);
 
             always @(posedge clk) begin
@@ -116,6 +146,20 @@ module peak_tracker (
                 end
             end
 
+            if (ALTERNATE) begin : g_antenna
+                reg best_antenna;
+
+                always @(posedge clk) begin
+                    if (metric_valid && take) begin
+                        best_antenna <= antenna;
+                    end
+                end
+
+                assign held_antenna[nid2] = best_antenna;
+            end else begin : g_no_antenna
+                assign held_antenna[nid2] = 1'b0;
+            end
+
             assign reporting[nid2]   = confirmed;
             assign held_metric[nid2] = best;
             assign held_fpos[nid2]   = best_fpos;
@@ -141,5 +185,23 @@ module peak_tracker (
             end
         end
     end
+
+    generate
+        if (ALTERNATE) begin : g_report_antenna
+            reg reported_antenna;
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    reported_antenna <= 1'b0;
+                end else if (reporting != 3'd0) begin
+                    reported_antenna <= held_antenna[report_nid2];
+                end
+            end
+
+            assign peak_antenna = reported_antenna;
+        end else begin : g_no_report_antenna
+            assign peak_antenna = 1'b0;
+        end
+    endgenerate
 
 endmodule
