@@ -33,12 +33,14 @@ module axi_regs (
     input  wire         core_in_reset,
     input  wire         locked,
     input  wire         aligning,
+    input  wire         search_antenna,
     input  wire         engine_busy,
     input  wire         softbits_held,
     input  wire [5:0]   core_events,
     input  wire [1:0]   peak_nid2,
     input  wire [19:0]  peak_fpos,
     input  wire [26:0]  peak_metric,
+    input  wire         peak_antenna,
     input  wire [15:0]  peak_count,
     input  wire [15:0]  ignored_count,
     input  wire [31:0]  nco_freq,
@@ -188,13 +190,13 @@ module axi_regs (
         case (read_word)
             ADDR_ID:            read_value = 32'h43530100;
             ADDR_CTRL:          read_value = {29'd0, engine_filter, engine_en, search_en};
-            ADDR_STATUS:        read_value = {27'd0, aligning, core_in_reset, softbits_held, engine_busy, locked};
+            ADDR_STATUS:        read_value = {26'd0, search_antenna, aligning, core_in_reset, softbits_held, engine_busy, locked};
             ADDR_IRQ_STATUS:    read_value = {26'd0, irq_status};
             ADDR_IRQ_ENABLE:    read_value = {26'd0, irq_enable};
             ADDR_GAIN:          read_value = {16'd0, gain1, gain0};
             ADDR_SEARCH_CFG:    read_value = {17'd0, peak_window_field, 4'd0, search_shift_field};
             ADDR_THRESHOLD:     read_value = {16'd0, threshold};
-            ADDR_PEAK_POS:      read_value = {10'd0, peak_nid2, peak_fpos};
+            ADDR_PEAK_POS:      read_value = {9'd0, peak_antenna, peak_nid2, peak_fpos};
             ADDR_PEAK_METRIC:   read_value = {5'd0, peak_metric};
             ADDR_PEAK_COUNT:    read_value = {ignored_count, peak_count};
             ADDR_FRAME_OFFSET:  read_value = {12'd0, frame_offset};

@@ -489,6 +489,7 @@ module cerise_sync #(
     wire [1:0]  last_peak_nid2;
     wire [19:0] last_peak_fpos;
     wire [26:0] last_peak_metric;
+    wire        last_peak_antenna;
     wire [15:0] peak_count;
     wire [15:0] ignored_count;
     wire [15:0] skip_count;
@@ -499,13 +500,16 @@ module cerise_sync #(
     wire [31:0] softbit_data;
     wire [5:0]  core_events;
 
-    core_status u_status (
+    core_status #(
+        .ALTERNATE (ALTERNATE)
+    ) u_status (
         .clk                 (core_clk),
         .rst                 (core_rst),
         .peak_valid          (peak_valid),
         .peak_nid2           (peak_nid2),
         .peak_metric         (peak_metric),
         .peak_fpos           (peak_fpos),
+        .peak_antenna        (peak_antenna),
         .engine_done         (engine_done),
         .engine_skipped      (engine_skipped),
         .engine_ignored      (engine_ignored),
@@ -524,6 +528,7 @@ module cerise_sync #(
         .last_peak_nid2      (last_peak_nid2),
         .last_peak_fpos      (last_peak_fpos),
         .last_peak_metric    (last_peak_metric),
+        .last_peak_antenna   (last_peak_antenna),
         .peak_count          (peak_count),
         .ignored_count       (ignored_count),
         .skip_count          (skip_count),
@@ -560,12 +565,14 @@ module cerise_sync #(
         .core_in_reset     (core_in_reset),
         .locked            (locked),
         .aligning          (aligning),
+        .search_antenna    (search_antenna),
         .engine_busy       (engine_busy),
         .softbits_held     (engine_held),
         .core_events       (core_events),
         .peak_nid2         (last_peak_nid2),
         .peak_fpos         (last_peak_fpos),
         .peak_metric       (last_peak_metric),
+        .peak_antenna      (last_peak_antenna),
         .peak_count        (peak_count),
         .ignored_count     (ignored_count),
         .nco_freq          (freq),

@@ -4,7 +4,9 @@
 // domain. Each event is held for two core cycles so that exactly one cfg
 // edge sees it, and the soft-bit read data waits here until the cfg side
 // takes it.
-module core_status (
+module core_status #(
+    parameter ALTERNATE = 0
+) (
     input  wire        clk,
     input  wire        rst,
 
@@ -13,6 +15,7 @@ module core_status (
     input  wire [1:0]  peak_nid2,
     input  wire [26:0] peak_metric,
     input  wire [19:0] peak_fpos,
+    input  wire        peak_antenna,
     input  wire        engine_done,
     input  wire        engine_skipped,
     input  wire        engine_ignored,
@@ -36,6 +39,7 @@ module core_status (
     output reg  [1:0]  last_peak_nid2,
     output reg  [19:0] last_peak_fpos,
     output reg  [26:0] last_peak_metric,
+    output wire        last_peak_antenna,
     output reg  [15:0] peak_count,
     output reg  [15:0] ignored_count,
     output reg  [15:0] skip_count,
@@ -75,6 +79,24 @@ module core_status (
             last_peak_metric <= peak_metric;
         end
     end
+
+    generate
+        if (ALTERNATE) begin : g_peak_antenna
+            reg peak_antenna_held;
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    peak_antenna_held <= 1'b0;
+                end else if (peak_valid) begin
+                    peak_antenna_held <= peak_antenna;
+                end
+            end
+
+            assign last_peak_antenna = peak_antenna_held;
+        end else begin : g_no_peak_antenna
+            assign last_peak_antenna = 1'b0;
+        end
+    endgenerate
 
     // Saturating counters
     wire [16:0] drop_base = drop_clear ? 17'd0 : {1'b0, drop_samples};
