@@ -36,6 +36,8 @@ Modules
      - SSB transmitter at 7.68 Msps and a two-antenna channel
    * - ``model/gen_cases.py``
      - writes the test cases in ``tests/cases``
+   * - ``model/gen_lanes.py``
+     - writes the cases of the lane testbench in ``tests/cases/lanes``
    * - ``model/run_stream.py``
      - runs the chain on any stream file
    * - ``model/selftest.py``
