@@ -109,6 +109,15 @@ what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the port answers OKAY or SLVERR only, whose low response bit is 0"
 
+# hand-off views, copied from the build by make views-update
+[[rebuilt]]
+committed = "views/cerise_sync.lef"
+built = "build/flow/views/cerise_sync.lef"
+
+[[rebuilt]]
+committed = "views/cerise_sync_*.lib"
+built = "build/flow/views/cerise_sync_*.lib"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
