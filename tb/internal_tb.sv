@@ -55,6 +55,7 @@ module internal_tb;
     localparam int PROBES = 5;
 
     // engine states, as the probe reports them
+    localparam logic [2:0] WEIGHTS = 3'd1;
     localparam logic [2:0] LOAD = 3'd2;
 
     // clocks and resets
@@ -531,15 +532,58 @@ module internal_tb;
         end
     endtask
 
-    // overrun: the write index jumps ahead while the engine reads symbol 1
-    task automatic run_overrun();
+    // overrun: the write index jumps ahead while the engine reads
+    //
+    // Each jump of 2,400 leaves the samples being read more than 2,048
+    // behind the write index. The first comes during the weights, with a
+    // read still in flight, and crosses the wrap. The second comes during
+    // symbol 1 and meets a DROP_COUNT clear in the cycle of its overrun.
+    localparam int JUMP = 2400;
+
+    longint first_sample;
+    logic [23:0] ring_base;
+
+    task automatic overrun_episode(input string name, input longint offset, input logic [2:0] state,
+                                   input logic [1:0] symbol, input bit clear_with_overrun);
         logic [31:0] data;
-        logic [23:0] start;
-        logic [23:0] ring_p0;
-        longint      first_sample;
-        int          jump;
         bit          seen;
         bit          done;
+
+        source.place(CASE_STREAM, first_sample + offset, 16);
+        wait_peak(80000, seen);
+        check({name, "_peak"}, seen && peak_metric == case_metric, $sformatf("metric %0d", peak_metric));
+        if (!probed) begin
+            wait_ssb_done(60000, done);
+            check_case_results(name, ring_base + 24'(offset + case_p0));
+            write_register(CTRL, SEARCH_EN | ENGINE_EN | SOFTBIT_RELEASE);
+            return;
+        end
+        write_register(IRQ_ENABLE, IRQ_SSB_OVERRUN);
+        while (!(internal_probes::engine_state == state && internal_probes::engine_symbol == symbol)) begin
+            @(negedge core_clk);
+        end
+        internal_probes::ring_jump_by = JUMP;
+        internal_probes::ring_jump = 1;
+        internal_probes::overrun_clear_at_update = clear_with_overrun;
+        wait_irq(20000, seen);
+        read_register(IRQ_STATUS, data);
+        check({name, "_irq"}, seen && (data & IRQ_SSB_OVERRUN) && !(data & IRQ_SSB_DONE),
+              $sformatf("IRQ_STATUS %08h, irq %b", data, irq));
+        read_register(STATUS, data);
+        check({name, "_engine_idle"}, !data[ENGINE_BUSY] && !data[SOFTBITS_HELD], $sformatf("STATUS %08h", data));
+        read_register(SSB_ID, data);
+        check({name, "_no_results"}, !data[31], $sformatf("SSB_ID %08h", data));
+        // one overrun each time, the second after the clear in its cycle
+        read_register(DROP_COUNT, data);
+        check({name, "_counted"}, data == 32'h0001_0000, $sformatf("DROP_COUNT %08h", data));
+        write_register(IRQ_STATUS, IRQ_SSB_OVERRUN);
+        write_register(IRQ_ENABLE, 0);
+        ring_base += JUMP;
+    endtask
+
+    task automatic run_overrun();
+        bit seen;
+        bit done;
 
         power_on_reset();
         source.set_noise(0, 1);
@@ -549,55 +593,27 @@ module internal_tb;
         source.silent = 1;
         source.running = 1;
         core_reset(WRAP_START);
-        start = probed ? WRAP_START : 24'd0;
+        ring_base = probed ? WRAP_START : 24'd0;
         first_sample = source.samples;
-        source.place(CASE_STREAM, first_sample + 1380, 16);
         source.silent = 0;
 
-        // A jump of 2,400 leaves symbol 1, just below the wrap, further
-        // than 2,048 behind the write index, which is then past 0. The
-        // counter clear meets the overrun it counts.
-        jump = probed ? 2400 : 0;
-        wait_peak(80000, seen);
-        check("overrun_peak", seen && peak_metric == case_metric, $sformatf("metric %0d", peak_metric));
+        // P0 600 below the wrap, then two more streams after it
+        overrun_episode("overrun_weights", 1380, WEIGHTS, 2'd2, 0);
+        overrun_episode("overrun_symbol_1", 5600, LOAD, 2'd1, 1);
         if (probed) begin
-            write_register(IRQ_ENABLE, IRQ_SSB_OVERRUN);
-            while (!(internal_probes::engine_state == LOAD && internal_probes::engine_symbol == 2'd1)) begin
-                @(negedge core_clk);
-            end
-            internal_probes::ring_jump_by = jump;
-            internal_probes::ring_jump = 1;
-            internal_probes::overrun_clear_at_update = 1;
-            wait_irq(20000, seen);
-            read_register(IRQ_STATUS, data);
-            check("overrun_irq", seen && (data & IRQ_SSB_OVERRUN) && !(data & IRQ_SSB_DONE),
-                  $sformatf("IRQ_STATUS %08h, irq %b", data, irq));
-            read_register(STATUS, data);
-            check("overrun_engine_idle", !data[ENGINE_BUSY] && !data[SOFTBITS_HELD], $sformatf("STATUS %08h", data));
-            read_register(SSB_ID, data);
-            check("overrun_no_results", !data[31], $sformatf("SSB_ID %08h", data));
-            read_register(DROP_COUNT, data);
-            check("overrun_counted", data == 32'h0001_0000, $sformatf("DROP_COUNT %08h", data));
             check("overrun_across_wrap", internal_probes::ring_overwritten_across_wrap > 0,
                   $sformatf("%0d requests found overwritten, %0d of them across the wrap",
                             internal_probes::ring_overwritten, internal_probes::ring_overwritten_across_wrap));
-            check_assertion("overrun_abort", 2);
+            check_assertion("overrun_abort", 4);
             check_assertion("overrun_clear_meets_update");
-            write_register(IRQ_STATUS, IRQ_SSB_OVERRUN);
-            write_register(IRQ_ENABLE, 0);
-        end else begin
-            wait_ssb_done(60000, done);
-            check_case_results("overrun_unmoved", 24'(1380 + case_p0));
-            write_register(CTRL, SEARCH_EN | ENGINE_EN | SOFTBIT_RELEASE);
         end
 
         // the next SSB decodes as usual
-        ring_p0 = start + 24'(jump + 5600 + case_p0);
-        source.place(CASE_STREAM, first_sample + 5600, 16);
+        source.place(CASE_STREAM, first_sample + 9800, 16);
         wait_peak(80000, seen);
         wait_ssb_done(60000, done);
         check("overrun_recovered", done, "SSB_DONE on the next SSB");
-        check_case_results("overrun_next", ring_p0);
+        check_case_results("overrun_next", ring_base + 24'(9800 + case_p0));
         if (probed) begin
             check_assertion("ring_classes");
         end
@@ -743,10 +759,11 @@ module internal_tb;
         source.running = 1;
         wait_cycles(2000);
 
-        // KI_SHIFT and KP_SHIFT 31 act as 20, MISS_LIMIT 0 as 1
+        // KI_SHIFT and KP_SHIFT 31 act as 20, MISS_LIMIT 0 as 1. A negative
+        // error leaves a correction of one count for any KP_SHIFT from 8 up.
         write_register(LOOP_CFG, 32'h0000_1F1F);
-        steer_episode("loop_gain_clamp", 40, 2, first_error, word);
-        check("loop_ki_clamp", first_error > 0 && first_error <= 180 && word == 32'(-(first_error <<< 20)),
+        steer_episode("loop_gain_clamp", -40, 2, first_error, word);
+        check("loop_ki_clamp", first_error < 0 && first_error >= -180 && word == 32'(-(first_error <<< 20)),
               $sformatf("NCO_FREQ %08h after error %0d, %08h with KI_SHIFT 20", word, first_error,
                         32'(-(first_error <<< 20))));
         read_register(STATUS, data);
