@@ -36,7 +36,7 @@ ECO_SPEF := $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef))
 SETTINGS := flow/settings.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
 
 .PHONY: all synth floorplan scan place_global scan_stitch place cts route_global route_detail eco finish gds ci-flow early equiv check-floorplan \
-	check-floorplan-catches kit picture picture-routed signoff views views-update check-views clean FORCE
+	check-floorplan-catches kit picture picture-routed signoff views views-update check-views compare-model clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -266,6 +266,17 @@ check-views: $(VIEW_NETLISTS) $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS) scripts/ch
 		done; \
 	done; \
 	exit $$status
+
+# Port timing of the block against its Liberty model at one corner, with the
+# same clocks, drivers, loads and zero port delays on both sides.
+MODEL_CORNER ?= ss
+compare-model: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_$(MODEL_CORNER).spef $(VIEWS)/$(TOP)_$(MODEL_CORNER).lib scripts/compare_model.tcl
+	@mkdir -p $(BUILD)/compare
+	@for side in block model; do \
+		COMPARE_SIDE=$$side COMPARE_CORNER=$(MODEL_CORNER) COMPARE_FILE=$(BUILD)/compare/block_$(MODEL_CORNER).txt \
+			sta -no_splash -exit scripts/compare_model.tcl > $(BUILD)/logs/compare_$${side}_$(MODEL_CORNER).log 2>&1 || exit 1; \
+	done
+	@grep "^model-compare:" $(BUILD)/logs/compare_model_$(MODEL_CORNER).log
 
 # Sign-off of the whole block, then the project's own checks of what it does
 # not measure. Every step runs even when an earlier one fails.
