@@ -9,6 +9,9 @@ package internal_probes;
 
     int bound = 0;
 
+    // set once the testbench has reset every domain
+    bit armed = 0;
+
     // ring start, deposited after a core reset
     bit          ring_deposit = 0;
     logic [23:0] ring_start = '0;
@@ -116,7 +119,7 @@ module ring_probe (
     end
 
     always @(posedge clk) begin
-        if (!rst && rd_req) begin
+        if (armed && !rst && rd_req) begin
             outcome("ring_classes", rd_overrun == (!in_ring && !waiting) && (!rd_grant || in_ring),
                     $sformatf("write %06h read %06h d %0d: grant %b overrun %b", wr_index, rd_index, distance,
                               rd_grant, rd_overrun));
@@ -179,10 +182,10 @@ module engine_probe (
     bit          abort_ends = 0;
 
     always @(posedge clk) begin
-        release_met <= !rst && release_cmd && peak_valid && !busy && accepted && held && !cfg_in_reset;
+        release_met <= armed && !rst && release_cmd && peak_valid && !busy && accepted && held && !cfg_in_reset;
         release_start <= peak_start;
-        abort_due <= !rst && ring_reading && ring_rd_overrun;
-        abort_ends <= !rst && state == ABORT && in_flight == 0;
+        abort_due <= armed && !rst && ring_reading && ring_rd_overrun;
+        abort_ends <= armed && !rst && state == ABORT && in_flight == 0;
     end
 
     always @(negedge clk) begin
@@ -259,9 +262,9 @@ module tracker_probe (
     logic [8:0]  pending_loaded;
 
     always @(posedge clk) begin
-        lock_steer_met <= !rst && lock_now && steer_update;
-        freq_steer_met <= !rst && freq_wr && steer_apply;
-        lock_drop_met <= !rst && lock_now && lock_drop;
+        lock_steer_met <= armed && !rst && lock_now && steer_update;
+        freq_steer_met <= armed && !rst && freq_wr && steer_apply;
+        lock_drop_met <= armed && !rst && lock_now && lock_drop;
         freq_before <= freq;
         word_written <= freq_wdata;
         error_before <= last_error;
@@ -350,9 +353,9 @@ module status_probe (
     logic [7:0] cycles_taken;
 
     always @(posedge clk) begin
-        drop_met <= !rst && drop_clear && drop_valid && drop_count != 0;
-        overrun_met <= !rst && drop_clear && engine_overrun;
-        cycles_met <= !rst && cycles_clear && search_cycles_valid;
+        drop_met <= armed && !rst && drop_clear && drop_valid && drop_count != 0;
+        overrun_met <= armed && !rst && drop_clear && engine_overrun;
+        cycles_met <= armed && !rst && cycles_clear && search_cycles_valid;
         drop_taken <= drop_count;
         cycles_taken <= search_cycles;
     end
@@ -399,7 +402,7 @@ module irq_probe (
     logic [5:0] met_bits = '0;
 
     always @(posedge clk) begin
-        met_bits <= cfg_rst ? 6'd0 : (irq_clear & core_events);
+        met_bits <= (cfg_rst || !armed) ? 6'd0 : (irq_clear & core_events);
     end
 
     always @(negedge clk) begin

@@ -280,6 +280,7 @@ module internal_tb;
         rx_rst_n = 1'b1;
         core_rst_n = 1'b1;
         wait_cycles(12);
+        internal_probes::armed = 1;
         read_register(ID, data);
         check("identity", data === 32'h43530100, $sformatf("ID %08h", data));
     endtask
