@@ -27,6 +27,8 @@ def settings_for(lanes):
 # In the pairs the cell's beam is on one antenna only, and a cell of N_ID2 0
 # follows on the other, so whichever antenna is searched, one of the two is
 # found. The edge wave has both cells on antenna 1, one search sample apart.
+# The weak wave has a weak beam on antenna 0 and loud noise on antenna 1, so
+# it is found against antenna 0's own energy and not against the sum.
 WAVE_LENGTH = 2400
 BEAM_LINE = 400
 
@@ -36,17 +38,22 @@ class Wave:
     name: str
     cells: list
     seed: int
+    loud_noise: float = 0.0
 
     def describe(self):
-        return ", ".join("N_ID %d i_SSB %d on antenna %d from line %d" % cell[:4] for cell in self.cells)
+        text = ", ".join("N_ID %d i_SSB %d on antenna %d from line %d" % cell[:4] for cell in self.cells)
+        if self.loud_noise:
+            text += ", noise of %d rms on antenna 1" % self.loud_noise
+        return text
 
 
 WAVES = [
     Wave("pair0", [(CELL, 0, 0, BEAM_LINE, 300, 20), (OTHER, 0, 1, 1200, 260, -50)], 301),
     Wave("pair1", [(CELL, 1, 1, BEAM_LINE, 300, 20), (OTHER, 0, 0, 1200, 260, -50)], 302),
     Wave("edge", [(CELL, 2, 1, BEAM_LINE, 200, 20), (OTHER, 0, 1, BEAM_LINE + 2, 200, 110)], 303),
+    Wave("weak", [(CELL, 3, 0, BEAM_LINE, 150, 20)], 304, loud_noise=300.0),
 ]
-PAIR0, PAIR1, EDGE = range(3)
+PAIR0, PAIR1, EDGE, WEAK = range(4)
 
 
 def make_wave(wave):
@@ -59,6 +66,8 @@ def make_wave(wave):
     for burst in bursts:
         burst.pbch_bits = rng.integers(0, 2, 864)
     samples = signal.receive(WAVE_LENGTH, bursts, noise_rms=12.0, seed=wave.seed)
+    if wave.loud_noise:
+        samples[:, 1] += wave.loud_noise * (rng.standard_normal(WAVE_LENGTH) + 1j * rng.standard_normal(WAVE_LENGTH))
     return signal.quantize(samples)
 
 
@@ -91,6 +100,7 @@ def toggle_run(lanes):
     starts = [2000 + BURST_SPACING * k for k in range(7)]
     waves = [PAIR0, PAIR1, PAIR0, PAIR1, PAIR1, PAIR0, PAIR0]
     run = Run("toggle", lanes, starts[-1] + WAVE_LENGTH + 1000, list(zip(waves, starts)))
+    run.placements.insert(6, (WEAK, 214000))
     beam_p0 = [start + BEAM_LINE for start in starts]
     run.events.append((4500, "engine"))
 
@@ -155,32 +165,40 @@ def compose(run, waves):
     return np.clip(sample_i, -2048, 2047), np.clip(sample_q, -2048, 2047)
 
 
-# Blanking one sample longer or shorter, or a dwell one sample off, must
-# change the peaks near the toggle.
-def blanking_variants(stream, settings, toggle):
-    corr_re, corr_im = chain.correlate(stream.search_i, stream.search_q)
-    own = chain.antenna_energy(stream.search_i, stream.search_q)
-    count = own.shape[1]
-    low, high = toggle - 2000, toggle + 2000
+# Search with a chosen antenna, blanking and threshold energy, for the
+# checks that the cases tell the specified mode from a near miss
+def variant_peaks(correlation, settings, antenna, blanked, energy):
+    metrics = chain.alternating_metrics(*correlation, antenna, blanked)
+    candidate = 64 * metrics > settings.threshold * energy[None, :]
+    return sorted((peak.m, peak.nid2, peak.metric) for s in range(3)
+                  for peak in chain.track_peaks(metrics[s], candidate[s], settings.peak_window_used(), s))
 
-    def peaks(start, length):
+
+def near_misses(run, stream, settings):
+    count = len(stream.search_i)
+    correlation = chain.correlate(stream.search_i, stream.search_q)
+    own = chain.antenna_energy(stream.search_i, stream.search_q)
+    samples = np.arange(count)
+    antenna, blanked = chain.searched_antennas(count, settings.lanes, run.locks)
+    if run.name == "toggle":
+        return {"energy E": variant_peaks(correlation, settings, antenna, blanked, own.sum(axis=0)),
+                "other antenna's energy": variant_peaks(correlation, settings, antenna, blanked,
+                                                        2 * own[1 - antenna, samples])}
+
+    # One sample off around the dwell toggle
+    def shifted(start, length):
         antenna = np.zeros(count, dtype=np.int64)
         antenna[start:] = 1
         blanked = np.zeros(count, dtype=bool)
         blanked[start:start + length] = True
-        metrics = chain.alternating_metrics(corr_re, corr_im, antenna, blanked)[:, low:high]
-        energy = 2 * own[antenna, np.arange(count)][low:high]
-        candidate = 64 * metrics > settings.threshold * energy[None, :]
-        return sorted((low + peak.m, peak.nid2, peak.metric) for s in range(3)
-                      for peak in chain.track_peaks(metrics[s], candidate[s], settings.peak_window_used(), s))
+        return variant_peaks(correlation, settings, antenna, blanked, 2 * own[antenna, samples])
 
-    blanked = settings.lanes - 1
-    expected = peaks(toggle, blanked)
-    variants = {"blanking %d" % (blanked - 1): peaks(toggle, blanked - 1),
-                "blanking %d" % (blanked + 1): peaks(toggle, blanked + 1),
-                "dwell one early": peaks(toggle - 1, blanked),
-                "dwell one late": peaks(toggle + 1, blanked)}
-    return expected, variants
+    toggle = chain.DWELL
+    length = settings.lanes - 1
+    return {"blanking %d" % (length - 1): shifted(toggle, length - 1),
+            "blanking %d" % (length + 1): shifted(toggle, length + 1),
+            "dwell one early": shifted(toggle - 1, length),
+            "dwell one late": shifted(toggle + 1, length)}
 
 
 def event_line(event):
@@ -245,10 +263,10 @@ def write_run(root, run, waves):
         if second.confirm_sample - first.confirm_sample < 200:
             problems.append("peaks confirmed at %d and %d" % (first.confirm_sample, second.confirm_sample))
 
-    if run.name == "dwell" and settings.alternating():
-        expected, variants = blanking_variants(stream, settings, chain.DWELL)
-        for name, found in variants.items():
-            print("  %-16s %s" % (name, "changes the peaks" if found != expected else "same peaks"))
+    if settings.alternating():
+        expected = sorted((peak.m, peak.nid2, peak.metric) for peak in result.peaks)
+        for name, found in near_misses(run, stream, settings).items():
+            print("  %-24s %s" % (name, "changes the peaks" if found != expected else "same peaks"))
             if found == expected:
                 problems.append("%s gives the same peaks" % name)
 
