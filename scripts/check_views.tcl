@@ -41,10 +41,13 @@ set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 verdict slack [expr {$setup >= 0 && $hold >= 0}] [format "setup %+.3f ns, hold %+.3f ns" [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
 
-# the mean clock arrival that the port budgets count from
+# clock arrival at the registers, whose mean the port budgets count from
 source $::env(SDC_HELPER)
 foreach clock {core_clk cfg_clk rx_clk} {
-    puts [format "check-views: %-5s %-2s arrival  %-8s mean %.3f ns" $mode $corner $clock [mean_clock_arrival $clock]]
+    lassign [::clock_arrival::measure $clock] name pins means
+    set times [lmap {pin corners} $pins { sta::time_sta_ui [lindex $corners 1] }]
+    puts [format "check-views: %-5s %-2s arrival  %-8s mean %.3f ns, %.3f to %.3f ns at %d clock pins" $mode $corner $clock \
+        [mean_clock_arrival $clock] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
 }
 
 quietly model { read_liberty $views/${top}_$corner.lib }
