@@ -163,6 +163,12 @@ toggles 12,451,878 core cycles apart, which is 622,592 samples at the run's
 rx_clk. After the core reset the input queue held five samples at 40 and 41
 lanes, one more than the four entries of the frozen queue.
 
+The lane testbench, which checks the block against the model's cases, was in
+the work tree but not yet committed (``tb/lanes_tb.sv``, sha256
+``4254872feefe...`` of the copy run). On f221229 and the cases of commit
+4d42eeb its toggle runs passed 44 of 44 checks and its dwell runs 18 of 18,
+at 21 and at 40 lanes: peaks with their metrics, antennas and positions, the
+toggle at each crossing, and the engine's results.
+
 Not checked here: layout and sign-off timing at any count but 42, gate-level
-simulation, coverage and mutants of the alternating mode, and its
-comparison with the model, which its own testbench covers.
+simulation, and coverage and mutants of the alternating mode.
