@@ -226,3 +226,158 @@ for later work.
   four-state reset check (``make xcheck``), which are separate targets.
 - The AXI master always holds BREADY and RREADY high, so the slave's wait
   for a late ready is not exercised.
+
+Lane testbench
+--------------
+
+The main testbench builds the shipped block (LANES = 42). The alternating
+antenna search of LANES 21 to 41 has its own testbench, ``tb/lanes_tb.sv``,
+which sets the top's LANES as a parameter and reuses the AXI master and the
+sample source. It is outside the sign-off's bench, mutants and coverage.
+``make bench-lanes`` runs it at 21 and 40, and CI runs that target.
+
+A run plays a case of ``tests/cases/lanes`` (``tests/cases/README.rst``):
+waveforms placed over silence, so that the model's generator
+``model/gen_lanes.py`` sees the same stream, and a list of events that the
+testbench acts on as the stream reaches them. Every peak is compared with the
+model's as it comes: its ``N_ID2``, metric, number in PEAK_COUNT, position
+(17 to 20 cycles, as in the main testbench) and antenna (PEAK_POS[22]).
+STATUS[5] is read after every peak and event.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+     - core cycles
+     - wall time at 21 and 40 (s)
+     - what it checks
+   * - toggle
+     - 44
+     - 2,358,083
+     - 13 and 20
+     - the engine on a beam found on antenna 0 alone, a lock with a 5 ms
+       period and three bursts that alternate antennas, each crossing toggling
+       the antenna, a second lock with a 10 ms period whose first crossing
+       leads into a half frame that is not due and leaves the antenna alone, no
+       toggle at LOCK or UNLOCK, no miss while locked, a weak beam found
+       against its own antenna's energy, SEARCH_CYCLES
+   * - dwell
+     - 18
+     - 12,511,393
+     - 44 and 77
+     - search from the reset across the dwell toggle at search sample
+       622,592, a beam on each side, and the ``edge`` waveform whose peaks
+       fall on the last blanked sample and the first after it
+
+At a crossing, one FRAME_POS read gives the count of the STATUS reads that
+follow about six cycles apart, and a second read afterwards confirms that
+the count moved by exactly one a cycle meanwhile. The toggle must show within
+8 cycles after the count passes the crossing. The dwell toggle must show from
+17 cycles after the port captured input ``2T - 1`` (``T`` = 622,592), the
+earliest that its sample can enter the delay line, to 28 cycles after it.
+Both bounds are the testbench's, chosen below the 20 cycles of one sample.
+
+The wall times above are of the four runs side by side on four threads.
+``make bench-lanes`` took 90 to 132 s in three runs against the RTL of
+commit f221229, which includes building each run. All four runs passed each
+time, so the model and the RTL agree on every peak, toggle and blanked sample
+of these cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - LANES = 21
+     - LANES = 40
+   * - SEARCH_CYCLES, expected ``ceil(384 / LANES)``
+     - 19
+     - 10
+   * - peaks on antenna 0 and 1, toggle run
+     - 5 and 3
+     - 5 and 3
+   * - peaks on antenna 0 and 1, dwell run
+     - 2 and 2
+     - 2 and 2
+   * - STATUS[5] after a crossing (count of the last old and first new read)
+     - -1 to 0 and 5 to 6
+     - -1 to 0 and 5 to 6
+   * - STATUS[5] after the dwell toggle (cycles after input ``2T - 1``)
+     - 14 and 20
+     - 14 and 20
+   * - peak position after the port (cycles)
+     - 18 to 20
+     - 18 to 20
+   * - sample drops
+     - 0
+     - 0
+
+The same runs at LANES = 42 (``make bench-lanes LANES_RUNS=42``) pass
+against the shipped mode, with no toggle, every peak on antenna 0 and both
+cells of each pair found.
+
+Each check was seen to fail. ``make bench-lanes-catches`` runs copies of the
+cases with one fault each (``tests/cases/corrupt_lanes.py``) at LANES = 21
+and requires the named checks to fail and the run to end in ``BENCH FAIL``.
+It passed, in 116 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - checks that failed
+   * - peaks and soft bits missing
+     - ``expected_peaks``, ``expected_engine``
+   * - schedule for LANES = 22
+     - ``schedule``
+   * - THRESHOLD 65,535
+     - ``peak0``, ``engine_done`` and 22 more
+   * - engine's ``N_ID``, SSS metric, P0 and one soft-bit word changed
+     - ``engine_id``, ``engine_sss_metric``, ``engine_start``,
+       ``engine_soft_bits``
+   * - every peak's antenna flipped
+     - ``peak0_antenna`` to ``peak7_antenna``
+   * - a metric one higher
+     - ``peak3``
+   * - a P0 one search sample late
+     - ``peak2_position``
+   * - a peak left out
+     - ``peak4``, ``peak_total`` and 6 more
+   * - the third crossing not due and the fourth due
+     - ``crossing3``, ``crossing4``, ``unlock1``, ``lock2``,
+       ``status_antenna``
+   * - the first lock with ``N_ID2`` 3, which never steers
+     - ``unlock1`` (lock lost) and 17 more
+   * - a dwell toggle expected before the first lock
+     - ``dwell``, ``lock1`` and 9 more
+   * - an event of unknown kind
+     - ``event1``
+   * - SEARCH_CYCLES one higher
+     - ``search_cycles``
+   * - a watchdog of 5 ms
+     - ``watchdog``
+   * - the dwell toggle one sample late
+     - ``dwell``
+
+Eight faults in copies of the RTL outside the repository were caught as
+well: a dwell one sample short or long (``dwell`` and the ``edge`` peaks), a
+blanking one sample short or long (the ``edge`` peaks), no toggle while
+locked, a toggle at LOCK, ``E`` in the threshold test and the other
+antenna's energy in it (peaks of the toggle run). The model's own checks of
+the mode were seen to fail on 14 faults put into a copy of the model.
+
+These were not run or are not covered:
+
+- The dwell's restart at the end of a lock, on loss of lock and on the cfg
+  reset. It needs another 12.5 million cycles after the lock, so it is
+  checked in the model's self-test only. The toggle run ends 118,000 search
+  samples after the reset, far short of a dwell, so a dwell count that ran on
+  while locked would go unnoticed here.
+- Dwell toggles after the first, and the dwell count against SEARCH_EN.
+- Blanking after a toggle while locked. The model places locked crossings at
+  the nominal 20 counts a sample, so the cases keep every signal 1,500
+  samples away from them, and only the STATUS timing checks those toggles.
+- The same-cycle rules of LOCK against a dwell end and of the end of lock
+  against a crossing. The ports cannot place both in one cycle.
+- Other lane counts from 21 to 41, the elaboration check for 20 and 43 to
+  47, gate-level runs, and Verilator.
