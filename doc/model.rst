@@ -142,10 +142,10 @@ cannot know from the stream. A run therefore passes a list of
 
 Outside these intervals the dwell count runs from the stream start or the
 end of the last lock, and toggles the antenna every 622,592 samples, which
-is exact. Inside them the count advances by 20 a sample, the nominal rate,
-and each crossing of a half frame into a due one toggles the antenna. That
-puts the toggle within a sample or two of the block's, so a case must keep
-its signals well away from these crossings. ``antenna_toggles`` lists the
+is exact. Inside them the frame count advances by 20 a sample, the nominal
+rate, and each crossing of a half frame into a due one toggles the antenna.
+That puts the toggle within a sample or two of the block's, so a case must
+keep its signals well away from these crossings. ``antenna_toggles`` lists the
 first sample on each new antenna, for example ``[622592, 1245184]`` for a
 stream of 1.3 million search samples with no lock. A dwell that would end
 on a lock's own sample is dropped, as LOCK clears the count in its cycle.
