@@ -607,8 +607,9 @@ Lane count
 
 The top parameter LANES sets the correlator array's size and its search
 mode, and an elaboration check rejects every value not listed. The delivered
-block has LANES = 42 (40,755 cells at synthesis), and only that value has
-been laid out and signed off.
+block has LANES = 42, and only that value has been laid out and signed off.
+The cell counts are those of synthesis at commit f221229
+(``runs/lanes.rst``), standard cells only.
 
 .. list-table::
    :header-rows: 1
@@ -616,28 +617,35 @@ been laid out and signed off.
    * - LANES
      - search
      - operations per lane
+     - cells at synthesis
      - notes
    * - 42, 44, 46, 48
      - both antennas every sample, LANES / 2 lanes on each
      - 19 to 16
+     - 40,755 at 42, 42,029 at 48
      - STATUS[5] and PEAK_POS[22] read 0
    * - 21 to 41
      - one antenna at a time, all lanes on it; the antenna alternates every
        160 ms while searching and at every due half frame (each burst) once
        locked
      - 19 to 10
+     - 36,115 at 21, 38,474 at 30, 40,324 at 40
      - THRESHOLD gives about half the detection ratio, so firmware programs
        half the value for the same false-alarm rate. STATUS[5] shows the
        antenna searched now and PEAK_POS[22] the antenna of each peak.
    * - 20
      - rejected
      - 20
+     -
      - A lane would need all 20 core cycles of a sample. With rx_clk 0.5%
        fast a sample arrives every 19.9 cycles on average, so nothing is
        left for the tolerance.
 
 The alternating mode is described in the specification (Alternating
-antennas). Its cell count and timing are not measured.
+antennas). At LANES = 42 the present RTL synthesizes to a netlist byte for
+byte equal to that of the frozen RTL, so run 11's layout and these views
+stand for it. No other value has been laid out or timed beyond synthesis's
+own estimate.
 
 SRAM views
 ----------
@@ -680,5 +688,4 @@ compare-model`` at ss and ff, sign-off's slack group on the same layout
 read back in OpenROAD (206 pins on a 2,747.68 x 1,890.48 um block).
 
 Not run: a chip-level placement, route or timing with these views, LVS or
-DRC of a top that instances the block, and any check of LANES other than 42
-in layout.
+DRC of a top that instances the block, and a layout at any LANES but 42.
