@@ -8,6 +8,13 @@ description or the bit-exact model (``doc/model.rst``). The testbench never
 looks inside the design, uses no DPI and writes no files, so the same runs
 serve the sign-off's bench, coverage, mutant and gate-level checks.
 
+What the ports cannot reach, such as the ring index wrap, a ring overrun and
+two requests in one core cycle, is checked by a second testbench,
+``internal_tb``, with probes on the design's internal signals. The sign-off
+lists it as an ``[[extra_bench]]``, so it counts for coverage and mutants
+but is not run at a release, where the main testbench alone must meet the
+bars.
+
 Testbench
 ---------
 
@@ -28,6 +35,11 @@ Testbench
    * - ``tb/frame_reference.sv``
      - frame count, NCO and TDD switch, compared with ``fe_ctrl`` every cycle
        while locked
+   * - ``tb/internal_tb.sv``
+     - the internal testbench and its four runs
+   * - ``tb/internal_probes.sv``
+     - the probes, bound into ``ring_ctrl``, ``ssb_engine``,
+       ``frame_tracker``, ``core_status`` and ``axi_regs``
 
 The model's cases in ``tests/cases`` give streams with their expected
 peaks, engine results and soft bits (``tests/cases/README.rst``). A run
@@ -36,8 +48,11 @@ passes when every check passes, and prints ``BENCH PASS`` as its last line.
 Runs
 ----
 
-Wall times are those of the sign-off in ``build/signoff-bench2``, where all
-twelve runs took 25.5 s together against a budget of 40 s.
+The times are the processor seconds of each run in the bench check of
+``build/signoff-tests-after2``. All twelve runs took 33.2 s together against
+a budget of 40 s, and 32.6 s in ``build/signoff-tests-before``. Both ran
+while other sign-off runs shared the machine, so they are higher than the
+25.5 s of ``build/signoff-bench2``.
 
 .. list-table::
    :header-rows: 1
@@ -45,19 +60,19 @@ twelve runs took 25.5 s together against a budget of 40 s.
    * - run
      - checks
      - core cycles
-     - wall time (s)
+     - time (s)
      - what it checks
    * - workload
      - 50
      - 206,339
-     - 3.0
+     - 3.1
      - four ``ssb_single`` streams against the model, a firmware-style lock
        after the first SSB, ``fe_ctrl`` against the reference with a pin
        latency of exactly 3 cycles
    * - reset_rx
      - 15
      - 130,089
-     - 1.7
+     - 2.1
      - FIFO bursts and drop counting, two rx resets with the ring index
        exact or within the words in the FIFO, lock and pins held through them
    * - reset_core
@@ -69,48 +84,48 @@ twelve runs took 25.5 s together against a budget of 40 s.
    * - reset_cfg
      - 18
      - 76,629
-     - 0.7
+     - 1.3
      - cfg reset on a live lock, ready outputs low, SAFE_STATE 0, relock
    * - axi
-     - 30
-     - 176,201
-     - 2.1
+     - 40
+     - 226,567
+     - 3.0
      - reset values, masks, strobes, read-only and unmapped addresses,
        read and write in one cycle, interrupts, the ``ssb_beams`` case,
-       pattern writes around their event
+       pattern writes around their event, and the register clamps below
    * - beams
      - 19
      - 719,829
-     - 7.3
+     - 9.6
      - acquisition, two steering bursts with exact count moves and NCO word,
        OTHER_PEAKS, two misses and loss of lock
    * - rx_fast, rx_slow
      - 29 each
      - 105,571 and 106,413
-     - 0.9 each
+     - 1.6 and 1.3
      - two ``ssb_single`` streams with rx_clk 0.5% fast or slow
    * - phase
      - 27
      - 80,145
-     - 1.0
+     - 1.4
      - the ``ssb_phase`` case, then ``ssb_odd_gain`` (gains 25 and 27)
    * - nco_wrap
      - 30
      - 103,829
-     - 1.5
+     - 1.6
      - the reference against the model's event list, then the block through
        the frame wrap under four large NCO words, a walk that lands just
        before a boundary, an out-of-range FRAME_OFFSET
    * - reset_phase
      - 67
      - 88,249
-     - 1.0
+     - 1.1
      - core and cfg resets on both core phases of a cfg cycle, at a switch
        event and with a read in flight
    * - cases
      - 50
      - 301,847
-     - 3.7
+     - 5.4
      - held results and skipped peaks, the engine filter, a cfg reset on a
        lock, the SSB period and half-frame phase
 
@@ -128,6 +143,193 @@ cycles after its write. Of a burst of 80, the PSS that follows must start
 exactly DROP_COUNT[15:0] ring indices early, so every sample is either in
 the ring or counted, and SAMPLE_DROP must raise ``irq``.
 
+Register clamps
+---------------
+
+Every clamp of the register table is written out of range and judged by
+what the block then does, not only by the value read back. The expected
+values come from the model (``Settings.search_shift_used`` and
+``peak_window_used`` in ``model/chain.py``) or from the specification's
+arithmetic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - written
+     - what must happen
+     - run
+   * - SEARCH_SHIFT and PEAK_WINDOW
+     - 15 and 0, with GAIN 255 on ``ssb_single``
+     - the model's single peak for a shift of 11 and a window of 1, metric
+       25,900, with the PEAK interrupt 61 cycles after sample 1,279 of the
+       stream reaches the port (a window of 2 would be 20 cycles later, and a
+       shift taken as 15 gives no peak)
+     - axi
+   * - LEAD_3 and LEAD_6
+     - 4,095 and 2,701
+     - ``fe_ctrl`` matches the reference with leads of 2,700 through 13
+       pattern writes
+     - axi
+   * - ENGINE_WIN_START
+     - 1,048,575, ENGINE_FILTER set
+     - a peak at ``p`` leaves the engine idle with a length of ``p - 20000``
+       (a start taken as written would accept it) and starts it with
+       ``p + 20000``
+     - axi
+   * - FRAME_OFFSET
+     - 800,000
+     - the count runs on undisturbed after LOCK
+     - nco_wrap
+   * - KI_SHIFT and KP_SHIFT
+     - 31 each
+     - NCO_FREQ reads ``-(e << 20)`` after a steering error ``e`` (-24 in
+       the run), where a shift of 31 would leave 0
+     - internal loop
+   * - MISS_LIMIT
+     - 0
+     - one missed burst drops the lock and raises LOCK_LOST
+     - internal loop
+   * - LOCK_CFG period code
+     - 6 and 7
+     - no miss in a half frame whose index differs from the phase by one,
+       a miss when they are equal
+     - internal loop
+   * - LOCK_CFG N_ID2
+     - 3
+     - a peak of ``N_ID2`` 2 at EXPECTED_POS does not steer, and OTHER_PEAKS
+       counts it
+     - internal loop
+
+Internal testbench
+------------------
+
+``internal_tb`` instantiates the block as ``dut`` and reuses the AXI master
+and the sample source. Its probes are bound to the design's own modules and
+never to the top, so it also builds around the flattened netlist that the
+mutant check simulates, where no probe binds. A run then says
+``NOTE no probe bound, the design is flat: port checks only`` and keeps the
+checks that need no probe, and a run in which only some probes bind fails.
+The probes check the rules below as assertions, each of which counts how
+often its case came up, and the run fails unless every case it sets up came
+up at least once.
+
+The probes make the internal conditions with deposits, never with forces,
+because releasing a forced net did not restore its driver in Verilator at
+once. A command is placed on a chosen core cycle by setting its bit in the
+register file's command register, from where it acts in the next core cycle
+as a write would. A real write can act only on the core edge that follows a
+cfg edge, and a deposit can act on either edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - core cycles
+     - time (s)
+     - what it checks
+   * - wrap
+     - 95,959
+     - 2.0
+     - A PSS cut by the end of a core reset, whose P0 is 100 below 2^24
+       while the write index starts at 0, decodes with no overrun. Then a
+       ring start of 2^24 - 3,000 is deposited as the core reset ends, and
+       ``ssb_single`` with P0 at 2^24 - 500 decodes to the model's results,
+       with SSB_START reading 0xFFFE0C.
+   * - overrun
+     - 133,817
+     - 2.4
+     - The write index is moved 2,400 ahead during the weights (across the
+       wrap, with a read in flight) and during symbol 1. Each time SSB_OVERRUN
+       is raised, DROP_COUNT holds one overrun and the engine is idle with
+       nothing held. The next SSB then decodes.
+   * - collisions
+     - 63,047
+     - 1.0
+     - SOFTBIT_RELEASE on the cycle of a starting peak, each IRQ_STATUS bit
+       cleared on the cfg edge of a new event, SEARCH_CYCLES and DROP_COUNT
+       cleared on the cycle of an update
+   * - loop
+     - 112,963
+     - 2.0
+     - the loop clamps above, LOCK on the cycle of a steering update and of
+       the miss that would drop the lock, an NCO_FREQ write on the cycle of
+       a steering update
+
+The times are of the coverage build in ``build/signoff-tests-after2``. The
+ring start is deposited because the 24-bit index would otherwise wrap after
+2.2 s of samples. The deposit also sets the write index's upper bits minus
+and plus one, which ``ring_ctrl`` keeps in registers of their own, and the
+peak tracker's search sample count, from which P0 is formed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - assertion
+     - rule
+     - how the case is made
+     - fault that made it fail
+   * - ``ring_classes``
+     - every request with ``d`` of 1 to 2,048 may be granted, one with
+       ``d`` of 0 or ``2^24 - 2047`` and above waits, any other is
+       overwritten
+     - 326 reads and 567 waits across the wrap in the wrap run, overruns in
+       the overrun run
+     - the top bit of the write index's upper bits minus one flipped before
+       a read across the wrap, which has the effect of the old survivor
+   * - ``overrun_abort``
+     - an overwritten request sends the engine to ABORT, which ends with one
+       overrun pulse and no SSB_DONE once no read is in flight
+     - the write index jumps 2,400 ahead
+     - the engine's state set back to WEIGHTS after the overrun
+   * - ``overrun_clear_meets_update``
+     - a DROP_COUNT write in the cycle of an overrun leaves a count of 1
+     - the clear placed on the overrun's cycle
+     - the overrun count set to 0 after the edge
+   * - ``drop_clear_meets_update``
+     - a DROP_COUNT write in the cycle of a word carrying drops leaves that
+       word's drops
+     - the clear placed on the first such word of an 80-sample burst
+     - the drop count set to 0 after the edge
+   * - ``cycles_clear_meets_update``
+     - a SEARCH_CYCLES write in the cycle of a sample's update leaves that
+       sample's cycles
+     - the clear placed on an update
+     - the count set to 0 after the edge
+   * - ``irq_clear_meets_event``
+     - the event wins and the bit stays set
+     - the event raised on the cfg edge that accepts the clear, for each of
+       the six bits
+     - the bit cleared after the edge
+   * - ``release_meets_peak``
+     - the release is seen first and the peak starts the engine
+     - the release placed on the cycle of a PSS peak, with ENGINE_FILTER on
+       ``N_ID2`` 1 so that its weaker match with sequence 0 starts nothing
+     - the engine's state set to IDLE after the edge
+   * - ``lock_meets_steer``
+     - LOCK acts and the steering update is discarded (word, correction and
+       error unchanged)
+     - LOCK placed on the cycle of the update
+     - the NCO word changed by one
+   * - ``freq_write_meets_steer``
+     - the written word is loaded and the update's correction is not
+     - the NCO_FREQ command placed on the cycle of the update, with
+       KP_SHIFT 0 so that the update would load a correction
+     - the correction loaded
+   * - ``lock_meets_loss``
+     - LOCK acts and the loss is discarded (no LOCK_LOST, misses cleared)
+     - LOCK placed on the cycle of the miss that reaches MISS_LIMIT
+     - LOCK_LOST set after the edge
+
+Each assertion was seen to fail once. ``+fault=NAME`` makes the probe that
+judges NAME put the wrong outcome of the last column into the design right
+after the colliding edge, and the run must then end in a failed assertion.
+All ten failed this way in Verilator, and ``ring_classes``,
+``overrun_abort``, ``irq_clear_meets_event`` and ``lock_meets_loss`` also in
+the simulator. A fault is only a plusarg, so no run of the sign-off carries
+one. Both simulators pass all four runs without a fault, from zeros and, in
+Verilator, from all ones.
+
 Figures
 -------
 
@@ -143,15 +345,37 @@ Figures
    * - sample drops in the runs at the port's rate
      - 0
    * - simulation time of the twelve runs
-     - 25.5 s
+     - 33.2 s (processor time on a shared machine)
 
 Coverage
 --------
 
-``build/signoff-bench3`` reached 98.8% of lines (1,704 of 1,724) and 97.6%
-of branches (922 of 945), against 98.7% and 97.1% before the FIFO bursts
-(``build/signoff-coverage``). The branches left are listed in
-``coverage/uncovered.txt`` of that folder, and their causes below.
+.. list-table::
+   :header-rows: 1
+
+   * - run folder
+     - testbenches
+     - lines
+     - branches
+   * - ``build/signoff-tests-before``
+     - main
+     - 98.8% (1,704 of 1,724)
+     - 97.6% (922 of 945)
+   * - ``build/signoff-tests-after``
+     - main and internal, first version
+     - 99.8% (1,720 of 1,724)
+     - 98.8% (934 of 945)
+   * - ``build/signoff-tests-after2``
+     - main and internal
+     - 99.8% (1,720 of 1,724)
+     - 99.0% (936 of 945)
+
+The main testbench alone reaches 99.4% of lines and 98.2% of branches in
+``signoff-tests-after2``, which is what binds at a release. The clamps, the
+saturation of the gain and half-band requantizers (GAIN 255), the loop's
+shift limits, the engine's abort and the overrun count are now covered. The
+branches left are in ``coverage/uncovered.txt`` of that folder, and their
+causes below.
 
 Mutants
 -------
@@ -165,14 +389,30 @@ logic, and the bench must catch 26 and 14 of them.
    * - run folder
      - all modules
      - control logic
-   * - ``build/signoff-mutE`` (before)
+   * - ``build/signoff-mutE``
      - 26 of 30
      - 18 of 20
-   * - ``build/signoff-mut3`` (after)
+   * - ``build/signoff-mut3``
      - 29 of 30
      - 20 of 20
+   * - ``build/signoff-tests-before``
+     - 29 of 30
+     - 20 of 20 (1 more proved equivalent)
+   * - ``build/signoff-tests-after``
+     - 30 of 30
+     - 20 of 20 (1 more proved equivalent)
+   * - ``build/signoff-tests-after2``
+     - 30 of 30 (29 by the main testbench alone)
+     - 20 of 20 (1 more proved equivalent)
 
-These survivors of ``signoff-mutE`` are now caught:
+The last survivor, ``ring_ctrl.v:51`` (bit 23 of the read index stuck at 0
+where it is compared with the write index's upper bits minus one), is
+caught by the wrap run's first part. That part needs no probe, which matters
+because the mutants are simulated in the flattened netlist. With the bit
+lost, the engine takes the PSS's first samples, at indices just below 2^24,
+for overwritten and aborts.
+
+These survivors of ``signoff-mutE`` were caught before:
 
 .. list-table::
    :header-rows: 1
@@ -195,32 +435,51 @@ In ``signoff-mut3`` four mutants of the phase run ended as hung rather than
 failed, because the run went on to wait for its second case. Both count as
 caught, and the run now stops after a failed first case.
 
+The three runs of the ``signoff-tests`` series ran ``design``, ``bench``,
+``coverage`` and ``mutants`` only. The before run is of commit d34e88c in
+the shared tree, whose one uncommitted change was a goal in the limits file
+that none of these checks reads. ``signoff-tests-after`` is of a clean
+checkout of commit 10959f4, with the same RTL and the first version of the
+internal testbench. ``signoff-tests-after2`` is of a clean checkout of
+commit de59fee, whose RTL also holds the alternating antenna search (LANES
+21 to 41, switched off at LANES = 42). No gate-level run was made with the
+longer axi run.
+
 Not covered
 -----------
 
 These are known gaps. Each is either out of reach from the ports or left
 for later work.
 
-- The ring index wrap. The mutant ``ring_ctrl.v:51`` (bit 23 of the read
-  index in the overwritten test) survives, because it shows only when the
-  24-bit ring index wraps, after 2.2 s of samples, far beyond any run.
-- Ring overrun (SSB_OVERRUN, DROP_COUNT[31:16] and the engine's abort). The
-  FIFO lets at most two words per 19 core cycles into the ring, so about
-  1,500 samples are written by the time symbol 1 is read, near 14,500 cycles
-  after ``P0``. An overrun needs 2,322, so no stream at the ports reaches it
-  while the engine runs at its own pace.
-- The same-core-cycle rows of the interface's table: LOCK against a loss of
-  lock or a steering update, an NCO_FREQ write against a steering update, a
-  DROP_COUNT or SEARCH_CYCLES write against an update of that counter,
-  SOFTBIT_RELEASE against a starting peak, and an IRQ_STATUS clear against
-  a new event. Their internal cycles are known at the ports only to within
-  the crossing delays, so a run cannot place both requests in one cycle.
-- Register clamps. KP_SHIFT and KI_SHIFT above 20, SEARCH_SHIFT above 11,
-  PEAK_WINDOW 0 and ENGINE_WIN_START of 768,000 or more are never written
-  by a run, and their branches are uncovered.
-- Saturation of the gain, half-band and ring requantizers, the 4-bit drop
-  count per FIFO word (15 drops between two words) and DROP_COUNT itself,
-  and the butterfly's saturation. No stream drives them that far.
+- The ring wrap, the overrun and the same-cycle rows are checked only by the
+  internal testbench, which does not count at a release. In the mutant
+  check its probes do not act, so those mutants meet only its port checks.
+- KP_SHIFT above 20 cannot be seen at the ports. A steering error is at
+  most 180, so every shift from 8 up gives the same correction. In the same
+  way MISS_LIMIT 0 and 1 give the same result for the RTL's compare, and
+  period codes 5 to 7 the same schedule for a 5-bit half-frame index, so
+  these runs check the behaviour but would not notice a missing clamp.
+- SEARCH_SHIFT and PEAK_WINDOW are clamped twice, in the register file and
+  again in ``ingress`` and ``peak_tracker``. The second clamps never see an
+  out-of-range value, so ``ingress.v:221`` and ``peak_tracker.v`` (the
+  window) stay uncovered.
+- The error in TRACK_STATUS is saturated to 9 bits, which a steering error
+  of at most 180 never reaches.
+- When an NCO_FREQ write meets a steering update, the RTL drops the word
+  and correction of the update, but the steering peak still clears the miss
+  count and sets the error in TRACK_STATUS. The interface says only that
+  the update is discarded, so the assertion judges the word and the
+  correction alone.
+- A PSS cut by a core reset right after power-on makes the engine read ring
+  words that were never written. In the simulator's four-state run the
+  engine then did not finish within 60,000 cycles, while Verilator's
+  two-state runs finish. This was not investigated further, and the wrap run
+  writes every ring word before its core reset.
+- Saturation of the 4-bit drop count per FIFO word (15 drops between two
+  words), of DROP_COUNT itself and of the butterfly. No stream drives them
+  that far.
+- ``tdd_switch.v:54``, the limit on a boundary distance of 4,096 or more,
+  is reached by no run. Its cause was not looked into.
 - ``test_mode`` and ``scan_en`` stay 0 in every run. The reset bypass is
   exercised only by the scan shift check (``make scan-check``) and the
   four-state reset check (``make xcheck``), which are separate targets.
