@@ -65,7 +65,7 @@ foreach {port clock} $outputs {
     set_output_delay 0 -clock $clock [get_ports $port]
 }
 
-# The model holds the block's derates already.
+# the block's own derates, as constraints/func.sdc sets them
 if {$side eq "block"} {
     set_timing_derate -early 0.95
     set_timing_derate -late 1.05
