@@ -216,7 +216,6 @@ module tracker_probe (
     input logic        clk,
     input logic        rst,
     input logic        lock_now,
-    input logic        unlock_now,
     input logic        freq_wr,
     input logic [31:0] freq_wdata,
     input logic        steer_update,

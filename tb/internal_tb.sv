@@ -14,7 +14,6 @@ module internal_tb;
     localparam logic [11:0] THRESHOLD = 12'h01C;
     localparam logic [11:0] PEAK_POS = 12'h020;
     localparam logic [11:0] PEAK_METRIC = 12'h024;
-    localparam logic [11:0] PEAK_COUNT = 12'h028;
     localparam logic [11:0] FRAME_OFFSET = 12'h02C;
     localparam logic [11:0] EXPECTED_POS = 12'h030;
     localparam logic [11:0] LOCK_CFG = 12'h034;
@@ -46,7 +45,6 @@ module internal_tb;
     localparam logic [31:0] IRQ_SSB_DONE = 32'h02;
     localparam logic [31:0] IRQ_SSB_SKIPPED = 32'h04;
     localparam logic [31:0] IRQ_LOCK_LOST = 32'h08;
-    localparam logic [31:0] IRQ_SAMPLE_DROP = 32'h10;
     localparam logic [31:0] IRQ_SSB_OVERRUN = 32'h20;
 
     localparam int FRAME = 768000;
@@ -555,6 +553,7 @@ module internal_tb;
         check({name, "_peak"}, seen && peak_metric == case_metric, $sformatf("metric %0d", peak_metric));
         if (!probed) begin
             wait_ssb_done(60000, done);
+            check({name, "_done"}, done, "SSB_DONE with no probe to move the write index");
             check_case_results(name, ring_base + 24'(offset + case_p0));
             write_register(CTRL, SEARCH_EN | ENGINE_EN | SOFTBIT_RELEASE);
             return;
@@ -613,7 +612,7 @@ module internal_tb;
         source.place(CASE_STREAM, first_sample + 9800, 16);
         wait_peak(80000, seen);
         wait_ssb_done(60000, done);
-        check("overrun_recovered", done, "SSB_DONE on the next SSB");
+        check("overrun_recovered", seen && done, "a peak and SSB_DONE on the next SSB");
         check_case_results("overrun_next", ring_base + 24'(9800 + case_p0));
         if (probed) begin
             check_assertion("ring_classes");
@@ -751,7 +750,6 @@ module internal_tb;
         int          first_error;
         int          landing;
         longint      wait_until;
-        bit          seen;
 
         power_on_reset();
         source.set_noise(6, 1);
