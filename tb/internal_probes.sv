@@ -20,9 +20,7 @@ package internal_probes;
     bit ring_jump = 0;
     int ring_jump_by = 0;
 
-    // ring requests by class, and those on either side of the wrap
-    int ring_in_ring = 0;
-    int ring_waiting = 0;
+    // ring requests found overwritten, and those on either side of the wrap
     int ring_overwritten = 0;
     int ring_read_across_wrap = 0;
     int ring_wait_across_wrap = 0;
@@ -109,9 +107,8 @@ module ring_probe (
             ring_jump = 0;
         end
 
-        // The upper bits minus one lose their top bit, which is what the
-        // surviving mutant of bit 23 of the read index does to a read
-        // across the wrap.
+        // The upper bits minus one lose their top bit, which does to a read
+        // across the wrap what losing bit 23 of the read index does.
         if (broken("ring_classes") && !wrap_broken && rd_req && in_ring && wr_index < rd_index) begin
             ring_ctrl.high_minus_one = ring_ctrl.high_minus_one ^ 13'h1000;
             wrap_broken = 1;
@@ -123,8 +120,6 @@ module ring_probe (
             outcome("ring_classes", rd_overrun == (!in_ring && !waiting) && (!rd_grant || in_ring),
                     $sformatf("write %06h read %06h d %0d: grant %b overrun %b", wr_index, rd_index, distance,
                               rd_grant, rd_overrun));
-            ring_in_ring += in_ring;
-            ring_waiting += waiting;
             ring_overwritten += !in_ring && !waiting;
             ring_read_across_wrap += in_ring && wr_index < rd_index;
             ring_wait_across_wrap += waiting && distance != 0 && wr_index > rd_index;

@@ -824,7 +824,7 @@ module internal_tb;
         period_episode((6 << 4) | (4 << 8) | (3 << 16) | 2, landing);
         read_register(STATUS, data);
         read_register(TRACK_STATUS, word);
-        check("loop_period_6_not_due", data[LOCKED] && word[15:12] == 0,
+        check("loop_period_6_not_due", landing_ok(landing) && data[LOCKED] && word[15:12] == 0,
               $sformatf("STATUS %08h, miss count %0d, landing %0d", data, word[15:12], landing));
 
         // period code 7 in phase, MISS_LIMIT 0: one miss drops the lock
@@ -832,7 +832,7 @@ module internal_tb;
         period_episode((7 << 4) | (3 << 8) | (3 << 16) | 2, landing);
         read_register(STATUS, data);
         read_register(IRQ_STATUS, word);
-        check("loop_period_7_miss_limit_0", !data[LOCKED] && (word & IRQ_LOCK_LOST),
+        check("loop_period_7_miss_limit_0", landing_ok(landing) && !data[LOCKED] && (word & IRQ_LOCK_LOST),
               $sformatf("STATUS %08h, IRQ_STATUS %08h, landing %0d", data, word, landing));
     endtask
 
@@ -852,8 +852,15 @@ module internal_tb;
         write_register(CTRL, SEARCH_EN | LOCK);
         read_register(FRAME_POS, data);
         landing = int'(data[19:0]);
-        wait_cycles(EXPECTED + 16384 + 200 - landing);
+        if (landing_ok(landing)) begin
+            wait_cycles(EXPECTED + 16384 + 200 - landing);
+        end
     endtask
+
+    // before the window start, and not so far that the wait grows long
+    function automatic bit landing_ok(input int landing);
+        return landing >= EXPECTED - 2500 && landing < EXPECTED - 180;
+    endfunction
 
     initial begin
         string fault;
