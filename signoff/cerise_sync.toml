@@ -17,6 +17,14 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Probes bound into the design's modules check its internal signals. This
+# testbench counts for coverage and mutants only, and is not run at a release.
+[[extra_bench]]
+top = "internal_tb"
+files = ["tb/axi_lite_master.sv", "tb/sample_source.sv", "tb/internal_probes.sv", "tb/internal_tb.sv"]
+timescale = "1ns/1fs"
+plusargs = ["+test=wrap", "+test=overrun", "+test=collisions", "+test=loop"]
+
 # SRAMs by the run-time copies of their views
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
@@ -100,6 +108,15 @@ reason = "registers are whole words, so address bits 1:0 are ignored"
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the port answers OKAY or SLVERR only, whose low response bit is 0"
+
+# hand-off views, copied from the build by make views-update
+[[rebuilt]]
+committed = "views/cerise_sync.lef"
+built = "build/flow/views/cerise_sync.lef"
+
+[[rebuilt]]
+committed = "views/cerise_sync_*.lib"
+built = "build/flow/views/cerise_sync_*.lib"
 
 [[inserted]]
 hold = { scan_en = 0 }
