@@ -31,8 +31,8 @@ export SYNTH_LIBS := $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
 export SYNTH_LEFS := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
 export DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
 export RTL_FILES := $(RTL)
-export ECO_SPEF_DIR ?=
-ECO_SPEF := $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef))
+export ECO_SPEF_DIR ?= $(BUILD)/eco_spef
+ECO_SPEF := $(ECO_SPEF_DIR)/ss_route_detail.spef $(ECO_SPEF_DIR)/ff_route_detail.spef
 
 SETTINGS := flow/settings.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
 
@@ -114,8 +114,14 @@ route_detail: $(BUILD)/route_detail.odb
 $(BUILD)/route_detail.odb: $(BUILD)/sums/route_detail.sum
 	$(call run_layout,flow/route_detail.tcl,$(BUILD)/logs/route_detail.log)
 
-# Repairs on the routed layout, optionally on sign-off's parasitics
+# Repairs on the routed layout, on its parasitics as sign-off extracts them
 # (ECO_SPEF_DIR, one SPEF for each corner, of the layout that this stage reads).
+$(BUILD)/route_detail.def: $(BUILD)/route_detail.odb
+$(ECO_SPEF_DIR)/%_route_detail.spef: $(BUILD)/route_detail.def scripts/extract_spef.tcl
+	@mkdir -p $(@D)
+	SPEF_DEF=$(BUILD)/route_detail.def SPEF_OUT=$@ VIEW_CORNER=$* \
+		openroad -threads $(THREADS) -no_splash -exit scripts/extract_spef.tcl > $(BUILD)/logs/eco_spef_$*.log 2>&1
+
 eco: $(BUILD)/eco.odb
 $(BUILD)/eco.odb: $(BUILD)/sums/eco.sum
 	$(call run_layout,flow/eco.tcl,$(BUILD)/logs/eco.log)

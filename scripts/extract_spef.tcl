@@ -8,7 +8,8 @@ read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 foreach master $sram_masters {
     read_lef $kit_copy/$master.lef
 }
-read_def $out/final.def
+set def [expr {[info exists ::env(SPEF_DEF)] ? $::env(SPEF_DEF) : "$out/final.def"}]
+read_def $def
 
 # The technology LEF has no via resistance. These are the kit's figures,
 # which sign-off uses too.
@@ -20,4 +21,4 @@ foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
 set rules [dict get {ss max tt nom ff min} $corner]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
-write_spef $out/views/${top}_$corner.spef
+write_spef [expr {[info exists ::env(SPEF_OUT)] ? $::env(SPEF_OUT) : "$out/views/${top}_$corner.spef"}]
