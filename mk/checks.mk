@@ -59,7 +59,12 @@ CLOCK_START_DB ?= $(BUILD)/scan.odb
 # with placement wires only and reads about 0.4 ns late, so it is read by hand
 # (CLOCK_DBS=$(BUILD)/cts.odb) and not judged here.
 CLOCK_DBS ?= $(BUILD)/routed.odb
-CLOCK_SPEF_DIR ?=
+# Latencies are read on the parasitics that sign-off extracts, from the views.
+CLOCK_SPEF_DIR ?= $(BUILD)/clock_spef
+CLOCK_SPEFS := $(CLOCK_SPEF_DIR)/routed_ss.spef $(CLOCK_SPEF_DIR)/routed_ff.spef
+$(CLOCK_SPEF_DIR)/routed_%.spef: $(BUILD)/views/$(TOP)_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
 CLOCK_TARGET_NAMES := utilization aspect hold_buffer_share core_clk_insertion unscheduled_skew \
 	offset_sram offset_fe_out offset_cfg
 
@@ -80,12 +85,12 @@ clock_runs = mkdir -p $(1) && rm -f $(1)/*.log && status=0; \
 		> $(1)/summary.txt; \
 	cat $(1)/summary.txt
 
-clock-check: $(CLOCK_START_DB) $(CLOCK_DBS) scripts/clock_targets.tcl doc/skew_schedule.rst
+clock-check: $(CLOCK_START_DB) $(CLOCK_DBS) $(CLOCK_SPEFS) scripts/clock_targets.tcl doc/skew_schedule.rst
 	@$(call clock_runs,$(CHECKS)/clock,); \
 		exit $$status
 
 # Every limit below its measured value: each target must report a failure.
-clock-check-fault: $(CLOCK_START_DB) $(CLOCK_DBS) scripts/clock_targets.tcl doc/skew_schedule.rst
+clock-check-fault: $(CLOCK_START_DB) $(CLOCK_DBS) $(CLOCK_SPEFS) scripts/clock_targets.tcl doc/skew_schedule.rst
 	@$(call clock_runs,$(CHECKS)/clock_fault,CLOCK_LIMITS="insertion=-1 skew=-1 offset_tolerance=-1 hold_share=-1 utilization_tolerance=-1 aspect=-1"); \
 		if [ $$status -eq 0 ]; then echo "clock-check-fault: the check passed with every limit below its value"; exit 1; fi; \
 		if grep -q " PASS" $(CHECKS)/clock_fault/summary.txt; then echo "clock-check-fault: a target passed"; exit 1; fi; \
