@@ -53,16 +53,8 @@ foreach entry $sram_clocks {
     $term connect [[$nearest findITerm CLK] getNet]
 }
 
-# core_clk pin buffer
-# The pin sits at the south edge and the tree's root near the middle of the
-# core, about 1 mm away. A strong buffer at the pin drives that wire, which the
-# chip's clock driver would otherwise see.
 set dbu [$block getDefUnits]
 set core_box [$block getCoreArea]
-set pin_box [[$block findBTerm core_clk] getBBox]
-insert_buffer -buffer_cell $clock_root_buffer -net [[$block findBTerm core_clk] getNet] \
-    -location [list [expr {[$pin_box xCenter] / double($dbu)}] [expr {[$core_box yMin] / double($dbu) + 2.0}]] \
-    -buffer_name core_clk_pin_buffer -net_name core_clk_pin
 global_connect
 
 # Port budgets now count from each clock's mean arrival at its registers.

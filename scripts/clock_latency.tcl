@@ -71,7 +71,7 @@ foreach pin [all_registers -clock_pins -clock core_clk] {
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
     set steps [clock_path $name]
     set first 0
-    while {$first < [llength $steps] - 1 && [string match *_pin_buffer [lindex $steps $first 0]]} { incr first }
+    while {$first < [llength $steps] - 1 && [string match *_pin_buffer* [lindex $steps $first 0]]} { incr first }
     set root_end [lindex $steps $first 1]
     set trunk_index [expr {min($first + 2, [llength $steps] - 2)}]
     set trunk_end [lindex $steps $trunk_index 1]
