@@ -42,13 +42,21 @@ SETTINGS := flow/settings.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
 
 all: place
 
-# Run-time copies of the SRAM views: Liberty without the 0.04 ns pin-slew
-# limit, and LEF with an antenna gate area on every input.
+# Run-time copies of the SRAM views: Liberty with a slew limit of
+# $(SRAM_INPUT_SLEW) ns on every input but the clocks in place of the 0.04 ns
+# that no cell meets, and LEF with an antenna gate area on every input.
 kit: $(SRAM_LIBS) $(SRAM_LEFS)
 
-$(KIT_COPY)/%.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib
+# The kit characterizes the inputs up to 0.04 ns. Repair holds them to what a
+# buffer beside the pin gives at ss, so that the tables are extrapolated as
+# little as the cells allow.
+export SRAM_INPUT_SLEW := 0.15
+$(KIT_COPY)/%.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib Makefile
 	@mkdir -p $(@D)
-	sed '/max_transition *: *0.04;/d' $< > $@
+	awk -v limit=$(SRAM_INPUT_SLEW) '/^ *(bus|pin)\(/ { group = $$0 } \
+		/max_transition *: *0.04;/ { next } \
+		{ print } \
+		/direction *: *input;/ && group !~ /clk/ { print "        max_transition : " limit ";" }' $< > $@
 
 $(KIT_COPY)/%.lef: $(SRAM_KIT)/lef/%.lef
 	@mkdir -p $(@D)

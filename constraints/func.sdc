@@ -96,6 +96,6 @@ set_false_path -hold -from [get_clocks core_clk] -to $read_pointer_sync
 
 # design rules
 # The SRAMs' Liberty limits address and mask slew to 0.04 ns, which no cell
-# meets. The run-time copy of their view drops that limit, and this design-wide
-# limit of 0.75 ns holds at those pins instead.
+# meets. The run-time copy of their view holds every SRAM input but the clocks
+# to 0.15 ns instead, and this design-wide limit holds everywhere else.
 set_max_transition 0.75 [current_design]

@@ -126,6 +126,32 @@ if {$best > 0} {
 if {$limits_before > 0} {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }
+
+# SRAM input drivers
+# The short nets from the input buffers to the SRAM pins are dont_touch, so
+# repair cannot buffer them. A pin that is still over its slew aim gets the
+# next stronger buffer, up to buf_16.
+set stronger {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16}
+# A tenth of the limit is kept in hand, as in the other repairs.
+set sram_drivers 0
+set sram_slew_aim [expr {$::env(SRAM_INPUT_SLEW) * (1.0 - $slew_margin / 100.0)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach term [$inst getITerms] {
+        if {![regexp {^(din0|addr0|csb0|web0)} [[$term getMTerm] getName]] || [$term getNet] eq "NULL"} continue
+        set pin [get_pins [$inst getName]/[[$term getMTerm] getName]]
+        set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+        if {$slew <= $sram_slew_aim} continue
+        set driver ""
+        foreach other [[$term getNet] getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq "" || ![dict exists $stronger [[$driver getMaster] getName]]} continue
+        $driver swapMaster [[ord::get_db] findMaster [dict get $stronger [[$driver getMaster] getName]]]
+        incr sram_drivers
+    }
+}
+puts "eco: $sram_drivers SRAM input drivers made stronger"
 if {$setup_before < 0} {
     repair_timing -setup -skip_pin_swap
 }

@@ -139,8 +139,10 @@ proc first_stage {inst clock_of} {
 
 # global placement
 set place_density 0.40
+set route_demand_target 0.85
 
 # repair
+set sram_input_buffer sky130_fd_sc_hd__buf_4
 # Extraction at sign-off reads a few slews above the placement estimate, so
 # repair keeps a tenth of each slew and capacitance limit in hand.
 set slew_margin 10

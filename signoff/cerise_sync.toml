@@ -67,12 +67,6 @@ modes = ["shift"]
 input_ns = [1.0, 20.0]
 output_ns = [0.0, 20.0]
 
-[[timing.macro_pin]]
-name = ["u_ring.u_bank*.u_sram/addr0*", "u_ring.u_bank*.u_sram/addr1*", "u_ring.u_bank*.u_sram/wmask0*",
-        "u_fft.u_buf*.u_sram/addr0*", "u_fft.u_buf*.u_sram/addr1*", "u_fft.u_buf*.u_sram/wmask0*",
-        "u_pbch.u_softbits.u_sram/addr0*", "u_pbch.u_softbits.u_sram/addr1*", "u_pbch.u_softbits.u_sram/wmask0*"]
-reason = "the macros' Liberty limits address and mask slew to 0.04 ns, which no cell meets; the SDC's 0.75 ns holds there"
-
 
 # the sample FIFO
 [[crossing]]
