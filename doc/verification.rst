@@ -49,10 +49,14 @@ Runs
 ----
 
 The times are the processor seconds of each run in the bench check of
-``build/signoff-tests-after2``. All twelve runs took 33.2 s together against
-a budget of 40 s, and 32.6 s in ``build/signoff-tests-before``. Both ran
-while other sign-off runs shared the machine, so they are higher than the
-25.5 s of ``build/signoff-bench2``.
+``build/signoff-tests-after2``. All twelve runs took 33.2 s together there
+against a budget of 40 s, 39.2 s in ``build/signoff-tests-after3`` and
+32.6 s in ``build/signoff-tests-before``. Other sign-off runs shared the
+machine each time. The beams run, which did not change, took 9.6 s in the
+first of the two after runs and 12.3 s in the second, so most of that spread
+is load, and all three are above the 25.5 s of ``build/signoff-bench2``. The
+axi run grew from 176,201 to 226,567 core cycles, which is about 0.8 s at
+the rate of ``signoff-tests-before``.
 
 .. list-table::
    :header-rows: 1
@@ -365,13 +369,13 @@ Coverage
      - main and internal, first version
      - 99.8% (1,720 of 1,724)
      - 98.8% (934 of 945)
-   * - ``build/signoff-tests-after2``
+   * - ``build/signoff-tests-after2`` and ``signoff-tests-after3``
      - main and internal
      - 99.8% (1,720 of 1,724)
      - 99.0% (936 of 945)
 
 The main testbench alone reaches 99.4% of lines and 98.2% of branches in
-``signoff-tests-after2``, which is what binds at a release. The clamps, the
+``signoff-tests-after3``, which is what binds at a release. The clamps, the
 saturation of the gain and half-band requantizers (GAIN 255), the loop's
 shift limits, the engine's abort and the overrun count are now covered. The
 branches left are in ``coverage/uncovered.txt`` of that folder, and their
@@ -401,7 +405,7 @@ logic, and the bench must catch 26 and 14 of them.
    * - ``build/signoff-tests-after``
      - 30 of 30
      - 20 of 20 (1 more proved equivalent)
-   * - ``build/signoff-tests-after2``
+   * - ``build/signoff-tests-after2`` and ``signoff-tests-after3``
      - 30 of 30 (29 by the main testbench alone)
      - 20 of 20 (1 more proved equivalent)
 
@@ -435,15 +439,19 @@ In ``signoff-mut3`` four mutants of the phase run ended as hung rather than
 failed, because the run went on to wait for its second case. Both count as
 caught, and the run now stops after a failed first case.
 
-The three runs of the ``signoff-tests`` series ran ``design``, ``bench``,
-``coverage`` and ``mutants`` only. The before run is of commit d34e88c in
+The four runs of the ``signoff-tests`` series ran ``design``, ``bench``,
+``coverage`` and ``mutants`` only, and all four checks passed in each. The before run is of commit d34e88c in
 the shared tree, whose one uncommitted change was a goal in the limits file
 that none of these checks reads. ``signoff-tests-after`` is of a clean
 checkout of commit 10959f4, with the same RTL and the first version of the
 internal testbench. ``signoff-tests-after2`` is of a clean checkout of
 commit de59fee, whose RTL also holds the alternating antenna search (LANES
-21 to 41, switched off at LANES = 42). No gate-level run was made with the
-longer axi run.
+21 to 41, switched off at LANES = 42), and ``signoff-tests-after3`` of
+commit b7aabc5, with the same RTL and the internal testbench in its final
+form. A first start of ``signoff-tests-after3``, on the commit before, was
+stopped after two minutes when the testbench changed again, and the folder
+now holds the run of b7aabc5. No gate-level run was made with the longer
+axi run.
 
 Not covered
 -----------
