@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and who worked concrete cases through it. A second reading of the plan later
 added five cases (R2-1 to R2-5), and the changes the specification makes to
-the plan were reviewed once more (R3). Each row gives the failing case, its
+the plan were reviewed once more (R3), as was the alternating lane mode for
+LANES of 21 to 41 (R4). Each row gives the failing case, its
 severity, the fix, and the test or run that covers it. Bench runs are named by
 their ``+test`` plusarg.
 
@@ -229,8 +230,9 @@ in them, working concrete cycle-level cases.
        of the index, every 2.18 s.
      - low
      - The checks are stated modulo ``2^24``.
-     - not covered by a bench run (a run would need 2.2 s of samples); listed
-       as open
+     - ``wrap`` of the internal testbench, which starts the write index at
+       ``2^24 - 3000`` and checks every ring request against the rules; the
+       main bench's PSS cut by a core reset puts P0 just below ``2^24``
    * - R3-9
      - MISS_LIMIT had more bits than the miss count; cfg reset and core-state
        fields; out-of-range KP_SHIFT, KI_SHIFT and window start.
@@ -252,3 +254,95 @@ in them, working concrete cycle-level cases.
      - None. 42 to 48 lanes keep one spare cycle per sample for the rx_clk
        tolerance (DR-2); the first synthesis sets LANES within that range.
      - cell count of the first synthesis in runs/
+
+Alternating lane mode
+---------------------
+
+The specification's section on alternating antennas was reviewed before
+its RTL was written, by a reviewer who had only the requirements, the plan
+and that change. The reviewer checked the false-alarm and imbalance figures
+with a short simulation of the specified detector on noise. The first five
+rows changed the specification before the RTL followed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R4-1
+     - Halving THRESHOLD does not keep the false-alarm rate. In noise the
+       both-antenna statistic is a sum of two unit exponentials and the
+       one-antenna statistic a single one, so at the reset value 1,024 the
+       advised 512 gives about 200 times more crossings per sample.
+     - medium
+     - The rule ``THRESHOLD' = 64 (t - ln(1 + t))`` with ``t = THRESHOLD /
+       64`` is stated (1,024 becomes about 843).
+     - the reviewer's simulation (1.3e-6 per sample at 843 against 1.5e-6
+       at 1,024 with both antennas); not a bench run
+   * - R4-2
+     - With ``E`` summed over both antennas, a beam 13 dB weaker on one
+       antenna is found in only 36% of the bursts searched there, and lock
+       is lost at MISS_LIMIT = 1.
+     - medium
+     - The threshold test uses ``2 E_a`` of the searched antenna, and
+       MISS_LIMIT of 2 or more is advised in this mode.
+     - ``make bench-lanes``: a weak beam that is found only against its own
+       antenna's energy, at LANES = 21 and 40
+   * - R4-3
+     - The blanking rule did not match the chain. Partial sums move one lane
+       per sample, so the ``LANES - 1`` correlations completed after a toggle
+       mix both antennas, and the first text left their count open.
+     - medium
+     - The chain's timing is stated, and exactly the first ``LANES - 1``
+       samples after a toggle are blanked.
+     - a fault with the blanking one sample short or long fails
+       ``make bench-lanes``
+   * - R4-4
+     - A dwell of exactly 160 ms keeps a 160 ms burst at one phase against
+       the toggles, so a PSS that falls among the blanked samples is lost in
+       every dwell.
+     - low
+     - The dwell is 622,592 samples (162.1 ms), longer than the longest
+       period plus a burst and no multiple of 5 ms.
+     - dwell run of ``make bench-lanes`` (toggles 622,592 samples apart)
+   * - R4-5
+     - LANES of 43, 45 and 47 are rejected although the statement accepts 20
+       to 48, and 20 is rejected without a recorded reason.
+     - medium
+     - None in the RTL. 20 would need all 20 cycles of a sample (DR-2), and
+       odd values above 42 would need an uneven split of the lanes between
+       the antennas. Both are listed as deviations in the README.
+     - the elaboration check (LANES of 19, 20, 43, 45, 47 and 49 stop with
+       a missing module)
+   * - R4-6
+     - Orders in one cycle were open: a sample entering in a toggle's cycle,
+       a dwell ending as LOCK acts, lock ending at a locked toggle, the cfg
+       reset and the dwell count, and SEARCH_EN.
+     - low
+     - The sample belongs to the old antenna, LOCK wins, no locked toggle
+       when lock ends, every end of lock clears the count, and the count
+       runs whatever SEARCH_EN is.
+     - the model's self-test; the dwell restart after lock is checked in the
+       model only (a bench run would need another 12.5 M cycles)
+   * - R4-7
+     - The margin before the first SSB was given as 272 samples (it is 276)
+       and holds only with the frame count aligned to the donor. With
+       EXPECTED_POS of 500 at LANES = 41 the locked beam is blanked in every
+       due half frame.
+     - low
+     - Figures corrected, and EXPECTED_POS must be at least ``20 LANES +
+       180`` in this mode.
+     - interface description (a firmware rule, no hardware check)
+   * - R4-8
+     - Equal runs of ``ceil(384 / LANES)`` operations leave lanes idle (two
+       at LANES = 41), and SEARCH_CYCLES was only bounded.
+     - low
+     - Operations are split evenly in the alternating mode, and
+       SEARCH_CYCLES is stated for each LANES.
+     - ``make bench-lanes`` reads SEARCH_CYCLES of 19 at 21 lanes and 10 at
+       40; runs/lanes.rst gives the synthesized counts at 21, 30, 40, 42
+       and 48
