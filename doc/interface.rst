@@ -347,7 +347,10 @@ Where requests meet
        update
      - LOCK takes effect and the loss or update of that cycle is discarded
    * - NCO_FREQ write acting in the same core cycle as a steering update
-     - firmware's word is loaded and the update of that cycle is discarded
+     - firmware's word is loaded and that cycle's loop update (frequency
+       word and pending correction) is discarded. The peak still counts as
+       steering: it clears the miss count and its error shows in
+       TRACK_STATUS
    * - DROP_COUNT or SEARCH_CYCLES write acting in the same core cycle as an
        update of that counter
      - the counter clears and then takes the update
