@@ -167,6 +167,9 @@ equiv: $(BUILD)/placed.v
 # outline, taken from git history.
 FROZEN_COMMIT := f2665d3
 FROZEN_BUILD ?= build/equiv-frozen
+# A patch of the frozen RTL, such as the SRAMs' port 1 clock tie, applied
+# before the proof (make equiv-frozen FROZEN_PATCH=tests/cases/port1_clock.patch).
+FROZEN_PATCH ?=
 FROZEN_DIR = $(realpath $(dir $(FROZEN_BUILD)))/$(notdir $(FROZEN_BUILD))/equiv
 FROZEN_RTL = $(FROZEN_BUILD)/frozen
 .PHONY: equiv-frozen
@@ -174,6 +177,7 @@ equiv-frozen:
 	$(MAKE) synth BUILD=$(FROZEN_BUILD) SYNTH_PARAMETERS=LANES=42
 	@rm -rf $(FROZEN_DIR) $(FROZEN_RTL) && mkdir -p $(FROZEN_DIR)/inputs $(FROZEN_RTL)
 	git archive $(FROZEN_COMMIT) design.json rtl | tar -x -C $(FROZEN_RTL)
+	$(if $(FROZEN_PATCH),patch -p1 -d $(FROZEN_RTL) < $(FROZEN_PATCH))
 	files=$$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' $(FROZEN_RTL)) && \
 		$(call write_reference,$(FROZEN_DIR)/inputs/reference.v,$$files)
 	tclsh scripts/remove_ports.tcl $(FROZEN_BUILD)/synth/$(TOP).v $(FROZEN_DIR)/inputs/netlist.v scan_out
