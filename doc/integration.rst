@@ -662,12 +662,54 @@ view.
 SRAM input slew
 ~~~~~~~~~~~~~~~
 
-.. The SRAM input-slew figures are entered here.
+The kit characterizes the SRAM inputs for slews up to 0.04 ns, which no cell
+meets at ss. Every switching SRAM input therefore has a buffer of its own
+just outside the macro's halo, whose short net to the pin no repair may
+buffer again, and the run-time copy of the SRAM Liberty holds every input but
+the clocks to 0.15 ns, which sign-off's electrical check applies. The ECO
+stage gives the next stronger buffer to any pin that sign-off's parasitics
+still put over 0.135 ns. ``scripts/sram_slews.tcl`` reads the worst slew of
+each pin class at ss on the SPEF of ``make views``.
 
-The macros' Liberty limits address and mask slew to 0.04 ns, which no cell
-meets. Sign-off holds those pins to the SDC's 0.75 ns instead
-(``[[timing.macro_pin]]`` in ``signoff/cerise_sync.toml``). The measured
-slews at these inputs are not yet entered in this section.
+.. list-table::
+   :header-rows: 1
+
+   * - pin class
+     - pins
+     - run 11 at ss (ns)
+     - run 12 at ss (ns)
+   * - address (addr0)
+     - 60
+     - 0.469
+     - 0.088
+   * - data (din0)
+     - 224
+     - 0.525
+     - 0.136
+   * - mask (wmask0)
+     - 28
+     - tied
+     - tied
+   * - chip select (csb0)
+     - 7
+     - 0.335
+     - 0.087
+   * - write enable (web0)
+     - 7
+     - 0.342
+     - 0.086
+   * - clock (clk0)
+     - 7
+     - 0.193
+     - 0.205
+
+Even these figures lie two to four times beyond the characterized range, so
+the setup and hold times that the tables give at these pins are
+extrapolated, and every figure that depends on them is an estimate. The
+data pins are the worst because the FFT buffers' top edges also hold the
+read-capture registers and the butterfly's operands, so some buffers are
+legalized up to 100 um from their pins. Port 1's address and chip select are
+tied, and its clock is held low.
 
 Test
 ----

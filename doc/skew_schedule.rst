@@ -55,31 +55,119 @@ Limits
 Routed result
 -------------
 
-The project's clock check measured the routed layout of run 11 with extracted
-parasitics (``runs/own_checks.rst``).
+The project's clock check (``make clock-check``) measures the routed layout
+on the SPEF of ``make views``, which OpenROAD extracts from the routed DEF
+exactly as the sign-off does. The layout tool's own extraction reads
+different figures: on run 11 it gave 3.296 ns of insertion delay where the
+sign-off's parasitics give 3.598 ns, so only the latter are used here. The
+figures below are those of run 12 (``runs/closure.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - planned (ns)
-     - measured at ss (ns)
-     - measured at ff (ns)
+     - run 11 at ss (ns)
+     - run 11 at ff (ns)
+     - run 12 at ss (ns)
+     - run 12 at ff (ns)
    * - sram
      - 0
      - +0.156
      - +0.078
+     - +0.028
+     - +0.023
    * - fe_out
      - 0
      - +0.006
      - +0.014
+     - +0.037
+     - +0.022
    * - cfg
      - 0
      - +0.160
      - +0.008
+     - -0.037
+     - -0.030
 
-core_clk's insertion delay is 3.30 ns at ss and the skew among unscheduled
-flops 0.28 ns at ss and 0.09 ns at ff, so every group lands within 0.2 ns of
-its plan at both corners. The SRAM and cfg groups leave only 0.04 ns of the
-tolerance at ss, so the check must be read again after every run that
-changes the tree.
+Run 11's figures are those of its own check, on the layout tool's
+extraction. Every group of run 12 lands within 0.04 ns of its plan at both
+corners, inside the project's aim of 0.1 ns. The skew among unscheduled
+flops is 0.24 ns at ss and 0.09 ns at ff.
+
+Where the latency comes from
+----------------------------
+
+``scripts/clock_latency.tcl`` follows every core_clk clock pin back to the
+port and splits its late arrival at ss into four parts: the root (port to
+the output of the tree's first buffer), the trunk (the next two levels), the
+branches (on to the input of the last cell) and the leaf (the last cell and
+its wire to the pin).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - run 11 mean (ns)
+     - run 11 worst path (ns)
+     - run 12 mean (ns)
+     - run 12 worst path (ns)
+   * - root
+     - 0.918
+     - 0.918
+     - 0.830
+     - 0.830
+   * - trunk
+     - 0.915
+     - 0.897
+     - 0.911
+     - 0.927
+   * - branches
+     - 1.069
+     - 1.131
+     - 1.040
+     - 1.232
+   * - leaf
+     - 0.371
+     - 0.651
+     - 0.376
+     - 0.334
+   * - total
+     - 3.273
+     - 3.598
+     - 3.156
+     - 3.324
+
+Run 11's worst pin was ``u_ring.u_bank2.u_sram/clk1``. Port 1 of every SRAM
+is never enabled, yet its clock pin lies across the macro from port 0, so
+the macro's own clock buffer drove about 1 mm of wire around it. The port 1
+clocks are now tied low. Each macro's clk0 joins the leaf of its capture
+register nearest to the pin, which puts the SRAM group on its flops' own
+arrival. The cfg balance buffers are counted on placement estimates, which
+put the core tree about 0.2 ns later than the extracted layout, so the ECO
+stage reads the routed layout's SPEF, takes out the balance buffers that
+overshoot and reroutes the one net that changes.
+
+Insertion delay
+---------------
+
+The insertion delay at ss is 3.324 ns, inside the specification's 3.5 ns but
+over the project's aim of 3.2 ns. Its worst path now runs through a lane's
+accumulator clock gate (``sdlclkp_4``, 0.41 ns) and the two levels that the
+tree builder puts behind it. Three attempts at the root and trunk missed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - result
+   * - a clkbuf_16 at the core_clk pin, to drive the 0.9 mm to the tree's
+       root
+     - the gap between the FFT buffers has no rows, so the buffer was
+       legalized 450 um from the pin and the root became 17 ps later
+   * - the tree builder's options: a slew aim of 250 ps with clusters of 64,
+       buffer distances of 500 and 1,000 um, no timing, a load ratio of 1.0
+     - every tree was deeper and later at CTS (2.94 to 3.52 ns against 2.89
+       to 3.04 ns for the settings kept)
+   * - double spacing on the root wire
+     - the insertion delay rose from 3.244 to 3.280 ns
