@@ -251,9 +251,10 @@ in them, working concrete cycle-level cases.
      - The smallest allowed lane count, 42, is already the plan's 40,200-cell
        estimate, so LANES no longer tunes the size downwards.
      - low
-     - None. 42 to 48 lanes keep one spare cycle per sample for the rx_clk
-       tolerance (DR-2); the first synthesis sets LANES within that range.
-     - cell count of the first synthesis in runs/
+     - None at first. 42 to 48 lanes keep one spare cycle per sample for the
+       rx_clk tolerance (DR-2). The alternating mode (R4) later brought
+       LANES of 21 to 41 back, down to 36,115 cells at 21.
+     - cell counts at 21, 30, 40, 42 and 48 in runs/lanes.rst
 
 Alternating lane mode
 ---------------------
