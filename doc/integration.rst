@@ -5,10 +5,10 @@ Integration notes
 1,890.48 um, with seven SRAM macros inside. The chip places it as one
 instance, feeds its met5 supply ring, balances its own clock tree against
 the block's clock arrival and meets the port budgets below. Every figure on
-this page comes from the layout of run 11, the one that passed the whole
-sign-off (``runs/signoff_full.rst``), unless a row names another run. The
-DEF that ``make gds`` rebuilt for these views is byte for byte the signed-off
-one (sha256 ``b286dfcc...``).
+this page comes from the layout of run 12 (``runs/closure.rst``), built by
+``make signoff`` from a clean checkout of the release commit, unless a row
+names another run. The DEF of that build is byte for byte the one on which
+the figures were first measured (sha256 ``c3930811...``).
 
 Views
 -----
@@ -367,26 +367,29 @@ own share is the arrival less the driver. Port budgets count from the mean.
      - ff mean (range), ns
      - ff driver, ns
    * - core_clk
-     - 11,303
-     - 3.116 (2.900 to 3.207)
+     - 11,296
+     - 3.005 (2.728 to 3.165)
      - 0.341
-     - 1.163 (1.105 to 1.204)
+     - 1.129 (1.045 to 1.179)
      - 0.140
    * - cfg_clk
      - 958
-     - 3.225 (3.138 to 3.268)
+     - 2.970 (2.956 to 2.993)
      - 0.037
-     - 1.164 (1.124 to 1.179)
+     - 1.101 (1.090 to 1.108)
      - 0.014
    * - rx_clk
      - 488
-     - 1.042 (1.029 to 1.056)
+     - 1.114 (1.108 to 1.123)
      - 0.057
-     - 0.407 (0.401 to 0.413)
+     - 0.435 (0.430 to 0.440)
      - 0.024
 
-These are ``make check-views`` figures on run 11's layout, whose whole
-sign-off read the same core_clk mean at ss (3.12 ns). The cfg_clk tree is delayed on purpose to end at core_clk's
+These are ``make check-views`` figures on run 12's layout, whose sign-off
+read the same core_clk mean at ss (3.005 ns). The driver columns are run 11's
+and were not measured again; the pin's load is nearly unchanged. The SRAMs'
+port 1 clock pins are tied low and no longer count (11,296 pins against
+11,303 in run 11). The cfg_clk tree is delayed on purpose to end at core_clk's
 mean, so the 2:1 paths see one clock. The Liberty models also carry the
 clock-tree paths of each clock (``min_clock_tree_path`` and
 ``max_clock_tree_path``), from the pin alone, for a tree builder that reads
@@ -625,14 +628,17 @@ The cell counts are those of synthesis at commit f221229
      - 40,755 at 42, 42,029 at 48
      - STATUS[5] and PEAK_POS[22] read 0
    * - 21 to 41
-     - one antenna at a time, all lanes on it; the antenna alternates every
-       160 ms while searching and at every due half frame (each burst) once
-       locked
+     - one antenna at a time, all lanes on it; the antenna alternates after
+       622,592 samples (162.1 ms) while searching and at every due half
+       frame (each burst) once locked
      - 19 to 10
      - 36,115 at 21, 38,474 at 30, 40,324 at 40
-     - THRESHOLD gives about half the detection ratio, so firmware programs
-       half the value for the same false-alarm rate. STATUS[5] shows the
-       antenna searched now and PEAK_POS[22] the antenna of each peak.
+     - The threshold test uses twice the searched antenna's own energy. For
+       the false-alarm rate of a THRESHOLD ``T`` in the both-antenna mode,
+       firmware programs ``64 (t - ln(1 + t))`` with ``t = T / 64`` (about
+       843 for 1,024), keeps EXPECTED_POS at least ``20 LANES + 180`` and
+       MISS_LIMIT at 2 or more. STATUS[5] shows the antenna searched now and
+       PEAK_POS[22] the antenna of each peak.
    * - 20
      - rejected
      - 20
@@ -640,12 +646,19 @@ The cell counts are those of synthesis at commit f221229
      - A lane would need all 20 core cycles of a sample. With rx_clk 0.5%
        fast a sample arrives every 19.9 cycles on average, so nothing is
        left for the tolerance.
+   * - 43, 45, 47
+     - rejected
+     -
+     -
+     - The both-antenna mode splits the lanes evenly between the antennas.
 
 The alternating mode is described in the specification (Alternating
-antennas). At LANES = 42 the present RTL synthesizes to a netlist byte for
-byte equal to that of the frozen RTL, so run 11's layout and these views
-stand for it. No other value has been laid out or timed beyond synthesis's
-own estimate.
+antennas). At LANES = 42 the alternating mode changed nothing: the RTL of
+commit f221229 synthesized to a netlist byte for byte equal to that of the
+frozen RTL. The SRAMs' port 1 clocks were tied low after that, and the
+equivalence tool proves the present netlist equal to the frozen RTL with
+exactly that tie applied (``tools/equiv_frozen.rst``). No other value has
+been laid out or timed beyond synthesis's own estimate.
 
 SRAM views
 ----------
