@@ -489,70 +489,70 @@ edge at the input of the clock driver.
    * - ``s_axi_wdata[0]``
      - cfg_clk
      - setup
-     - 2.258
-     - 2.254
-     - 2.257
+     - 2.310
+     - 2.307
+     - 2.310
    * - ``s_axi_wdata[0]``
      - cfg_clk
      - hold
-     - 2.075
-     - 2.073
-     - 2.076
+     - 1.791
+     - 1.789
+     - 1.792
    * - ``scan_in[0]``
      - core_clk
      - setup
-     - -0.402
-     - -0.433
-     - -0.416
+     - -0.373
+     - -0.401
+     - -0.385
    * - ``scan_in[0]``
      - core_clk
      - hold
-     - 1.244
-     - 1.242
-     - 1.259
+     - 1.130
+     - 1.128
+     - 1.144
    * - ``fe_ctrl[0]``
      - core_clk
      - latest clock-to-output
-     - 4.783
-     - 4.572
-     - 4.800
+     - 4.715
+     - 4.506
+     - 4.731
    * - ``fe_ctrl[0]``
      - core_clk
      - earliest clock-to-output
-     - 4.171
-     - 4.403
-     - 4.183
+     - 4.098
+     - 4.325
+     - 4.108
    * - ``s_axi_rdata[0]``
      - cfg_clk
      - latest clock-to-output
-     - 5.251
-     - 5.008
-     - 5.259
+     - 4.788
+     - 4.566
+     - 4.794
    * - ``s_axi_rdata[0]``
      - cfg_clk
      - earliest clock-to-output
-     - 4.617
-     - 4.858
-     - 4.615
+     - 4.100
+     - 4.314
+     - 4.098
 
 ``scan_in[0]`` is the only core_clk input, and it idles in functional mode.
 Its negative setup figure means the data may arrive up to 0.4 ns after the
 clock edge, because the capture register sits behind 3 ns of tree.
 
 The setup and hold checks of the model already hold the block's 5% derate.
-The script compares ten input checks in all (``s_axi_awaddr[2]``,
-``scan_in[13]`` and ``sample_valid`` besides those above). Eight agree with
-the block within 6 ps. The setup of ``scan_in[0]`` is 31 ps short of the
-block's, and the hold of ``s_axi_awaddr[2]`` 46 ps more demanding. The model's
-clock-to-output arcs carry no derate, so on their own they are 0.21 to
-0.34 ns optimistic both for setup and for hold at the chip. The chip must
-therefore derate the block's instance like its own cells, with
-``set_timing_derate -early 0.95`` and ``-late 1.05`` as sign-off's SDC does,
-which derates delays and leaves timing checks alone. With that derate, every compared figure lies within
-20 ps of the block's, except the hold of ``s_axi_awaddr[2]``, which the
-model makes 48 ps more demanding. The same comparison at ff
-(``make compare-model MODEL_CORNER=ff``) agrees within 12 ps with the
-derate. The model writer leaves out exceptions written with ``-through`` or
+On run 12's layout the script compares ten input checks in all
+(``s_axi_awaddr[2]``, ``scan_in[13]`` and ``sample_valid`` besides those
+above). Nine agree with the block within 8 ps, and the setup of
+``scan_in[0]`` is 27 ps short of the block's. The model's clock-to-output
+arcs carry no derate, so on their own they are 0.21 to 0.33 ns optimistic
+both for setup and for hold at the chip. The chip must therefore derate the
+block's instance like its own cells, with ``set_timing_derate -early 0.95``
+and ``-late 1.05`` as sign-off's SDC does, which derates delays and leaves
+timing checks alone. With that derate, every compared figure lies within
+17 ps of the block's. On run 11's layout the same comparison at ff
+(``make compare-model MODEL_CORNER=ff``) agreed within 12 ps with the
+derate; it was not run again on run 12.
+The model writer leaves out exceptions written with ``-through`` or
 ``-to``, which can only make a model tighter.
 
 Resets
