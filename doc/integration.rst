@@ -321,9 +321,10 @@ down to each SRAM's met4 supply rails. The SRAMs' own supplies are
 The abstract closes met5 over the whole block, so the chip's grid must end
 on the ring and never cross the outline. Signals use met1 to met4 only.
 
-The static drop of run 11's whole sign-off is 1.00% (18 mV) of the supply at
-the workload's power at tt (125.7 mW, of which 67.9 mW in the SRAMs), fed
-over the ring pins. Sign-off's limit is 3%. The chip's grid and the block's
+The static drop of run 12's whole sign-off is 0.95% (17.2 mV) of the supply
+at the workload's power at tt (112.7 mW, of which 55.0 mW in the SRAMs), fed
+over the ring pins. Run 11 read 1.00% at 125.7 mW. The SRAMs' share fell by
+12.9 mW, which we put down to their port 1 clocks, now tied low. Sign-off's limit is 3%. The chip's grid and the block's
 drops add, so the chip must keep its own drop to the ring within what is
 left of its budget.
 
@@ -667,8 +668,8 @@ The sky130 SRAM macros ship a typical Liberty view only. Sign-off times them
 with it at every corner and derates them by 10%, so every figure through a
 macro is an estimate. This covers the worst setup paths at tt and ff (an
 SRAM read into its capture register), hold into the SRAM pins, the SRAMs' clock offsets in the skew
-schedule, their 67.9 mW of the workload's power, and their share of the
-1.00% static drop, for which each macro counts 6 mW. No path joins a port
+schedule, their 55.0 mW of the workload's power, and their share of the
+0.95% static drop, for which each macro counts 6 mW. No path joins a port
 and an SRAM pin, so the port arcs of the models do not rest on the SRAMs'
 view.
 
@@ -736,11 +737,14 @@ rx_clk. Every clock port runs at 20 MHz in shift.
 What was checked
 ----------------
 
-On run 11's layout we ran ``make views``, ``make check-views``, ``make
-compare-model`` at ss and ff, sign-off's slack group on the same layout
-(48 of 48 items passed) and its ``rebuilt`` check on the committed views
-(4 of 4 passed, and it failed on a model value changed by hand). The LEF was
-read back in OpenROAD (206 pins on a 2,747.68 x 1,890.48 um block).
+On run 12's layout, ``make signoff`` from a clean checkout of the release
+commit ran ``make views``, the whole sign-off (its ``rebuilt`` check passed
+4 of 4 on the committed views) and ``make check-views``, in which every
+line passed in both modes at the three corners (``runs/release.rst``). We
+ran ``make compare-model`` at ss on the same layout. On run 11's layout the
+``rebuilt`` check was seen to fail on a model value changed by hand, the
+comparison also ran at ff, and the LEF was read back in OpenROAD (206 pins
+on a 2,747.68 x 1,890.48 um block).
 
 Not run: a chip-level placement, route or timing with these views, LVS or
 DRC of a top that instances the block, and a layout at any LANES but 42.

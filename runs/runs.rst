@@ -126,6 +126,14 @@ global routing.
      - 1 (none after repair)
      - 0
      - 2,414,556
+   * - 12, whole sign-off and release (:doc:`release`)
+     - routed, every check, both modes
+     - +0.99 (all clocks)
+     - 0.0
+     - +0.103
+     - 1 (none after repair)
+     - 0
+     - 2,414,556
 
 Area is that of all cells and macros at the last stage reached. The core is
 2,687.32 x 1,808.80 um (4.861 mm2) in runs 10 to 12, with an aspect of 1.486.
