@@ -541,12 +541,17 @@ buffers, and the NCO registers in a 120 um bound.
    * - ``fe_ctrl``
      - east
      - 489 to 1,424 um
-   * - ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_*``
+   * - ``core_rst_n``, ``test_mode``, ``scan_*``
      - south
      - 2,308 to 2,737 um, east of the soft-bit buffer
+   * - ``core_clk``
+     - south
+     - 1,263 um, in the 20 um gap between the FFT buffers
 
-The south row leaves the core edge free only east of the soft-bit buffer, so
-the core_clk root enters there rather than in the middle of the south edge.
+The table gives the range that each group may use. The south row leaves the
+core edge free only east of the soft-bit buffer, except for the gaps between
+the macros. core_clk enters through the gap between the FFT buffers, near
+the middle of the edge, about 0.9 mm below the tree's root.
 
 Signals route on met1 to met4. The grid has met1 followpins, met4 straps of
 1.6 um at a 27.14 um pitch over the band and channels, stopping at a halo
