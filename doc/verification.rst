@@ -618,6 +618,89 @@ only while the engine stalls on ``weights_ready``, so a change to the weight
 unit's control shows there. ``make xprop`` is not part of the sign-off or of
 CI, and no gate-level run of the case was made.
 
+Clock-gate enables after reset
+------------------------------
+
+Every clock gate of the block is a ``sky130_fd_sc_hd__sdlclkp`` cell, in the
+RTL through ``clock_gate`` and in a routed netlist also as the copies that the
+clock tree makes. A gate whose enable is unknown clocks its unit in four-state
+simulation as if it were open, and the four-state reset check judges only the
+outputs, so it cannot see such an enable (Design review, Clock gating (R5),
+finding R5-9). ``make gate-xcheck`` therefore runs the same reset testbench
+with ``tests/xcheck/gate_x_probe.sv`` added, which binds a probe into every
+drive strength of the gate cells, with and without the scan pin, and a
+monitor into ``reset_x_tb``. From the release of the resets on, with
+``scan_en`` low, every gate is sampled 1 ns after each rising core_clk edge.
+We sample in the high phase because GCLK is 0 whenever CLK is low, which
+would hide an unknown latch. The gate on cfg_clk (``u_regs.u_config_gate``)
+is in its high phase at every second sample.
+
+A gate fails when GATE or GCLK is X or Z at any sample. The run prints the
+number of gates watched and how many were seen open, an ``unknown gate`` line
+for each failing gate and ``GATECHECK PASS`` or ``GATECHECK FAIL`` as its
+verdict. It also fails when fewer than 100 cycles are watched or fewer gates
+than the netlist has instances of the gate cells. The RTL is held to the
+count of the synthesized netlist, because synthesis keeps every instantiated
+gate. The target runs the RTL and each netlist in ``GATE_X_NETLISTS`` (the
+synthesized netlist unless given) and never rebuilds a netlist, so a routed
+one is checked as it stands. Every run watched 215 core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - gates watched
+     - seen open
+     - result
+   * - RTL
+     - 55
+     - 48
+     - PASS
+   * - synthesized netlist (``build/flow/synth/cerise_sync.v``)
+     - 55
+     - 48
+     - PASS
+   * - routed netlist of run 24, release 1.1 (``build/wt3_build/flow/final.v``)
+     - 642
+     - 635
+     - PASS
+   * - views netlist of run 24 (``build/wt3_build/flow/views/cerise_sync.v``)
+     - 642
+     - 635
+     - PASS
+   * - ``build/flow/final.v``
+     - 43
+     - 43
+     - PASS
+
+Run 24 was built from the present RTL, and its clock tree made 642 gates of
+the 55. The routed netlist in ``build/flow`` is an older layout of the RTL
+before the gating at the SRAMs, the idle units and the register file, with
+the 42 lane gates and the delay line's gate only. The seven gates never seen
+open are those of the SRAM wrappers, whose chip selects stay low in a run
+without traffic. Their pins are known, which shows that ``selected`` loads
+from a known ``cs``, but their open phase is not exercised.
+
+``make gate-xcheck-fault`` applies ``tests/cases/gate_enable_fault.patch`` to
+a copy of the RTL. It takes ``rst`` out of the wake term of the SSS search's
+idle gate, so the gate's tail counter, which has no reset of its own, never
+loads and stays unknown. The target passes only if the run then fails on that
+gate with all 55 gates watched::
+
+    gate-xcheck rtl: gates watched: 55, expected 55, over 215 core cycles after reset, 1 unknown, 47 seen open, XCHECK PASS GATECHECK FAIL exit 1
+    unknown gate reset_x_tb.dut.u_sss.u_clock_gate.u_gate.u_icg at cycle 1: CLK 1 GATE x GCLK x
+    gate-xcheck-fault: caught, reset_x_tb.dut.u_sss.u_clock_gate.u_gate.u_icg unknown after reset
+
+The reset check passes the same copy, which is the gap that R5-9 describes.
+We also synthesized the patched copy once by hand into a scratch folder. Its
+netlist failed on the same gate, and also on the FFT's unit gate and the gate
+of its first buffer, which the unknown reaches there.
+
+The check covers the quiet state after reset only, with no traffic and
+``test_mode`` and ``scan_en`` low, so an enable that becomes unknown later
+or only in scan is not seen. Netlists run without delays. Neither target is
+part of CI or of the sign-off.
+
 Lane testbench
 --------------
 
