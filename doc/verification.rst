@@ -660,6 +660,10 @@ one is checked as it stands. Every run watched 215 core cycles.
      - 55
      - 48
      - PASS
+   * - routed netlist (``build/flow/final.v``)
+     - 642
+     - 635
+     - PASS
    * - routed netlist of run 24, release 1.1 (``build/wt3_build/flow/final.v``)
      - 642
      - 635
@@ -668,15 +672,12 @@ one is checked as it stands. Every run watched 215 core cycles.
      - 642
      - 635
      - PASS
-   * - ``build/flow/final.v``
-     - 43
-     - 43
-     - PASS
 
-Run 24 was built from the present RTL, and its clock tree made 642 gates of
-the 55. The routed netlist in ``build/flow`` is an older layout of the RTL
-before the gating at the SRAMs, the idle units and the register file, with
-the 42 lane gates and the delay line's gate only. The seven gates never seen
+Both layouts are of the present RTL, and their routed netlists are
+identical. The clock tree made 642 gates of the 55. A first run on the layout
+that ``build/flow`` held before it was rebuilt, of the RTL before the gating
+at the SRAMs, the idle units and the register file, also passed with its 43
+gates (the lane gates and the delay line's gate). The seven gates never seen
 open are those of the SRAM wrappers, whose chip selects stay low in a run
 without traffic. Their pins are known, which shows that ``selected`` loads
 from a known ``cs``, but their open phase is not exercised.

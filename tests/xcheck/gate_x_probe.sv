@@ -46,8 +46,8 @@ module gate_x_monitor (
     input wire core_rst_n
 );
 
-    // Sampled 1 ns after each core edge, while a gate on core_clk is open,
-    // because GCLK is low, and so known, for as long as CLK is low.
+    // Sample 1 ns after each rising core edge, in the gates' high phase.
+    // GCLK is 0 whenever CLK is low, which would hide an unknown latch.
     localparam real SETTLE = 1.0;
     localparam int MIN_CYCLES = 100;
 
