@@ -985,3 +985,235 @@ These are not compared:
   clock gates is not exercised. ``scan_out`` is compared but is 0 in the RTL.
 - LANES other than 42, the internal and lane testbenches, and gate-level
   runs.
+
+Crossing and reset tests
+------------------------
+
+``crossing_tb`` in ``tests/benches/crossing_tb.sv`` checks the block where
+the cfg and core domains meet: a core reset of a single core cycle, NCO_FREQ
+byte writes against a steering update, and responses that the master holds
+back. It uses the ports alone and drives AXI itself, because it must place a
+request on a chosen cfg edge and hold BREADY or RREADY low, which
+``axi_lite_master`` never does. The samples come from
+``tb/sample_source.sv``. rx_clk runs at exactly 2.5 core periods, and the
+testbench stops and restarts it, so that a run can repeat a whole episode
+from reset with the same phase between the clocks every time.
+
+``make bench-crossing`` runs the three runs in the four-state simulator on
+``CROSSING_RTL``, the RTL of ``design.json`` unless given, with logs in
+``build/crossing/bench``. It fails unless every run ends in ``BENCH PASS``
+with a clean exit. ``make bench-crossing-fails`` takes the RTL of release
+1.1 from git (commit 19033b5) and passes only if core_reset_pulse and
+freq_strobes end in ``BENCH FAIL`` on their own checks, after the checks
+that set up each run have passed, and response_hold passes. Both targets
+are in ``mk/crossing.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+     - core cycles
+     - time (s), four states
+     - time (s), Verilator
+     - what it checks
+   * - core_reset_pulse
+     - 78
+     - 29,707
+     - 1.5
+     - 0.2
+     - a one-cycle core reset on both phases of a cfg cycle, with a
+       soft-bit read and an NCO_FREQ write around it
+   * - freq_strobes
+     - 61
+     - 223,871
+     - 4.3
+     - 1.5 to 3.0
+     - NCO_FREQ writes with WSTRB 0001, 0011, 0111 and 1111 around a
+       steering update, on both parities of the update's edge
+   * - response_hold
+     - 49
+     - 27,697
+     - 1.5
+     - 0.2 to 0.5
+     - BREADY and RREADY held low with a second request waiting, and cfg
+       resets with responses pending or a soft-bit read in flight
+
+The four-state times are wall times of one run with its build. The
+Verilator times leave out the build, which took 43 s, and range over three
+builds on a shared machine.
+
+core_reset_pulse
+~~~~~~~~~~~~~~~~
+
+An engine run on a PSS in noise fills the soft-bit buffer, and the stream
+then stops so that the buffer keeps its words. Word 0 holds 0x38145030 in
+both simulators. Each of 25 trials holds core_rst_n low at exactly one core
+edge E, and has a read of that word and an NCO_FREQ write accepted together
+on a cfg edge A. A - E takes the even values from -12 to 12, with E on a cfg
+edge, and the odd values from -11 to 11, with E between two cfg edges.
+
+Every read must be answered within 32 cfg cycles of its acceptance, with
+OKAY and the held word, or with SLVERR where A - E lies from -11 to 7. A
+STATUS read 24 cycles later must complete with CORE_IN_RESET clear, which
+shows that ARREADY rose again. Every write must be answered. After OKAY the
+word must be the written one from A - E = 8 on and 0 up to -8, where the
+reset cleared it, and may be either in between. SLVERR is accepted for A - E
+from -2 to 7 and must leave the word at 0. These windows are ours. They lie
+well outside what the reset synchronizer and the soft-bit path need. A read
+that gets no answer fails its check, and a cfg reset then frees the slave so
+that the sweep goes on.
+
+freq_strobes
+~~~~~~~~~~~~
+
+Every episode resets the whole block, starts rx_clk on a fixed core edge and
+locks the tracker with N_ID2 1, a 5 ms period and NCO_FREQ at 0xFFFFFFF5
+(F0). A PSS at stream sample 64 gives a peak 16 counts before EXPECTED_POS,
+so the update takes the word to F1 = 0x00000005 and starts a correction of
+16 counts. KP_SHIFT and KI_SHIFT are 0, so that the update is exactly the
+error, and words this small give no NCO carry anywhere near it.
+
+Three episodes of each parity find the update. The first reads PEAK_POS
+with EXPECTED_POS far away. The second reads FRAME_POS back to back, every
+6 core cycles. The correction starts in the cycle after the update, so the
+first read that shows k extra counts was accepted k + 1 edges after it. The
+third reads NCO_FREQ back to back, and the change must bracket the same
+edge. Parity 1 starts rx_clk one core period later, which must move the
+update by exactly one edge. On release 1.1 the update lands on edge 3,777
+of the episode in parity 0 and on 3,778 in parity 1.
+
+Each parity then has one episode for every cfg edge from 7 core cycles
+before the update to 5 after and every strobe, 52 in all, with the data
+0x5B3C7E81. A write acts one core cycle after the edge that accepts it. The
+merge below takes the strobed bytes from the data and the others from the
+word named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - the write acts
+     - NCO_FREQ afterwards
+     - with WSTRB 0011
+   * - before the update's cycle
+     - merge with F0, then the update on top (16 more)
+     - 0xFFFF7E91
+   * - in the update's cycle
+     - merge with F0, the loop update discarded
+     - 0xFFFF7E81
+   * - after it
+     - merge with F1
+     - 0x00007E81
+
+Each episode also checks the error in TRACK_STATUS (-16) and PEAK_POS, so an
+episode that did not repeat its calibration fails. The last check,
+``freq_same_cycle_parities``, does not depend on the measured edge. Writes
+act only on odd edges, so in a correct design the merge with F0 and no
+update shows up only in the parity whose update lands on an odd edge. A
+merge with the word of the cycle before acceptance shows it in the other
+parity too, for a write accepted on the update's own edge.
+
+response_hold
+~~~~~~~~~~~~~
+
+The soft-bit buffer is filled as above. A write is held for 8 cfg cycles
+with BREADY low while a second write waits. BVALID and BRESP must hold,
+AWREADY and WREADY must stay low, and the second write must then complete,
+with both values read back. Reads are held the same way with RREADY low,
+once on SAFE_STATE, whose RDATA must stay 0x11 while SAFE_STATE is written
+to 0x22 meanwhile, and once on a soft-bit word.
+
+Five cfg resets follow. One has a write response pending, one a read
+response, and three a soft-bit read accepted one, two and three cfg cycles
+before the port falls. The testbench's master is reset with the cfg domain
+and keeps its ready outputs low. BVALID and RVALID must fall without a
+handshake, and all of AWREADY, WREADY, ARREADY, BVALID and RVALID must be
+low from 6 core cycles after the port falls until it rises, which leaves the
+reset synchronizer its two cfg cycles. A write and a read requested in the
+first cfg cycle after the release must complete with OKAY and no stale
+response, and a soft-bit read must then return the held word. On release
+1.1 the first of the three soft-bit reads was dropped with no response, and
+the other two were answered while the reset went through the synchronizer
+and then cleared without a handshake.
+
+Release 1.1 passes this run. Six faults put into copies of ``axi_regs.v``
+outside the repository were each caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - failed checks
+   * - write ready not held off by a pending write response
+     - ``hold_write_second_waits``
+   * - read ready not held off by a pending read response
+     - ``hold_read_response``, ``hold_read_second_waits`` and the same two
+       of ``hold_softbit``
+   * - RDATA reloaded while RVALID waits
+     - ``hold_read_response``, ``hold_softbit_response``
+   * - BVALID kept through the cfg reset
+     - ``reset_write_cleared``, ``reset_write_first_access``
+   * - the soft-bit wait flag kept through the cfg reset
+     - 29 checks from ``softbit_fill`` on, since the flag then starts
+       unknown
+   * - ARREADY high during the cfg reset
+     - ``reset_write_ready_low`` and 9 more
+
+Results on release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench-crossing-fails`` passed. core_reset_pulse failed 4 of its 78
+checks, both trials with the port low on a cfg edge and the read accepted 2
+core cycles before it or on the same edge::
+
+   CHECK pulse_cfg_edge_-2_read: FAIL soft-bit read accepted at 27748, no response, data xxxxxxxx, held word 38145030, core_rst_n low at edge 27750, SLVERR allowed
+   CHECK pulse_cfg_edge_-2_status: FAIL STATUS read never accepted, STATUS xxxxxxxx
+   CHECK pulse_cfg_edge_0_read: FAIL soft-bit read accepted at 27978, no response, data xxxxxxxx, held word 38145030, core_rst_n low at edge 27978, SLVERR allowed
+   CHECK pulse_cfg_edge_0_status: FAIL STATUS read never accepted, STATUS xxxxxxxx
+
+The reset level that ``core_status`` hands to the cfg side lasts one core
+cycle, and a cfg edge sees it only when the port was low between cfg edges.
+With the port low on a cfg edge the slave never learns of the reset, and a
+soft-bit read whose request the reset erased waits for ever, with ARREADY
+low until a cfg reset. The trials between cfg edges all passed, with SLVERR
+for the reads in flight.
+
+freq_strobes failed 4 of its 61 checks, the three partial writes accepted
+on the update's edge in parity 1 and the parity check::
+
+   CHECK freq_parity1_0001_at0: FAIL write acts at edge 3779, update at 3778 (after): NCO_FREQ ffffff81, expected 00000081 (before ffffff91, same cycle ffffff81, after 00000081), error -16, peak 3411, write accepted at 181376, answered OKAY at 181378
+   CHECK freq_parity1_0111_at0: FAIL write acts at edge 3779, update at 3778 (after): NCO_FREQ ff3c7e81, expected 003c7e81 (before ff3c7e91, same cycle ff3c7e81, after 003c7e81), error -16, peak 3411, write accepted at 189092, answered OKAY at 189094
+   CHECK freq_same_cycle_parities: FAIL partial writes that kept bytes of the word before the update: 3 in parity 0, 3 in parity 1, accepted at or after the update: parity 1 at 0 parity 1 at 0 parity 1 at 0
+
+``axi_regs`` merges the write with NCO_FREQ as the accepting cfg edge sees
+it, which is the word of the core cycle before that edge. The write acts a
+core cycle later, after the update of that edge, and puts back the old
+upper bytes.
+
+Verilator 5.046 built the testbench with the RTL (``--binary --timing``,
+the kit's functional cell models) and gave the same checks, failures and
+core cycle counts with ``+period_ns=13.0208``, with 0 where the four-state
+simulator shows unknown data. A copy of the RTL with both
+faults repaired by hand, outside the repository, passed all three runs in
+both simulators. Its core status level lasts two core cycles, and the frame
+tracker merges the strobed bytes into its own word.
+
+Not run or not covered:
+
+- The patched RTL of the fix, and netlists. Nothing in the testbench looks
+  inside the design, but no gate-level run was made, nor one from random
+  starts.
+- The sign-off's coverage and mutant checks. The testbench is not an
+  ``[[extra_bench]]`` yet, and two of its runs fail on the present RTL, which
+  the mutant check does not allow.
+- In freq_strobes the expected word of each episode rests on the update's
+  edge as FRAME_POS shows it, which assumes that the correction starts in
+  the cycle after the update. The NCO_FREQ brackets agree with it within 6
+  cycles. A design that started the correction in another cycle would be
+  judged one edge off, though ``freq_same_cycle_parities`` would still hold.
+- The correction that a write in the update's cycle discards is not
+  checked, only the word and the error in TRACK_STATUS. Each run uses one
+  error, one F0 and one data word.
+- The SLVERR windows of core_reset_pulse are our bounds, not numbers from
+  the interface description. Only one core reset pulse width was tried.
+- Clocks are ideal and zero-delay, with cfg and core edges in one time step.
