@@ -6,7 +6,8 @@ and who worked concrete cases through it. A second reading of the plan later
 added five cases (R2-1 to R2-5), and the changes the specification makes to
 the plan were reviewed once more (R3), as were the alternating lane mode for
 LANES of 21 to 41 (R4) and the clock-gating plan of release 1.1 before its
-RTL (R5). Each row gives the failing case, its
+RTL (R5), and the faults that release 1.2 mends with their fixes (R6). Each
+row gives the failing case, its
 severity, the fix, and the test or run that covers it. Bench runs are named by
 their ``+test`` plusarg.
 
@@ -452,5 +453,121 @@ review.
      - low
      - The tail counters load on reset through ``wake``, and every enable is
        a function of reset registers.
-     - not covered: the four-state reset check judges outputs only, and no
-       check of the gate pins after reset was written
+     - ``make gate-xcheck``: every gate's ``GATE`` and ``GCLK`` are known at
+       every core edge after reset, on the RTL and the netlists, and the
+       check fails on a copy whose SSS search gate misses its reset wake
+       (``make gate-xcheck-fault``)
+
+Release 1.2 (R6)
+----------------
+
+A reading of release 1.1's RTL against :doc:`interface` and
+:doc:`specification` found two faults that a test at the ports can show and
+one outcome that the documents left unstated (R6-1 to R6-3). Nothing was run
+for that reading. The fixes were then reviewed before their RTL by a reviewer
+with no part in them, who read the RTL and the interface and swept both
+faults in simulation on a patched copy (R6-4 to R6-9). The fixes stand as
+``eco/axi_core.patch`` and go into release 1.1's routed layout as a functional
+ECO (:doc:`eco`).
+
+Clock edges below count core cycles, and every second core edge is a cfg
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R6-1
+     - A one-cycle core reset hangs the read channel. A soft-bit read is
+       accepted at cfg edge c and ``sb_rd_req`` acts at c+1. ``core_rst_n``
+       is low at core edge c only, so the synchronized reset is high from
+       c+1 to c+2, the PBCH unit drops the read, and ``core_in_reset`` is
+       high from c+2 to c+3 only. Cfg edges c+2 and c+4 both see it low, so
+       RVALID never comes and ARREADY never rises again.
+     - high
+     - ``core_status`` holds ``core_in_reset`` for two core cycles
+       (``reset_tail``), so that every core reset reaches a cfg edge and a
+       soft-bit read in flight ends with SLVERR.
+     - ``crossing_tb`` run ``core_reset_pulse`` (both phases, reads and an
+       NCO_FREQ write around the reset), failing on release 1.1's RTL
+   * - R6-2
+     - A partial-strobe NCO_FREQ write undoes a steering update of the core
+       cycle before. The cfg side merged the strobed bytes into ``nco_freq``
+       as it stood before the accepting edge, and the core loaded that word
+       one core cycle later. A steering update at core edge c from F0 to F1
+       and a WSTRB 0001 write accepted at cfg edge c load
+       {F0[31:8], byte 0} instead of {F1[31:8], byte 0}.
+     - high
+     - The register file keeps the written word and its byte strobes
+       (``freq_strobe``), and the frame tracker merges them into ``freq`` as
+       it stands in the cycle where the write acts.
+     - ``crossing_tb`` run ``freq_strobes`` (WSTRB 0001, 0011, 0111 and 1111
+       in both phases around a steering update), failing on release 1.1's
+       RTL
+   * - R6-3
+     - With BVALID high and BREADY low, a cfg reset clears BVALID without a
+       handshake, and so with RVALID and a waiting soft-bit read. The
+       documents did not say so.
+     - medium
+     - None in the RTL, since AXI4 resets master and slave together. The
+       interface and the specification's reset table now state the
+       outcome, and that the write or read may already have acted.
+     - ``crossing_tb`` run ``response_hold`` (BREADY and RREADY held low
+       with a second request behind, then a cfg reset)
+   * - R6-4
+     - After a one-cycle core reset, a LOCK write accepted at the reset's
+       first edge gets OKAY and acts one core cycle later, so at the next
+       cfg edge STATUS reads CORE_IN_RESET, LOCKED and ALIGNING together and
+       FRAME_POS is not its reset value. The interface said status fields
+       read their reset values during a core reset.
+     - medium
+     - The interface now says that CORE_IN_RESET still reads 1 at the first
+       cfg edge after the reset ends, and that core status may then differ
+       from its reset values.
+     - reviewer's simulation of the patched RTL; not in a testbench
+   * - R6-5
+     - The interface said that every access behaves normally in the first
+       cycle after a core reset ends. With the held level, a command write
+       accepted at the first cfg edge after a one-cycle reset ends with
+       SLVERR and does not act.
+     - medium
+     - The interface and the table of requests that meet now treat the
+       first cfg edge after a core reset as part of the reset, and normal
+       operation starts at the second.
+     - ``crossing_tb`` run ``core_reset_pulse``
+   * - R6-6
+     - ``make lockstep`` compares the RTL with release 1.0's at every edge.
+       On the patched RTL the runs ``reset_core`` and ``reset_phase`` differ
+       (BRESP 2 and RDATA 8 where release 1.0 gives 0), because the held
+       CORE_IN_RESET answers one more cfg cycle with SLVERR.
+     - medium
+     - The lockstep stays a check of the frozen RTL against release 1.0. On
+       the patched RTL it is not run, and the difference is stated in
+       :doc:`verification`. The locked testbench passes on the patched RTL.
+     - the ECO sign-off's ``bench`` on the patched RTL
+   * - R6-7
+     - A LOCK or NCO_FREQ write accepted one core cycle before a core reset
+       gets OKAY, and the reset clears what it did. Release 1.1 behaves the
+       same. The interface did not say so.
+     - low
+     - A row of the table of requests that meet states it.
+     - not covered by a testbench
+   * - R6-8
+     - The plan said that the next write can be accepted four core cycles
+       after the last. It is six, because ``write_ready`` stays low while
+       BVALID is high. The conclusion that ``freq_wdata`` and
+       ``freq_strobe`` stay stable while the command acts still holds.
+     - low
+     - The number is corrected here.
+     - ``crossing_tb`` run ``response_hold``
+   * - R6-9
+     - The first wording for R6-3 left out that a write whose response is
+       dropped may already have acted in the core.
+     - low
+     - Stated in the interface.
+     - ``crossing_tb`` run ``response_hold``

@@ -105,13 +105,23 @@ returns the value from before the write. While the cfg domain is in reset
 AWREADY, WREADY and ARREADY are low. In the first cycle after the cfg reset
 ends the slave accepts transfers normally.
 
-While only the core domain is in reset, reads of the soft-bit window, writes
-to NCO_FREQ and writes with a command bit set complete with SLVERR, a
-soft-bit read already in flight completes with SLVERR, and status fields from
-the core read as their reset values. Ordinary register writes complete with
-OKAY, and the ordinary fields of a CTRL write that ends with SLVERR are still
-written. In the first cycle
-after the core reset ends every access behaves normally.
+While only the core domain is in reset, STATUS.CORE_IN_RESET reads 1. Reads
+of the soft-bit window, writes to NCO_FREQ and writes with a command bit set
+then complete with SLVERR, and a soft-bit read already in flight completes
+with SLVERR. Ordinary register writes complete with OKAY, and the ordinary
+fields of a CTRL write that ends with SLVERR are still written. The core
+reset takes effect two core_clk edges after ``core_rst_n`` changes.
+CORE_IN_RESET still reads 1 at the first cfg_clk edge after the core reset
+ends, so that even a reset of one core cycle is seen. By that edge the core
+may have run for a cycle, and status fields from the core can differ from
+their reset values. From the second cfg_clk edge after the end every access
+behaves normally.
+
+A cfg reset drops any write or read response still pending: BVALID and
+RVALID go low without a handshake, and a soft-bit read still waiting gets no
+response. The write or read may already have acted in the core (an NCO_FREQ
+word loaded, a counter cleared, the buffer released). The AXI master must be
+reset together with the cfg domain.
 
 Registers
 ---------
@@ -220,7 +230,9 @@ written and always reads 0. Counters saturate at their all-ones value.
      - RW
      - 0
      - [31:0] signed frequency word. A write loads the core's word once; a read
-       returns the core's present word
+       returns the core's present word. An unstrobed byte keeps the word as it
+       stands in the core cycle where the write acts, after any steering
+       update of an earlier cycle
    * - 0x040
      - TRACK_STATUS
      - RO
@@ -357,5 +369,10 @@ Where requests meet
    * - SOFTBIT_RELEASE acting in the same core cycle as a peak that would
        start the engine
      - the release is seen first and the peak starts the engine
-   * - access in the first cycle after a reset ends
+   * - access in the first cycle after a cfg reset ends
      - handled as in normal operation
+   * - access at the first cfg_clk edge after a core reset ends
+     - handled as during the core reset
+   * - command written within one core cycle of the start of a core reset
+     - completes with OKAY, and the reset clears its effect or, after a
+       one-cycle reset, it acts just after the reset

@@ -47,9 +47,12 @@ Clock gating
 ------------
 
 Each gate is an integrated clock gate (latch and AND) from the library. Its
-enable is sampled while the clock is low, so the enables below are all
-driven by registers of the same clock and arrive well inside the cycle. The
-gating check of the gate cell times them at ss and ff like any other path.
+enable is sampled while the clock is low. Most enables below are driven by
+registers of the same clock and arrive well inside the cycle. The register
+file's enable also takes ``write_accept``, which comes from the AXI input
+ports through one register (``write_ready``), and the engine's and the PBCH
+unit's take a few terms across the 2:1 boundary. The gating check of the gate
+cell times every enable at ss and ff like any other path.
 
 .. list-table::
    :header-rows: 1

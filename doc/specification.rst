@@ -461,8 +461,11 @@ synchronizers are bypassed and each domain's reset follows its port.
        idle, ring index 0, soft-bit buffer released, ``fe_ctrl`` = 0. The
        core reset is synchronized into the rx domain and clears the FIFO's
        write side. The AXI port stays up. Soft-bit reads and command writes
-       complete with SLVERR, a read in flight completes with SLVERR, and status
-       reads return reset values.
+       complete with SLVERR, and a read in flight completes with SLVERR.
+       CORE_IN_RESET is held for two core cycles, so the cfg domain sees even
+       a one-cycle reset, and it still reads 1 at the first cfg edge after
+       the reset ends. Status reads return reset values, except that the
+       core may have run for one cycle by that edge.
    * - cfg
      - Every cfg register returns to its reset value and the AXI ready
        outputs stay low. Fields that show core state (status, counters,
@@ -470,6 +473,9 @@ synchronizers are bypassed and each domain's reset follows its port.
        so ``fe_ctrl`` shows SAFE_STATE, whose reset value is 0, until firmware
        has rewritten the configuration and issued the lock command again. The
        soft-bit buffer is released. Search continues with reset settings.
+       A pending B or R response, or a waiting soft-bit read, is dropped
+       without a handshake, although the access may already have acted in
+       the core. The AXI master must be reset with the cfg domain.
 
 Events from the core to the cfg domain are levels or are held for a full
 cfg_clk cycle, and a cfg write acts exactly once in the core domain.
