@@ -512,6 +512,7 @@ module crossing_tb;
         string       where;
         bit          near;
         bit          write_near;
+        bit          after_end;
         bit          pass;
 
         name = $sformatf("pulse_%s_%0d", phase_name, offset);
@@ -528,16 +529,20 @@ module crossing_tb;
         join
         where = $sformatf("core_rst_n low at edge %0d", pulse_edge);
 
-        // Far from the pulse the read must be an ordinary one. Near it a
-        // read in flight may end with SLVERR instead, and so may a write
-        // accepted while the cfg side sees the core in reset.
-        near = offset > -12 && offset < 8;
-        write_near = offset >= -2 && offset < 8;
+        // The reset acts two core edges after the port changes, so it ends
+        // at pulse_edge + 2. The first cfg edge after that still sees the
+        // core in reset and must answer SLVERR, and from the second on
+        // every access is normal. Before it a read in flight may end with
+        // SLVERR, and so may a write that the cfg side sees meet the reset.
+        after_end = offset == 3 || offset == 4;
+        near = offset > -12 && offset < 5;
+        write_near = offset >= -2 && offset < 5;
         pass = read.accepted && read.accept_edge == accept_edge && read.answered
-               && ((read.response === OKAY && read.data === held_word) || (near && read.response === SLVERR));
+               && ((!after_end && read.response === OKAY && read.data === held_word)
+                   || ((near || after_end) && read.response === SLVERR));
         check({name, "_read"}, pass,
               $sformatf("soft-bit read %s, data %08h, held word %08h, %s, SLVERR %s", describe(read), read.data,
-                        held_word, where, pick(near, "allowed", "not allowed")));
+                        held_word, where, pick(after_end, "required", pick(near, "allowed", "not allowed"))));
 
         wait_cycles(24);
         axi_read_at(STATUS, 0, status);
@@ -554,9 +559,9 @@ module crossing_tb;
         if (!write.answered) begin
             pass = 0;
         end else if (write.response === SLVERR) begin
-            pass = write_near && word.data === 32'h0;
+            pass = (write_near || after_end) && word.data === 32'h0;
         end else if (write.response === OKAY) begin
-            pass = offset >= 8 ? word.data === value : offset <= -8 ? word.data === 32'h0
+            pass = after_end ? 0 : offset >= 5 ? word.data === value : offset <= -8 ? word.data === 32'h0
                    : (word.data === value || word.data === 32'h0);
         end else begin
             pass = 0;
@@ -564,7 +569,7 @@ module crossing_tb;
         pass = pass && write.accept_edge == accept_edge && word.answered;
         check({name, "_write"}, pass,
               $sformatf("NCO_FREQ write of %08h %s, word then %08h, %s, SLVERR %s", value, describe(write), word.data,
-                        where, pick(write_near, "allowed", "not allowed")));
+                        where, pick(after_end, "required", pick(write_near, "allowed", "not allowed"))));
     endtask
 
     task automatic run_core_reset_pulse();
