@@ -1021,7 +1021,7 @@ are in ``mk/crossing.mk``.
      - 78
      - 29,707
      - 1.5
-     - 0.2
+     - 0.2 to 0.4
      - a one-cycle core reset on both phases of a cfg cycle, with a
        soft-bit read and an NCO_FREQ write around it
    * - freq_strobes
@@ -1053,16 +1053,22 @@ edge E, and has a read of that word and an NCO_FREQ write accepted together
 on a cfg edge A. A - E takes the even values from -12 to 12, with E on a cfg
 edge, and the odd values from -11 to 11, with E between two cfg edges.
 
-Every read must be answered within 32 cfg cycles of its acceptance, with
-OKAY and the held word, or with SLVERR where A - E lies from -11 to 7. A
-STATUS read 24 cycles later must complete with CORE_IN_RESET clear, which
-shows that ARREADY rose again. Every write must be answered. After OKAY the
-word must be the written one from A - E = 8 on and 0 up to -8, where the
-reset cleared it, and may be either in between. SLVERR is accepted for A - E
-from -2 to 7 and must leave the word at 0. These windows are ours. They lie
-well outside what the reset synchronizer and the soft-bit path need. A read
-that gets no answer fails its check, and a cfg reset then frees the slave so
-that the sweep goes on.
+The core reset acts two core edges after the port changes, so it ends at
+edge E + 2, and the interface description (AXI4-Lite behaviour) makes the
+first cfg edge after that answer as during the reset and every later one
+normal. That edge is A - E = 4 with E on a cfg edge and 3 with E between
+them. There the read and the write must both end with SLVERR, and the word
+must stay 0. From A - E = 5 on the read must return OKAY with the held word,
+and the write OKAY with its word loaded. Before that a read may end with
+SLVERR from A - E = -11 on, since it may be in flight when the reset acts,
+and a write from -2 on. After OKAY the word is 0 for a write accepted 8 or
+more cycles before the pulse, whose word the reset cleared, and may be 0 or
+the written word in between. The bounds of -11, -2 and -8 are ours, well
+outside what the soft-bit path needs. Every access must be answered within
+32 cfg cycles, and a STATUS read 24 cycles after the trial must complete
+with CORE_IN_RESET clear, which shows that ARREADY rose again. A read that
+gets no answer fails its check, and a cfg reset then frees the slave so that
+the sweep goes on.
 
 freq_strobes
 ~~~~~~~~~~~~
@@ -1162,21 +1168,24 @@ outside the repository were each caught.
 Results on release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make bench-crossing-fails`` passed. core_reset_pulse failed 4 of its 78
-checks, both trials with the port low on a cfg edge and the read accepted 2
-core cycles before it or on the same edge::
+``make bench-crossing-fails`` passed. core_reset_pulse failed 6 of its 78
+checks, all in trials with the port low on a cfg edge. Reads accepted 2
+core cycles before the pulse or on its edge hung, and the accesses at the
+first cfg edge after the reset were taken as normal::
 
    CHECK pulse_cfg_edge_-2_read: FAIL soft-bit read accepted at 27748, no response, data xxxxxxxx, held word 38145030, core_rst_n low at edge 27750, SLVERR allowed
    CHECK pulse_cfg_edge_-2_status: FAIL STATUS read never accepted, STATUS xxxxxxxx
    CHECK pulse_cfg_edge_0_read: FAIL soft-bit read accepted at 27978, no response, data xxxxxxxx, held word 38145030, core_rst_n low at edge 27978, SLVERR allowed
    CHECK pulse_cfg_edge_0_status: FAIL STATUS read never accepted, STATUS xxxxxxxx
+   CHECK pulse_cfg_edge_4_read: FAIL soft-bit read accepted at 28294, answered OKAY at 28302, data 38145030, held word 38145030, core_rst_n low at edge 28290, SLVERR required
+   CHECK pulse_cfg_edge_4_write: FAIL NCO_FREQ write of 3100085a accepted at 28294, answered OKAY at 28296, word then 3100085a, core_rst_n low at edge 28290, SLVERR required
 
 The reset level that ``core_status`` hands to the cfg side lasts one core
 cycle, and a cfg edge sees it only when the port was low between cfg edges.
 With the port low on a cfg edge the slave never learns of the reset, and a
 soft-bit read whose request the reset erased waits for ever, with ARREADY
 low until a cfg reset. The trials between cfg edges all passed, with SLVERR
-for the reads in flight.
+for the reads in flight and at the first cfg edge after the reset.
 
 freq_strobes failed 4 of its 61 checks, the three partial writes accepted
 on the update's edge in parity 1 and the parity check::
@@ -1214,6 +1223,8 @@ Not run or not covered:
 - The correction that a write in the update's cycle discards is not
   checked, only the word and the error in TRACK_STATUS. Each run uses one
   error, one F0 and one data word.
-- The SLVERR windows of core_reset_pulse are our bounds, not numbers from
-  the interface description. Only one core reset pulse width was tried.
+- The lower ends of the SLVERR windows in core_reset_pulse are our bounds,
+  not numbers from the interface description, so a read that ends in
+  SLVERR a few cycles too early passes. Only one core reset pulse width was
+  tried.
 - Clocks are ideal and zero-delay, with cfg and core edges in one time step.
