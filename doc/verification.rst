@@ -1202,19 +1202,47 @@ upper bytes.
 Verilator 5.046 built the testbench with the RTL (``--binary --timing``,
 the kit's functional cell models) and gave the same checks, failures and
 core cycle counts with ``+period_ns=13.0208``, with 0 where the four-state
-simulator shows unknown data. A copy of the RTL with both
-faults repaired by hand, outside the repository, passed all three runs in
-both simulators. Its core status level lasts two core cycles, and the frame
-tracker merges the strobed bytes into its own word.
+simulator shows unknown data.
+
+Results with the fix
+~~~~~~~~~~~~~~~~~~~~
+
+The fix of ``eco/axi_core.patch`` (commit 03f892c) holds the core status
+level for two core cycles and merges the strobed NCO_FREQ bytes in the frame
+tracker. Applied to a copy of release 1.1's RTL, it passed all three runs
+with ``make bench-crossing CROSSING_RTL="COPY/rtl/*.v"`` in 8.7 s, and in
+Verilator as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - release 1.1
+     - with the fix
+   * - core_reset_pulse
+     - 6 of 78 checks failed
+     - 78 passed, 29,407 core cycles
+   * - freq_strobes
+     - 4 of 61 checks failed
+     - 61 passed, 223,871 core cycles
+   * - response_hold
+     - 49 passed
+     - 49 passed
+
+With the fix, reads in flight during a pulse on a cfg edge end with SLVERR,
+as do the read and the write at the first cfg edge after the reset::
+
+   CHECK pulse_cfg_edge_0_read: PASS soft-bit read accepted at 27834, answered SLVERR at 27840, data 00000000, held word 38145030, core_rst_n low at edge 27834, SLVERR allowed
+   CHECK pulse_cfg_edge_4_read: PASS soft-bit read accepted at 28000, answered SLVERR at 28002, data 00000000, held word 38145030, core_rst_n low at edge 27996, SLVERR required
+   CHECK freq_same_cycle_parities: PASS partial writes that kept bytes of the word before the update: 3 in parity 0, 0 in parity 1
 
 Not run or not covered:
 
-- The patched RTL of the fix, and netlists. Nothing in the testbench looks
-  inside the design, but no gate-level run was made, nor one from random
-  starts.
+- Netlists. Nothing in the testbench looks inside the design, but no
+  gate-level run was made, nor one from random starts.
 - The sign-off's coverage and mutant checks. The testbench is not an
-  ``[[extra_bench]]`` yet, and two of its runs fail on the present RTL, which
-  the mutant check does not allow.
+  ``[[extra_bench]]``, and two of its runs fail on the RTL in ``rtl``, which
+  is still release 1.1's and which the mutant check requires to pass.
 - In freq_strobes the expected word of each episode rests on the update's
   edge as FRAME_POS shows it, which assumes that the correction starts in
   the cycle after the update. The NCO_FREQ brackets agree with it within 6
