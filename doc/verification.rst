@@ -1040,7 +1040,7 @@ are in ``mk/crossing.mk``.
        resets with responses pending or a soft-bit read in flight
 
 The four-state times are wall times of one run with its build. The
-Verilator times leave out the build, which took 43 s, and range over three
+Verilator times leave out the build, which took 43 s, and range over several
 builds on a shared machine.
 
 core_reset_pulse
