@@ -21,6 +21,9 @@ include mk/lanes.mk
 include mk/lockstep.mk
 include mk/xprop.mk
 include mk/registers.mk
+include mk/crossing.mk
+include mk/gatecheck.mk
+include mk/eco.mk
 
 export TOP THREADS FLOW_HOME PDK_ROOT
 export FLOW_OUT := $(BUILD)
@@ -303,13 +306,21 @@ compare-model: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_$(MODEL_CORNER).spef $(VIEWS)/$
 # Sign-off of the whole block, then the project's own checks of what it does
 # not measure. Every step runs even when an earlier one fails.
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv from this run.
+# Release 1.1's sign-off runs in the background while the ECO of release 1.2
+# is built on its layout and signed off, and the project's checks of both
+# layouts follow.
 signoff: $(BUILD)/$(TOP).gds $(BUILD)/final.def views
+	@mkdir -p build/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) > build/signoff/$(TOP).log 2>&1 & frozen=$$!; \
+	$(MAKE) eco-signoff || status=1; \
+	wait $$frozen || status=1; \
+	tail -n 3 build/signoff/$(TOP).log; \
 	$(MAKE) scan-check || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) clock-check || status=1; \
 	$(MAKE) check-views || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 # layout picture of the placed design
