@@ -464,11 +464,12 @@ Release 1.2 (R6)
 A reading of release 1.1's RTL against :doc:`interface` and
 :doc:`specification` found two faults that a test at the ports can show and
 one outcome that the documents left unstated (R6-1 to R6-3). Nothing was run
-for that reading. The fixes were then reviewed before their RTL by a reviewer
-with no part in them, who read the RTL and the interface and swept both
-faults in simulation on a patched copy (R6-4 to R6-9). The fixes stand as
-``eco/axi_core.patch`` and go into release 1.1's routed layout as a functional
-ECO (:doc:`eco`).
+for that reading. The plan of the fixes was then reviewed, before the patch
+went into any layout, by a reviewer with no part in it, who read the plan,
+the RTL and the interface and swept both faults in simulation on a copy
+patched as the plan says (R6-4 to R6-9). Its findings changed the documents
+and left the RTL fix as planned. The fixes stand as ``eco/axi_core.patch``
+and go into release 1.1's routed layout as a functional ECO (:doc:`eco`).
 
 Clock edges below count core cycles, and every second core edge is a cfg
 edge.
