@@ -318,6 +318,7 @@ signoff: $(BUILD)/$(TOP).gds $(BUILD)/final.def views
 	tail -n 3 build/signoff/$(TOP).log; \
 	$(MAKE) scan-check || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) gate-xcheck GATE_X_NETLISTS="$(SYNTH_NETLIST) $(BUILD)/final.v" || status=1; \
 	$(MAKE) clock-check || status=1; \
 	$(MAKE) check-views || status=1; \
 	$(MAKE) eco-checks || status=1; \

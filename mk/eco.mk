@@ -19,7 +19,7 @@ ECO_CONFIG := signoff/$(TOP)-eco.toml
 ECO_LIBERTY := $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
 ECO_CHECKS := $(ECO)/checks
 
-.PHONY: eco-rtl eco-synth eco-layout eco-views eco-signoff eco-checks eco-scan-check eco-xcheck eco-gate-xcheck eco-clock-check eco-check-views
+.PHONY: eco-built eco-bench-crossing eco-rtl eco-synth eco-layout eco-views eco-views-update eco-signoff eco-checks eco-scan-check eco-xcheck eco-gate-xcheck eco-clock-check eco-check-views
 
 $(ECO)/sums/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -36,7 +36,10 @@ $(ECO_DESIGN): $(ECO)/sums/src.sum
 	python3 scripts/eco_design.py design.json $(ECO_SRC) > $@
 $(ECO_RTL): $(ECO_DESIGN)
 
-eco-synth: $(ECO_DESIGN)
+# Synthesis decides by content whether to run, so that the netlist keeps its
+# date when the copy is written again unchanged.
+eco-synth: $(ECO_SYNTH)
+$(ECO_SYNTH): $(ECO_DESIGN)
 	$(MAKE) synth BUILD=$(ECO_FLOW) RTL="$(ECO_RTL)"
 
 # The cones come from both syntheses, and the stage starts from release 1.1's
@@ -44,7 +47,6 @@ eco-synth: $(ECO_DESIGN)
 $(ECO)/sums/layout.sum: $(BUILD)/final.odb $(BUILD)/scan_chains.txt $(SYNTH_NETLIST) $(ECO_SYNTH) \
 	scripts/eco_cones.py flow/eco_patch.tcl flow/settings.tcl $(SRAM_LIBS) $(SRAM_LEFS)
 eco-layout: $(ECO_FLOW)/final.odb
-$(ECO_SYNTH): eco-synth
 $(ECO_FLOW)/final.odb: $(ECO)/sums/layout.sum
 	@mkdir -p $(ECO_FLOW)/logs
 	python3 scripts/eco_cones.py $(SYNTH_NETLIST) $(ECO_SYNTH) --liberty $(ECO_LIBERTY) \
@@ -62,26 +64,42 @@ ECO_MAKE = $(MAKE) BUILD=$(ECO_FLOW) -o $(ECO_FLOW)/final.odb -o $(ECO_FLOW)/fin
 eco-views: $(ECO_FLOW)/final.odb
 	$(ECO_MAKE) gds views
 
+# Copies the ECO's LEF and Liberty into views/eco/ after a new ECO layout.
+eco-views-update: eco-views
+	@mkdir -p views/eco
+	cp $(ECO_FLOW)/views/$(TOP).lef $(ECO_FLOW)/views/$(TOP)_ss.lib $(ECO_FLOW)/views/$(TOP)_tt.lib \
+		$(ECO_FLOW)/views/$(TOP)_ff.lib views/eco/
+
 # the project's own checks on the ECO's layout
-eco-scan-check: $(ECO_FLOW)/final.odb
+# They read the ECO's layout as it stands and never start the ECO stage.
+eco-built:
+	@[ -f $(ECO_FLOW)/final.odb ] && [ -f $(ECO_FLOW)/final.v ] && [ -d $(ECO_FLOW)/views ] || \
+		{ echo "eco: no ECO layout with views in $(ECO_FLOW); run make eco-views first"; exit 1; }
+
+eco-scan-check: eco-built
 	$(ECO_MAKE) scan-check SCAN_NETLIST=$(ECO_FLOW)/final.v SCAN_CHAINS=$(ECO_FLOW)/scan_chains.txt CHECKS=$(ECO_CHECKS)
 
-eco-xcheck: $(ECO_FLOW)/final.odb
+eco-xcheck: eco-built
 	$(ECO_MAKE) xcheck RTL="$(ECO_RTL)" SYNTH_NETLIST=$(ECO_FLOW)/final.v CHECKS=$(ECO_CHECKS)
 
-eco-gate-xcheck: $(ECO_FLOW)/final.odb
+eco-gate-xcheck: eco-built
 	$(ECO_MAKE) gate-xcheck GATE_X_RTL="$(ECO_RTL)" GATE_X_REFERENCE=$(ECO_SYNTH) \
 		GATE_X_NETLISTS="$(ECO_SYNTH) $(ECO_FLOW)/final.v" CHECKS=$(ECO_CHECKS)
 
 # Utilization is release 1.1's, at the start of its placement.
-eco-clock-check: $(ECO_FLOW)/final.odb
+eco-clock-check: eco-built
 	$(ECO_MAKE) clock-check CLOCK_START_DB=$(BUILD)/scan.odb CHECKS=$(ECO_CHECKS)
 
-eco-check-views: $(ECO_FLOW)/final.odb
+# the crossing testbench on the patched RTL
+eco-bench-crossing: $(ECO_DESIGN)
+	$(MAKE) bench-crossing CROSSING_RTL="$(ECO_RTL)" CROSSING_OUT=$(ECO)/crossing
+
+eco-check-views: eco-built
 	$(ECO_MAKE) check-views
 
 eco-checks:
 	status=0; \
+	$(MAKE) eco-bench-crossing || status=1; \
 	$(MAKE) eco-scan-check || status=1; \
 	$(MAKE) eco-xcheck || status=1; \
 	$(MAKE) eco-gate-xcheck || status=1; \
