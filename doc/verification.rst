@@ -986,6 +986,14 @@ These are not compared:
 - LANES other than 42, the internal and lane testbenches, and gate-level
   runs.
 
+The lockstep stays a check of the RTL in ``rtl``, which release 1.2 does not
+change. The patched RTL of release 1.2 differs from release 1.0 on purpose:
+its CORE_IN_RESET is held one core cycle longer, so in the runs reset_core
+and reset_phase one more access ends with SLVERR (BRESP 2 and RDATA 8 where
+release 1.0 gives 0, review R6-6). The lockstep is therefore not run on the
+patched RTL. The locked testbench passes on it, in the ECO sign-off's
+``bench``.
+
 Crossing and reset tests
 ------------------------
 
@@ -1238,11 +1246,15 @@ as do the read and the write at the first cfg edge after the reset::
 
 Not run or not covered:
 
-- Netlists. Nothing in the testbench looks inside the design, but no
-  gate-level run was made, nor one from random starts.
-- The sign-off's coverage and mutant checks. The testbench is not an
-  ``[[extra_bench]]``, and two of its runs fail on the RTL in ``rtl``, which
-  is still release 1.1's and which the mutant check requires to pass.
+- Random starts. Nothing in the testbench looks inside the design, and
+  ``make eco-bench-crossing-netlist`` runs the three runs on the ECO's
+  routed netlist with the kit's cell models, where they pass with the same
+  check counts as on the RTL.
+- The sign-off of release 1.1. The testbench is an ``[[extra_bench]]`` of
+  the ECO's configuration only (``signoff/cerise_sync-eco.toml``), whose
+  design is the patched RTL, since two of its runs fail on the RTL in
+  ``rtl``, which stays release 1.1's. There it counts for coverage and
+  mutants. The sign-off's gate-level runs take the main testbench only.
 - In freq_strobes the expected word of each episode rests on the update's
   edge as FRAME_POS shows it, which assumes that the correction starts in
   the cycle after the update. The NCO_FREQ brackets agree with it within 6

@@ -99,7 +99,8 @@ proc tie_net {value} {
 }
 
 # leaves
-# An input port is read behind its input buffer where it has one.
+# An input port is read behind a buffer, its input buffer where it has one,
+# since sign-off wants a buffer between every port and its logic.
 proc leaf_net {leaf} {
     global block registers cells_by_name
     lassign $leaf kind owner pin
@@ -112,13 +113,16 @@ proc leaf_net {leaf} {
         }
         port {
             set net [[$block findBTerm $owner] getNet]
+            set buffered ""
             foreach term [$net getITerms] {
                 set inst [$term getInst]
-                if {[string match input* [$inst getName]] && [$term isInputSignal]} {
-                    return [[$inst findITerm X] getNet]
+                if {![$term isInputSignal] || ![regexp {__(clk)?buf_} [[$inst getMaster] getName]]} continue
+                if {$buffered eq "" || [string match input* [$inst getName]]} {
+                    set buffered [[$inst findITerm X] getNet]
                 }
             }
-            return $net
+            if {$buffered eq ""} { error "eco: input port $owner has no buffer" }
+            return $buffered
         }
         macro {
             set net [[dict get $cells_by_name $owner] findITerm $pin]
@@ -548,12 +552,15 @@ set rerouted [dict create]
 foreach name $touched { dict set rerouted $name 1 }
 
 # Routed nets read slower than the placement estimates of the first repair,
-# so each round repairs again on extracted parasitics and routes what changed.
-for {set round 1} {$round <= 3} {incr round} {
+# so each round repairs again on extracted parasitics and routes what changed,
+# and the last route is checked too.
+for {set round 1} {$round <= 4} {incr round} {
     extract_parasitics -for_timing
     report_clock_slack eco_route$round
-    puts [format "eco_route%d: hold %.3f ns" $round [sta::worst_slack -min]]
-    if {[sta::worst_slack -max] >= 0.1 && [sta::worst_slack -min] >= 0.0} break
+    set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts [format "eco_route%d: hold %.3f ns, %d slew and capacitance misses" $round [sta::worst_slack -min] $limits]
+    if {[sta::worst_slack -max] >= 0.1 && [sta::worst_slack -min] >= 0.0 && $limits == 0} break
+    if {$round == 4} break
     lassign [layout_state $block] round_cells round_nets
     global_route -start_incremental
     repair_new_logic $held eco_route${round}_repaired

@@ -19,7 +19,7 @@ ECO_CONFIG := signoff/$(TOP)-eco.toml
 ECO_LIBERTY := $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
 ECO_CHECKS := $(ECO)/checks
 
-.PHONY: eco-built eco-bench-crossing eco-rtl eco-synth eco-layout eco-views eco-views-update eco-signoff eco-checks eco-scan-check eco-xcheck eco-gate-xcheck eco-clock-check eco-check-views
+.PHONY: eco-built eco-bench-crossing eco-bench-crossing-netlist eco-rtl eco-synth eco-layout eco-views eco-views-update eco-signoff eco-checks eco-scan-check eco-xcheck eco-gate-xcheck eco-clock-check eco-check-views
 
 $(ECO)/sums/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -94,12 +94,17 @@ eco-clock-check: eco-built
 eco-bench-crossing: $(ECO_DESIGN)
 	$(MAKE) bench-crossing CROSSING_RTL="$(ECO_RTL)" CROSSING_OUT=$(ECO)/crossing
 
+# and on the ECO's routed netlist, which sign-off's gate-level runs leave out
+eco-bench-crossing-netlist: eco-built
+	$(ECO_MAKE) bench-crossing CROSSING_RTL=$(ECO_FLOW)/final.v CROSSING_OUT=$(ECO)/crossing_netlist
+
 eco-check-views: eco-built
 	$(ECO_MAKE) check-views
 
 eco-checks:
 	status=0; \
 	$(MAKE) eco-bench-crossing || status=1; \
+	$(MAKE) eco-bench-crossing-netlist || status=1; \
 	$(MAKE) eco-scan-check || status=1; \
 	$(MAKE) eco-xcheck || status=1; \
 	$(MAKE) eco-gate-xcheck || status=1; \
