@@ -40,7 +40,8 @@ proc layout_state {block} {
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 report_clock_slack eco_before
-puts [format "eco_before: hold %.3f ns" [sta::worst_slack -min]]
+puts [format "eco_before: hold %.3f ns, %d slew and capacitance misses" [sta::worst_slack -min] \
+    [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
 # Fill cells are taken out for the new cells' legalization and put back where
 # nothing took their place, so that the start layout keeps their names.
 set fillers {}
@@ -469,8 +470,16 @@ detailed_placement
 # The new cones come from synthesis unsized and unbuffered. Repair may size
 # and buffer them, and buffer the nets they read, but no cell of the start
 # layout is touched. Hold is repaired only where it fails, since the start
-# layout's own margins were set by its flow.
+# layout's own margins were set by its flow. Timing repair makes no cell
+# moves.
+# On the new nets sign-off read slews 14% above the layout tool's extraction
+# (0.762 against 0.670 ns), more than repair's margin of a tenth. After the
+# flow's repair, a second one therefore keeps a quarter of each limit in hand
+# on the new nets alone, with every start net held as it is.
+set eco_limit_margin 25
+
 proc repair_new_logic {held stage} {
+    global nets_before
     set touchable {}
     foreach inst $held {
         if {![$inst isDoNotTouch]} {
@@ -479,11 +488,22 @@ proc repair_new_logic {held stage} {
         }
     }
     repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+    set held_nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[dict exists $nets_before [$net getName]] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+        }
+    }
+    repair_design -slew_margin $::eco_limit_margin -cap_margin $::eco_limit_margin
+    foreach net $held_nets {
+        $net setDoNotTouch 0
+    }
     if {[sta::worst_slack -max] < 0.1} {
-        repair_timing -setup -skip_pin_swap -setup_margin 0.1
+        repair_timing -setup -skip_pin_swap -skip_cell_moves -setup_margin 0.1
     }
     if {[sta::worst_slack -min] < 0.0} {
-        repair_timing -hold -hold_margin 0.0
+        repair_timing -hold -skip_cell_moves -hold_margin 0.0
     }
     foreach inst $touchable {
         $inst setDoNotTouch 0
@@ -513,6 +533,14 @@ proc touched_nets {block cells_before nets_before} {
     return [list [dict keys $touched] $moved]
 }
 
+proc router_violations {} {
+    if {![file exists $::out/eco_drc.rpt]} { return 0 }
+    set channel [open $::out/eco_drc.rpt]
+    set count [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+    return $count
+}
+
 proc route_changes {block names} {
     foreach name $names {
         set net [$block findNet $name]
@@ -522,17 +550,35 @@ proc route_changes {block names} {
     }
     global_route -end_incremental
     detailed_route -output_drc $::out/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    # A route that ends with violations goes on from where it stopped.
+    for {set round 0} {$round < 2 && [router_violations] > 0} {incr round} {
+        detailed_route -output_drc $::out/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    }
     for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
         repair_antennas $::antenna_diode -ratio_margin $::antenna_margin
         detailed_route -output_drc $::out/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
     }
 }
 
+# A start cell that a repair moved in spite of its hold (a register of the
+# pattern file once) goes back to its place first, and the new cells make
+# room around it.
 proc legalize_new {block held} {
+    global cells_before
     foreach inst $held {
+        lassign [dict get $cells_before [$inst getName]] master location orient
+        if {[$inst getLocation] ne $location} {
+            puts "eco: start cell [$inst getName] put back"
+            $inst setOrient $orient
+            $inst setLocation {*}$location
+        }
         if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
     }
+    # New cells keep two sites on each side, so that the new logic, which
+    # gathers around the frequency register, leaves the router its tracks.
+    set_placement_padding -global -left 2 -right 2
     detailed_placement
+    set_placement_padding -global -left 0 -right 0
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }
@@ -552,15 +598,17 @@ set rerouted [dict create]
 foreach name $touched { dict set rerouted $name 1 }
 
 # Routed nets read slower than the placement estimates of the first repair,
-# so each round repairs again on extracted parasitics and routes what changed,
-# and the last route is checked too.
-for {set round 1} {$round <= 4} {incr round} {
+# so each round repairs again on extracted parasitics and routes what changed.
+# The loop ends at a route that needs no repair: setup with 0.1 ns in hand,
+# hold and the limits.
+set rounds 5
+for {set round 1} {$round <= $rounds} {incr round} {
     extract_parasitics -for_timing
     report_clock_slack eco_route$round
     set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     puts [format "eco_route%d: hold %.3f ns, %d slew and capacitance misses" $round [sta::worst_slack -min] $limits]
     if {[sta::worst_slack -max] >= 0.1 && [sta::worst_slack -min] >= 0.0 && $limits == 0} break
-    if {$round == 4} break
+    if {$round == $rounds} break
     lassign [layout_state $block] round_cells round_nets
     global_route -start_incremental
     repair_new_logic $held eco_route${round}_repaired
@@ -596,13 +644,7 @@ foreach name [lsort [dict keys $cells_final]] {
 foreach name [lsort [dict keys $rerouted]] { puts $changes "rerouted $name" }
 close $changes
 
-set router_violations 0
-if {[file exists $out/eco_drc.rpt]} {
-    set channel [open $out/eco_drc.rpt]
-    set router_violations [regexp -all -line {^\s*violation type} [read $channel]]
-    close $channel
-}
-puts "eco: $router_violations router violations, [check_antennas] antenna violations"
+puts "eco: [router_violations] router violations, [check_antennas] antenna violations"
 
 # fill
 # The start layout's fill cells go back first, then new ones fill the gaps.

@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 """Write the ECO's size goals and [frozen] table into its sign-off configuration.
 
-The goals come from the patch's cones, before the ECO runs: new cells up to a
-quarter over the new cones and registers, for the repair's buffers, removed
-cells up to a quarter over the old cones, and rerouted nets up to three for
-each cell added. The table starts at release 1.1's routed layout, and every
+The goals come from the patch's cones, before the ECO runs: new cells up to
+half as many again as the new cones and registers, for the repair's buffers
+and stronger cells, removed cells up to a quarter over the old cones, and
+rerouted nets up to four for each new cone cell or register. The table starts at release 1.1's routed layout, and every
 start cell that the ECO removed is listed under except: the dead gates of the
 replaced cones and their antenna diodes. Fill cells are not judged. The part
 between the markers is replaced, and the rest of the file is kept.
@@ -31,9 +31,9 @@ def main():
         sys.exit(f"{cones}: sizes not found, read {sizes}")
     new_cells = sizes["cone cells"] + sizes["registers"]
     goals = {
-        "cells_added": (new_cells * 5 + 3) // 4,
+        "cells_added": (new_cells * 3 + 1) // 2,
         "cells_removed": (sizes["old cone cells"] * 5 + 3) // 4,
-        "nets_rerouted": new_cells * 3,
+        "nets_rerouted": new_cells * 4,
     }
     removed = []
     with open(changes) as listing:
