@@ -21,6 +21,15 @@ change. The LEF and the three Liberty models are also committed under
 ``views/``, with the same first line as the built files, so that sign-off's
 ``rebuilt`` check can compare them.
 
+Release 1.2 is release 1.1's layout with a functional ECO of the register
+file, the core status and the frame tracker (``doc/eco.rst``). Its pins,
+outline, macros, power grid and every cell of release 1.1 stay where they
+were, so its ports, budgets and floorplan are release 1.1's. ``make
+eco-views`` builds the same views from the ECO's database under
+``build/eco/flow``, and ``views/eco/`` holds its LEF and Liberty models. The
+chip takes release 1.2's views in place of release 1.1's. The figures on this
+page are release 1.1's, and release 1.2's are in the README's table.
+
 .. list-table::
    :header-rows: 1
 
