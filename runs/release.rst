@@ -1,6 +1,152 @@
 Release sign-off runs
 =====================
 
+Release 1.2 (run 25, whole sign-off of both layouts)
+----------------------------------------------------
+
+On commit 9d44e8a we cloned the repository into an empty folder beside the
+locked limits, linked ``build/`` to an empty folder under /var/cache and ran
+``make signoff SIGNOFF_FLAGS=--record``. It rebuilt release 1.1's block from
+the RTL to GDS and the hand-off views, with a DEF byte for byte that of
+release 1.1's build, and ran release 1.1's whole sign-off in the background.
+Meanwhile it applied the patch, synthesized the patched RTL, ran the ECO
+stage on release 1.1's database, giving a DEF byte for byte that of the
+same stage run in the working copy, built the ECO's GDS and views and ran
+the ECO configuration's whole sign-off. The project's checks of both
+layouts followed. It exited 0 after 102 minutes. Both runs wrote their
+rows of ``runs/signoff.csv``. The lock check ran in both, since the locked
+limits stood beside the clone.
+
+Release 1.1's sign-off (``build/signoff/cerise_sync``)::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  lock         3 of 3 items passed, 5 s
+    PASS  design       14 of 14 items passed, 6 s
+    PASS  size         2 of 2 items passed, 18 s
+    PASS  structure    7 of 7 items passed, 60 s
+    PASS  bench        17 of 17 items passed, 95 s
+    PASS  equiv        6 of 6 items passed, 187 s
+    PASS  grid         7 of 7 items passed, 296 s
+    PASS  antenna      1 of 1 items passed, 297 s
+    PASS  placement    4 of 4 items passed, 351 s
+    PASS  crossings    6 of 6 items passed, 372 s
+    PASS  macros       11 of 11 items passed, 392 s
+    PASS  coverage     3 of 3 items passed, 398 s
+    PASS  electrical   19 of 19 items passed, 462 s
+    PASS  parasitics   3 of 3 items passed, 464 s
+    PASS  slack        48 of 48 items passed, 477 s
+    PASS  corners      12 of 12 items passed, 484 s
+    PASS  exceptions   3 of 3 items passed, 1618 s
+    PASS  constrained  19 of 19 items passed, 1624 s
+    PASS  clocks       22 of 22 items passed, 1627 s
+    PASS  sdc          22 of 22 items passed, 1632 s
+    PASS  gatesim      24 of 24 items passed, 1824 s
+    PASS  power        5 of 5 items passed, 1851 s
+    PASS  mutants      2 of 2 items passed, 1886 s
+    PASS  ir           2 of 2 items passed, 2112 s
+    PASS  routing      6 of 6 items passed, 2329 s
+    PASS  rtl          7 of 7 items passed, 2667 s
+    PASS  lvs          11 of 11 items passed, 2981 s
+    PASS  drc          3 of 3 items passed, 4150 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: bench_switch_latency_cycles=3 bench_search_cycles_per_sample=19 bench_sample_drops=0 synth_cells=41405 die_area_um2=5.1944e+06 core_area_um2=4.8608e+06 cell_area_um2=6.648e+05 wire_length_um=2.6828e+06 power_mw=90.362 period_ns=13.021 setup_slack_ns=0.8303 hold_slack_ns=0.077354 timed_endpoints=57073 exceptions=16 excepted_endpoints=101 max_delays_ns=71.5
+    SIGNOFF PASS cerise_sync: 30 passed; not applicable: frozen, levels, faults, record
+
+The ECO's sign-off (``build/signoff/cerise_sync-eco``)::
+
+    PASS  rebuilt      4 of 4 items passed, 6 s
+    PASS  lock         2 of 2 items passed, 7 s
+    PASS  design       14 of 14 items passed, 10 s
+    PASS  size         2 of 2 items passed, 28 s
+    PASS  structure    7 of 7 items passed, 98 s
+    PASS  bench        17 of 17 items passed, 334 s
+    PASS  equiv        6 of 6 items passed, 674 s
+    PASS  coverage     3 of 3 items passed, 722 s
+    PASS  crossings    6 of 6 items passed, 864 s
+    PASS  grid         7 of 7 items passed, 879 s
+    PASS  antenna      1 of 1 items passed, 1063 s
+    PASS  placement    4 of 4 items passed, 1068 s
+    PASS  frozen       5 of 5 items passed, 1244 s
+    PASS  parasitics   3 of 3 items passed, 1470 s
+    PASS  electrical   19 of 19 items passed, 1472 s
+    PASS  slack        48 of 48 items passed, 1484 s
+    PASS  corners      12 of 12 items passed, 1487 s
+    PASS  macros       11 of 11 items passed, 1597 s
+    PASS  exceptions   3 of 3 items passed, 1956 s
+    PASS  constrained  19 of 19 items passed, 1958 s
+    PASS  clocks       22 of 22 items passed, 1958 s
+    PASS  sdc          22 of 22 items passed, 1961 s
+    PASS  gatesim      24 of 24 items passed, 2018 s
+    PASS  power        5 of 5 items passed, 2026 s
+    PASS  mutants      2 of 2 items passed, 2060 s
+    PASS  routing      6 of 6 items passed, 2141 s
+    PASS  ir           2 of 2 items passed, 2151 s
+    PASS  rtl          7 of 7 items passed, 2554 s
+    PASS  lvs          11 of 11 items passed, 2810 s
+    PASS  drc          3 of 3 items passed, 4142 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        9 of 9 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: bench_switch_latency_cycles=3 bench_search_cycles_per_sample=19 bench_sample_drops=0 synth_cells=40652 die_area_um2=5.1944e+06 core_area_um2=4.8608e+06 cell_area_um2=6.664e+05 wire_length_um=2.7294e+06 power_mw=90.381 period_ns=13.021 setup_slack_ns=0.21703 hold_slack_ns=0.078484 timed_endpoints=57095 exceptions=16 excepted_endpoints=105 max_delays_ns=71.5
+    SIGNOFF PASS cerise_sync-eco: 31 passed; not applicable: levels, faults, record
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: bench_switch_latency_cycles=3 bench_search_cycles_per_sample=19 bench_sample_drops=0 synth_cells=41405 die_area_um2=5.1944e+06 core_area_um2=4.8608e+06 cell_area_um2=6.648e+05 wire_length_um=2.6828e+06 power_mw=90.362 period_ns=13.021 setup_slack_ns=0.8303 hold_slack_ns=0.077354 timed_endpoints=57073 exceptions=16 excepted_endpoints=101 max_delays_ns=71.5
+    SIGNOFF PASS cerise_sync: 30 passed; not applicable: frozen, levels, faults, record
+
+The project's checks of both layouts, from the same run (release 1.1's
+first, then the ECO's; chains other than 11 and 14 and the read-back of the
+views, which passed 48 of 48 lines on each layout, are left out)::
+
+    scan: 16 chains, 12754 flops, longest 870
+    chain 11: length  870, measured  870, PASS
+    chain 14: length  479, measured  479, PASS
+    SCAN PASS
+    xcheck rtl: XCHECK PASS
+    xcheck netlist: XCHECK PASS
+    gate-xcheck rtl: gates watched: 55, expected 55, over 215 core cycles after reset, 0 unknown, 48 seen open, XCHECK PASS GATECHECK PASS exit 0
+    gate-xcheck build_flow_synth_cerise_sync: gates watched: 55, expected 55, over 215 core cycles after reset, 0 unknown, 48 seen open, XCHECK PASS GATECHECK PASS exit 0
+    gate-xcheck build_flow_final: gates watched: 642, expected 642, over 215 core cycles after reset, 0 unknown, 635 seen open, XCHECK PASS GATECHECK PASS exit 0
+    clock-check: hold_buffer_share          routed     ss         0.30%  limit < 8.0%           PASS  (331 cells named hold*, 1988 of 664803 um2)
+    clock-check: core_clk_insertion         routed     ss      3.350 ns  limit <= 3.5 ns        PASS  (11322 clock pins)
+    clock-check: unscheduled_skew           routed     ss      0.446 ns  limit <= 0.6 ns        PASS  (11300 flops)
+    clock-check: offset_sram                routed     ss     -0.009 ns  limit 0 +- 0.2 ns      PASS  (7 pins)
+    clock-check: offset_fe_out              routed     ss     -0.009 ns  limit 0 +- 0.2 ns      PASS  (8 pins)
+    clock-check: offset_cfg                 routed     ss      0.036 ns  limit 0 +- 0.2 ns      PASS  (958 pins)
+    clock-check: unscheduled_skew           routed     ff      0.171 ns  limit <= 0.6 ns        PASS  (11300 flops)
+    clock-check: offset_sram                routed     ff     -0.014 ns  limit 0 +- 0.2 ns      PASS  (7 pins)
+    clock-check: offset_fe_out              routed     ff      0.013 ns  limit 0 +- 0.2 ns      PASS  (8 pins)
+    clock-check: offset_cfg                 routed     ff     -0.035 ns  limit 0 +- 0.2 ns      PASS  (958 pins)
+    bench-crossing core_reset_pulse: pass, RUN core_reset_pulse: 78 checks, 0 failed, 29407 core cycles, exit 0
+    bench-crossing freq_strobes: pass, RUN freq_strobes: 61 checks, 0 failed, 223871 core cycles, exit 0
+    bench-crossing response_hold: pass, RUN response_hold: 49 checks, 0 failed, 27697 core cycles, exit 0
+    bench-crossing core_reset_pulse: pass, RUN core_reset_pulse: 78 checks, 0 failed, 29407 core cycles, exit 0
+    bench-crossing freq_strobes: pass, RUN freq_strobes: 61 checks, 0 failed, 223871 core cycles, exit 0
+    bench-crossing response_hold: pass, RUN response_hold: 49 checks, 0 failed, 27697 core cycles, exit 0
+    scan: 16 chains, 12759 flops, longest 871
+    chain 11: length  871, measured  871, PASS
+    chain 14: length  483, measured  483, PASS
+    SCAN PASS
+    xcheck rtl: XCHECK PASS
+    xcheck netlist: XCHECK PASS
+    gate-xcheck rtl: gates watched: 55, expected 55, over 215 core cycles after reset, 0 unknown, 48 seen open, XCHECK PASS GATECHECK PASS exit 0
+    gate-xcheck build_eco_flow_synth_cerise_sync: gates watched: 55, expected 55, over 215 core cycles after reset, 0 unknown, 48 seen open, XCHECK PASS GATECHECK PASS exit 0
+    gate-xcheck build_eco_flow_final: gates watched: 642, expected 642, over 215 core cycles after reset, 0 unknown, 635 seen open, XCHECK PASS GATECHECK PASS exit 0
+    clock-check: hold_buffer_share          routed     ss         0.29%  limit < 8.0%           PASS  (312 cells named hold*, 1911 of 666404 um2)
+    clock-check: core_clk_insertion         routed     ss      3.350 ns  limit <= 3.5 ns        PASS  (11323 clock pins)
+    clock-check: unscheduled_skew           routed     ss      0.445 ns  limit <= 0.6 ns        PASS  (11301 flops)
+    clock-check: offset_sram                routed     ss     -0.010 ns  limit 0 +- 0.2 ns      PASS  (7 pins)
+    clock-check: offset_fe_out              routed     ss      0.015 ns  limit 0 +- 0.2 ns      PASS  (8 pins)
+    clock-check: offset_cfg                 routed     ss      0.051 ns  limit 0 +- 0.2 ns      PASS  (962 pins)
+    clock-check: unscheduled_skew           routed     ff      0.171 ns  limit <= 0.6 ns        PASS  (11301 flops)
+    clock-check: offset_sram                routed     ff     -0.014 ns  limit 0 +- 0.2 ns      PASS  (7 pins)
+    clock-check: offset_fe_out              routed     ff      0.020 ns  limit 0 +- 0.2 ns      PASS  (8 pins)
+    clock-check: offset_cfg                 routed     ff     -0.034 ns  limit 0 +- 0.2 ns      PASS  (962 pins)
+
 Release 1.1 (run 24, whole sign-off)
 ------------------------------------
 

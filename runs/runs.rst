@@ -166,6 +166,14 @@ global routing.
      - none
      - 0
      - 2,426,880
+   * - 25, functional ECO of release 1.2, whole sign-off (:doc:`functional_eco`, :doc:`release`)
+     - release 1.1's layout with the ECO, every check, both modes
+     - +0.217 (all clocks)
+     - 0.0
+     - +0.078
+     - incremental routes only, within free tracks
+     - 0
+     - 2,428,482
 
 Area is that of all cells and macros at the last stage reached. The core is
 2,687.32 x 1,808.80 um (4.861 mm2) in runs 10 to 12 and 22 to 24 (up to 2,690.08 um wide in runs 13 to 21), with an aspect of 1.486.

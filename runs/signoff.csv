@@ -15,3 +15,19 @@ cerise_sync,setup_slack_ns,0.830298
 cerise_sync,synth_cells,41405
 cerise_sync,timed_endpoints,57073
 cerise_sync,wire_length_um,2.68283e+06
+cerise_sync-eco,bench_sample_drops,0
+cerise_sync-eco,bench_search_cycles_per_sample,19
+cerise_sync-eco,bench_switch_latency_cycles,3
+cerise_sync-eco,cell_area_um2,666404
+cerise_sync-eco,core_area_um2,4.86082e+06
+cerise_sync-eco,die_area_um2,5.19443e+06
+cerise_sync-eco,excepted_endpoints,105
+cerise_sync-eco,exceptions,16
+cerise_sync-eco,hold_slack_ns,0.078484
+cerise_sync-eco,max_delays_ns,71.5
+cerise_sync-eco,period_ns,13.0208
+cerise_sync-eco,power_mw,90.3814
+cerise_sync-eco,setup_slack_ns,0.217028
+cerise_sync-eco,synth_cells,40652
+cerise_sync-eco,timed_endpoints,57095
+cerise_sync-eco,wire_length_um,2.72944e+06
