@@ -98,6 +98,51 @@ The ECO's sign-off (``build/signoff/cerise_sync-eco``)::
     figures: bench_switch_latency_cycles=3 bench_search_cycles_per_sample=19 bench_sample_drops=0 synth_cells=41405 die_area_um2=5.1944e+06 core_area_um2=4.8608e+06 cell_area_um2=6.648e+05 wire_length_um=2.6828e+06 power_mw=90.362 period_ns=13.021 setup_slack_ns=0.8303 hold_slack_ns=0.077354 timed_endpoints=57073 exceptions=16 excepted_endpoints=101 max_delays_ns=71.5
     SIGNOFF PASS cerise_sync: 30 passed; not applicable: frozen, levels, faults, record
 
+``signoff run signoff/cerise_sync-eco.toml --release --out
+build/signoff/cerise_sync-eco-release`` ran on the same build. It was started
+once release 1.1's sign-off had ended, while the ECO's sign-off was in its
+last check, and it read the ECO's rows of ``runs/signoff.csv`` that the
+``--record`` run had written by then. It ended in ``SIGNOFF PASS`` after 61
+minutes, with the release bars and its ``record`` check passing 18 of 18
+items::
+
+    PASS  rebuilt      4 of 4 items passed, 4 s
+    PASS  lock         2 of 2 items passed, 5 s
+    PASS  design       14 of 14 items passed, 7 s
+    PASS  size         2 of 2 items passed, 21 s
+    PASS  structure    7 of 7 items passed, 68 s
+    PASS  bench        17 of 17 items passed, 94 s
+    PASS  antenna      1 of 1 items passed, 314 s
+    PASS  grid         7 of 7 items passed, 329 s
+    PASS  equiv        6 of 6 items passed, 430 s
+    PASS  crossings    6 of 6 items passed, 432 s
+    PASS  parasitics   3 of 3 items passed, 457 s
+    PASS  electrical   19 of 19 items passed, 458 s
+    PASS  slack        48 of 48 items passed, 484 s
+    PASS  macros       11 of 11 items passed, 490 s
+    PASS  corners      12 of 12 items passed, 490 s
+    PASS  placement    4 of 4 items passed, 544 s
+    PASS  mutants      2 of 2 items passed, 596 s
+    PASS  coverage     3 of 3 items passed, 597 s
+    PASS  frozen       5 of 5 items passed, 702 s
+    PASS  exceptions   3 of 3 items passed, 765 s
+    PASS  constrained  19 of 19 items passed, 768 s
+    PASS  clocks       22 of 22 items passed, 774 s
+    PASS  sdc          22 of 22 items passed, 776 s
+    PASS  gatesim      24 of 24 items passed, 985 s
+    PASS  power        5 of 5 items passed, 996 s
+    PASS  ir           2 of 2 items passed, 1226 s
+    PASS  routing      6 of 6 items passed, 1378 s
+    PASS  rtl          7 of 7 items passed, 1929 s
+    PASS  lvs          11 of 11 items passed, 2277 s
+    PASS  drc          3 of 3 items passed, 3622 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        9 of 9 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    figures: bench_switch_latency_cycles=3 bench_search_cycles_per_sample=19 bench_sample_drops=0 synth_cells=40652 die_area_um2=5.1944e+06 core_area_um2=4.8608e+06 cell_area_um2=6.664e+05 wire_length_um=2.7294e+06 power_mw=90.381 period_ns=13.021 setup_slack_ns=0.21703 hold_slack_ns=0.078484 timed_endpoints=57095 exceptions=16 excepted_endpoints=105 max_delays_ns=71.5
+    SIGNOFF PASS cerise_sync-eco: 32 passed; not applicable: levels, faults
+
 The project's checks of both layouts, from the same run (release 1.1's
 first, then the ECO's; chains other than 11 and 14 and the read-back of the
 views, which passed 48 of 48 lines on each layout, are left out)::
