@@ -83,6 +83,7 @@ module axi_regs (
     output reg  [4:0]   ki_shift,
     output reg  [3:0]   miss_limit,
     output reg  [31:0]  freq_wdata,
+    output reg  [3:0]   freq_strobe,
     output reg  [7:0]   safe_state,
     output reg  [95:0]  leads,
     output reg  [31:0]  truth,
@@ -164,7 +165,6 @@ module axi_regs (
     wire [31:0] strobe_mask = {{8{s_axi_wstrb[3]}}, {8{s_axi_wstrb[2]}}, {8{s_axi_wstrb[1]}}, {8{s_axi_wstrb[0]}}};
     wire [31:0] written = s_axi_wdata & strobe_mask;
     wire [31:0] kept = ~strobe_mask;
-    wire [31:0] freq_merged = (nco_freq & kept) | written;
 
     wire ctrl_write = write_accept & (write_word == ADDR_CTRL);
     wire lock_bit = ctrl_write & s_axi_wstrb[1] & s_axi_wdata[8];
@@ -291,6 +291,7 @@ module axi_regs (
             ki_shift <= 5'd10;
             miss_limit <= 4'd4;
             freq_wdata <= 32'd0;
+            freq_strobe <= 4'd0;
             safe_state <= 8'd0;
             leads <= 96'd0;
             truth <= 32'd0;
@@ -329,7 +330,10 @@ module axi_regs (
                     ki_shift <= (ki_shift & kept[12:8]) | written[12:8];
                     miss_limit <= (miss_limit & kept[27:24]) | written[27:24];
                 end
-                ADDR_NCO_FREQ: freq_wdata <= freq_merged;
+                ADDR_NCO_FREQ: begin
+                    freq_wdata <= s_axi_wdata;
+                    freq_strobe <= s_axi_wstrb;
+                end
                 ADDR_SAFE_STATE: safe_state <= (safe_state & kept[7:0]) | written[7:0];
                 ADDR_TRUTH: truth <= (truth & kept) | written;
                 ADDR_ENGINE_CFG: begin

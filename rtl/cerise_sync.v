@@ -94,6 +94,7 @@ module cerise_sync #(
     wire [4:0]   ki_shift;
     wire [3:0]   miss_limit;
     wire [31:0]  freq_wdata;
+    wire [3:0]   freq_strobe;
     wire [7:0]   safe_state;
     wire [95:0]  leads;
     wire [31:0]  truth;
@@ -182,7 +183,6 @@ module cerise_sync #(
         .clk                 (core_clk),
         .rst                 (core_rst),
         .scan_en             (scan_en),
-        .search_en           (search_en),
         .srch_valid          (srch_valid),
         .srch_data           (srch_data),
         .locked              (locked),
@@ -445,6 +445,7 @@ module cerise_sync #(
         .unlock_cmd      (unlock_cmd),
         .freq_wr         (freq_wr),
         .freq_wdata      (freq_wdata),
+        .freq_strobe     (freq_strobe),
         .frame_offset    (frame_offset),
         .expected_pos    (expected_pos),
         .lock_nid2       (lock_nid2),
@@ -618,6 +619,7 @@ module cerise_sync #(
         .ki_shift          (ki_shift),
         .miss_limit        (miss_limit),
         .freq_wdata        (freq_wdata),
+        .freq_strobe       (freq_strobe),
         .safe_state        (safe_state),
         .leads             (leads),
         .truth             (truth),

@@ -52,8 +52,13 @@ module core_status #(
 );
 
     // Domain reset level seen by the cfg side
+    // The level is held for two core cycles, like the events, so that a
+    // one-cycle core reset still reaches a cfg edge.
+    reg reset_tail;
+
     always @(posedge clk) begin
-        core_in_reset <= rst;
+        reset_tail <= rst;
+        core_in_reset <= rst | reset_tail;
     end
 
     // Events toward the interrupt status

@@ -11,7 +11,6 @@ module corr_array #(
     input  wire         clk,
     input  wire         rst,
     input  wire         scan_en,
-    input  wire         search_en,
     input  wire         srch_valid,
     input  wire [15:0]  srch_data,
 

@@ -17,6 +17,7 @@ module frame_tracker (
     input  wire        unlock_cmd,
     input  wire        freq_wr,
     input  wire [31:0] freq_wdata,
+    input  wire [3:0]  freq_strobe,
 
     // configuration
     input  wire [19:0] frame_offset,
@@ -267,6 +268,10 @@ module frame_tracker (
     wire freq_under = (freq_diff[32:31] == 2'b10);
     wire [31:0] freq_steered = freq_over ? 32'h7FFFFFFF : (freq_under ? 32'h80000000 : freq_diff[31:0]);
 
+    // Firmware's bytes over the word as it stands in the cycle the write acts
+    wire [31:0] freq_mask = {{8{freq_strobe[3]}}, {8{freq_strobe[2]}}, {8{freq_strobe[1]}}, {8{freq_strobe[0]}}};
+    wire [31:0] freq_written = (freq & ~freq_mask) | (freq_wdata & freq_mask);
+
     // Loop state
     always @(posedge clk) begin
         if (rst) begin
@@ -286,7 +291,7 @@ module frame_tracker (
                 end
             end
             if (freq_wr) begin
-                freq <= freq_wdata;
+                freq <= freq_written;
             end else if (loop_update) begin
                 freq <= freq_steered;
             end
