@@ -14,3 +14,6 @@ lockstep_lint = $(SIM_TOOL) sim --lint-only --build-threads $(LOCKSTEP_SIM_THREA
 run_lockstep_sim = $(SIM_TOOL) sim --threads $(LOCKSTEP_SIM_THREADS) --build-threads $(LOCKSTEP_SIM_THREADS) --seed 1 \
 	-nospecify -DFUNCTIONAL -DUNIT_DELAY= --timescale $(LOCKSTEP_TIMESCALE) --top $(1) $(addprefix -I ,$(3)) \
 	-v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v $(2) $(4) > $(5) 2>&1
+
+# the simulator's error lines in a log: $(call lockstep_errors,LOG)
+lockstep_errors = grep -h "^ERROR: " $(1)
