@@ -27,9 +27,23 @@ LOCKSTEP_CURRENT_FILES = $(patsubst rtl/%,$(LOCKSTEP_CURRENT_RTL)/%,$(RTL))
 LOCKSTEP_FILES = $(SIM_MODELS) $(wildcard $(LOCKSTEP_OUT)/release/*.v) $(wildcard $(LOCKSTEP_OUT)/current/*.v) \
 	$(LOCKSTEP_SHIM) $(LOCKSTEP_BENCH)
 
+# Runs that differ from release 1.0 on purpose (design review, R6-6). The
+# held CORE_IN_RESET answers one more cfg cycle as in reset, so there a write
+# ends with SLVERR and a STATUS read shows CORE_IN_RESET, where release 1.0
+# gives OKAY and 0. An entry gives the run, its number of mismatches and the
+# only ones allowed, as output=value/value of release 1.0.
+LOCKSTEP_EXPECTED := reset_core:32:s_axi_bresp=2/0,s_axi_rdata=8/0 reset_phase:34:s_axi_bresp=2/0,s_axi_rdata=8/0
+
+# The shim prints the first 20 mismatches of a run. The count in the entry
+# stands for those it leaves out.
+LOCKSTEP_REPORTED := 20
+
 .PHONY: lockstep lockstep-fault
 
 # A run passes with BENCH PASS, LOCKSTEP PASS, no mismatch and a clean exit.
+# A run of LOCKSTEP_EXPECTED passes with BENCH PASS, exactly its mismatches,
+# each of an allowed kind and each kind seen, and an exit of 1 that the
+# shim's own errors explain, with no other error.
 lockstep:
 	@rm -rf $(LOCKSTEP_OUT) && mkdir -p $(LOCKSTEP_OUT)/release-source
 	@git show $(LOCKSTEP_BASE):design.json \
@@ -44,23 +58,43 @@ lockstep:
 		--lint '$(call lockstep_lint,$(TOP)_current)' $(LOCKSTEP_CURRENT_FILES)
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(LOCKSTEP_JOBS) $(LOCKSTEP_LOGS); \
-	status=0; passed=0; \
+	status=0; passed=0; differing=0; \
 	for test in $(LOCKSTEP_TESTS); do \
 		log=$(LOCKSTEP_OUT)/$$test.log; \
 		bench=$$(grep -h "^BENCH \(PASS\|FAIL\)" $$log); \
 		verdict=$$(grep -h "^LOCKSTEP \(PASS\|FAIL\)" $$log); \
 		counts=$$(sed -n 's/^LOCKSTEP \([0-9]* comparisons\) of [0-9]* outputs, \([0-9]* mismatches\).*/\1, \2/p' $$log); \
 		ending=$$(tail -n 1 $$log); \
-		if [ "$$bench" = "BENCH PASS" ] && [ "$$verdict" = "LOCKSTEP PASS" ] && ! grep -q "LOCKSTEP MISMATCH" $$log \
-			&& echo "$$ending" | grep -q "^exit 0 "; then \
-			passed=$$((passed + 1)); result=pass; \
+		expected=$$(printf '%s\n' $(LOCKSTEP_EXPECTED) | sed -n "s/^$$test://p"); \
+		result=FAIL; note=; \
+		if [ -z "$$expected" ]; then \
+			[ "$$bench" = "BENCH PASS" ] && [ "$$verdict" = "LOCKSTEP PASS" ] && ! grep -q "LOCKSTEP MISMATCH" $$log \
+				&& echo "$$ending" | grep -q "^exit 0 " && result=pass; \
 		else \
-			status=1; result=FAIL; \
+			want=$${expected%%:*}; allowed=$$(echo "$${expected#*:}" | tr ',' '\n'); \
+			found=$$(sed -n 's/^LOCKSTEP [0-9]* comparisons of [0-9]* outputs, \([0-9]*\) mismatches.*/\1/p' $$log); \
+			kinds=$$(sed -n 's/.*LOCKSTEP MISMATCH at .*: \([a-z_]*\) is \([^,]*\), release 1.0 gives \(.*\)$$/\1=\2\/\3/p' $$log); \
+			printed=$$(echo "$$kinds" | grep -c .); \
+			[ "$${found:-0}" -lt $(LOCKSTEP_REPORTED) ] && reported=$${found:-0} || reported=$(LOCKSTEP_REPORTED); \
+			[ "$$found" = "$$want" ] || note="$$note count"; \
+			[ "$$printed" -eq "$$reported" ] || note="$$note printed"; \
+			echo "$$kinds" | grep -vxF "$$allowed" | grep -q . && note="$$note unexpected"; \
+			for kind in $$allowed; do echo "$$kinds" | grep -qxF "$$kind" || note="$$note $$kind-missing"; done; \
+			$(call lockstep_errors,$$log) | grep -v "LOCKSTEP MISMATCH\|lockstep failed: " | grep -q . && note="$$note other-error"; \
+			[ "$$bench" = "BENCH PASS" ] || note="$$note bench"; \
+			[ "$$verdict" = "LOCKSTEP FAIL" ] || note="$$note verdict"; \
+			echo "$$ending" | grep -q "^exit 1 after [0-9.]* s$$" || note="$$note exit"; \
+			if [ -z "$$note" ]; then \
+				result="pass with its expected differences ($$(echo $$allowed))"; differing=$$((differing + 1)); \
+			else \
+				note=" (not as expected:$$note; expected $$want mismatches, only $$(echo $$allowed))"; \
+			fi; \
 		fi; \
-		echo "lockstep $$test: $$result, $${bench:-no bench verdict}, $${verdict:-no lockstep verdict}, $${counts:-no count}, $$ending"; \
+		[ "$$result" = FAIL ] && status=1 || passed=$$((passed + 1)); \
+		echo "lockstep $$test: $$result, $${bench:-no bench verdict}, $${verdict:-no lockstep verdict}, $${counts:-no count}, $$ending$$note"; \
 		grep -m 1 -o "LOCKSTEP MISMATCH.*" $$log; \
 	done; \
-	echo "lockstep: $$passed of $(words $(LOCKSTEP_TESTS)) runs passed against $(LOCKSTEP_BASE) in $$(($$(date +%s) - start)) s"; \
+	echo "lockstep: $$passed of $(words $(LOCKSTEP_TESTS)) runs passed against $(LOCKSTEP_BASE), $$differing with their expected differences, in $$(($$(date +%s) - start)) s"; \
 	exit $$status
 
 # The exit status and the wall time go on the log's last line, so that a
@@ -89,10 +123,10 @@ lockstep-fault:
 		grep -q "^LOCKSTEP \(PASS\|FAIL\)" $(LOCKSTEP_FAULT_OUT)/runs/$$test.log || \
 			{ echo "lockstep-fault: $$test did not reach its verdict"; status=1; }; \
 	done; \
-	caught=$$(grep -l "LOCKSTEP MISMATCH" $(LOCKSTEP_FAULT_OUT)/runs/*.log | wc -l); \
-	[ $$caught -gt 0 ] || { echo "lockstep-fault: no run showed a mismatch"; status=1; }; \
+	caught=$$(grep -c "^lockstep [a-z_0-9]*: FAIL, .* [1-9][0-9]* mismatches" $(LOCKSTEP_FAULT_OUT)/summary.txt); \
+	[ $$caught -gt 0 ] || { echo "lockstep-fault: no run failed on a mismatch"; status=1; }; \
 	if [ $$status -eq 0 ]; then \
-		echo "lockstep-fault: the planted fault showed as a mismatch in $$caught of $(words $(LOCKSTEP_TESTS)) runs"; \
+		echo "lockstep-fault: the planted fault failed $$caught of $(words $(LOCKSTEP_TESTS)) runs on a mismatch"; \
 	else \
 		tail -n 5 $(LOCKSTEP_FAULT_OUT)/summary.txt; \
 	fi; \
