@@ -6,9 +6,13 @@ CROSSING_RUNS := core_reset_pulse freq_strobes response_hold
 CROSSING_RTL ?= $(RTL)
 CROSSING_OUT ?= $(CROSSING)/bench
 
-# Release 1.1, whose RTL must fail the first two runs
-CROSSING_RELEASE ?= 19033b5
+# Release 1.1, whose RTL must fail the first two runs, is the present RTL
+# with the fix of release 1.2 taken out again. The copy differs from release
+# 1.1 (commit 19033b5) only in corr_array's unused search_en input, which is
+# gone from the module and its instance.
+CROSSING_FIX ?= eco/axi_core.patch
 CROSSING_RELEASE_OUT := $(CROSSING)/release
+CROSSING_RELEASE_RTL = $(RTL:%=$(CROSSING_RELEASE_OUT)/src/%)
 
 # Each run takes a few seconds. A simulator that stops making progress is
 # ended well after that and counts as a failure.
@@ -44,14 +48,13 @@ bench-crossing: $(CROSSING_RTL) $(CROSSING_BENCH)
 # freq_strobes on a partial write accepted at the update's edge, each with a
 # verdict of its own and not a crash or a time-out, after the calibration
 # checks of its run have passed. response_hold passes on it.
-bench-crossing-fails: $(CROSSING_BENCH)
-	@rm -rf $(CROSSING_RELEASE_OUT) && mkdir -p $(CROSSING_RELEASE_OUT)/rtl
-	@for file in $$(git show $(CROSSING_RELEASE):design.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))'); do \
-		git show $(CROSSING_RELEASE):$$file > $(CROSSING_RELEASE_OUT)/rtl/$$(basename $$file) || exit 1; \
-	done
+bench-crossing-fails: $(RTL) $(CROSSING_FIX) $(CROSSING_BENCH)
+	@rm -rf $(CROSSING_RELEASE_OUT) && mkdir -p $(CROSSING_RELEASE_OUT)/src
+	@cp --parents $(RTL) $(CROSSING_RELEASE_OUT)/src/
+	patch -R -p1 --fuzz=0 --no-backup-if-mismatch -d $(CROSSING_RELEASE_OUT)/src < $(CROSSING_FIX)
 	@status=0; \
 	for run in $(CROSSING_RUNS); do \
-		$(call crossing_run,$$(ls $(CROSSING_RELEASE_OUT)/rtl/*.v),$(CROSSING_RELEASE_OUT),$$run); \
+		$(call crossing_run,$(CROSSING_RELEASE_RTL),$(CROSSING_RELEASE_OUT),$$run); \
 	done; \
 	for run in $(CROSSING_RUNS); do \
 		log=$(CROSSING_RELEASE_OUT)/$$run.log; \
@@ -78,9 +81,9 @@ bench-crossing-fails: $(CROSSING_BENCH)
 			grep -qx "BENCH PASS" $$log && ! grep -q "^BENCH FAIL" $$log || missing="$$missing pass";; \
 		esac; \
 		if [ -n "$$missing" ]; then \
-			status=1; echo "bench-crossing-fails $$run: NOT as expected on release $(CROSSING_RELEASE), missing$$missing"; \
+			status=1; echo "bench-crossing-fails $$run: NOT as expected on release 1.1, missing$$missing"; \
 		else \
-			echo "bench-crossing-fails $$run: as expected on release $(CROSSING_RELEASE), $$(grep -h "^RUN .* checks" $$log)"; \
+			echo "bench-crossing-fails $$run: as expected on release 1.1, $$(grep -h "^RUN .* checks" $$log)"; \
 		fi; \
 	done; \
 	exit $$status
