@@ -23,6 +23,7 @@ include mk/xprop.mk
 include mk/registers.mk
 include mk/crossing.mk
 include mk/gatecheck.mk
+include mk/phase.mk
 include mk/eco.mk
 
 export TOP THREADS FLOW_HOME PDK_ROOT
