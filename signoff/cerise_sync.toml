@@ -32,6 +32,14 @@ files = ["tb/axi_lite_master.sv", "tests/benches/register_tb.sv"]
 timescale = "1ns/1fs"
 plusargs = ["+test=lead_clamp"]
 
+# Every rising edge of an SRAM macro clock on a rising edge of core_clk. An
+# inverted clock at an SRAM gate changes no port in zero-delay simulation.
+[[extra_bench]]
+top = "clock_phase_tb"
+files = ["tb/axi_lite_master.sv", "tb/sample_source.sv", "tests/xcheck/clock_phase_check.sv", "tests/benches/clock_phase_tb.sv"]
+timescale = "1ns/1fs"
+plusargs = ["+test=ssb"]
+
 # SRAMs by the run-time copies of their views
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
