@@ -5,9 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and who worked concrete cases through it. A second reading of the plan later
 added five cases (R2-1 to R2-5), and the changes the specification makes to
 the plan were reviewed once more (R3), as were the alternating lane mode for
-LANES of 21 to 41 (R4) and the clock-gating plan of release 1.1 before its
-RTL (R5), and the faults that release 1.2 mends with their fixes (R6). Each
-row gives the failing case, its
+LANES of 21 to 41 (R4), the clock-gating plan of release 1.1 before its
+RTL (R5), the faults that release 1.2 mends with their fixes (R6) and the
+spare cells of release 1.3 (R7). Each row gives the failing case, its
 severity, the fix, and the test or run that covers it. Bench runs are named by
 their ``+test`` plusarg.
 
@@ -572,3 +572,175 @@ edge.
      - low
      - Stated in the interface.
      - ``crossing_tb`` run ``response_hold``
+
+Release 1.3 spare cells (R7)
+----------------------------
+
+The plan for spare cells in :doc:`specification` (Floorplan, Spare cells) was
+reviewed against its layout stage and checks before release 1.3. Two layouts
+of the flow were measured from their DEF files. The first had 95 groups,
+sited as the plan states. The second had 99 groups, with sites kept clear of
+the macros and a stop on a group that legalization pulls apart. Distances
+run between cell centres. The chain-length step of the scan check was run on
+the second layout's routed netlist, and sign-off's ``structure`` and
+``constrained`` checks on the first layout's routed DEF. Both checks passed
+with the spare flops in. No ECO was tried, and ``equiv``, ``lvs``, ``drc``
+and ``antenna`` were not run on a layout with spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R7-1
+     - The routed netlist holds 198 spare ``sdfrtp_1`` flops that no chain
+       contains. On it, ``make scan-check`` stops before the shift, with
+       12,957 scan flops against 12,759 on the chains (12,949 on the first
+       layout). The Modes section still says that full scan puts the kit's
+       scan flops in 16 chains.
+     - high
+     - The chain-length step reads the spare list. It sets a listed spare
+       flop aside only while its SCE and CLK are on its group's tie net, and
+       still fails on any other flop outside the chains. The Modes section
+       says that spare flops stay off the chains until an ECO uses one, and
+       that the ECO's chain list then holds it.
+     - ``make scan-check`` on the routed netlist, and a copy in which one
+       spare flop has SCE on ``scan_en``
+   * - R7-2
+     - A site at the cell nearest a lattice point can lie where a group does
+       not fit. In the first layout ``spare_g088`` sat in the 20 um gap
+       between ring banks 2 and 3. The halos leave 10 um there, less than the
+       11.5 um of an ``sdfrtp_1``, and its flops were legalized 130 um away.
+       ``spare_g004`` sat on the read-capture strips of FFT buffer 1, the
+       global router's tightest spot (93%), and lost its multiplexer and
+       flops 230 um to the east. Eighteen cells that global placement had
+       placed, FFT capture and butterfly registers among them, ended 153 to
+       175 um from a complete group. The second layout keeps sites clear and
+       stops on a group wider than 30 um. Its groups still reach a median
+       of 11.5 um and at most 24 um from their middle, more than the 10 um
+       that the plan leaves between 140 and 150 um.
+     - high
+     - The plan states the site rules that the stage now uses (clear of
+       halos, gaps, channels and capture strips, in a bin with room) and the
+       span limit. Reach is measured on the legal places: a served cell
+       beyond the limit after legalization gets another group, and the
+       stage legalizes again, so no margin has to be guessed.
+     - the detailed-placement stage's span stop, and ``make spare-check``
+       on the DEF of the detailed and the routed layout
+   * - R7-3
+     - Reach is set at the detailed-placement stage, but the tree stage's
+       repair adds and moves cells later. In the second layout seven
+       buffers at the east edge (near x 2,700 um, y 265 um) lie 194 to
+       202 um from the nearest complete group. A repair buffer in the gap
+       between ring banks 2 and 3, where sites no longer go, lies 162 um
+       from one. ``make spare-check`` fails its reach on the routed DEF.
+       The plan serves every standard cell, while the stage and the check
+       now leave out tie cells and antenna diodes, of which some in the
+       macro gaps lie up to 493 um from a group.
+     - high
+     - The plan names the served cells (every standard cell but taps, fill,
+       tie cells and antenna diodes) and judges reach on the routed DEF.
+       Before fill, the finish stage adds a group beside each served cell
+       out of reach, legalized with every other cell held, and stops if
+       one does not fit.
+     - ``make spare-check`` on the routed DEF, which fails now at 202 um
+   * - R7-4
+     - The plan names release 1.2's fix as the case that needed new base
+       layers, but the groups near its registers could not hold it either.
+       That fix built 478 cells and 5 registers around ``freq_wdata``,
+       ``freq_strobe``, ``freq`` and the core-status reset tail. In the
+       second layout 13 complete groups (117 gates, 13 ``mux2_1``, 26 flops)
+       lie within 150 um of those 70 registers, and 19 groups (171 gates)
+       within 200 um. Mapped by hand, the byte merge alone needs 32
+       multiplexers.
+     - medium
+     - Besides reach, the units' density is set by a stated reference fix,
+       such as release 1.2's byte merge mapped by hand (32 multiplexers and
+       5 registers), within 105 um of the unit. The plan says that a larger
+       fix needs base layers.
+     - a line for each unit in ``make spare-check`` with the gates,
+       multiplexers and flops of the groups in reach
+   * - R7-5
+     - The plan moves RESET_B to the group's HI output and builds the reset
+       into D because the block resets synchronously. The rx domain resets
+       asynchronously, so an rx register built this way gets a reset that
+       the RTL does not have, which ``equiv`` compares, and it does not
+       clear while rx_clk is stopped.
+     - medium
+     - An rx register takes RESET_B from the rx reset synchronizer's output.
+       The HI output serves only core and cfg registers.
+     - ``equiv`` and ``make xcheck`` on a trial ECO that uses a spare flop
+       in each domain
+   * - R7-6
+     - Nothing checks that an ECO keeps the base layers and the power grid.
+       The router of an ECO round also moves untouched nets and the clock
+       trunks, whatever their wire type, as the sign-off notes say. If
+       ``[frozen]`` keeps the clock tree, a spare flop that joins a leaf is
+       an added sink and fails it.
+     - medium
+     - The ECO's sign-off configuration freezes ``base_layers``,
+       ``placement``, ``pins``, ``pin_order`` and ``outline`` against
+       release 1.3's routed DEF, holds via4 and met5 under ``layers`` and
+       lists the spare flops it uses under ``except``. The ECO routes its
+       nets with every other net held as a special net, as the sign-off
+       notes describe.
+     - a trial metal-only ECO on the 1.3 layout that passes this
+       configuration, and a copy with one cell resized that fails
+       ``base_layers``
+   * - R7-7
+     - A metal-only ECO cannot add an antenna diode, and no group holds one.
+       The second layout needed 72 ``diode_2`` cells after routing, and an
+       ECO's new nets are long. A spare flop's clock wire runs up to 129 um
+       to a sink of the wanted clock.
+     - medium
+     - Each group gets one ``diode_2`` (2.5 um2), tied like the rest.
+       Otherwise the ECO's router must rise to met4 next to each new gate
+       input, and the plan says so.
+     - sign-off's ``antenna`` on the trial ECO
+   * - R7-8
+     - A group holds two flops but gates for about one register. With
+       RESET_B on HI, a register with an enable and a synchronous reset
+       takes the ``mux2_1``, an inverter and a ``nor2_2``. A second such
+       register needs the ``a21o_1``, a ``nor2_2`` and an inverter for its
+       hold and another inverter for its reset, one inverter more than the
+       group has, before any gate of the fix itself.
+     - low
+     - A second ``mux2_1`` goes into the mix (11.3 um2 a group, 0.02% of
+       the core for 99 groups), or the plan counts one register a group.
+     - the line for each unit of R7-4
+   * - R7-9
+     - The plan puts one more clock pin on a leaf at a few femtofarads. The
+       wire is the load. In the second layout the spare flop nearest a
+       register lies up to 129 um from the nearest sink of that register's
+       own clock (121 registers over 100 um, most on lane accumulator and
+       FFT gates). That is about 28 fF on met3, a third of a 20-sink leaf's
+       load, and it delays the leaf's other sinks too.
+     - low
+     - The plan bounds the clock wire (60 um, say), and beyond it the ECO
+       takes another group's flop. The ECO's sign-off checks the leaf's
+       clock pin slew and skew.
+     - sign-off's ``clocks`` and ``slack`` on the trial ECO
+   * - R7-10
+     - ``make spare-check`` holds the five units to 100 um where the plan
+       says 105 um, and measures between lower-left corners, while the
+       stage measures between centres. The two layouts measure 100.3 and
+       101.0 um, so the check fails units that meet the plan.
+     - low
+     - The check and the stage take the limits (150 and 105 um) from the
+       layout settings and measure between cell centres.
+     - ``make spare-check`` and ``make spare-check-fault``
+   * - R7-11
+     - The plan's pattern ``spare_g<NNN>_<cell><k>`` and its example
+       ``spare_g007_nand2_1`` differ, and the layout follows the pattern:
+       ``spare_g007_nand21`` reads as a drive strength. Groups are numbered
+       by height alone, so ``spare_g000`` lies at the south-east corner
+       (x 2,710 um) and ``spare_g001`` west of it, where the plan counts
+       from the south-west.
+     - low
+     - Cells are named ``spare_g<NNN>_<cell>_<k>`` as in the example, and
+       the plan gives the numbering that the stage uses.
+     - the spare check's name rule, which accepts only that form
