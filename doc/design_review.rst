@@ -547,10 +547,15 @@ edge.
        (BRESP 2 and RDATA 8 where release 1.0 gives 0), because the held
        CORE_IN_RESET answers one more cfg cycle with SLVERR.
      - medium
-     - The lockstep stays a check of the frozen RTL against release 1.0. On
-       the patched RTL it is not run, and the difference is stated in
-       :doc:`verification`. The locked testbench passes on the patched RTL.
-     - the ECO sign-off's ``bench`` on the patched RTL
+     - Release 1.2 kept the lockstep on the RTL without the fix. Since the
+       fix went into ``rtl`` (commit ac38043), ``make lockstep`` runs on it
+       and accepts these two runs only with exactly their expected
+       differences: their counts of mismatches, each one BRESP 2 or RDATA 8
+       where release 1.0 gives 0, and nothing else. Every other run must
+       still match release 1.0 (:doc:`verification`, Lockstep against
+       release 1.0).
+     - ``make lockstep`` with its list of expected differences, and the
+       locked testbench on the RTL
    * - R6-7
      - A LOCK or NCO_FREQ write accepted one core cycle before a core reset
        gets OKAY, and the reset clears what it did. Release 1.1 behaves the

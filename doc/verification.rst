@@ -359,7 +359,8 @@ bench-registers`` runs it in the simulator, where all 346 checks pass in
 ``tests/cases/lead_clamp_bit10.patch`` to a copy of the RTL and passes only
 if the run then fails on 3,072 at every register. It fails 24 checks there,
 three a register: 3,072, 0xFFFFFC00 (field 3,072) and the byte write of
-0x0C00. The sign-off's mutant check has not been run with the new testbench.
+0x0C00. In the mutant check of commit 2ef60d0 it caught the same compare,
+now at ``axi_regs.v:351``.
 
 Figures
 -------
@@ -400,6 +401,10 @@ Coverage
      - main and internal
      - 99.8% (1,720 of 1,724)
      - 99.0% (936 of 945)
+   * - ``build/v/signoff-func``, RTL with release 1.2's fix (commit 2ef60d0)
+     - main, internal, register and clock-phase
+     - 99.8% (1,733 of 1,737)
+     - 98.9% (938 of 948)
 
 The main testbench alone reaches 99.4% of lines and 98.2% of branches in
 ``signoff-tests-after3``, which is what binds at a release. The clamps, the
@@ -441,6 +446,10 @@ logic, and the bench must catch 26 and 14 of them.
    * - gated RTL with the register testbench, commit c4ff017
      - 29 of 30 (27 by the main testbench alone)
      - 20 of 20
+   * - RTL with release 1.2's fix and the clock-phase testbench, commit
+       2ef60d0 (``build/v/signoff-func``)
+     - 30 of 30 (27 by the main testbench alone)
+     - 20 of 20 (1 more proved equivalent)
 
 The last survivor, ``ring_ctrl.v:51`` (bit 23 of the read index stuck at 0
 where it is compared with the write index's upper bits minus one), is
@@ -453,13 +462,42 @@ The gated RTL drew a new set. Two survived the first run: bit 10 of the
 LEAD_i clamp's compare stuck at 0 (``axi_regs.v:347``), for which the
 register testbench was written and which it catches, and the clock inverted
 at the clock pin of the gate in front of FFT buffer 0 (``clock_gate.v:9``
-in ``u_fft.u_buf0``). The second still survives, and no testbench of zero
-delays can catch it. With the gate's clock inverted the macro samples its
+in ``u_fft.u_buf0``). With the gate's clock inverted the macro samples its
 command at the falling edge, half a cycle early, from the same registers,
 and its data leaves at the next rising edge, which the capture register
 takes one edge later exactly as before, so every value and cycle at the
-ports is unchanged. Only timing tells the two apart, and the sign-off's
-timing of the real netlist covers it.
+ports is unchanged. No testbench that judges the ports alone can catch it.
+The macro's clock edge does move, though, even without delays: it now comes
+in the time step of the falling edge of core_clk. The clock-phase testbench
+checks exactly that (`Clock phase of the SRAM macros`_), and it caught the
+mutant in the run of commit 2ef60d0, where it is the fourth testbench of the
+sign-off's mutant check. The sign-off's timing of the real netlist still
+judges the paths into the macros.
+
+That run (``--only lock,design,bench,mutants,coverage`` with four cores on a
+shared machine) passed all five checks, in 197 s for the bench, 194 s for
+coverage and 746 s for the mutants. The main testbench misses three
+mutants of this draw, and each is caught by a testbench of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - caught by
+   * - ``ring_ctrl.v:52``, bit 23 of the read index stuck at 0
+     - internal testbench, wrap
+   * - ``axi_regs.v:351``, bit 10 of the LEAD_i clamp's compare stuck at 0
+     - register testbench, lead_clamp
+   * - ``clock_gate.v:9``, clock inverted at the gate of ``u_fft.u_buf0``
+     - clock-phase testbench, ssb
+
+``sram_256x32.v:18`` (``u_fft.u_buf1.selected`` stuck at 1) was set aside
+by the sign-off's rule for idle RAM pins and redrawn, and
+``peak_tracker.v:180`` was proved equivalent. ``reset_sync.v:19`` (stage 1
+of the cfg reset synchronizer inverted) counted as hung in reset_cfg. In a
+first run on the same draw, whose checker differed only in the paths it
+prints, that mutant failed there instead, and every other verdict was the
+same.
 
 These survivors of ``signoff-mutE`` were caught before:
 
@@ -701,6 +739,103 @@ The check covers the quiet state after reset only, with no traffic and
 ``test_mode`` and ``scan_en`` low, so an enable that becomes unknown later
 or only in scan is not seen. Netlists run without delays. Neither target is
 part of CI or of the sign-off.
+
+Clock phase of the SRAM macros
+------------------------------
+
+Each SRAM wrapper (``sram_256x32`` and ``sram_512x32``) clocks its macro
+through a clock gate on its own ``clk``, which is core_clk in all seven.
+Every rising edge of the macro clock must therefore come at a rising edge of
+core_clk. A gate fed with the inverted clock, as in the mutant
+``clock_gate.v:9`` above, changes no value or cycle at the ports, but even
+in zero-delay simulation its macro clock rises in another time step, at the
+falling edge of core_clk.
+
+``clock_phase_check`` in ``tests/xcheck/clock_phase_check.sv`` is bound into
+both wrappers, where it compares ``macro_clk`` with the wrapper's ``clk``.
+The mutant check simulates a flattened netlist, which keeps the macros but
+not the wrappers, so a second copy is bound into the two macro models. It
+compares ``clk0`` with the block's ``core_clk``, which it finds upward by
+the top's module name (``cerise_sync.core_clk``). In the RTL both copies
+run, 14 in all, and in a flattened netlist the seven at the macros.
+
+A macro clock edge fails when core_clk is not 1 at it, or when no rising
+edge of core_clk falls in the same time step. The processes of the two
+clocks may run in either order within a time step, so an edge with core_clk
+at 1 waits for the next core_clk edge to be judged. Every failure is
+counted, and the first four of each clock are reported with ``$error``.
+
+``clock_phase_tb`` in ``tests/benches/clock_phase_tb.sv`` has a single run,
+``ssb``. One PSS in noise, the stream of the soft-bit fill in
+``crossing_tb``, takes the engine through the ring, both FFT buffers and the
+PBCH unit until SOFTBITS_HELD, and soft-bit word 0 is then read back. The
+run fails unless seven clocks were watched at the macros and seven or none
+in the wrappers, every watched clock rose at least once, and no edge was
+off. It takes 26,449 core cycles.
+
+``make clock-phase`` (``mk/phase.mk``) runs it in the four-state simulator
+on the RTL and passes with ``BENCH PASS`` and a clean exit. ``make
+clock-phase-fault`` applies ``tests/cases/clock_phase_fault.patch`` to a
+copy of the RTL. The patch gives ``sram_256x32`` a parameter that feeds its
+gate the inverted clock and sets it in ``u_fft.u_buf0`` alone, which does
+what the mutant does. The target passes only if the run then ends in
+``BENCH FAIL`` with exit status 1, not by a time-out, after the clocks were
+watched and the soft bits held, with failure messages for both checkers of
+FFT buffer 0 and for no other clock. Both targets passed on commit 2ef60d0,
+in about 10 s each with the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro clock
+     - rising edges, RTL
+     - off the core_clk edge, RTL
+     - off the core_clk edge, fault copy
+   * - ``u_fft.u_buf0``
+     - 11,739
+     - 0
+     - 11,738 of 11,738
+   * - ``u_fft.u_buf1``
+     - 6,160
+     - 0
+     - 0
+   * - ``u_pbch.u_softbits``
+     - 438
+     - 0
+     - 0
+   * - ``u_ring.u_bank0`` to ``u_bank3``
+     - 1,746, 1,760, 1,747 and 1,732
+     - 0
+     - 0
+
+The counts are the same at the wrapper and at the macro. The fault copy
+failed from the first macro clock edge, before the resets act::
+
+   clock-phase: clock_phase_tb.dut.u_fft.u_buf0 macro clock rose at 13.021 ns, off the rising edge of core_clk (core_clk 0, last rise at 6.510 ns)
+   CHECK clock_phase: FAIL, 23476 macro clock edges off the rising edge of core_clk
+   RUN ssb: 7 checks, 1 failed, 26449 core cycles
+   clock-phase-fault: caught, FFT buffer 0's macro clock rises off the rising edge of core_clk
+
+Everything else in that run, including the soft bits and the cycle count,
+was as on the RTL, as the mutant's survival in the port testbenches showed.
+
+The testbench is the fourth ``[[extra_bench]]`` of
+``signoff/cerise_sync.toml``, so it counts for coverage and mutants but is
+not run at a release. In the sign-off run of commit 2ef60d0 it passed in
+Verilator on the RTL, with all 14 checkers, and on the flattened netlist
+with no mutant, with the seven at the macros. It caught the mutant at the
+first edge of FFT buffer 0's macro clock, 13.021 ns into the run. CI runs
+``make clock-phase clock-phase-fault``.
+
+Not covered:
+
+- Delays. The check compares time steps of a zero-delay simulation, so the
+  insertion delay and skew of the gated clocks are left to the sign-off's
+  timing.
+- An edge that a gate drops or adds at a core_clk edge. That is a matter of
+  the enable, which the ports and ``make gate-xcheck`` judge.
+- ``scan_en`` high, and netlists other than the flattened one of the mutant
+  check. The upward name assumes that the top module is ``cerise_sync``.
 
 Lane testbench
 --------------
@@ -958,8 +1093,8 @@ build of each run.
 ``make lockstep-fault`` runs the same on a copy of the present RTL with
 ``tests/cases/lockstep_fault.patch`` applied, which inverts bit 0 of the
 N_ID2 that ``core_status`` captures for PEAK_POS. It passes only if the
-lockstep fails, at least one run shows a mismatch and every run reaches its
-verdict. It passed in 63 s, with mismatches in nine runs. The first was in
+lockstep fails, at least one run fails on a mismatch and every run reaches
+its verdict. It passed in 63 s, with mismatches in nine runs. The first was in
 workload::
 
    LOCKSTEP MISMATCH at 184556.819 ns: s_axi_rdata is 303223, release 1.0 gives 203223
@@ -986,13 +1121,72 @@ These are not compared:
 - LANES other than 42, the internal and lane testbenches, and gate-level
   runs.
 
-The lockstep stays a check of the RTL in ``rtl``, which release 1.2 does not
-change. The patched RTL of release 1.2 differs from release 1.0 on purpose:
-its CORE_IN_RESET is held one core cycle longer, so in the runs reset_core
-and reset_phase one more access ends with SLVERR (BRESP 2 and RDATA 8 where
-release 1.0 gives 0, review R6-6). The lockstep is therefore not run on the
-patched RTL. The locked testbench passes on it, in the ECO sign-off's
-``bench``.
+Expected differences
+~~~~~~~~~~~~~~~~~~~~
+
+The RTL in ``rtl`` holds the fix of release 1.2 from commit ac38043 on, so
+the lockstep now compares that fix with release 1.0. Its CORE_IN_RESET is
+held one core cycle longer (review R6-6). After each core reset, reset_core
+and reset_phase pair a CTRL write with a STATUS read until two pairs are
+answered normally. For the release on the odd core phase this now takes
+three pairs instead of two, and the extra pair is answered as during the
+reset. Its write ends with SLVERR and its STATUS read shows CORE_IN_RESET,
+where release 1.0 answers OKAY and 0. ``LOCKSTEP_EXPECTED`` in ``mk/lockstep.mk``
+lists each such run with its number of mismatches and the only mismatches
+allowed in it, as output, value and release 1.0's value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - mismatches
+     - allowed
+     - where they fall
+   * - reset_core
+     - 32
+     - ``s_axi_bresp`` 2 for 0, ``s_axi_rdata`` 8 for 0
+     - 16 compared edges from 1,313,668.512 to 1,313,740.126 ns, after the
+       release on the odd phase
+   * - reset_phase
+     - 34
+     - the same two
+     - 17 compared edges from 817,315.616 to 817,387.230 ns
+
+Such a run passes when the testbench ends in ``BENCH PASS``, the count is
+exactly the listed one, every printed mismatch is an allowed one, each
+allowed one shows, and the simulator ends within its time limit with exit
+status 1 and no error line but the shim's own. The shim prints only the
+first 20 mismatches of a run, so the count stands for the rest. To see them
+all we ran both runs once with a copy of the shim that prints every
+mismatch. Each of the 32 and 34 is one of the two allowed, and they come in
+pairs at the same edges, in one stretch of about 72 ns a run. Every other
+run must pass as before, with no mismatch.
+
+``make lockstep`` passed on the RTL of commit ac38043, with four runs side by
+side on a machine that a sign-off run shared::
+
+   lockstep reset_core: pass with its expected differences (s_axi_bresp=2/0 s_axi_rdata=8/0), BENCH PASS, LOCKSTEP FAIL, 346326 comparisons, 32 mismatches, exit 1 after 34.4 s
+   lockstep reset_phase: pass with its expected differences (s_axi_bresp=2/0 s_axi_rdata=8/0), BENCH PASS, LOCKSTEP FAIL, 243236 comparisons, 34 mismatches, exit 1 after 22.8 s
+   lockstep: 12 of 12 runs passed against 7258639, 2 with their expected differences, in 166 s
+
+The other ten runs had the comparison counts of the table above and no
+mismatch. The extra pair makes reset_core 10 core cycles longer than on
+release 1.1 (123,689 cycles and 346,326 comparisons).
+
+The expected differences were seen to fail both ways. On the copy of release
+1.1 that ``make bench-crossing-fails`` builds (`Release 1.1 rebuilt from the
+present RTL`_), both runs had no mismatch and failed on the count, the two
+missing kinds, the verdict and the exit. ``make lockstep-fault`` passed in
+139 s, with 9 of the 12 runs failed on a mismatch. reset_core was among them
+with 83 mismatches, BENCH FAIL and the testbench's own error, while
+reset_phase, where the planted bit never reaches a port, passed with its
+expected differences::
+
+   lockstep reset_core: FAIL, BENCH FAIL, LOCKSTEP FAIL, 346326 comparisons, 83 mismatches, exit 1 after 32.4 s (not as expected: count other-error bench; expected 32 mismatches, only s_axi_bresp=2/0 s_axi_rdata=8/0)
+   lockstep-fault: the planted fault failed 9 of 12 runs on a mismatch
+
+The first 20 mismatches of that reset_core run were all allowed ones, so
+only the count told the planted fault apart there.
 
 Crossing and reset tests
 ------------------------
@@ -1010,11 +1204,11 @@ from reset with the same phase between the clocks every time.
 ``make bench-crossing`` runs the three runs in the four-state simulator on
 ``CROSSING_RTL``, the RTL of ``design.json`` unless given, with logs in
 ``build/crossing/bench``. It fails unless every run ends in ``BENCH PASS``
-with a clean exit. ``make bench-crossing-fails`` takes the RTL of release
-1.1 from git (commit 19033b5) and passes only if core_reset_pulse and
-freq_strobes end in ``BENCH FAIL`` on their own checks, after the checks
-that set up each run have passed, and response_hold passes. Both targets
-are in ``mk/crossing.mk``.
+with a clean exit. ``make bench-crossing-fails`` builds the RTL of release
+1.1 as a copy of ``rtl`` with ``eco/axi_core.patch`` reversed, and passes
+only if core_reset_pulse and freq_strobes end in ``BENCH FAIL`` on their
+own checks, after the checks that set up each run have passed, and
+response_hold passes. Both targets are in ``mk/crossing.mk``.
 
 .. list-table::
    :header-rows: 1
@@ -1250,11 +1444,11 @@ Not run or not covered:
   ``make eco-bench-crossing-netlist`` runs the three runs on the ECO's
   routed netlist with the kit's cell models, where they pass with the same
   check counts as on the RTL.
-- The sign-off of release 1.1. The testbench is an ``[[extra_bench]]`` of
-  the ECO's configuration only (``signoff/cerise_sync-eco.toml``), whose
-  design is the patched RTL, since two of its runs fail on the RTL in
-  ``rtl``, which stays release 1.1's. There it counts for coverage and
-  mutants. The sign-off's gate-level runs take the main testbench only.
+- The main sign-off configuration. The testbench is an ``[[extra_bench]]``
+  of the ECO's configuration only (``signoff/cerise_sync-eco.toml``), where
+  it counts for coverage and mutants, and not of
+  ``signoff/cerise_sync.toml``, although it now passes on the RTL in
+  ``rtl``. The sign-off's gate-level runs take the main testbench only.
 - In freq_strobes the expected word of each episode rests on the update's
   edge as FRAME_POS shows it, which assumes that the correction starts in
   the cycle after the update. The NCO_FREQ brackets agree with it within 6
@@ -1268,3 +1462,34 @@ Not run or not covered:
   SLVERR a few cycles too early passes. Only one core reset pulse width was
   tried.
 - Clocks are ideal and zero-delay, with cfg and core edges in one time step.
+
+Release 1.1 rebuilt from the present RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From commit ac38043 on the fix stands in ``rtl``, so ``make bench-crossing``
+runs on it without being told, and ``make bench-crossing-fails`` no longer
+reads release 1.1 from git. It copies the files of ``design.json`` and
+takes the fix out again with ``patch -R`` (``CROSSING_FIX``, by default
+``eco/axi_core.patch``). The copy differs from release 1.1 (commit 19033b5)
+only in the unused ``search_en`` input of ``corr_array``, which is gone from
+the module and from its instance in the top. A patch that no longer
+reverses without fuzz stops the target.
+
+Both targets passed on the RTL of commit ac38043, in 18 s and 26 s::
+
+   bench-crossing core_reset_pulse: pass, RUN core_reset_pulse: 78 checks, 0 failed, 29407 core cycles, exit 0
+   bench-crossing freq_strobes: pass, RUN freq_strobes: 61 checks, 0 failed, 223871 core cycles, exit 0
+   bench-crossing response_hold: pass, RUN response_hold: 49 checks, 0 failed, 27697 core cycles, exit 0
+   bench-crossing-fails core_reset_pulse: as expected on release 1.1, RUN core_reset_pulse: 78 checks, 6 failed, 29707 core cycles
+   bench-crossing-fails freq_strobes: as expected on release 1.1, RUN freq_strobes: 61 checks, 4 failed, 223871 core cycles
+   bench-crossing-fails response_hold: as expected on release 1.1, RUN response_hold: 49 checks, 0 failed, 27697 core cycles
+
+The rebuilt copy failed exactly the checks of `Results on release 1.1`_,
+with the same messages and core cycle counts. With
+``CROSSING_FIX=tests/cases/crossing_fix_kept.patch``, whose reversal changes
+a comment only and so leaves the fix in the copy, the target failed as it
+must::
+
+   bench-crossing-fails core_reset_pulse: NOT as expected on release 1.1, missing verdict pulse_read
+   bench-crossing-fails freq_strobes: NOT as expected on release 1.1, missing verdict partial_write freq_same_cycle_parities
+   bench-crossing-fails response_hold: as expected on release 1.1, RUN response_hold: 49 checks, 0 failed, 27697 core cycles
