@@ -149,6 +149,19 @@ over the new cones for the cells added and three nets for each new cell.
 The fifth version adds 614 cells, more than the first bound of 604, so the
 bounds were widened to a half over and four nets, as ``doc/eco.rst`` says.
 
+Which run each figure comes from. The checks in this paragraph were run
+on trial layouts of the stage, the third and the second version, and are
+kept as the record of those trials only. The README's figures for release
+1.2 all come from the fifth version, in the clean-checkout ``make signoff
+SIGNOFF_FLAGS=--record`` of 9d44e8a (``runs/release.rst``). That run's own
+project checks passed on the fifth version's layout: scan shift on all 16
+chains (chain 11 at 871 flops, chain 14 at 483), the four-state reset and
+clock-gate checks on the patched RTL, its synthesis and the ECO's routed
+netlist (642 gates watched), the clock targets (insertion 3.350 ns at ss,
+skew 0.445 ns at ss and 0.171 ns at ff, offsets within 0.051 ns), the
+views' read-back, and the crossing testbench on the patched RTL and the
+ECO's routed netlist.
+
 The project's checks were run on the third version's layout before its
 sign-off: scan
 shift passed on all 16 chains (chain 11 at 871 flops, chain 14 at 483), the
