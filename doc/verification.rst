@@ -737,8 +737,9 @@ of its first buffer, which the unknown reaches there.
 
 The check covers the quiet state after reset only, with no traffic and
 ``test_mode`` and ``scan_en`` low, so an enable that becomes unknown later
-or only in scan is not seen. Netlists run without delays. Neither target is
-part of CI or of the sign-off.
+or only in scan is not seen. Netlists run without delays. Both targets run
+in CI, and ``make signoff`` runs ``make gate-xcheck`` on the synthesized and
+the routed netlist; neither is part of the sign-off command's checks.
 
 Clock phase of the SRAM macros
 ------------------------------

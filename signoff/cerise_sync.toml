@@ -40,6 +40,14 @@ files = ["tb/axi_lite_master.sv", "tb/sample_source.sv", "tests/xcheck/clock_pha
 timescale = "1ns/1fs"
 plusargs = ["+test=ssb"]
 
+# A core reset of one cfg cycle mid-read, NCO_FREQ writes by byte strobe and
+# held responses, each failing on release 1.1's RTL
+[[extra_bench]]
+top = "crossing_tb"
+files = ["tb/sample_source.sv", "tests/benches/crossing_tb.sv"]
+timescale = "1ns/1fs"
+plusargs = ["+test=core_reset_pulse", "+test=freq_strobes", "+test=response_hold"]
+
 # SRAMs by the run-time copies of their views
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
