@@ -608,13 +608,14 @@ and ``antenna`` were not run on a layout with spares.
        layout). The Modes section still says that full scan puts the kit's
        scan flops in 16 chains.
      - high
-     - The chain-length step reads the spare list. It sets a listed spare
-       flop aside only while its SCE and CLK are on its group's tie net, and
-       still fails on any other flop outside the chains. The Modes section
-       says that spare flops stay off the chains until an ECO uses one, and
-       that the ECO's chain list then holds it.
-     - ``make scan-check`` on the routed netlist, and a copy in which one
-       spare flop has SCE on ``scan_en``
+     - Done in part. The chain-length step reads the layout's spare list and
+       sets the listed spare flops aside by name; any other flop outside the
+       chains still fails it. That the set-aside flops are still tied is
+       judged by ``make spare-check``, not by the scan check. The Modes
+       section says that spare flops stay off the chains until an ECO uses
+       one.
+     - ``make scan-check`` on the routed netlist with the spare list, in
+       ``make signoff``; ``make spare-check`` and its untied-input fault
    * - R7-2
      - A site at the cell nearest a lattice point can lie where a group does
        not fit. In the first layout ``spare_g088`` sat in the 20 um gap
@@ -629,13 +630,13 @@ and ``antenna`` were not run on a layout with spares.
        of 11.5 um and at most 24 um from their middle, more than the 10 um
        that the plan leaves between 140 and 150 um.
      - high
-     - The plan states the site rules that the stage now uses (clear of
-       halos, gaps, channels and capture strips, in a bin with room) and the
-       span limit. Reach is measured on the legal places: a served cell
-       beyond the limit after legalization gets another group, and the
-       stage legalizes again, so no margin has to be guessed.
-     - the detailed-placement stage's span stop, and ``make spare-check``
-       on the DEF of the detailed and the routed layout
+     - Done. The plan states the site rules (10 um clear of halos and the
+       core's edge, in a bin with room, the region's group joined on a
+       placement region, rows of 24 um) and the span stop at 40 um. Reach is
+       measured again on the legal places, and a cell beyond 142 um (98 um
+       in the five units) gets another group, in up to three rounds.
+     - the stage's span stop and its reach rounds; ``make spare-check`` on
+       the routed DEF
    * - R7-3
      - Reach is set at the detailed-placement stage, but the tree stage's
        repair adds and moves cells later. In the second layout seven
@@ -647,12 +648,15 @@ and ``antenna`` were not run on a layout with spares.
        now leave out tie cells and antenna diodes, of which some in the
        macro gaps lie up to 493 um from a group.
      - high
-     - The plan names the served cells (every standard cell but taps, fill,
-       tie cells and antenna diodes) and judges reach on the routed DEF.
-       Before fill, the finish stage adds a group beside each served cell
-       out of reach, legalized with every other cell held, and stops if
-       one does not fit.
-     - ``make spare-check`` on the routed DEF, which fails now at 202 um
+     - Done in part. The plan names the served cells: every standard cell
+       but taps, fill, tie cells, antenna diodes and the cells in the 20 um
+       gaps between macros, where no group fits; the check reports those
+       apart. Every lattice point in the standard-cell area now gets a group
+       whether or not it owns cells at placement, for the cells that later
+       stages add there. No group is added after the detailed-placement
+       stage, so a cell that a later repair puts out of reach fails the
+       check.
+     - ``make spare-check`` on the routed DEF
    * - R7-4
      - The plan names release 1.2's fix as the case that needed new base
        layers, but the groups near its registers could not hold it either.
@@ -663,12 +667,11 @@ and ``antenna`` were not run on a layout with spares.
        within 200 um. Mapped by hand, the byte merge alone needs 32
        multiplexers.
      - medium
-     - Besides reach, the units' density is set by a stated reference fix,
-       such as release 1.2's byte merge mapped by hand (32 multiplexers and
-       5 registers), within 105 um of the unit. The plan says that a larger
-       fix needs base layers.
-     - a line for each unit in ``make spare-check`` with the gates,
-       multiplexers and flops of the groups in reach
+     - Done in part. The plan says what the spares serve (fixes of a few
+       gates and a register or two) and that a fix the size of release
+       1.2's needs base layers. The units' density stays set by reach; no
+       reference fix sizes it, and the check has no line of spares by unit.
+     - the plan's section; not covered by a check
    * - R7-5
      - The plan moves RESET_B to the group's HI output and builds the reset
        into D because the block resets synchronously. The rx domain resets
@@ -676,10 +679,9 @@ and ``antenna`` were not run on a layout with spares.
        the RTL does not have, which ``equiv`` compares, and it does not
        clear while rx_clk is stopped.
      - medium
-     - An rx register takes RESET_B from the rx reset synchronizer's output.
-       The HI output serves only core and cfg registers.
-     - ``equiv`` and ``make xcheck`` on a trial ECO that uses a spare flop
-       in each domain
+     - Done in the plan: an rx register takes RESET_B from the rx reset
+       synchronizer's output; the HI output serves core and cfg registers.
+     - a trial ECO, not run
    * - R7-6
      - Nothing checks that an ECO keeps the base layers and the power grid.
        The router of an ECO round also moves untouched nets and the clock
@@ -687,25 +689,19 @@ and ``antenna`` were not run on a layout with spares.
        ``[frozen]`` keeps the clock tree, a spare flop that joins a leaf is
        an added sink and fails it.
      - medium
-     - The ECO's sign-off configuration freezes ``base_layers``,
-       ``placement``, ``pins``, ``pin_order`` and ``outline`` against
-       release 1.3's routed DEF, holds via4 and met5 under ``layers`` and
-       lists the spare flops it uses under ``except``. The ECO routes its
-       nets with every other net held as a special net, as the sign-off
-       notes describe.
-     - a trial metal-only ECO on the 1.3 layout that passes this
-       configuration, and a copy with one cell resized that fails
-       ``base_layers``
+     - Not done in release 1.3. ``doc/eco.rst`` gives this as the method of
+       a metal-only ECO; no such configuration is in the tree.
+     - a trial metal-only ECO, not run
    * - R7-7
      - A metal-only ECO cannot add an antenna diode, and no group holds one.
        The second layout needed 72 ``diode_2`` cells after routing, and an
        ECO's new nets are long. A spare flop's clock wire runs up to 129 um
        to a sink of the wanted clock.
      - medium
-     - Each group gets one ``diode_2`` (2.5 um2), tied like the rest.
-       Otherwise the ECO's router must rise to met4 next to each new gate
-       input, and the plan says so.
-     - sign-off's ``antenna`` on the trial ECO
+     - The plan says that the ECO's router repairs an antenna by rising to
+       a higher layer next to the gate input, and that its sign-off reads
+       the antennas. No diode joins the groups.
+     - sign-off's ``antenna`` on a trial ECO, not run
    * - R7-8
      - A group holds two flops but gates for about one register. With
        RESET_B on HI, a register with an enable and a synchronous reset
@@ -714,9 +710,9 @@ and ``antenna`` were not run on a layout with spares.
        hold and another inverter for its reset, one inverter more than the
        group has, before any gate of the fix itself.
      - low
-     - A second ``mux2_1`` goes into the mix (11.3 um2 a group, 0.02% of
-       the core for 99 groups), or the plan counts one register a group.
-     - the line for each unit of R7-4
+     - Done the second way: a group now holds one flop, with its gates, and
+       the plan counts one register a group.
+     - the plan's mix
    * - R7-9
      - The plan puts one more clock pin on a leaf at a few femtofarads. The
        wire is the load. In the second layout the spare flop nearest a
@@ -725,18 +721,19 @@ and ``antenna`` were not run on a layout with spares.
        FFT gates). That is about 28 fF on met3, a third of a 20-sink leaf's
        load, and it delays the leaf's other sinks too.
      - low
-     - The plan bounds the clock wire (60 um, say), and beyond it the ECO
-       takes another group's flop. The ECO's sign-off checks the leaf's
-       clock pin slew and skew.
-     - sign-off's ``clocks`` and ``slack`` on the trial ECO
+     - Done in the plan: 60 um of clock wire at most, some 13 fF, or
+       another group's flop; the ECO's sign-off shows the leaf's slew and
+       skew.
+     - sign-off on a trial ECO, not run
    * - R7-10
      - ``make spare-check`` holds the five units to 100 um where the plan
        says 105 um, and measures between lower-left corners, while the
        stage measures between centres. The two layouts measure 100.3 and
        101.0 um, so the check fails units that meet the plan.
      - low
-     - The check and the stage take the limits (150 and 105 um) from the
-       layout settings and measure between cell centres.
+     - Done in part: ``make spare-check`` holds the units to 105 um. It still
+       measures between cell origins, and the stage between centres, with
+       8 and 7 um kept in hand at the stage (142 and 98 um).
      - ``make spare-check`` and ``make spare-check-fault``
    * - R7-11
      - The plan's pattern ``spare_g<NNN>_<cell><k>`` and its example
@@ -746,6 +743,7 @@ and ``antenna`` were not run on a layout with spares.
        (x 2,710 um) and ``spare_g001`` west of it, where the plan counts
        from the south-west.
      - low
-     - Cells are named ``spare_g<NNN>_<cell>_<k>`` as in the example, and
-       the plan gives the numbering that the stage uses.
-     - the spare check's name rule, which accepts only that form
+     - The plan's example now follows the pattern the layout uses
+       (``spare_g007_nand21``), and the plan says that groups are numbered
+       from south to north. The names keep their form.
+     - the spare check's name rule

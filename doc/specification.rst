@@ -489,6 +489,9 @@ Modes
 never cross a clock domain (13 on core_clk, 2 on cfg_clk, 1 on rx_clk), so no
 lockup latch is needed. Clock gates are ``sdlclkp`` cells with their test
 enable on ``scan_en``. No chain ends on a synchronizer's first stage.
+From release 1.3 the layout also holds spare scan flops (Spare cells, in
+the Floorplan section), which stay tied and off the chains until an ECO
+uses one; the ECO's chain list then holds it.
 
 Floorplan
 ---------
@@ -566,10 +569,161 @@ whole core, macros included. Via4 joins met5 to each macro's met4 supply
 rails, and a 5 um core ring on met5 carries the block's power pins on all
 four sides. Each SRAM counts 6 mW for the static drop.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the layout carries spare cells, so that a fault found
+after tape-out can be mended by a metal-only ECO, which keeps the base
+layers. Release 1.2's functional ECO, which had no spares to use, needed new
+base layers.
+
+Spares come in groups of a fixed mix, one tie cell to each group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - a group
+     - area (um2)
+     - for
+   * - ``nand2_2``
+     - 2
+     - 12.51
+     - any gate, with the inverters
+   * - ``nor2_2``
+     - 2
+     - 12.51
+     - any gate, with the inverters
+   * - ``inv_2``
+     - 2
+     - 7.51
+     - polarity, a short delay
+   * - ``mux2_1``
+     - 1
+     - 11.26
+     - a select or a register's hold
+   * - ``a21o_1``
+     - 1
+     - 7.51
+     - an enable merged into a register's input
+   * - ``buf_4``
+     - 1
+     - 7.51
+     - a long net or a hold fix
+   * - ``sdfrtp_1``
+     - 1
+     - 31.28
+     - a register, scan and reset pins included
+   * - ``conb_1`` (tie)
+     - 1
+     - 3.75
+     - the tie-offs
+   * - group
+     - 11
+     - 93.84
+     -
+
+Reach sets the count. Every standard cell is to have a complete group
+within 150 um, measured from the cell to the group's farthest member, and
+the cells of the register file and AXI slave (``u_regs``), the crossing of
+commands into the core (``u_commands``), the frame tracker (``u_tracker``),
+the TDD switch (``u_tdd``) and the core status (``u_status``), where an ECO
+is most likely, within 105 um. Tie cells and antenna diodes are left out of
+the reach, since they hold no function that an ECO could change, and so are
+the cells in the 20 um gaps between macros (the macros' port-1 ties and the
+odd buffer at a pin), since no group fits there; their distances are
+reported. A triangular lattice of covering radius r places
+one group per lattice cell of 2.6 r\ :sup:`2`; at r = 135 um and about
+3.1 mm2 of standard-cell area (band, east corners, channels and the macros'
+edges) that is some 65 groups. The lattice misses cells at the core's edges
+and in the channels, and the five units need a closer spacing, which adds
+some 20 groups, for about 90 in all. At 10 spare cells a group that is
+about 900 cells, 1.8% of the some 51,500 standard cells of a routed layout
+(taps and fill left out) or 2.2% of the 41,400 that synthesis gives, and
+about 8,500 um2, 0.17% of the core area. A group holds one flop, and the
+five units' denser groups give an ECO there several within reach.
+Utilization at the start of placement stays at 48.0%, since the spares come
+after global placement; with them it is 48.2%. The layout's count is in the
+README.
+
+Placement. The detailed-placement stage places the groups on the global
+placement, once the port, SRAM-input and repair buffers are in and before
+the first legalization. A site must lie 10 um clear of every macro's halo
+and of the core's edge, in a 20 um bin whose cells leave room for the group
+at 60% density. Sites go first near each lattice point that owns 20 cells
+or more or lies in the standard-cell area, where later stages may still add
+cells; then, for the farthest cell beyond 140 um, to the clear site within
+140 um of it that serves the most uncovered cells, until none is left; and
+then the same for the five units at 90 um. Reach is then measured on the
+legal places, exactly, and a served cell beyond 142 um (98 um in the five
+units) gets another group at the clear site that serves the most such
+cells, in up to three rounds of legalization. Each group is laid out in rows
+24 um wide, largest cells first, and legalized with the rest; a group on
+one of the placement regions joins the region's group, since the legalizer
+moves cells of no group out of a region. The margins
+against 150 and 105 um leave room for that. A group whose cells end up
+more than 40 um from its middle stops the flow.
+
+Names. A group is ``spare_g<NNN>``, numbered by site from south to north,
+then the groups added on the legal places in their order. Its cells
+are ``spare_g<NNN>_<cell><k>`` (``spare_g007_nand21``), its tie cell
+``spare_g<NNN>_tie`` and its tie net ``spare_g<NNN>_lo``.
+
+Tie-offs. The tie cell's LO output holds every input of its group low, the
+flop's D, SCD, SCE, CLK and RESET_B included, and its HI output stays open.
+Every output stays open. With RESET_B low a spare flop holds Q at 0, so no
+spare toggles and every four-state check sees a known value; with CLK tied,
+no spare flop is a clock sink.
+
+Holding them. The spare gates, the tie cells and the tie nets may not be
+touched by repair. The spare flops are left free, since the tree builder
+stops on a flop that may not be touched; unclocked and unread, they lie on no
+timed path, so no repair reaches them. After legalization every spare is
+fixed in place, so no later legalization moves one. Each stage from then
+on counts the spares by cell and stops on a missing, extra or resized one.
+
+What a metal-only ECO may change. The base layers (wells, diffusion, tap,
+poly, implants, licon1 and li1, where the cells' pins lie) stay. The ECO may
+change mcon, met1, via, met2, via2, met3, via3 and met4, and of those never
+the power grid's shapes (met1 followpins, met4 straps, the macros' rails).
+met5 and via4 carry power only and stay. Signals stay on met1 to met4.
+
+A spare flop in an ECO. Its inputs leave the tie net one at a time:
+
+- CLK joins the leaf net of the wanted clock nearest to it, the output of a
+  leaf buffer or of a clock-gate copy, on one of that leaf's own metal
+  segments. The wire is the load: 60 um of met3 adds some 13 fF, a sixth
+  of a 20-sink leaf's load. An ECO takes a spare flop within 60 um of a
+  segment of the wanted leaf, or another group's, and its sign-off shows
+  the leaf's clock pin slew and skew.
+- On core_clk and cfg_clk, whose registers reset synchronously, RESET_B
+  moves to the group's HI output and a reset is built into D with the
+  group's gates. On rx_clk, whose registers reset asynchronously, RESET_B
+  takes the output of the rx reset synchronizer in the sample FIFO, as the
+  other rx registers do.
+- For scan, the spare goes between two neighbouring flops of a chain on its
+  clock: it takes the first one's Q on SCD, and the second one's SCD moves
+  to the spare's Q. SCE joins the nearest segment of the scan enable's tree.
+  The chain list gains the flop, and the scan shift check runs on it.
+- D and the other inputs take the ECO's logic; the spare gates used for it
+  leave their tie net the same way.
+
+Spares that an ECO does not use stay tied.
+
+What the spares are for. A group holds one register with its enable and
+reset, or a few gates, so the spares serve fixes of that size: a wrong
+constant, a missing term in a decode, an inverted polarity, a register or
+two. A fix the size of release 1.2's (478 cells in its cones, 32
+multiplexers for the byte merge alone) needs new base layers. A metal-only
+ECO cannot add antenna diodes either; its router repairs an antenna by
+rising to a higher layer next to the gate input, and the ECO's sign-off
+reads the antennas.
+
 Clocking
 --------
 
-core_clk enters at the south edge east of the soft-bit buffer and feeds about
+core_clk enters at the south edge, in the 20 um gap between the FFT
+buffers, and feeds about
 11,300 registers and the seven macros' ``clk0`` pins. The trunk is built of
 clkbuf_16, and the leaves, about 20 registers each, of clkbuf_8. cfg_clk gets
 its own tree, balanced to the mean latency of core_clk's registers so that
