@@ -246,5 +246,7 @@ report_clock_slack cts
 report_worst_slack -min -digits 3
 report_design_area
 
+source flow/spares.tcl
+report_spares cts
 write_db $out/cts.odb
 write_def $out/cts.def

@@ -252,4 +252,6 @@ if {$rerouted > 0 || $antennas_before > 0} {
     puts "eco: nothing to repair, the routed layout is unchanged"
 }
 
+source flow/spares.tcl
+report_spares eco
 write_db $out/eco.odb

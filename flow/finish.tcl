@@ -19,6 +19,8 @@ foreach region [$block getRegions] {
 }
 check_placement
 
+source flow/spares.tcl
+report_spares finish
 write_db $out/final.odb
 write_def $out/final.def
 write_verilog $out/final.v

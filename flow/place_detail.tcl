@@ -60,12 +60,23 @@ foreach inst [$block getInsts] {
 puts "place_detail: $buffered SRAM inputs buffered"
 
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# spare cells, on the global placement with the port and repair buffers
+source flow/spares.tcl
+place_spares
 detailed_placement
+for {set round 1} {$round <= $spare_topup_rounds} {incr round} {
+    if {[spare_topup $round] == 0} break
+    detailed_placement
+}
+write_spares
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 detailed_placement
 keep_registers_in_regions
 check_placement
+fix_spares
+report_spares detailed
 
 estimate_parasitics -placement
 report_clock_slack detailed

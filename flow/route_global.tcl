@@ -32,5 +32,7 @@ report_clock_slack global_route
 report_worst_slack -min -digits 3
 report_design_area
 
+source flow/spares.tcl
+report_spares route_global
 write_db $out/route_global.odb
 write_guides $out/route_global.guide

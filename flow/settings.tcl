@@ -222,3 +222,34 @@ set antenna_margin 30
 
 # finish
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+
+# spare cells
+# A group's mix, as sky130_fd_sc_hd cell and count. A triangular lattice of
+# this covering radius (um) places the groups, and more are added until all
+# cells are within reach of a site. A group's cells spread about 10 um around
+# its site, which these reaches leave for against the plan's 150 and 105 um.
+set spare_mix {nand2_2:2 nor2_2:2 inv_2:2 mux2_1:1 a21o_1:1 buf_4:1 sdfrtp_1:1}
+set spare_tie sky130_fd_sc_hd__conb_1
+set spare_lattice_radius 135.0
+set spare_min_cells 20
+set spare_reach 140.0
+set spare_units {u_regs u_tracker u_tdd u_status u_commands}
+set spare_unit_reach 90.0
+# A site keeps this far from the macros' halos and the core's edge, in a bin
+# whose cells leave room for the group at this density, and a legal group
+# lies within the span of its middle.
+set spare_site_clearance 10.0
+set spare_bin 20.0
+set spare_site_density 0.6
+set spare_group_span 40.0
+# On the legal places, groups are added until every cell has a group's
+# farthest cell within these reaches, a few um inside the plan's, for as
+# many rounds; a new group counts by this radius until legalized.
+set spare_legal_reach 142.0
+set spare_legal_unit_reach 98.0
+set spare_group_radius 20.0
+set spare_topup_rounds 3
+# Facing macro edges closer than this make a gap that is not served.
+set spare_gap 30.0
+# A group is laid out in rows of this width (um) before legalization.
+set spare_group_width 24.0
