@@ -2,7 +2,7 @@
 
 SPARE_DEF ?= $(BUILD)/final.def
 SPARE_LIST ?= $(BUILD)/spares.txt
-SPARE_MIX ?= nand2_2:2 nor2_2:2 inv_2:2 mux2_1:1 a21o_1:1 buf_4:1 sdfrtp_1:2
+SPARE_MIX ?=
 SPARE_REACH ?= 150
 SPARE_UNIT_REACH ?= 100
 SPARES := $(CHECKS)/spares
@@ -14,11 +14,11 @@ SPARE_FAULT_LIST ?= tests/cases/spares_small.txt
 
 # $(call spare_check,DEF,LIST,LOG)
 spare_check = python3 scripts/spare_check.py $(1) $(2) --mix $(SPARE_MIX) \
-	--reach $(SPARE_REACH) --unit-reach $(SPARE_UNIT_REACH) > $(3)
+	--reach $(SPARE_REACH) --unit-reach $(SPARE_UNIT_REACH) --macro-lef $(SRAM_LEFS) > $(3)
 
 # The DEF and the list are read as they stand and never rebuilt here, so that
 # the check does not start the layout stages.
-spare-check: scripts/spare_check.py
+spare-check: scripts/spare_check.py $(SRAM_LEFS)
 	@mkdir -p $(SPARES)
 	@$(call spare_check,$(SPARE_DEF),$(SPARE_LIST),$(SPARES)/check.log); status=$$?; \
 		cat $(SPARES)/check.log; exit $$status

@@ -74,7 +74,49 @@ def category(master):
         return "tap"
     if cell.startswith(("fill", "decap")):
         return "fill"
+    # Tie cells and antenna diodes carry no function that an ECO could
+    # change; their distances are reported, not judged.
+    if cell.startswith(("conb", "diode")):
+        return "constant"
     return "cell"
+
+
+def read_macro_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if words[:1] == ["MACRO"] and len(words) > 1:
+                    macro = words[1]
+                elif words[:1] == ["SIZE"] and macro is not None:
+                    if len(words) < 4 or words[2] != "BY":
+                        raise Unreadable(f"{path}: unreadable SIZE line: {line.strip()}")
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    if not sizes:
+        raise Unreadable(f"no macro size in {' '.join(paths)}")
+    return sizes
+
+
+# Gaps narrower than the limit between facing macro edges, in DEF units.
+# Orientations of the kit's SRAMs keep width and height.
+def macro_gaps(design, sizes, limit):
+    scale = float(design.dbu)
+    boxes = []
+    for name, master, x, y in design.macros:
+        if master not in sizes:
+            raise Unreadable(f"no size for macro {master} ({name})")
+        width, height = sizes[master]
+        boxes.append((x, y, x + width * scale, y + height * scale))
+    gaps = []
+    for a in boxes:
+        for b in boxes:
+            if 0 <= b[0] - a[2] < limit * scale and min(a[3], b[3]) > max(a[1], b[1]):
+                gaps.append((a[2], max(a[1], b[1]), b[0], min(a[3], b[3])))
+            if 0 <= b[1] - a[3] < limit * scale and min(a[2], b[2]) > max(a[0], b[0]):
+                gaps.append((max(a[0], b[0]), a[3], min(a[2], b[2]), b[1]))
+    return gaps
 
 
 def read_mix(words):
@@ -194,6 +236,9 @@ class Design:
         self.divider = "/"
         self.masters = {}
         self.cells = []
+        self.constants = []
+        self.macros = []
+        self.gap_cells = []
         self.spare_places = {}
         self.unplaced = []
         self.counts = Counter()
@@ -273,12 +318,18 @@ def read_def(path):
                     if name.startswith("spare_g") and SPARE_NAME.match(name):
                         kind = "spare"
                     design.counts[kind] += 1
-                    if kind in ("cell", "spare") and place is None:
+                    if kind in ("cell", "spare", "constant") and place is None:
                         design.unplaced.append(name)
                     elif kind == "cell":
                         design.cells.append((name, place[0], place[1]))
+                    elif kind == "constant":
+                        design.constants.append((name, place[0], place[1]))
                     elif kind == "spare":
                         design.spare_places[name] = place
+                    elif kind == "macro":
+                        if place is None:
+                            raise Unreadable(f"macro {name} is not placed")
+                        design.macros.append((name, master, place[0], place[1]))
                     continue
 
                 if section is not None:
@@ -389,6 +440,9 @@ def main():
     parser.add_argument("--reach", type=float, required=True, help="um, every standard cell")
     parser.add_argument("--unit-reach", type=float, required=True, help="um, cells of --units")
     parser.add_argument("--units", nargs="+", default=UNITS)
+    parser.add_argument("--macro-lef", nargs="+", required=True, help="LEF files that give the macros' sizes")
+    parser.add_argument("--gap", type=float, default=30.0,
+                        help="um: facing macro edges closer than this make a gap whose cells are reported, not judged")
     args = parser.parse_args()
 
     start = time.monotonic()
@@ -397,9 +451,18 @@ def main():
         mix = read_mix(args.mix)
         listed = read_list(args.spare_list, mix, faults)
         design = read_def(args.def_file)
+        sizes = read_macro_sizes(args.macro_lef)
+        gaps = macro_gaps(design, sizes, args.gap)
     except (Unreadable, OSError) as error:
         print(f"spare-check: FAIL unreadable input: {error}")
         return 1
+    kept = []
+    for cell in design.cells:
+        if any(x0 <= cell[1] <= x1 and y0 <= cell[2] <= y1 for x0, y0, x1, y1 in gaps):
+            design.gap_cells.append(cell)
+        else:
+            kept.append(cell)
+    design.cells = kept
     read_time = time.monotonic() - start
     scale = float(design.dbu)
 
@@ -409,7 +472,7 @@ def main():
           f"{read_time:.1f} s. SPECIALNETS and the routes are not read, and no LEF is read.")
     counts = design.counts
     print(f"components: standard cells {counts['cell']}, spare and tie cells {counts['spare']}, taps {counts['tap']}, "
-          f"fill and decap {counts['fill']}, macros {counts['macro']}")
+          f"fill and decap {counts['fill']}, macros {counts['macro']}, tie cells and diodes {counts['constant']}")
 
     # spares by cell
     spares = {name: design.masters[name] for name in design.masters if name.startswith("spare_g")
@@ -571,6 +634,17 @@ def main():
               f"Manhattan {steps:.1f} um at {step_cell} to {step_group}")
         if distance > limit:
             faults.add(label, f"{distance:.1f} um from {cell} to {group}, over {limit:g} um")
+
+    if groups and design.gap_cells:
+        distance, cell, group = reach(design.gap_cells, groups, euclidean, tile)
+        print(f"cells in the gaps between macros (not judged): {distance / scale:.1f} um over "
+              f"{len(design.gap_cells)} cells, at {cell} to {group}")
+    else:
+        print(f"cells in the gaps between macros (not judged): {len(design.gap_cells)}")
+    if groups and design.constants:
+        distance, cell, group = reach(design.constants, groups, euclidean, tile)
+        print(f"tie cells and diodes (not judged): {distance / scale:.1f} um over {len(design.constants)} cells, "
+              f"at {cell} to {group}")
 
     if faults.found:
         faults.report()

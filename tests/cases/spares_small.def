@@ -8,7 +8,7 @@ ROW ROW_1 unithd 0 2720 FS DO 1304 BY 1 STEP 460 0 ;
 ROW ROW_41 unithd 0 111520 FS DO 1304 BY 1 STEP 460 0 ;
 ROW ROW_81 unithd 0 220320 FS DO 1304 BY 1 STEP 460 0 ;
 ROW ROW_121 unithd 0 329120 FS DO 1304 BY 1 STEP 460 0 ;
-COMPONENTS 239 ;
+COMPONENTS 233 ;
     - u_regs.cfg_q\[0\]$_DFFE_PP_ sky130_fd_sc_hd__inv_1 + PLACED ( 306360 320960 ) N ;
     - u_tracker.count\[1\]$_DFF_P_ sky130_fd_sc_hd__inv_1 + PLACED ( 322920 301920 ) FS ;
     - u_tdd\.lead\[2\] sky130_fd_sc_hd__buf_2 + PLACED ( 264040 269280 ) FS ;
@@ -187,7 +187,6 @@ COMPONENTS 239 ;
     - spare_g000_a21o0 sky130_fd_sc_hd__a21o_1 + PLACED ( 89700 95200 ) FS ;
     - spare_g000_buf0 sky130_fd_sc_hd__buf_4 + PLACED ( 95220 95200 ) FS ;
     - spare_g000_sdfrtp0 sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 100740 95200 ) FS ;
-    - spare_g000_sdfrtp1 sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 106260 95200 ) FS ;
     - spare_g001_tie sky130_fd_sc_hd__conb_1 + PLACED ( 299920 78880 ) FS ;
     - spare_g001_nand20 sky130_fd_sc_hd__nand2_2 + PLACED ( 305440 78880 ) FS ;
     - spare_g001_nand21 sky130_fd_sc_hd__nand2_2 + PLACED ( 310960 78880 ) FS ;
@@ -199,7 +198,6 @@ COMPONENTS 239 ;
     - spare_g001_a21o0 sky130_fd_sc_hd__a21o_1 + PLACED ( 299920 84320 ) FS ;
     - spare_g001_buf0 sky130_fd_sc_hd__buf_4 + PLACED ( 305440 84320 ) FS ;
     - spare_g001_sdfrtp0 sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 310960 84320 ) FS ;
-    - spare_g001_sdfrtp1 sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 316480 84320 ) FS ;
     - spare_g002_tie sky130_fd_sc_hd__conb_1 + PLACED ( 509680 89760 ) FS ;
     - spare_g002_nand20 sky130_fd_sc_hd__nand2_2 + PLACED ( 515200 89760 ) FS ;
     - spare_g002_nand21 sky130_fd_sc_hd__nand2_2 + PLACED ( 520720 89760 ) FS ;
@@ -211,7 +209,6 @@ COMPONENTS 239 ;
     - spare_g002_a21o0 sky130_fd_sc_hd__a21o_1 + PLACED ( 509680 95200 ) FS ;
     - spare_g002_buf0 sky130_fd_sc_hd__buf_4 + PLACED ( 515200 95200 ) FS ;
     - spare_g002_sdfrtp0 sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 520720 95200 ) FS ;
-    - spare_g002_sdfrtp1 sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 526240 95200 ) FS ;
     - spare_g003_tie sky130_fd_sc_hd__conb_1 + PLACED ( 89700 299200 ) N ;
     - spare_g003_nand20 sky130_fd_sc_hd__nand2_2 + PLACED ( 95220 299200 ) N ;
     - spare_g003_nand21 sky130_fd_sc_hd__nand2_2 + PLACED ( 100740 299200 ) N ;
@@ -223,7 +220,6 @@ COMPONENTS 239 ;
     - spare_g003_a21o0 sky130_fd_sc_hd__a21o_1 + PLACED ( 89700 304640 ) N ;
     - spare_g003_buf0 sky130_fd_sc_hd__buf_4 + PLACED ( 95220 304640 ) N ;
     - spare_g003_sdfrtp0 sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 100740 304640 ) N ;
-    - spare_g003_sdfrtp1 sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 106260 304640 ) N ;
     - spare_g004_tie sky130_fd_sc_hd__conb_1 + PLACED ( 289800 288320 ) N ;
     - spare_g004_nand20 sky130_fd_sc_hd__nand2_2 + PLACED ( 295320 288320 ) N ;
     - spare_g004_nand21 sky130_fd_sc_hd__nand2_2 + PLACED ( 300840 288320 ) N ;
@@ -235,7 +231,6 @@ COMPONENTS 239 ;
     - spare_g004_a21o0 sky130_fd_sc_hd__a21o_1 + PLACED ( 289800 293760 ) N ;
     - spare_g004_buf0 sky130_fd_sc_hd__buf_4 + PLACED ( 295320 293760 ) N ;
     - spare_g004_sdfrtp0 sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 300840 293760 ) N ;
-    - spare_g004_sdfrtp1 sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 306360 293760 ) N ;
     - spare_g005_tie sky130_fd_sc_hd__conb_1 + PLACED ( 509680 198560 ) FS ;
     - spare_g005_nand20 sky130_fd_sc_hd__nand2_2 + PLACED ( 515200 198560 ) FS ;
     - spare_g005_nand21 sky130_fd_sc_hd__nand2_2 + PLACED ( 520720 198560 ) FS ;
@@ -247,7 +242,6 @@ COMPONENTS 239 ;
     - spare_g005_a21o0 sky130_fd_sc_hd__a21o_1 + PLACED ( 509680 204000 ) FS ;
     - spare_g005_buf0 sky130_fd_sc_hd__buf_4 + PLACED ( 515200 204000 ) FS ;
     - spare_g005_sdfrtp0 sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 520720 204000 ) FS ;
-    - spare_g005_sdfrtp1 sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 526240 204000 ) FS ;
 END COMPONENTS
 PINS 1 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
@@ -261,12 +255,11 @@ SPECIALNETS 2 ;
     - VPWR ( * VPWR ) + USE POWER
       + ROUTED met1 480 + SHAPE FOLLOWPIN ( 0 2720 ) ( 600000 * ) ;
 END SPECIALNETS
-NETS 160 ;
+NETS 157 ;
     - spare_g000_lo ( spare_g000_tie LO ) ( spare_g000_nand20 A ) ( spare_g000_nand20 B ) ( spare_g000_nand21 A ) ( spare_g000_nand21 B ) ( spare_g000_nor20 A )
       ( spare_g000_nor20 B ) ( spare_g000_nor21 A ) ( spare_g000_nor21 B ) ( spare_g000_inv0 A ) ( spare_g000_inv1 A ) ( spare_g000_mux20 A0 )
       ( spare_g000_mux20 A1 ) ( spare_g000_mux20 S ) ( spare_g000_a21o0 A1 ) ( spare_g000_a21o0 A2 ) ( spare_g000_a21o0 B1 ) ( spare_g000_buf0 A )
-      ( spare_g000_sdfrtp0 CLK ) ( spare_g000_sdfrtp0 D ) ( spare_g000_sdfrtp0 SCD ) ( spare_g000_sdfrtp0 SCE ) ( spare_g000_sdfrtp0 RESET_B ) ( spare_g000_sdfrtp1 CLK )
-      ( spare_g000_sdfrtp1 D ) ( spare_g000_sdfrtp1 SCD ) ( spare_g000_sdfrtp1 SCE ) ( spare_g000_sdfrtp1 RESET_B ) + USE SIGNAL
+      ( spare_g000_sdfrtp0 CLK ) ( spare_g000_sdfrtp0 D ) ( spare_g000_sdfrtp0 SCD ) ( spare_g000_sdfrtp0 SCE ) ( spare_g000_sdfrtp0 RESET_B ) + USE SIGNAL
       + ROUTED met1 ( 90000 90000 ) ( * 98160 ) ;
     - spare_g001_nand20_out ( spare_g001_nand20 Y ) + USE SIGNAL ;
     - spare_g001_nand21_out ( spare_g001_nand21 Y ) + USE SIGNAL ;
@@ -278,18 +271,15 @@ NETS 160 ;
     - spare_g001_a21o0_out ( spare_g001_a21o0 X ) + USE SIGNAL ;
     - spare_g001_buf0_out ( spare_g001_buf0 X ) + USE SIGNAL ;
     - spare_g001_sdfrtp0_out ( spare_g001_sdfrtp0 Q ) + USE SIGNAL ;
-    - spare_g001_sdfrtp1_out ( spare_g001_sdfrtp1 Q ) + USE SIGNAL ;
     - spare_g001_lo ( spare_g001_tie LO ) ( spare_g001_nand20 A ) ( spare_g001_nand20 B ) ( spare_g001_nand21 A ) ( spare_g001_nand21 B ) ( spare_g001_nor20 A )
       ( spare_g001_nor20 B ) ( spare_g001_nor21 A ) ( spare_g001_nor21 B ) ( spare_g001_inv0 A ) ( spare_g001_inv1 A ) ( spare_g001_mux20 A0 )
       ( spare_g001_mux20 A1 ) ( spare_g001_mux20 S ) ( spare_g001_a21o0 A1 ) ( spare_g001_a21o0 A2 ) ( spare_g001_a21o0 B1 ) ( spare_g001_buf0 A )
-      ( spare_g001_sdfrtp0 CLK ) ( spare_g001_sdfrtp0 D ) ( spare_g001_sdfrtp0 SCD ) ( spare_g001_sdfrtp0 SCE ) ( spare_g001_sdfrtp0 RESET_B ) ( spare_g001_sdfrtp1 CLK )
-      ( spare_g001_sdfrtp1 D ) ( spare_g001_sdfrtp1 SCD ) ( spare_g001_sdfrtp1 SCE ) ( spare_g001_sdfrtp1 RESET_B ) + USE SIGNAL
+      ( spare_g001_sdfrtp0 CLK ) ( spare_g001_sdfrtp0 D ) ( spare_g001_sdfrtp0 SCD ) ( spare_g001_sdfrtp0 SCE ) ( spare_g001_sdfrtp0 RESET_B ) + USE SIGNAL
       + ROUTED met1 ( 300000 80000 ) ( * 88160 ) ;
     - spare_g002_lo ( spare_g002_tie LO ) ( spare_g002_nand20 A ) ( spare_g002_nand20 B ) ( spare_g002_nand21 A ) ( spare_g002_nand21 B ) ( spare_g002_nor20 A )
       ( spare_g002_nor20 B ) ( spare_g002_nor21 A ) ( spare_g002_nor21 B ) ( spare_g002_inv0 A ) ( spare_g002_inv1 A ) ( spare_g002_mux20 A0 )
       ( spare_g002_mux20 A1 ) ( spare_g002_mux20 S ) ( spare_g002_a21o0 A1 ) ( spare_g002_a21o0 A2 ) ( spare_g002_a21o0 B1 ) ( spare_g002_buf0 A )
-      ( spare_g002_sdfrtp0 CLK ) ( spare_g002_sdfrtp0 D ) ( spare_g002_sdfrtp0 SCD ) ( spare_g002_sdfrtp0 SCE ) ( spare_g002_sdfrtp0 RESET_B ) ( spare_g002_sdfrtp1 CLK )
-      ( spare_g002_sdfrtp1 D ) ( spare_g002_sdfrtp1 SCD ) ( spare_g002_sdfrtp1 SCE ) ( spare_g002_sdfrtp1 RESET_B ) + USE SIGNAL
+      ( spare_g002_sdfrtp0 CLK ) ( spare_g002_sdfrtp0 D ) ( spare_g002_sdfrtp0 SCD ) ( spare_g002_sdfrtp0 SCE ) ( spare_g002_sdfrtp0 RESET_B ) + USE SIGNAL
       + ROUTED met1 ( 510000 90000 ) ( * 98160 ) ;
     - spare_g003_nand20_out ( spare_g003_nand20 Y ) + USE SIGNAL ;
     - spare_g003_nand21_out ( spare_g003_nand21 Y ) + USE SIGNAL ;
@@ -301,18 +291,15 @@ NETS 160 ;
     - spare_g003_a21o0_out ( spare_g003_a21o0 X ) + USE SIGNAL ;
     - spare_g003_buf0_out ( spare_g003_buf0 X ) + USE SIGNAL ;
     - spare_g003_sdfrtp0_out ( spare_g003_sdfrtp0 Q ) + USE SIGNAL ;
-    - spare_g003_sdfrtp1_out ( spare_g003_sdfrtp1 Q ) + USE SIGNAL ;
     - spare_g003_lo ( spare_g003_tie LO ) ( spare_g003_nand20 A ) ( spare_g003_nand20 B ) ( spare_g003_nand21 A ) ( spare_g003_nand21 B ) ( spare_g003_nor20 A )
       ( spare_g003_nor20 B ) ( spare_g003_nor21 A ) ( spare_g003_nor21 B ) ( spare_g003_inv0 A ) ( spare_g003_inv1 A ) ( spare_g003_mux20 A0 )
       ( spare_g003_mux20 A1 ) ( spare_g003_mux20 S ) ( spare_g003_a21o0 A1 ) ( spare_g003_a21o0 A2 ) ( spare_g003_a21o0 B1 ) ( spare_g003_buf0 A )
-      ( spare_g003_sdfrtp0 CLK ) ( spare_g003_sdfrtp0 D ) ( spare_g003_sdfrtp0 SCD ) ( spare_g003_sdfrtp0 SCE ) ( spare_g003_sdfrtp0 RESET_B ) ( spare_g003_sdfrtp1 CLK )
-      ( spare_g003_sdfrtp1 D ) ( spare_g003_sdfrtp1 SCD ) ( spare_g003_sdfrtp1 SCE ) ( spare_g003_sdfrtp1 RESET_B ) + USE SIGNAL
+      ( spare_g003_sdfrtp0 CLK ) ( spare_g003_sdfrtp0 D ) ( spare_g003_sdfrtp0 SCD ) ( spare_g003_sdfrtp0 SCE ) ( spare_g003_sdfrtp0 RESET_B ) + USE SIGNAL
       + ROUTED met1 ( 90000 300000 ) ( * 308160 ) ;
     - spare_g004_lo ( spare_g004_tie LO ) ( spare_g004_nand20 A ) ( spare_g004_nand20 B ) ( spare_g004_nand21 A ) ( spare_g004_nand21 B ) ( spare_g004_nor20 A )
       ( spare_g004_nor20 B ) ( spare_g004_nor21 A ) ( spare_g004_nor21 B ) ( spare_g004_inv0 A ) ( spare_g004_inv1 A ) ( spare_g004_mux20 A0 )
       ( spare_g004_mux20 A1 ) ( spare_g004_mux20 S ) ( spare_g004_a21o0 A1 ) ( spare_g004_a21o0 A2 ) ( spare_g004_a21o0 B1 ) ( spare_g004_buf0 A )
-      ( spare_g004_sdfrtp0 CLK ) ( spare_g004_sdfrtp0 D ) ( spare_g004_sdfrtp0 SCD ) ( spare_g004_sdfrtp0 SCE ) ( spare_g004_sdfrtp0 RESET_B ) ( spare_g004_sdfrtp1 CLK )
-      ( spare_g004_sdfrtp1 D ) ( spare_g004_sdfrtp1 SCD ) ( spare_g004_sdfrtp1 SCE ) ( spare_g004_sdfrtp1 RESET_B ) + USE SIGNAL
+      ( spare_g004_sdfrtp0 CLK ) ( spare_g004_sdfrtp0 D ) ( spare_g004_sdfrtp0 SCD ) ( spare_g004_sdfrtp0 SCE ) ( spare_g004_sdfrtp0 RESET_B ) + USE SIGNAL
       + ROUTED met1 ( 290000 290000 ) ( * 298160 ) ;
     - spare_g005_nand20_out ( spare_g005_nand20 Y ) + USE SIGNAL ;
     - spare_g005_nand21_out ( spare_g005_nand21 Y ) + USE SIGNAL ;
@@ -324,12 +311,10 @@ NETS 160 ;
     - spare_g005_a21o0_out ( spare_g005_a21o0 X ) + USE SIGNAL ;
     - spare_g005_buf0_out ( spare_g005_buf0 X ) + USE SIGNAL ;
     - spare_g005_sdfrtp0_out ( spare_g005_sdfrtp0 Q ) + USE SIGNAL ;
-    - spare_g005_sdfrtp1_out ( spare_g005_sdfrtp1 Q ) + USE SIGNAL ;
     - spare_g005_lo ( spare_g005_tie LO ) ( spare_g005_nand20 A ) ( spare_g005_nand20 B ) ( spare_g005_nand21 A ) ( spare_g005_nand21 B ) ( spare_g005_nor20 A )
       ( spare_g005_nor20 B ) ( spare_g005_nor21 A ) ( spare_g005_nor21 B ) ( spare_g005_inv0 A ) ( spare_g005_inv1 A ) ( spare_g005_mux20 A0 )
       ( spare_g005_mux20 A1 ) ( spare_g005_mux20 S ) ( spare_g005_a21o0 A1 ) ( spare_g005_a21o0 A2 ) ( spare_g005_a21o0 B1 ) ( spare_g005_buf0 A )
-      ( spare_g005_sdfrtp0 CLK ) ( spare_g005_sdfrtp0 D ) ( spare_g005_sdfrtp0 SCD ) ( spare_g005_sdfrtp0 SCE ) ( spare_g005_sdfrtp0 RESET_B ) ( spare_g005_sdfrtp1 CLK )
-      ( spare_g005_sdfrtp1 D ) ( spare_g005_sdfrtp1 SCD ) ( spare_g005_sdfrtp1 SCE ) ( spare_g005_sdfrtp1 RESET_B ) + USE SIGNAL
+      ( spare_g005_sdfrtp0 CLK ) ( spare_g005_sdfrtp0 D ) ( spare_g005_sdfrtp0 SCD ) ( spare_g005_sdfrtp0 SCE ) ( spare_g005_sdfrtp0 RESET_B ) + USE SIGNAL
       + ROUTED met1 ( 510000 200000 ) ( * 208160 ) ;
     - _0000_ ( u_regs.cfg_q\[0\]$_DFFE_PP_ Y ) ( u_ingress.sample_110 B ) ( _00058_ A ) + USE SIGNAL
       + ROUTED met2 ( 0 5000 ) ( * 9000 )

@@ -6,7 +6,7 @@ import sys
 from pathlib import Path
 
 LIBRARY = "sky130_fd_sc_hd__"
-MIX = [("nand2_2", 2), ("nor2_2", 2), ("inv_2", 2), ("mux2_1", 1), ("a21o_1", 1), ("buf_4", 1), ("sdfrtp_1", 2)]
+MIX = [("nand2_2", 2), ("nor2_2", 2), ("inv_2", 2), ("mux2_1", 1), ("a21o_1", 1), ("buf_4", 1), ("sdfrtp_1", 1)]
 INPUTS = {"nand2": "A B", "nor2": "A B", "inv": "A", "mux2": "A0 A1 S", "a21o": "A1 A2 B1", "buf": "A",
           "sdfrtp": "CLK D SCD SCE RESET_B"}
 OUTPUTS = {"nand2": "Y", "nor2": "Y", "inv": "Y", "mux2": "X", "a21o": "X", "buf": "X", "sdfrtp": "Q"}
