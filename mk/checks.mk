@@ -10,10 +10,12 @@ SIM_MODELS := $(wildcard tb/models/*.v)
 # scan shift
 SCAN_NETLIST ?= $(BUILD)/placed.v
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+# the layout's spare list, for a netlist with spares
+SCAN_SPARES ?=
 SCAN_FAULT_CHAIN := 5
 
 # $(call scan_shift,NETLIST,FOLDER)
-scan_shift = mkdir -p $(2) && python3 scripts/scan_lengths.py $(SCAN_CHAINS) $(1) $(2)/lengths.f && \
+scan_shift = mkdir -p $(2) && python3 scripts/scan_lengths.py $(SCAN_CHAINS) $(1) $(2)/lengths.f $(SCAN_SPARES) && \
 	$(call run_check_sim,scan_shift_tb,$(SIM_MODELS) $(1) tb/scan_shift_tb.sv,$(2)/lengths.f,$(2)/shift.log)
 
 scan-check: $(SCAN_NETLIST) tb/scan_shift_tb.sv scripts/scan_lengths.py
@@ -34,12 +36,21 @@ scan-check-fault: $(SCAN_NETLIST) tb/scan_shift_tb.sv scripts/scan_lengths.py te
 # $(call reset_x,FILES,LOG)
 reset_x = $(call run_check_sim,reset_x_tb,$(SIM_MODELS) $(1) tb/reset_x_tb.sv,,$(2))
 
+# The synthesized netlist by default; make signoff adds the routed one
+# (XCHECK_ROUTED), which reads as it stands and is never rebuilt from here.
+XCHECK_ROUTED ?=
 xcheck: $(RTL) $(SYNTH_NETLIST) tb/reset_x_tb.sv
 	@mkdir -p $(CHECKS)/xcheck
 	@$(call reset_x,$(RTL),$(CHECKS)/xcheck/rtl.log) || status=1; \
 		$(call reset_x,$(SYNTH_NETLIST),$(CHECKS)/xcheck/netlist.log) || status=1; \
-		for run in rtl netlist; do echo "xcheck $$run: $$(grep -h "^XCHECK\|^unknown\|rror" $(CHECKS)/xcheck/$$run.log)"; done; \
-		[ -z "$$status" ] && grep -q "^XCHECK PASS" $(CHECKS)/xcheck/rtl.log && grep -q "^XCHECK PASS" $(CHECKS)/xcheck/netlist.log
+		runs="rtl netlist"; \
+		if [ -n "$(XCHECK_ROUTED)" ]; then \
+			runs="$$runs routed"; \
+			[ -f "$(XCHECK_ROUTED)" ] || { echo "xcheck: no routed netlist $(XCHECK_ROUTED)"; status=1; }; \
+			$(call reset_x,$(XCHECK_ROUTED),$(CHECKS)/xcheck/routed.log) || status=1; \
+		fi; \
+		for run in $$runs; do echo "xcheck $$run: $$(grep -h "^XCHECK\|^unknown\|rror" $(CHECKS)/xcheck/$$run.log)"; done; \
+		[ -z "$$status" ] && for run in $$runs; do grep -q "^XCHECK PASS" $(CHECKS)/xcheck/$$run.log || exit 1; done
 
 # The copy of the RTL without the reset of s_axi_bvalid must fail.
 XFAULT := $(CHECKS)/xcheck_fault
