@@ -17,6 +17,7 @@ RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 
 include tools/tools.mk
 include mk/checks.mk
+include mk/spares.mk
 include mk/lanes.mk
 include mk/lockstep.mk
 include mk/xprop.mk
@@ -41,7 +42,11 @@ export RTL_FILES := $(RTL)
 export ECO_SPEF_DIR ?= $(BUILD)/eco_spef
 ECO_SPEF := $(ECO_SPEF_DIR)/ss_route_detail.spef $(ECO_SPEF_DIR)/ff_route_detail.spef
 
-SETTINGS := flow/settings.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
+# the spare groups' mix, as the layout places them
+SPARE_MIX := $(shell sed -n 's/^set spare_mix {\(.*\)}$$/\1/p' flow/settings.tcl)
+SPARE_UNIT_REACH := 105
+
+SETTINGS := flow/settings.tcl flow/spares.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
 
 .PHONY: all synth floorplan scan place_global scan_stitch place cts route_global route_detail eco finish gds ci-flow early equiv check-floorplan \
 	check-floorplan-catches kit picture picture-routed signoff views views-update check-views compare-model clean FORCE
@@ -307,22 +312,34 @@ compare-model: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_$(MODEL_CORNER).spef $(VIEWS)/$
 # Sign-off of the whole block, then the project's own checks of what it does
 # not measure. Every step runs even when an earlier one fails.
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv from this run.
-# Release 1.1's sign-off runs in the background while the ECO of release 1.2
-# is built on its layout and signed off, and the project's checks of both
-# layouts follow.
 signoff: $(BUILD)/$(TOP).gds $(BUILD)/final.def views
 	@mkdir -p build/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) > build/signoff/$(TOP).log 2>&1 & frozen=$$!; \
-	$(MAKE) eco-signoff || status=1; \
-	wait $$frozen || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) > build/signoff/$(TOP).log 2>&1 || status=1; \
 	tail -n 3 build/signoff/$(TOP).log; \
-	$(MAKE) scan-check || status=1; \
-	$(MAKE) xcheck || status=1; \
-	$(MAKE) gate-xcheck GATE_X_NETLISTS="$(SYNTH_NETLIST) $(BUILD)/final.v" || status=1; \
-	$(MAKE) clock-check || status=1; \
-	$(MAKE) check-views || status=1; \
-	$(MAKE) eco-checks || status=1; \
+	$(MAKE) routed-checks || status=1; \
+	exit $$status
+
+# The project's checks of the routed layout as it stands. They read the
+# layout and never start a stage of the flow.
+ROUTED_CHECKS := build/checks/routed
+.PHONY: routed-built routed-checks
+routed-built:
+	@for file in $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.def $(BUILD)/scan_chains.txt $(BUILD)/spares.txt; do \
+		[ -f $$file ] || { echo "routed-checks: no $$file; build the layout first"; exit 1; }; \
+	done
+
+routed-checks: routed-built
+	status=0; \
+	$(MAKE) -o $(BUILD)/final.odb scan-check SCAN_NETLIST=$(BUILD)/final.v SCAN_SPARES=$(BUILD)/spares.txt || status=1; \
+	$(MAKE) -o $(BUILD)/final.odb xcheck XCHECK_ROUTED=$(BUILD)/final.v || status=1; \
+	$(MAKE) -o $(BUILD)/final.odb gate-xcheck GATE_X_NETLISTS="$(SYNTH_NETLIST) $(BUILD)/final.v" || status=1; \
+	$(MAKE) bench-crossing || status=1; \
+	$(MAKE) -o $(BUILD)/final.odb bench-crossing CROSSING_RTL=$(BUILD)/final.v CROSSING_OUT=$(ROUTED_CHECKS)/crossing || status=1; \
+	$(MAKE) -o $(BUILD)/final.odb spare-check || status=1; \
+	cp $(BUILD)/final.odb $(BUILD)/routed.odb; \
+	$(MAKE) -o $(BUILD)/final.odb -o $(BUILD)/routed.odb clock-check || status=1; \
+	$(MAKE) -o $(BUILD)/final.odb check-views || status=1; \
 	exit $$status
 
 # layout picture of the placed design

@@ -126,3 +126,37 @@ with the new flops, the four-state reset and clock-gate checks on the
 patched RTL and the ECO's netlist, the clock targets and the read-back of
 the views. ``make eco-signoff`` and ``make eco-checks`` run the ECO's part
 alone.
+
+From release 1.3 on
+-------------------
+
+Release 1.3 takes the patch into ``rtl/`` and is laid out afresh, so the
+tree's ``make`` builds release 1.3 and ``make signoff`` signs off
+``signoff/cerise_sync.toml`` alone. Release 1.2 is built from its own
+commit, 9d44e8a, whose ``make signoff`` rebuilds release 1.1's layout and the
+ECO on it. ``eco/axi_core.patch`` stays as the record of the fix; the
+crossing check reverses it on a copy of ``rtl/`` to rebuild release 1.1's
+logic.
+
+The stage stays as the method of the next functional ECO, on the routed
+database that the tree builds:
+
+#. Write the fix as a patch of ``rtl/`` under ``eco/`` and name it:
+   ``make eco-rtl eco-synth ECO_PATCH=eco/NAME.patch``.
+#. Run the cone script (the first step of ``make eco-layout``) and set the
+   goals from its report before the layout runs, with
+   ``scripts/eco_frozen.py``. Count cone logic and the repair's buffers
+   apart where the fix is large enough for the repair to matter. A goal
+   that the ECO misses is listed as missed, not widened.
+#. ``make eco-signoff ECO_PATCH=eco/NAME.patch`` builds the ECO, its GDS
+   and views, and signs off ``signoff/cerise_sync-eco.toml``, whose
+   ``[frozen]`` table then starts at the tree's routed DEF.
+
+Such an ECO adds cells, so it needs new base layers. A fix of a few gates
+and a register or two can instead use the spare groups (the specification's
+Floorplan section, Spare cells) and change metal only. No such ECO has been
+run, and the tree has no stage for it. Its sign-off configuration would keep
+the frozen table's pins, pin order, outline and placement with no cell under
+``except``, so that only wiring may change, and its router would route the
+changed nets with every other net held, as the sign-off notes on ECOs
+describe.

@@ -1,15 +1,19 @@
-# Release 1.2: functional ECO on release 1.1's routed layout
+# Functional ECO on the routed layout of a release
 #
-# The RTL fix stands as a patch. make applies it to a copy, synthesizes the
-# copy, and the ECO stage builds the changed registers' cones into release
-# 1.1's routed database, which stays as the flow builds it.
+# The RTL fix stands as a patch of rtl/, named by ECO_PATCH. make applies it
+# to a copy, synthesizes the copy, and the ECO stage builds the changed
+# registers' cones into the routed database that the flow builds from the
+# tree, which stays as it is. Release 1.2 was built so from release 1.1 with
+# eco/axi_core.patch, which rtl/ has held since release 1.3.
+#
+#   make eco-signoff ECO_PATCH=eco/NAME.patch
 
 # The layout of the ECO reuses the flow's own rules with BUILD in the ECO's
 # folder, where these rules stay out.
 ifeq ($(BUILD),build/flow)
 
 ECO := build/eco
-ECO_PATCH := eco/axi_core.patch
+ECO_PATCH ?=
 ECO_SRC := $(ECO)/src
 ECO_FLOW := $(ECO)/flow
 ECO_RTL := $(RTL:%=$(ECO_SRC)/%)
@@ -30,6 +34,7 @@ $(ECO)/sums/%.sum: FORCE
 $(ECO)/sums/src.sum: design.json $(RTL) $(ECO_PATCH) scripts/eco_design.py
 eco-rtl: $(ECO_DESIGN)
 $(ECO_DESIGN): $(ECO)/sums/src.sum
+	@[ -n "$(ECO_PATCH)" ] || { echo "eco: no RTL patch; name it with ECO_PATCH="; exit 1; }
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp --parents $(RTL) $(ECO_SRC)/
 	patch -p1 -d $(ECO_SRC) < $(ECO_PATCH)
