@@ -26,7 +26,7 @@ spare-check: scripts/spare_check.py $(SRAM_LEFS)
 # The clean copy must pass, and each faulty copy must fail with its own
 # reason. The small case is the default, and SPARE_FAULT_DEF and
 # SPARE_FAULT_LIST can point at a layout with spares instead.
-spare-check-fault: scripts/spare_check.py tests/cases/spare_faults.py
+spare-check-fault: scripts/spare_check.py tests/cases/spare_faults.py $(SRAM_LEFS)
 	@rm -rf $(SPARE_FAULT) && mkdir -p $(SPARE_FAULT)
 	python3 tests/cases/spare_faults.py $(SPARE_FAULT_DEF) $(SPARE_FAULT_LIST) $(SPARE_FAULT)
 	@$(call spare_check,$(SPARE_FAULT_DEF),$(SPARE_FAULT_LIST),$(SPARE_FAULT)/clean.log); status=$$?; \
