@@ -49,7 +49,7 @@ SPARE_UNIT_REACH := 105
 SETTINGS := flow/settings.tcl flow/spares.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
 
 .PHONY: all synth floorplan scan place_global scan_stitch place cts route_global route_detail eco finish gds ci-flow early equiv check-floorplan \
-	check-floorplan-catches kit picture picture-routed signoff views views-update check-views compare-model clean FORCE
+	check-floorplan-catches kit picture picture-routed picture-spares signoff views views-update check-views compare-model clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -122,9 +122,28 @@ place: $(BUILD)/detailed.odb
 $(BUILD)/detailed.odb: $(BUILD)/sums/detail.sum
 	$(call run_layout,flow/place_detail.tcl,$(BUILD)/logs/place_detail.log)
 
+# One tree for each pair of gate-copy size (clock_gate_fanouts) and leaf
+# size (clock_cluster_sizes), one after the other; the stage keeps the one
+# whose latest core_clk register is the earliest at ss, the first of equals.
+CTS_GATE_FANOUTS = $(shell sed -n 's/^set clock_gate_fanouts {\(.*\)}$$/\1/p' flow/settings.tcl)
+CTS_CLUSTER_SIZES = $(shell sed -n 's/^set clock_cluster_sizes {\(.*\)}$$/\1/p' flow/settings.tcl)
+CTS_BUILDS = $(foreach gate,$(CTS_GATE_FANOUTS),$(foreach leaf,$(CTS_CLUSTER_SIZES),$(gate)_$(leaf)))
 cts: $(BUILD)/cts.odb
 $(BUILD)/cts.odb: $(BUILD)/sums/cts.sum
-	$(call run_layout,flow/cts.tcl,$(BUILD)/logs/cts.log)
+	@[ -n "$(CTS_GATE_FANOUTS)" ] && [ -n "$(CTS_CLUSTER_SIZES)" ] || { echo "cts: no clock_gate_fanouts or clock_cluster_sizes in flow/settings.tcl"; exit 1; }
+	for build in $(CTS_BUILDS); do \
+		CTS_GATE_FANOUT=$${build%_*} CTS_CLUSTER_SIZE=$${build#*_} $(call run_layout,flow/cts.tcl,$(BUILD)/logs/cts_$$build.log) || exit 1; \
+	done
+	@best=; for build in $(CTS_BUILDS); do \
+		latest=$$(sed -n 's/^cts: core_clk latest register at ss \([0-9.]*\) ns.*/\1/p' $(BUILD)/logs/cts_$$build.log); \
+		[ -n "$$latest" ] || { echo "cts: no latest latency in cts_$$build.log"; exit 1; }; \
+		echo "cts: copies and leaves $$build, latest core_clk register at $$latest ns"; \
+		if [ -z "$$best" ] || awk "BEGIN { exit !($$latest < $$best_latest) }"; then best=$$build; best_latest=$$latest; fi; \
+	done; \
+	echo "cts: kept copies and leaves $$best"; \
+	cp $(BUILD)/logs/cts_$$best.log $(BUILD)/logs/cts.log; \
+	cp $(BUILD)/cts_$$best.def $(BUILD)/cts.def; \
+	cp $(BUILD)/cts_$$best.odb $@
 
 route_global: $(BUILD)/route_global.odb
 $(BUILD)/route_global.odb: $(BUILD)/sums/route_global.sum
@@ -354,6 +373,10 @@ $(BUILD)/detailed.def: $(BUILD)/detailed.odb
 picture-routed: $(BUILD)/final.def
 	PICTURE_WIDTH=640 PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=runs/routed.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit scripts/picture.tcl > $(BUILD)/logs/picture_routed.log 2>&1
+
+# the spare groups of the routed layout, drawn by KLayout's Python module
+picture-spares: $(BUILD)/final.def scripts/spare_picture.py $(SRAM_LEFS)
+	$${PYTHON_EXE:-python3} scripts/spare_picture.py $(BUILD)/final.def runs/spares.png 640 $(SRAM_LEFS)
 
 clean:
 	rm -rf $(BUILD)

@@ -98,6 +98,9 @@ proc located_sinks {inst} {
     return $located
 }
 
+# The copies' size of this build, one of clock_gate_fanouts
+if {[info exists ::env(CTS_GATE_FANOUT)]} { set clock_gate_fanout $::env(CTS_GATE_FANOUT) }
+if {[info exists ::env(CTS_CLUSTER_SIZE)]} { set clock_cluster_size $::env(CTS_CLUSTER_SIZE) }
 set gate_master [[ord::get_db] findMaster $clock_gate_cell]
 set span [expr {round($clock_gate_span * [$block getDefUnits])}]
 set gates_split 0
@@ -218,6 +221,8 @@ report_clock_skew -digits 3
 foreach clock {core_clk cfg_clk rx_clk} {
     puts [format "cts: %s mean latency at ss %.3f ns" $clock [mean_register_latency $clock]]
 }
+puts [format "cts: core_clk latest register at ss %.3f ns with copies of at most %d sinks and leaves of %d" \
+    [latest_register_latency core_clk] $clock_gate_fanout $clock_cluster_size]
 
 # repair
 set before [llength [$block getInsts]]
@@ -248,5 +253,6 @@ report_design_area
 
 source flow/spares.tcl
 report_spares cts
-write_db $out/cts.odb
-write_def $out/cts.def
+set name [expr {[info exists ::env(CTS_GATE_FANOUT)] ? "cts_${clock_gate_fanout}_$clock_cluster_size" : "cts"}]
+write_db $out/$name.odb
+write_def $out/$name.def

@@ -147,7 +147,11 @@ set place_density 0.40
 set route_demand_target 0.80
 
 # repair
-set sram_input_buffer sky130_fd_sc_hd__buf_4
+# The routed stage made about 30 of these buffers stronger in every run of
+# release 1.3, and legalizing them then moved their neighbours up to 58 um
+# along the macro edge, which left a pin over its slew limit (run 31). They
+# start at buf_8.
+set sram_input_buffer sky130_fd_sc_hd__buf_8
 # Extraction at sign-off reads a few slews above the placement estimate, so
 # repair keeps a tenth of each slew and capacitance limit in hand.
 set slew_margin 10
@@ -174,6 +178,17 @@ proc report_clock_slack {stage} {
         }
         puts [format "%s: %-8s WNS %s ns, TNS %.3f ns" $stage $name $wns $total]
     }
+}
+
+# Latest late arrival of a clock at its registers' clock pins
+proc latest_register_latency {clock} {
+    set latest 0.0
+    foreach pin [all_registers -clock_pins -clock $clock] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+        set latest [expr {max($latest, $arrival)}]
+    }
+    return $latest
 }
 
 # Mean late arrival of a clock at its registers' clock pins. With the slow
@@ -204,6 +219,13 @@ set clock_cluster_diameter 200
 # Each clock gate is copied so that no copy drives more sinks, or a wider
 # span, than a leaf buffer would.
 set clock_gate_fanout 24
+# The tree builder's depth moves with small changes of placement, by 0.2 to
+# 0.4 ns of insertion delay, and with the sizes of the copies and the leaves
+# in no steady way: on run 33's placement the latest register came at 3.39
+# to 3.88 ns over the six pairs below. The stage builds a tree for each pair
+# of copy and leaf size and keeps the one whose latest register is earliest.
+set clock_gate_fanouts {24 32 40}
+set clock_cluster_sizes {40 30}
 set clock_gate_span 100.0
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 # 150 ps at tt reads about 0.23 ns at ss on placement wires.
