@@ -270,3 +270,93 @@ the two levels behind it. Three attempts at the root and trunk missed then:
        to 3.04 ns for the settings kept)
    * - double spacing on the root wire
      - the insertion delay rose from 3.244 to 3.280 ns
+
+Release 1.3
+-----------
+
+Release 1.3 is a fresh layout of the same floorplan with spare groups, and
+the first of its runs with spares whose clock targets were checked (run 32)
+read 3.600 ns of core_clk
+insertion at ss, over the specification's 3.5 ns. Its tree has the same
+shape as release 1.1's: the moved root buffer, five levels of clkbuf_16 to
+the leaves, then a gate copy and a clkbuf_16 behind it, or a leaf buffer
+and a second one behind it for the free registers, so that both kinds of
+branch hold the same number of cells. What moves from run to run is how
+many trunk levels the tree builder puts in and how it pads the shorter
+branches, and with it the whole tree by 0.2 to 0.4 ns.
+
+Built again on one placement, with only the sizes of the gate copies and
+of the leaves changed, the tree came out as follows (tree stage after its
+repairs, placement wires, ss; the latest register is the latest core_clk
+clock pin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - copies of at most
+     - leaves of at most
+     - placement
+     - core_clk mean latency
+     - latest register
+   * - 12 sinks
+     - 40 sinks
+     - run 32
+     - 3.722 ns
+     - not read
+   * - 18 sinks
+     - 40 sinks
+     - run 32
+     - 3.812 ns
+     - not read
+   * - 24 sinks (release 1.1)
+     - 40 sinks
+     - run 32
+     - 3.486 ns
+     - 3.626 ns
+   * - 32 sinks
+     - 40 sinks
+     - run 32
+     - 3.322 ns
+     - 3.462 ns
+   * - 40 sinks
+     - 40 sinks
+     - run 32
+     - 3.470 ns
+     - 3.780 ns
+   * - 24 sinks
+     - 30 sinks
+     - run 33
+     - 3.250 ns
+     - 3.387 ns
+   * - 32 sinks
+     - 30 sinks
+     - run 33
+     - 3.737 ns
+     - 3.877 ns
+   * - 40 sinks
+     - 30 sinks
+     - run 33
+     - 3.346 ns
+     - 3.439 ns
+
+Runs 32 and 33 share their placement. The latency follows no steady trend
+with either size, and the latest register moves by half a nanosecond over
+six trees of one placement, so no one pair is best for every placement.
+Run 33 kept the best of the first three, copies of 32 sinks, and read
+3.519 ns at ss once routed, still over the limit. The tree stage therefore
+builds a tree for each of the six pairs of copy size (24, 32 or 40 sinks)
+and leaf size (40 or 30 sinks), one after the other on the same placement,
+and keeps the one whose latest core_clk register is the earliest. Three
+more changes were tried on run 32's placement and not kept: a
+``-max_skew`` of 0.45 ns in place of 0.3 ns gave the same tree,
+``-no_insertion_delay`` gave a mean latency of 3.885 ns, and removing the
+buffer behind each gate copy after the tree, so that the copy drives its
+registers, left gates too weak for their loads (latest register 3.822 ns
+at 24 sinks after the slew repair had split 488 copies again).
+``repair_clock_tree`` on a built tree changed nothing.
+
+The one attempt at the project's 3.2 ns aim in release 1.3 was a change
+that the earlier attempts had not made: building no tree behind the gate
+copies, so that each copy drives its registers with no buffer behind it
+(``runs/spares.rst``, clock tree trial). The tree builder then added a
+trunk level instead, and the tree came out 0.22 ns later on average.

@@ -739,6 +739,10 @@ file's configuration registers have one that runs on a write or a reset.
 The correlator keeps its gates on the delay line and the lane accumulators.
 :doc:`power` lists every gate with its enable.
 
-The insertion limit of 3.5 ns at ss leaves little room. Every group of the
+The insertion limit of 3.5 ns at ss leaves little room, and the tree
+builder's result moves with the placement, so the tree stage builds six
+trees, with gate copies of 24, 32 or 40 sinks and leaves of 40 or 30, and
+keeps the one whose latest core_clk register is earliest
+(:doc:`skew_schedule`, Release 1.3). Every group of the
 skew schedule is planned at zero offset, and the tree builder balances the
 branches behind the gates against the rest of the tree.

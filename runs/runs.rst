@@ -174,6 +174,14 @@ global routing.
      - incremental routes only, within free tracks
      - 0
      - 2,428,482
+   * - 26 to 34, release 1.3's fresh layout with spare cells (:doc:`spares`)
+     - routed; layout tool's timing at the routed repair
+     - +0.845 (26, no spares), +0.097 to +0.840 (27 to 34)
+     - 0.0
+     - +0.090 to +0.113
+     - none where detailed routing starts
+     - 0
+     - 2,435,122 (31)
 
 Area is that of all cells and macros at the last stage reached. The core is
 2,687.32 x 1,808.80 um (4.861 mm2) in runs 10 to 12 and 22 to 24 (up to 2,690.08 um wide in runs 13 to 21), with an aspect of 1.486.
