@@ -636,15 +636,17 @@ reported. A triangular lattice of covering radius r places
 one group per lattice cell of 2.6 r\ :sup:`2`; at r = 135 um and about
 3.1 mm2 of standard-cell area (band, east corners, channels and the macros'
 edges) that is some 65 groups. The lattice misses cells at the core's edges
-and in the channels, and the five units need a closer spacing, which adds
-some 20 groups, for about 90 in all. At 10 spare cells a group that is
-about 900 cells, 1.8% of the some 51,500 standard cells of a routed layout
-(taps and fill left out) or 2.2% of the 41,400 that synthesis gives, and
-about 8,500 um2, 0.17% of the core area. A group holds one flop, and the
-five units' denser groups give an ECO there several within reach.
-Utilization at the start of placement stays at 48.0%, since the spares come
-after global placement; with them it is 48.2%. The layout's count is in the
-README.
+and in the channels, the five units need a closer spacing, and a group's
+cells spread around its site when legalized, so that more groups are needed
+for the reach to the farthest cell; on the 1.3 placement these add some 45
+groups, for 112 in all. At 10 spare cells a group that is 1,120 cells, 2.2%
+of the some 51,000 standard cells of the routed layout (taps and fill left
+out), at the top of the 1 to 2% aimed at, or 2.7% of the 41,500 that
+synthesis gives, since the reach binds; and 10,510 um2 with the tie cells,
+0.22% of the core area. Utilization at the start of placement stays at
+48.0%, since the spares come after global placement; with them it is
+48.2%. A group holds one flop, and the five units' denser groups give an
+ECO there several within reach.
 
 Placement. The detailed-placement stage places the groups on the global
 placement, once the port, SRAM-input and repair buffers are in and before

@@ -838,6 +838,42 @@ Not covered:
 - ``scan_en`` high, and netlists other than the flattened one of the mutant
   check. The upward name assumes that the top module is ``cerise_sync``.
 
+Spare cells
+-----------
+
+``make spare-check`` (``scripts/spare_check.py``) reads the routed DEF and
+the layout's spare list and fails on a listed spare that is missing or of
+another cell, an incomplete group, a spare pin on a net with any other
+cell's pin, an input off its group's tie net, an output that drives
+anything, a reach over 150 um (105 um for the register file and AXI slave,
+command crossing, frame tracker, TDD switch and core status), or an input it
+cannot read. It reads COMPONENTS and NETS only, measures between cell
+origins and takes the SRAMs' sizes from their LEF. On run 34::
+
+    groups: 112, 112 complete
+    reach: 148.6 um (limit 150 um) over 50988 cells
+    unit reach: 98.5 um (limit 105 um) over 1585 cells
+    spare-check: PASS 1120 spares and 112 tie cells in 112 complete groups, reach 148.6 of 150 um, unit reach 98.5 of 105 um
+
+``make spare-check-fault`` writes four faulty copies of a small case
+(``tests/cases/spares_small.def``, from ``tests/cases/spares_small.py``) and
+demands that each fails with its own reason, after the clean copy passes::
+
+    clean: spare-check: PASS 60 spares and 6 tie cells in 6 complete groups, reach 127.3 of 150 um, unit reach 65.7 of 105 um
+    missing: spare-check: FAIL missing (1), incomplete group (1), reach (1)
+    output: spare-check: FAIL connected to logic (1), output drives (1)
+    moved: spare-check: FAIL reach (1)
+    untied: spare-check: FAIL untied input (1)
+
+The spare flops are scan flops on no chain. The scan check's chain count
+sets aside the flops named in the layout's spare list and still fails on any
+other flop outside the chains (``scan: 16 chains, 12759 flops, longest 870,
+112 spare flops set aside`` on run 32); whether they are still tied is the
+spare check's to judge. With RESET_B tied low each holds Q at 0, and the
+four-state reset check passed on run 32's routed netlist with them in.
+Sign-off's ``equiv``, ``structure`` and ``placement`` passed on run 34 with
+the spares in. No ECO has used a spare.
+
 Lane testbench
 --------------
 
