@@ -4,12 +4,57 @@ Integration notes
 ``cerise_sync`` is delivered as a hard block on sky130hd, 2,747.68 x
 1,890.48 um, with seven SRAM macros inside. The chip places it as one
 instance, feeds its met5 supply ring, balances its own clock tree against
-the block's clock arrival and meets the port budgets below. Every figure on
-this page comes from the layout of run 24 (``runs/clock_gating.rst``), the
-layout of release 1.1, unless a row names another run. Release 1.1 changed
-the block's clock tree and clock gating but none of its ports, budgets,
-outline or pins, so figures of run 12 (release 1.0) that do not depend on
-the tree are kept where they were not measured again.
+the block's clock arrival and meets the port budgets below.
+
+This page describes release 1.3, the layout of run 34
+(:doc:`../runs/spares`). Release 1.3 holds release 1.2's fix in its RTL and
+is laid out afresh, with spare cells, on release 1.1's outline, macro
+placement and power grid. The pins keep their names, sides, layers and
+shapes, but the floorplan stage's pin placer places them within each side's
+range afresh in every layout, and run 34 put 90 of the 206 pins at new
+positions. A chip routed to release 1.1 or 1.2 must therefore be routed
+again to the pins of the table below.
+
+Figures that this page's own commands can measure on the built views were
+measured again on run 34. The others are still release 1.1's (run 24,
+:doc:`../runs/clock_gating`), for the reason given:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figures
+     - section
+     - source for release 1.3
+   * - outline, macros, supply rings and grid, pin sides and layers
+     - Pins, Power
+     - release 1.1's floorplan, unchanged. Run 34's LEF has release 1.2's
+       size, supply pins and obstructions exactly.
+   * - pin positions and antenna figures
+     - Pins
+     - run 34's LEF, table written again
+   * - read-back of the views, worst slack
+     - Views
+     - ``make check-views`` on run 34
+   * - clock arrival, clock pins, clock port loads and drivers
+     - Clocks
+     - ``make check-views``, the Liberty models and the views of run 34
+   * - port budgets
+     - Port budgets
+     - release 1.1's, since neither the constraints nor sign-off's port
+       entries changed. They count from run 34's clock means.
+   * - model against block, ss and ff
+     - Timing models against the block
+     - ``make compare-model`` on run 34
+   * - static drop and power
+     - Power, SRAM views
+     - release 1.1's sign-off, not measured again. The grid is the same and
+       the spares never switch, but the cells were placed afresh.
+   * - SRAM input slews
+     - SRAM input slew
+     - ``scripts/sram_slews.tcl`` on run 34
+   * - cells by LANES
+     - Lane count
+     - synthesis of commit f221229, independent of the layout
 
 Views
 -----
@@ -21,14 +66,14 @@ change. The LEF and the three Liberty models are also committed under
 ``views/``, with the same first line as the built files, so that sign-off's
 ``rebuilt`` check can compare them.
 
-Release 1.2 is release 1.1's layout with a functional ECO of the register
-file, the core status and the frame tracker (``doc/eco.rst``). Its pins,
-outline, macros, power grid and every cell of release 1.1 stay where they
-were, so its ports, budgets and floorplan are release 1.1's. ``make
-eco-views`` builds the same views from the ECO's database under
-``build/eco/flow``, and ``views/eco/`` holds its LEF and Liberty models. The
-chip takes release 1.2's views in place of release 1.1's. The figures on this
-page are release 1.1's, and release 1.2's are in the README's table.
+The chip takes release 1.3's views: the LEF and Liberty models under
+``views/``, which are byte for byte those that ``make views`` built from run
+34, and the GDS, netlists, parasitics and constraints below. ``views/eco/``
+holds release 1.2's LEF and Liberty models, release 1.1's layout with the
+functional ECO (:doc:`eco`), and stays as that release's record. Release
+1.2's other views are built from its own commit, 9d44e8a. The two sets must
+not be mixed, because the pins, cells and timing of release 1.3 differ from
+release 1.2's.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +96,8 @@ page are release 1.1's, and release 1.2's are in the README's table.
    * - netlists
      - ``build/flow/views/cerise_sync.v``, ``cerise_sync_pg.v``
      - the plain netlist leaves out fill and tap cells, and the power
-       netlist keeps every cell with its supply pins
+       netlist keeps every cell with its supply pins. Both hold the spare
+       cells.
    * - parasitics
      - ``build/flow/views/cerise_sync_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - extracted from the routed DEF with the kit's
@@ -69,52 +115,53 @@ view only at all three.
 The SDC files name registers by their full flat names, and each port budget
 counts from one register chosen near the mean clock arrival at all three
 corners. ``make check-views`` reads each SDC, SPEF and model back in a fresh
-OpenSTA session with only the kit's Liberty files and the views' netlist.
-Every file reads without a warning, and the views alone give the same worst
-slack as sign-off on the same layout (``signoff run ... --only slack --out
-build/signoff-views-slack``):
+OpenSTA session with only the kit's Liberty files and the views' netlist. On
+run 34 every file read without a warning in both modes at the three corners,
+and the views alone give these worst slacks:
 
 .. list-table::
    :header-rows: 1
 
    * - mode, corner
-     - setup, views (ns)
-     - setup, sign-off (ns)
-     - hold, views (ns)
-     - hold, sign-off (ns)
+     - setup, run 34 (ns)
+     - hold, run 34 (ns)
+     - setup, run 24 (ns)
+     - hold, run 24 (ns)
    * - func, ss
+     - +0.788
+     - +0.437
      - +0.927
-     - +0.927
-     - +0.407
      - +0.407
    * - func, tt
+     - +5.399
+     - +0.171
      - +5.289
-     - +5.289
-     - +0.192
      - +0.192
    * - func, ff
-     - +5.402
+     - +5.483
+     - +0.091
      - +5.402
      - +0.106
-     - +0.105
    * - shift, ss
+     - +5.059
+     - +0.540
      - +5.639
-     - +5.639
-     - +0.452
      - +0.452
    * - shift, tt
+     - +7.170
+     - +0.236
      - +7.471
-     - +7.471
-     - +0.211
      - +0.211
    * - shift, ff
+     - +8.037
+     - +0.113
      - +8.228
-     - +8.228
-     - +0.111
      - +0.111
 
-Sign-off's setup figure for shift mode comes from its output check
-(``cfg_rst_n`` to ``s_axi_arready``).
+On run 24 sign-off's own slack check (``signoff run signoff/cerise_sync.toml
+--only slack``) gave the same worst slacks as the views, within 1 ps. That
+comparison has not been made on run 34. Release 1.3's sign-off figures are
+in the README's table.
 
 After a new layout, ``make views views-update`` refreshes the committed
 copies. They are then checked, the pin table below is written again, and all
@@ -135,6 +182,14 @@ on met3 on the west and east edges. The table is written by
 south-west corner, along x on the north and south edges and along y on the
 west and east edges.
 
+Against release 1.1 and 1.2, every west pin (51), 31 north pins and the
+eight ``fe_ctrl`` pins moved. The south pins, ``core_clk`` among them, and
+both supply rings stayed where they were. The antenna figures of 134 pins
+changed with the new layout, so the chip's antenna check must read run 34's
+LEF. Note that this table had not been written again since run 11, before
+release 1.0, so the positions it gave then were not those of releases 1.0 to
+1.2. The LEF of each release was right.
+
 .. pin table begin
 ..   written by scripts/pin_table.py from views/cerise_sync.lef
 
@@ -147,92 +202,92 @@ west and east edges.
      - layer
      - position along the edge (um)
    * - west
-     - ``sample_ant0[23:0]``
-     - input
-     - met3
-     - 878.90 to 1,066.58
-   * - west
      - ``sample_ant1[23:0]``
      - input
      - met3
-     - 880.94 to 1,064.54
+     - 974.78 to 1,160.42
+   * - west
+     - ``sample_ant0[23:0]``
+     - input
+     - met3
+     - 976.82 to 1,158.38
    * - west
      - ``rx_clk``
      - input
      - met3
-     - 974.78
+     - 1,068.62
    * - west
      - ``sample_valid``
      - input
      - met3
-     - 1,021.70
+     - 1,129.82
    * - west
      - ``rx_rst_n``
      - input
      - met3
-     - 1,035.98
-   * - north
-     - ``cfg_rst_n``
-     - input
-     - met2
-     - 2,175.11
+     - 1,150.22
    * - north
      - ``irq``
      - output
      - met2
-     - 2,177.41
+     - 2,175.11
    * - north
      - ``s_axi_araddr[11:0]``
      - input
      - met2
-     - 2,179.71 to 2,736.31
+     - 2,177.41 to 2,736.31
    * - north
-     - ``s_axi_arready``
-     - output
+     - ``s_axi_awaddr[11:0]``
+     - input
      - met2
-     - 2,202.71
+     - 2,200.41 to 2,717.91
    * - north
      - ``s_axi_arvalid``
      - input
      - met2
      - 2,205.01
    * - north
-     - ``s_axi_awaddr[11:0]``
-     - input
-     - met2
-     - 2,207.31 to 2,717.91
-   * - north
-     - ``s_axi_bresp[1:0]``
+     - ``s_axi_arready``
      - output
      - met2
-     - 2,225.71 to 2,271.71
+     - 2,209.61
    * - north
      - ``s_axi_rdata[31:0]``
      - output
      - met2
-     - 2,228.01 to 2,317.71
+     - 2,218.81 to 2,317.71
    * - north
-     - ``s_axi_awvalid``
+     - ``cfg_rst_n``
      - input
      - met2
-     - 2,239.51
-   * - north
-     - ``s_axi_bvalid``
-     - output
-     - met2
-     - 2,241.81
-   * - north
-     - ``s_axi_bready``
-     - input
-     - met2
-     - 2,253.31
+     - 2,244.11
    * - north
      - ``cfg_clk``
      - input
      - met2
-     - 2,264.81
+     - 2,246.41
+   * - north
+     - ``s_axi_bready``
+     - input
+     - met2
+     - 2,251.01
+   * - north
+     - ``s_axi_awvalid``
+     - input
+     - met2
+     - 2,257.91
+   * - north
+     - ``s_axi_bresp[1:0]``
+     - output
+     - met2
+     - 2,260.21 to 2,271.71
    * - north
      - ``s_axi_awready``
+     - output
+     - met2
+     - 2,267.11
+   * - north
+     - ``s_axi_bvalid``
      - output
      - met2
      - 2,269.41
@@ -275,7 +330,7 @@ west and east edges.
      - ``fe_ctrl[7:0]``
      - output
      - met3
-     - 1,135.94 to 1,170.62
+     - 1,072.70 to 1,127.78
    * - south
      - ``core_clk``
      - input
@@ -311,10 +366,10 @@ west and east edges.
 
 ``core_clk`` enters in the 20 um gap between the two FFT buffers near the
 middle of the south edge, and the clock root is reached through that gap.
-Its pin therefore carries 0.158 pF at ss (0.136 pF at ff, from the Liberty
-models), against 0.012 pF on ``cfg_clk`` and 0.020 pF on ``rx_clk``. The
+Its pin therefore carries 0.077 pF at ss (0.066 pF at ff, from the Liberty
+models), against 0.010 pF on ``cfg_clk`` and 0.023 pF on ``rx_clk``. The
 chip's driver must be at least as strong as the clkbuf_8 that sign-off
-assumes, which gives the pin a 0.42 ns edge at ss.
+assumes, which gives the pin a 0.22 ns edge at ss.
 
 Power
 -----
@@ -331,12 +386,15 @@ down to each SRAM's met4 supply rails. The SRAMs' own supplies are
 The abstract closes met5 over the whole block, so the chip's grid must end
 on the ring and never cross the outline. Signals use met1 to met4 only.
 
-The static drop of run 24's whole sign-off is 0.80% (14.4 mV) of the supply
-at the workload's power at tt (90.4 mW, of which 43.1 mW in the SRAMs), fed
-over the ring pins. Release 1.0 read 0.95% at 112.7 mW and run 11 1.00% at
-125.7 mW. Sign-off's limit is 3%. The chip's grid and the block's
-drops add, so the chip must keep its own drop to the ring within what is
-left of its budget.
+The static drop of release 1.1's whole sign-off (run 24) is 0.80%
+(14.4 mV) of the supply at the workload's power at tt (90.4 mW, of which
+43.1 mW in the SRAMs), fed over the ring pins. Release 1.0 read 0.95% at
+112.7 mW and run 11 1.00% at 125.7 mW. Sign-off's limit is 3%. These
+figures were not measured on run 34. The grid is release 1.1's, the logic
+differs by the fix's few registers and the spares never switch, so release
+1.3 is expected close to them. The chip's grid and the block's drops add,
+so the chip must keep its own drop to the ring within what is left of its
+budget.
 
 Clocks
 ------
@@ -378,36 +436,64 @@ own share is the arrival less the driver. Port budgets count from the mean.
      - ff mean (range), ns
      - ff driver, ns
    * - core_clk
-     - 11,315
-     - 3.021 (2.765 to 3.190)
-     - 0.341
-     - 1.141 (1.025 to 1.188)
-     - 0.140
+     - 11,316
+     - 3.135 (2.903 to 3.258)
+     - 0.168
+     - 1.180 (1.107 to 1.212)
+     - 0.067
    * - cfg_clk
-     - 958
-     - 3.057 (2.841 to 3.183)
-     - 0.037
-     - 1.107 (1.019 to 1.153)
-     - 0.014
+     - 962
+     - 3.096 (3.027 to 3.188)
+     - 0.032
+     - 1.126 (1.091 to 1.151)
+     - 0.012
    * - rx_clk
      - 488
-     - 1.106 (1.099 to 1.114)
-     - 0.057
-     - 0.431 (0.428 to 0.436)
-     - 0.024
+     - 1.111 (1.098 to 1.123)
+     - 0.062
+     - 0.428 (0.422 to 0.434)
+     - 0.026
 
-These are ``make check-views`` figures on run 24's layout, whose sign-off
-read the same core_clk mean at ss (3.021 ns). Release 1.0 (run 12) read
-3.005 ns at ss and 1.129 ns at ff for core_clk, so a chip balanced to
-release 1.0 stays within 0.02 ns of the block. The driver columns are run
-11's and were not measured again; the pin's load is nearly unchanged. The
-SRAMs' port 1 clock pins are tied low and do not count, and the count
+The arrivals are ``make check-views`` figures on run 34's views. The driver
+columns were read on the same views at the input of the first cell of each
+clock net, midway between early and late, with sign-off's derates. The
+driver figures of earlier versions of this page (0.341 ns for core_clk at
+ss) were run 11's, whose core_clk pin carried twice today's load.
+
+core_clk and cfg_clk reach release 1.3's registers later than release
+1.1's, and rx_clk within 5 ps of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ss mean, run 24 / run 34 (ns)
+     - ff mean, run 24 / run 34 (ns)
+   * - core_clk
+     - 3.021 / 3.135
+     - 1.141 / 1.180
+   * - cfg_clk
+     - 3.057 / 3.096
+     - 1.107 / 1.126
+   * - rx_clk
+     - 1.106 / 1.111
+     - 0.431 / 0.428
+
+A chip balanced to release 1.1 or 1.2 therefore clocks its interface flops
+0.114 ns early against core_clk at ss (0.039 ns at ff). That skew comes off
+the hold margin of every input and the setup margin of every output, so the
+chip's tree must be balanced again to these means, or its side kept that
+much inside the budgets.
+
+The SRAMs' port 1 clock pins are tied low and do not count. The count
 includes the gates' tail counters and the SRAM wrappers' select registers
-of release 1.1. The cfg_clk tree is delayed on purpose to end at core_clk's
-mean, so the 2:1 paths see one clock. The Liberty models also carry the
-clock-tree paths of each clock (``min_clock_tree_path`` and
-``max_clock_tree_path``), from the pin alone, for a tree builder that reads
-them.
+of release 1.1, and release 1.3's fix adds one core_clk register
+(``reset_tail``) and four cfg_clk registers (``freq_strobe``). The spare
+flops have their clock tied low and are no clock sinks. The cfg_clk tree is
+delayed on purpose to end at core_clk's mean, so the 2:1 paths see one
+clock. The Liberty models also carry the clock-tree paths of each clock
+(``min_clock_tree_path`` and ``max_clock_tree_path``), from the pin alone,
+for a tree builder that reads them.
 
 Port budgets
 ------------
@@ -422,7 +508,9 @@ edge. Sign-off drives every input through a sky130_fd_sc_hd__buf_4
 and every clock through a clkbuf_8, loads every output with 10 fF, and
 derates cells and nets by 5% early and late (10% on the SRAMs). Its
 ``[[timing.port]]`` entries hold the SDC's minimum to at most the first
-figure and its maximum to at least the second.
+figure and its maximum to at least the second. The budgets are release
+1.1's, because neither ``constraints/`` nor these entries changed. They
+count from run 34's means (Clocks).
 
 .. list-table::
    :header-rows: 1
@@ -489,7 +577,7 @@ the block's ports. Both sides get sign-off's clocks, drivers, loads and
 uncertainty, and a zero delay on each compared port against an ideal clock
 source. An input's figure is its setup or hold requirement at the pin, and
 an output's is its latest or earliest clock-to-output, each from the clock
-edge at the input of the clock driver.
+edge at the input of the clock driver. On run 34:
 
 .. list-table::
    :header-rows: 1
@@ -503,76 +591,76 @@ edge at the input of the clock driver.
    * - ``s_axi_wdata[0]``
      - cfg_clk
      - setup
-     - 2.310
-     - 2.307
-     - 2.310
+     - 2.365
+     - 2.363
+     - 2.365
    * - ``s_axi_wdata[0]``
      - cfg_clk
      - hold
-     - 1.791
-     - 1.789
-     - 1.792
+     - 1.992
+     - 1.991
+     - 1.994
    * - ``scan_in[0]``
      - core_clk
      - setup
-     - -0.373
-     - -0.401
-     - -0.385
+     - -0.519
+     - -0.533
+     - -0.523
    * - ``scan_in[0]``
      - core_clk
      - hold
-     - 1.130
-     - 1.128
-     - 1.144
+     - 1.293
+     - 1.288
+     - 1.298
    * - ``fe_ctrl[0]``
      - core_clk
      - latest clock-to-output
-     - 4.715
-     - 4.506
-     - 4.731
+     - 4.849
+     - 4.627
+     - 4.858
    * - ``fe_ctrl[0]``
      - core_clk
      - earliest clock-to-output
-     - 4.098
-     - 4.325
-     - 4.108
+     - 4.262
+     - 4.490
+     - 4.266
    * - ``s_axi_rdata[0]``
      - cfg_clk
      - latest clock-to-output
-     - 4.788
-     - 4.566
-     - 4.794
+     - 5.039
+     - 4.806
+     - 5.046
    * - ``s_axi_rdata[0]``
      - cfg_clk
      - earliest clock-to-output
-     - 4.100
-     - 4.314
-     - 4.098
+     - 4.366
+     - 4.594
+     - 4.365
 
 ``scan_in[0]`` is the only core_clk input, and it idles in functional mode.
-Its negative setup figure means the data may arrive up to 0.4 ns after the
+Its negative setup figure means the data may arrive up to 0.5 ns after the
 clock edge, because the capture register sits behind 3 ns of tree.
 
 The setup and hold checks of the model already hold the block's 5% derate.
-On run 24's layout the script compares ten input checks in all
-(``s_axi_awaddr[2]``, ``scan_in[13]`` and ``sample_valid`` besides those
-above). Nine agree with the block within 17 ps, the setup of ``scan_in[0]``
-being the furthest. The hold of ``s_axi_awaddr[2]`` reads 47 ps more in the
-model than in the block, on the safe side for the chip. That address now
-also reaches the enable of the configuration registers' clock gates, whose
-gating check the model carries as an ordinary hold. The model's
-clock-to-output arcs carry no derate, so on their own they are 0.21 to
-0.31 ns optimistic both for setup and for hold at the chip. The chip must
-therefore derate the block's instance like its own cells, with
-``set_timing_derate -early 0.95`` and ``-late 1.05`` as sign-off's SDC does,
-which derates delays and leaves timing checks alone. With that derate, every
-other compared figure lies within 10 ps of the block's (17 ps on run 12's
-layout).
-On run 11's layout the same comparison at ff
-(``make compare-model MODEL_CORNER=ff``) agreed within 12 ps with the
-derate; it was not run again on runs 12 or 24.
-The model writer leaves out exceptions written with ``-through`` or
-``-to``, which can only make a model tighter.
+The script compares ten input checks in all (``s_axi_awaddr[2]``,
+``scan_in[13]`` and ``sample_valid`` besides those above) and eight output
+figures (``scan_out[0]`` and ``irq`` as well). On run 34 all ten input
+checks agree with the block within 15 ps, the setup of ``scan_in[0]`` being
+the furthest. On run 24 the hold of ``s_axi_awaddr[2]``, which also reaches
+the enable of the configuration registers' clock gates, read 47 ps more in
+the model; on run 34 it reads 4 ps less. The model's clock-to-output arcs
+carry no derate, so on their own they are 0.22 to 0.31 ns optimistic both
+for setup and for hold at the chip. The chip must therefore derate the
+block's instance like its own cells, with ``set_timing_derate -early 0.95``
+and ``-late 1.05`` as sign-off's SDC does, which derates delays and leaves
+timing checks alone. With that derate, every compared figure lies within
+9 ps of the block's.
+
+At ff (``make compare-model MODEL_CORNER=ff``) on run 34, the input checks
+agree within 6 ps, the clock-to-output arcs alone are 0.08 to 0.11 ns
+optimistic, and with the derate every figure lies within 3 ps of the
+block's. The model writer leaves out exceptions written with ``-through``
+or ``-to``, which can only make a model tighter.
 
 Resets
 ------
@@ -631,7 +719,7 @@ The top parameter LANES sets the correlator array's size and its search
 mode, and an elaboration check rejects every value not listed. The delivered
 block has LANES = 42, and only that value has been laid out and signed off.
 The cell counts are those of synthesis at commit f221229
-(``runs/lanes.rst``), standard cells only.
+(:doc:`../runs/lanes`), standard cells only.
 
 .. list-table::
    :header-rows: 1
@@ -675,9 +763,11 @@ The alternating mode is described in the specification (Alternating
 antennas). At LANES = 42 the alternating mode changed nothing: the RTL of
 commit f221229 synthesized to a netlist byte for byte equal to that of the
 frozen RTL. The SRAMs' port 1 clocks were tied low after that, and the
-equivalence tool proves the present netlist equal to the frozen RTL with
-exactly that tie applied (``tools/equiv_frozen.rst``). No other value has
-been laid out or timed beyond synthesis's own estimate.
+equivalence tool proved the netlist of that time equal to the frozen RTL
+with exactly that tie applied (:doc:`../tools/equiv_frozen`). Release 1.1's
+clock gating and release 1.3's fix changed the RTL on purpose since, so the
+counts above are those of f221229's RTL. No other value has been laid out
+or timed beyond synthesis's own estimate.
 
 SRAM views
 ----------
@@ -685,11 +775,11 @@ SRAM views
 The sky130 SRAM macros ship a typical Liberty view only. Sign-off times them
 with it at every corner and derates them by 10%, so every figure through a
 macro is an estimate. This covers the worst setup paths at tt and ff (an
-SRAM read into its capture register), hold into the SRAM pins, the SRAMs' clock offsets in the skew
-schedule, their 55.0 mW of the workload's power, and their share of the
-0.95% static drop, for which each macro counts 6 mW. No path joins a port
-and an SRAM pin, so the port arcs of the models do not rest on the SRAMs'
-view.
+SRAM read into its capture register), hold into the SRAM pins, the SRAMs'
+clock offsets in the skew schedule, their 43.1 mW of the workload's power
+and their share of the static drop at release 1.1's sign-off, for which
+each macro counts 6 mW. No path joins a port and an SRAM pin, so the port
+arcs of the models do not rest on the SRAMs' view.
 
 SRAM input slew
 ~~~~~~~~~~~~~~~
@@ -698,10 +788,11 @@ The kit characterizes the SRAM inputs for slews up to 0.04 ns, which no cell
 meets at ss. Every switching SRAM input therefore has a buffer of its own
 just outside the macro's halo, whose short net to the pin no repair may
 buffer again, and the run-time copy of the SRAM Liberty holds every input but
-the clocks to 0.15 ns, which sign-off's electrical check applies. The ECO
-stage gives the next stronger buffer to any pin that sign-off's parasitics
-still put over 0.135 ns. ``scripts/sram_slews.tcl`` reads the worst slew of
-each pin class at ss on the SPEF of ``make views``.
+the clocks to 0.15 ns, which sign-off's electrical check applies. From
+release 1.3 these buffers start at buf_8, and the routed repair stage gives
+the next stronger buffer to any pin that sign-off's parasitics still put
+over 0.135 ns. ``scripts/sram_slews.tcl`` reads the worst slew of each pin
+class at ss on the SPEF of ``make views``.
 
 .. list-table::
    :header-rows: 1
@@ -711,18 +802,22 @@ each pin class at ss on the SPEF of ``make views``.
      - run 11 at ss (ns)
      - run 12 at ss (ns)
      - run 24 at ss (ns)
+     - run 34 at ss (ns)
    * - address (addr0)
      - 60
      - 0.469
      - 0.088
      - 0.089
+     - 0.095
    * - data (din0)
      - 224
      - 0.525
      - 0.136
      - 0.132
+     - 0.131
    * - mask (wmask0)
      - 28
+     - tied
      - tied
      - tied
      - tied
@@ -731,16 +826,19 @@ each pin class at ss on the SPEF of ``make views``.
      - 0.335
      - 0.087
      - 0.087
+     - 0.087
    * - write enable (web0)
      - 7
      - 0.342
      - 0.086
      - 0.086
+     - 0.096
    * - clock (clk0)
      - 7
      - 0.193
      - 0.205
      - 0.215
+     - 0.224
 
 Even these figures lie two to four times beyond the characterized range, so
 the setup and hold times that the tables give at these pins are
@@ -758,20 +856,82 @@ In scan modes ``test_mode`` is held at 1, which bypasses the reset
 synchronizers so the tester drives each domain's reset from its port, and
 ``scan_en`` selects shift. The 16 chains run from ``scan_in[i]`` to
 ``scan_out[i]``: chains 0 to 12 on core_clk, 13 and 14 on cfg_clk and 15 on
-rx_clk. Every clock port runs at 20 MHz in shift.
+rx_clk. Every clock port runs at 20 MHz in shift. In run 34 the core_clk
+chains hold 869 or 870 flops, the cfg_clk chains 481 and the rx_clk chain
+488. No spare flop is on a chain.
+
+Spare cells
+-----------
+
+From release 1.3 the block carries 112 spare groups for metal-only ECOs
+(the specification's Floorplan section, Spare cells). Each group holds ten
+cells (two ``nand2_2``, two ``nor2_2``, two ``inv_2``, a ``mux2_1``, an
+``a21o_1``, a ``buf_4`` and an ``sdfrtp_1``) and a ``conb_1`` tie cell,
+1,120 cells and 112 tie cells in all. They are named ``spare_g000`` to
+``spare_g111`` by group (``spare_g007_sdfrtp0``, ``spare_g007_tie``, tie
+net ``spare_g007_lo``), placed over the standard-cell area and fixed.
+
+For the chip they behave as follows:
+
+- They are in both netlists, the power netlist with their supply pins, and
+  in the GDS, which is merged from the routed DEF. The LEF and the Liberty
+  models do not show them, since they add no pin and lie on no timed path.
+- Every input of a group, the flop's CLK, RESET_B, D, SCD and SCE included,
+  is tied to its tie cell's LO output. Every output, the tie cell's HI
+  included, is left open, with no net in the netlist and no wire in the
+  layout. The flop is held in reset, so no spare toggles and every
+  four-state check sees a known value.
+- They are on no scan chain and no clock reaches them, so the chain
+  lengths under Test and the clock pins under Clocks leave them out.
+- A chip-level LVS sees them as ordinary cells of the block. The layout
+  matches the views' power netlist (``cerise_sync_pg.v``), and the chip's
+  LVS netlist must take the block from it, not from a netlist built
+  without the spares. Their outputs are open in the layout and in the
+  netlist alike.
+
+A metal-only ECO on the spares keeps the base layers (wells through li1)
+and changes only mcon, met1 to met4 and their vias, never the power shapes
+and never met5. The outline, pins, pin order and supply rings stay, so the
+LEF keeps its pins and obstructions, but the antenna figures of a pin whose
+net is changed may move. The GDS, both netlists, the parasitics, the SDC
+files and the Liberty models are written again, and the chip must take all
+of them, with its own LVS, DRC and timing run again on the new set. A spare
+flop that an ECO uses joins a clock leaf and a chain on its clock, which
+adds a clock pin to the Clocks table and a flop to that chain. The
+specification's Floorplan section (Spare cells) gives what such an ECO may
+change and how a spare flop is connected, and the ECO notes
+(:doc:`eco`, From release 1.3 on) give how a fix is taken into the layout.
+No metal-only ECO has been run, and the flow has no stage for one.
 
 What was checked
 ----------------
 
-On run 24's layout, ``make signoff`` from a clean checkout of release 1.1's
-commit ran ``make views``, the whole sign-off (its ``rebuilt`` check passed
-4 of 4 on the committed views) and ``make check-views``, in which every
-line passed in both modes at the three corners (``runs/release.rst``). We
-ran ``make compare-model`` at ss on the same layout, rebuilt from the same
-files in another checkout. On run 11's layout the ``rebuilt`` check was
-seen to fail on a model value changed by hand, the comparison also ran at
-ff, and the LEF was read back in OpenROAD (206 pins on a 2,747.68 x
-1,890.48 um block).
+On run 34's built views, without rebuilding the layout (``make -o
+build/flow/final.odb``):
 
-Not run: a chip-level placement, route or timing with these views, LVS or
-DRC of a top that instances the block, and a layout at any LANES but 42.
+- ``make check-views``: every line passed, in both modes at the three
+  corners, with the slacks and arrivals above.
+- ``make compare-model`` at ss and with ``MODEL_CORNER=ff``: largest
+  difference with the chip's derate 8.9 ps at ss and 2.7 ps at ff.
+- ``scripts/pin_table.py`` on the committed LEF, and the LEF compared pin
+  by pin with release 1.2's (``views/eco/``): the same 206 pins, size,
+  supply pins and obstructions, 90 pins moved and 134 with new antenna
+  figures.
+- ``scripts/sram_slews.tcl`` on the routed database and the ss SPEF.
+- The clock ports' loads from the Liberty models and their drivers from the
+  views in OpenSTA, the spare cells counted by name in both netlists and the
+  routed DEF, the chains from the layout's chain list, and the committed LEF
+  and models compared byte for byte with the built ones.
+
+Not measured on run 34 for this page: sign-off's slack against the views,
+its ``rebuilt`` check on the committed views, power and static drop, and
+the read-back of the LEF in OpenROAD. Release 1.3's sign-off figures are in
+the README's table. On release 1.1's layout (run 24), ``make signoff`` from
+a clean checkout ran ``make views``, the whole sign-off, with its
+``rebuilt`` check passing 4 of 4 on the committed views, and ``make
+check-views`` (:doc:`../runs/release`). On run 11's layout the ``rebuilt``
+check was seen to fail on a model value changed by hand.
+
+Not run at all: a chip-level placement, route or timing with these views,
+LVS or DRC of a top that instances the block, a metal-only ECO on the
+spares, and a layout at any LANES but 42.
