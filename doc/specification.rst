@@ -12,7 +12,7 @@ document covers function, numerics, clocking and physical plan.
 Numerology
 ----------
 
-We design for 30 kHz subcarrier spacing, the only spacing at which the search
+The block is designed for 30 kHz subcarrier spacing, the only spacing at which the search
 rate and the 256-point FFT fit together.
 
 .. list-table::
@@ -49,7 +49,7 @@ in slot ``l = n mod 14``) starts at frame count
 
 ``B(n) = 38400 j + (l = 0 ? 0 : 2780 + 2740 (l - 1))``
 
-and we write ``B(280) = 768000``. The 2,048-sample ring holds 267 us. An SSB
+and ``B(280) = 768000`` is written. The 2,048-sample ring holds 267 us. An SSB
 spans 4 symbols (143 us) and, for case C, starts in symbols 2 or 8 of a slot,
 so all four of its symbols have the normal cyclic prefix. A cell sends up to
 eight SSBs per burst, 16,440 core cycles apart within a slot, every 5 to
@@ -338,7 +338,7 @@ PBCH DMRS, i_SSB and channel estimate
 
 The DMRS follows 3GPP TS 38.211, clauses 7.4.1.4.1 and 7.4.3.1.3, with
 ``L_max = 8``, so ``c_init = 2^11 (i + 1)(floor(N_ID / 4) + 1) + 2^6 (i + 1) +
-(N_ID mod 4)`` for SSB index ``i``. We use the unscaled symbols
+(N_ID mod 4)`` for SSB index ``i``. The unscaled symbols are used,
 ``rt(m) = (1 - 2c(2m)) + j(1 - 2c(2m + 1))``. With ``v = N_ID mod 4`` the
 DMRS of symbol 1 sit at ``k = v, v+4, ..., v+236`` (``m`` = 0 to 59), of
 symbol 2 at ``k = v .. v+44`` and ``192+v .. 236+v`` in steps of 4
@@ -500,7 +500,7 @@ Utilization is the area of standard cells, taps and macros over the core
 area, at the start of placement with the scan flops in. The first synthesis
 at LANES = 42 gave 40,262 cells, and the frozen RTL gives 40,755. With scan
 flops and taps the cells take 0.623 mm2 and the macros 1.710 mm2, so 48%
-gives a core of 4.861 mm2. We fix the core at 2,687.32 x 1,808.80 um (aspect
+gives a core of 4.861 mm2. The core is fixed at 2,687.32 x 1,808.80 um (aspect
 1.486) inside a die of 2,747.68 x 1,890.48 um. The width is set by the south row of macros and the height by
 48%.
 

@@ -141,7 +141,7 @@ was taken out or shortened. On the gated RTL the whole bench check took
 The peak position is checked on every peak that comes before a lock, 13 in
 all. The specification defines it as the frame count of the cycle in which
 search sample ``m`` entered the delay line, ``m`` being the sample of input
-``P0 + 257``. We measure 18 or 19 cycles from the port to that cycle and
+``P0 + 257``. The bench measures 18 or 19 cycles from the port to that cycle and
 accept 17 to 20. A peak that took the position of a neighbouring sample
 would be 20 cycles off.
 
@@ -669,7 +669,7 @@ with ``tests/xcheck/gate_x_probe.sv`` added, which binds a probe into every
 drive strength of the gate cells, with and without the scan pin, and a
 monitor into ``reset_x_tb``. From the release of the resets on, with
 ``scan_en`` low, every gate is sampled 1 ns after each rising core_clk edge.
-We sample in the high phase because GCLK is 0 whenever CLK is low, which
+The check samples in the high phase because GCLK is 0 whenever CLK is low, which
 would hide an unknown latch. The gate on cfg_clk (``u_regs.u_config_gate``)
 is in its high phase at every second sample.
 
@@ -731,7 +731,7 @@ gate with all 55 gates watched::
     gate-xcheck-fault: caught, reset_x_tb.dut.u_sss.u_clock_gate.u_gate.u_icg unknown after reset
 
 The reset check passes the same copy, which is the gap that R5-9 describes.
-We also synthesized the patched copy once by hand into a scratch folder. Its
+The patched copy was also synthesized once by hand into a scratch folder. Its
 netlist failed on the same gate, and also on the FFT's unit gate and the gate
 of its first buffer, which the unknown reaches there.
 
@@ -1053,7 +1053,7 @@ eleven outputs with ``!==`` at every rising and falling edge of core_clk,
 cfg_clk and rx_clk. The outputs are sampled by a clocking block, which takes
 their values before any event of the edge's time step, so each comparison
 sees what both versions settled to after the previous edge of any of the
-three clocks. We did not sample at a fixed delay after the edge, because
+three clocks. The shim does not sample at a fixed delay after the edge, because
 rx_clk drifts against core_clk and such a sample can fall in the time step
 of another edge, and because a gated clock adds delta cycles to one version
 only.
@@ -1194,7 +1194,7 @@ exactly the listed one, every printed mismatch is an allowed one, each
 allowed one shows, and the simulator ends within its time limit with exit
 status 1 and no error line but the shim's own. The shim prints only the
 first 20 mismatches of a run, so the count stands for the rest. To see them
-all we ran both runs once with a copy of the shim that prints every
+all, both runs were run once with a copy of the shim that prints every
 mismatch. Each of the 32 and 34 is one of the two allowed, and they come in
 pairs at the same edges, in one stretch of about 72 ns a run. Every other
 run must pass as before, with no mismatch.
@@ -1494,7 +1494,7 @@ Not run or not covered:
 - The correction that a write in the update's cycle discards is not
   checked, only the word and the error in TRACK_STATUS. Each run uses one
   error, one F0 and one data word.
-- The lower ends of the SLVERR windows in core_reset_pulse are our bounds,
+- The lower ends of the SLVERR windows in core_reset_pulse are the bench's own bounds,
   not numbers from the interface description, so a read that ends in
   SLVERR a few cycles too early passes. Only one core reset pulse width was
   tried.

@@ -16,8 +16,8 @@ The latency breakdown (``scripts/clock_latency.tcl``, in
 ``doc/skew_schedule.rst``) put run 11's worst clock pin at
 ``u_ring.u_bank2.u_sram/clk1``, 3.598 ns at ss. Port 1 of every SRAM is
 never enabled, yet its clock ran around the macro from the macro's own
-buffer, which itself hung one wire length off its leaf. We tied the port 1
-clocks low in the SRAM wrappers and connected each clk0 to the leaf of its
+buffer, which itself hung one wire length off its leaf. The port 1
+clocks were tied low in the SRAM wrappers and each clk0 connected to the leaf of its
 nearest capture register. The cfg balance buffers were counted on placement
 estimates, which put the core tree 0.2 ns later than the extracted one, so
 the cfg group landed 0.16 ns late at ss. The ECO stage now reads the routed
@@ -55,7 +55,7 @@ six, which moved the gap at ss from -0.175 to about +0.04 ns).
 
 The insertion delay misses the project's aim of 3.2 ns by 0.12 ns. A pin
 buffer at core_clk, other tree-builder settings and double spacing on the
-root wire all made it later (``doc/skew_schedule.rst``), so we keep the tree
+root wire all made it later (``doc/skew_schedule.rst``), so the tree is kept
 as built. Its worst path now runs through a lane's accumulator clock gate.
 
 Overflow

@@ -68,11 +68,11 @@ of sign-off's, and a hold slack 5 ps under it.
 Repair path
 -----------
 
-Because run 11 exercises none of the repairs, we also ran a copy of the
-script on a copy of the database with raised targets (setup to +1.0 ns,
+Because run 11 exercises none of the repairs, a copy of the
+script was also run on a copy of the database with raised targets (setup to +1.0 ns,
 hold to +0.2 ns, and repair_design always on), read from sign-off's SPEF.
 This checks the placement lock, the wire removal and the reroute on a large
-edit. It is not a layout that we keep.
+edit. It is not a layout that the project keeps.
 
 .. list-table::
    :header-rows: 1

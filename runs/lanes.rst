@@ -34,8 +34,8 @@ planned 38,000 and well under the sign-off ceiling of 76,000.
 Five lane counts at commit f221229
 ----------------------------------
 
-Commits 0ad710f to f221229 add the alternating mode. We synthesized the RTL
-of f221229 at five lane counts with the flow's script, each into its own
+Commits 0ad710f to f221229 add the alternating mode. The RTL
+of f221229 was synthesized at five lane counts with the flow's script, each into its own
 folder under ``build/lanes-rtl/`` and one command a count, for example::
 
     make synth BUILD=build/lanes-rtl/lanes-21 SYNTH_PARAMETERS=LANES=21
@@ -108,7 +108,7 @@ reference from the RTL and file list of commit f2665d3 out of git history,
 and runs the equivalence check with the job of the ``equiv`` target: scan
 outputs removed, ``scan_en`` held at 0, registers compared free rather than
 paired, no search for glitches on clocks and resets, and the seven macros
-compared at their pins. We ran it on commit f221229::
+compared at their pins. It was run on commit f221229::
 
     make equiv-frozen FROZEN_BUILD=build/lanes-rtl/equiv-frozen
 

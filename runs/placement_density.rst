@@ -14,7 +14,7 @@ Lowering the aim spreads that patch. At 0.45 (run 5) the overflow fell to 22
 tracks, and at 0.40 (run 6) to one track on one gcell edge at (2284, 1139) um,
 with the tightest area at 93%. Wire length grew by 16% from 0.60 to 0.40, but
 setup slack at global route improved, since the patch had also crowded the
-repair buffers. We keep 0.40.
+repair buffers. The flow keeps 0.40.
 
 .. list-table::
    :header-rows: 1

@@ -4,9 +4,9 @@ Release sign-off runs
 Release 1.2 (run 25, whole sign-off of both layouts)
 ----------------------------------------------------
 
-On commit 9d44e8a we cloned the repository into an empty folder beside the
-locked limits, linked ``build/`` to an empty folder under /var/cache and ran
-``make signoff SIGNOFF_FLAGS=--record``. It rebuilt release 1.1's block from
+On commit 9d44e8a the repository was cloned into an empty folder beside the
+locked limits, ``build/`` linked to an empty folder under /var/cache, and
+``make signoff SIGNOFF_FLAGS=--record`` run. It rebuilt release 1.1's block from
 the RTL to GDS and the hand-off views, with a DEF byte for byte that of
 release 1.1's build, and ran release 1.1's whole sign-off in the background.
 Meanwhile it applied the patch, synthesized the patched RTL, ran the ECO
