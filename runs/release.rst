@@ -1,6 +1,140 @@
 Release sign-off runs
 =====================
 
+Release 1.3 (run 34, whole sign-off)
+------------------------------------
+
+On commit 53c8197 the repository was cloned into an empty folder beside the
+locked limits, ``build/`` linked to an empty folder under /var/cache, and
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` run. It built the block
+from the RTL to GDS and the hand-off views, with a DEF byte for byte that of
+run 34 in the working copy (MD5 e5ca73a4a863da1a7e9a44e5dca0d0b9) and LEF
+and Liberty views equal to those under ``views/`` but for their header
+lines, ran the whole sign-off and then the project's checks of the routed
+layout, and exited 0 after 79 minutes. The ``--record`` run wrote the
+``cerise_sync`` rows of ``runs/signoff.csv``; the ``cerise_sync-eco`` rows
+stay release 1.2's. The lock check ran, since the locked limits stood
+beside the clone.
+
+Sign-off (``build/signoff/cerise_sync``), its notes left out::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  lock         3 of 3 items passed, 5 s
+    PASS  design       14 of 14 items passed, 7 s
+    PASS  size         2 of 2 items passed, 19 s
+    PASS  structure    7 of 7 items passed, 60 s
+    PASS  bench        17 of 17 items passed, 76 s
+    PASS  equiv        6 of 6 items passed, 183 s
+    PASS  parasitics   3 of 3 items passed, 310 s
+    PASS  electrical   19 of 19 items passed, 312 s
+    PASS  slack        48 of 48 items passed, 326 s
+    PASS  corners      12 of 12 items passed, 326 s
+    PASS  crossings    6 of 6 items passed, 336 s
+    PASS  coverage     3 of 3 items passed, 347 s
+    PASS  grid         7 of 7 items passed, 400 s
+    PASS  placement    4 of 4 items passed, 413 s
+    PASS  antenna      1 of 1 items passed, 429 s
+    PASS  exceptions   3 of 3 items passed, 636 s
+    PASS  constrained  19 of 19 items passed, 637 s
+    PASS  clocks       22 of 22 items passed, 638 s
+    PASS  sdc          22 of 22 items passed, 641 s
+    PASS  macros       11 of 11 items passed, 792 s
+    PASS  gatesim      24 of 24 items passed, 934 s
+    PASS  mutants      2 of 2 items passed, 1018 s
+    PASS  power        5 of 5 items passed, 1050 s
+    PASS  routing      6 of 6 items passed, 1164 s
+    PASS  ir           2 of 2 items passed, 1314 s
+    PASS  rtl          7 of 7 items passed, 1863 s
+    PASS  lvs          11 of 11 items passed, 2169 s
+    PASS  drc          3 of 3 items passed, 3545 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: bench_switch_latency_cycles=3 bench_search_cycles_per_sample=19 bench_sample_drops=0 synth_cells=40652 die_area_um2=5.1944e+06 core_area_um2=4.8608e+06 cell_area_um2=6.7822e+05 wire_length_um=2.6689e+06 power_mw=91.371 period_ns=13.021 setup_slack_ns=0.78778 hold_slack_ns=0.090808 timed_endpoints=56967 exceptions=16 excepted_endpoints=101 max_delays_ns=71.5
+    SIGNOFF PASS cerise_sync: 30 passed; not applicable: frozen, levels, faults, record
+
+The project's checks from the same run (chains other than 11, 14 and 15 and
+the read-back of the views are left out: every chain passed, and the
+read-back printed 24 PASS lines and 18 clock-arrival lines, with no failure,
+for both modes at ss, tt and ff)::
+
+    scan: 16 chains, 12759 flops, longest 870, 112 spare flops set aside
+    chain 11: length  870, measured  870, PASS
+    chain 14: length  481, measured  481, PASS
+    chain 15: length  488, measured  488, PASS
+    SCAN PASS
+    xcheck rtl: XCHECK PASS
+    xcheck netlist: XCHECK PASS
+    xcheck routed: XCHECK PASS
+    gate-xcheck rtl: gates watched: 55, expected 55, over 215 core cycles after reset, 0 unknown, 48 seen open, XCHECK PASS GATECHECK PASS exit 0
+    gate-xcheck build_flow_synth_cerise_sync: gates watched: 55, expected 55, over 215 core cycles after reset, 0 unknown, 48 seen open, XCHECK PASS GATECHECK PASS exit 0
+    gate-xcheck build_flow_final: gates watched: 579, expected 579, over 215 core cycles after reset, 0 unknown, 572 seen open, XCHECK PASS GATECHECK PASS exit 0
+    bench-crossing core_reset_pulse: pass, RUN core_reset_pulse: 78 checks, 0 failed, 29407 core cycles, exit 0
+    bench-crossing freq_strobes: pass, RUN freq_strobes: 61 checks, 0 failed, 223871 core cycles, exit 0
+    bench-crossing response_hold: pass, RUN response_hold: 49 checks, 0 failed, 27697 core cycles, exit 0
+    bench-crossing core_reset_pulse: pass, RUN core_reset_pulse: 78 checks, 0 failed, 29407 core cycles, exit 0
+    bench-crossing freq_strobes: pass, RUN freq_strobes: 61 checks, 0 failed, 223871 core cycles, exit 0
+    bench-crossing response_hold: pass, RUN response_hold: 49 checks, 0 failed, 27697 core cycles, exit 0
+    spare-check: PASS 1120 spares and 112 tie cells in 112 complete groups, reach 148.6 of 150 um, unit reach 98.5 of 105 um, 5.7 s
+    clock-check: utilization                scan       ss        48.01%  limit 48.0 +- 0.5%     PASS  (cells and macros over the core)
+    clock-check: aspect                     scan       ss         1.453  limit <= 1.5           PASS  (outline 2747.7 x 1890.5 um)
+    clock-check: hold_buffer_share          routed     ss         0.29%  limit < 8.0%           PASS  (324 cells named hold*, 1973 of 678220 um2)
+    clock-check: core_clk_insertion         routed     ss      3.423 ns  limit <= 3.5 ns        PASS  (11323 clock pins)
+    clock-check: unscheduled_skew           routed     ss      0.271 ns  limit <= 0.6 ns        PASS  (11301 flops)
+    clock-check: offset_sram                routed     ss      0.037 ns  limit 0 +- 0.2 ns      PASS  (7 pins)
+    clock-check: offset_fe_out              routed     ss      0.027 ns  limit 0 +- 0.2 ns      PASS  (8 pins)
+    clock-check: offset_cfg                 routed     ss     -0.042 ns  limit 0 +- 0.2 ns      PASS  (962 pins)
+    clock-check: unscheduled_skew           routed     ff      0.092 ns  limit <= 0.6 ns        PASS  (11301 flops)
+    clock-check: offset_sram                routed     ff      0.002 ns  limit 0 +- 0.2 ns      PASS  (7 pins)
+    clock-check: offset_fe_out              routed     ff      0.020 ns  limit 0 +- 0.2 ns      PASS  (8 pins)
+    clock-check: offset_cfg                 routed     ff     -0.057 ns  limit 0 +- 0.2 ns      PASS  (962 pins)
+
+``signoff run signoff/cerise_sync.toml --release --out
+build/signoff-release`` ran on the same build once the sign-off had ended,
+beside the project's checks, and compared the record that the ``--record``
+run had written. It ended in ``SIGNOFF PASS`` after 59 minutes, with the
+release bars and its ``record`` check passing 18 of 18 items, its notes left
+out::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  lock         3 of 3 items passed, 4 s
+    PASS  design       14 of 14 items passed, 6 s
+    PASS  size         2 of 2 items passed, 19 s
+    PASS  structure    7 of 7 items passed, 56 s
+    PASS  bench        17 of 17 items passed, 71 s
+    PASS  equiv        6 of 6 items passed, 195 s
+    PASS  antenna      1 of 1 items passed, 223 s
+    PASS  grid         7 of 7 items passed, 286 s
+    PASS  coverage     3 of 3 items passed, 334 s
+    PASS  crossings    6 of 6 items passed, 337 s
+    PASS  macros       11 of 11 items passed, 365 s
+    PASS  placement    4 of 4 items passed, 401 s
+    PASS  parasitics   3 of 3 items passed, 505 s
+    PASS  electrical   19 of 19 items passed, 505 s
+    PASS  slack        48 of 48 items passed, 527 s
+    PASS  corners      12 of 12 items passed, 528 s
+    PASS  exceptions   3 of 3 items passed, 796 s
+    PASS  constrained  19 of 19 items passed, 797 s
+    PASS  clocks       22 of 22 items passed, 797 s
+    PASS  sdc          22 of 22 items passed, 798 s
+    PASS  gatesim      24 of 24 items passed, 958 s
+    PASS  power        5 of 5 items passed, 991 s
+    PASS  mutants      2 of 2 items passed, 1048 s
+    PASS  routing      6 of 6 items passed, 1061 s
+    PASS  ir           2 of 2 items passed, 1222 s
+    PASS  rtl          7 of 7 items passed, 1792 s
+    PASS  lvs          11 of 11 items passed, 2078 s
+    PASS  drc          3 of 3 items passed, 3496 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    figures: bench_switch_latency_cycles=3 bench_search_cycles_per_sample=19 bench_sample_drops=0 synth_cells=40652 die_area_um2=5.1944e+06 core_area_um2=4.8608e+06 cell_area_um2=6.7822e+05 wire_length_um=2.6689e+06 power_mw=91.371 period_ns=13.021 setup_slack_ns=0.78778 hold_slack_ns=0.090808 timed_endpoints=56967 exceptions=16 excepted_endpoints=101 max_delays_ns=71.5
+    SIGNOFF PASS cerise_sync: 31 passed; not applicable: frozen, levels, faults
+
 Release 1.2 (run 25, whole sign-off of both layouts)
 ----------------------------------------------------
 
