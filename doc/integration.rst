@@ -16,8 +16,10 @@ positions. A chip routed to release 1.1 or 1.2 must therefore be routed
 again to the pins of the table below.
 
 Figures that this page's own commands can measure on the built views were
-measured again on run 34. The others are still release 1.1's (run 24,
-:doc:`../runs/clock_gating`), for the reason given:
+measured again on run 34, and power and static drop come from release
+1.3's whole sign-off of run 34 (:doc:`../runs/release`). The others are
+still release 1.1's (run 24, :doc:`../runs/clock_gating`), for the reason
+given:
 
 .. list-table::
    :header-rows: 1
@@ -47,8 +49,8 @@ measured again on run 34. The others are still release 1.1's (run 24,
      - ``make compare-model`` on run 34
    * - static drop and power
      - Power, SRAM views
-     - release 1.1's sign-off, not measured again. The grid is the same and
-       the spares never switch, but the cells were placed afresh.
+     - release 1.3's whole sign-off of run 34, from a clean checkout of
+       commit 53c8197
    * - SRAM input slews
      - SRAM input slew
      - ``scripts/sram_slews.tcl`` on run 34
@@ -386,13 +388,12 @@ down to each SRAM's met4 supply rails. The SRAMs' own supplies are
 The abstract closes met5 over the whole block, so the chip's grid must end
 on the ring and never cross the outline. Signals use met1 to met4 only.
 
-The static drop of release 1.1's whole sign-off (run 24) is 0.80%
-(14.4 mV) of the supply at the workload's power at tt (90.4 mW, of which
-43.1 mW in the SRAMs), fed over the ring pins. Release 1.0 read 0.95% at
-112.7 mW and run 11 1.00% at 125.7 mW. Sign-off's limit is 3%. These
-figures were not measured on run 34. The grid is release 1.1's, the logic
-differs by the fix's few registers and the spares never switch, so release
-1.3 is expected close to them. The chip's grid and the block's drops add,
+The static drop of release 1.3's whole sign-off (run 34) is 0.81%
+(14.6 mV) of the supply on VGND and 0.22% (4.05 mV) on VPWR, at the
+workload's power at tt (91.4 mW, of which 43.1 mW in the SRAMs), fed over
+the ring pins. Release 1.1 (run 24) read 0.80% at 90.4 mW, release 1.0
+0.95% at 112.7 mW and run 11 1.00% at 125.7 mW. Sign-off's limit is 3%.
+The chip's grid and the block's drops add,
 so the chip must keep its own drop to the ring within what is left of its
 budget.
 
@@ -777,8 +778,8 @@ with it at every corner and derates them by 10%, so every figure through a
 macro is an estimate. This covers the worst setup paths at tt and ff (an
 SRAM read into its capture register), hold into the SRAM pins, the SRAMs'
 clock offsets in the skew schedule, their 43.1 mW of the workload's power
-and their share of the static drop at release 1.1's sign-off, for which
-each macro counts 6 mW. No path joins a port and an SRAM pin, so the port
+and their share of the static drop at sign-off, for which each macro
+counts 6 mW. No path joins a port and an SRAM pin, so the port
 arcs of the models do not rest on the SRAMs' view.
 
 SRAM input slew
@@ -923,13 +924,12 @@ build/flow/final.odb``):
   routed DEF, the chains from the layout's chain list, and the committed LEF
   and models compared byte for byte with the built ones.
 
-Not measured on run 34 for this page: sign-off's slack against the views,
-its ``rebuilt`` check on the committed views, power and static drop, and
-the read-back of the LEF in OpenROAD. Release 1.3's sign-off figures are in
-the README's table. On release 1.1's layout (run 24), ``make signoff`` from
-a clean checkout ran ``make views``, the whole sign-off, with its
-``rebuilt`` check passing 4 of 4 on the committed views, and ``make
-check-views`` (:doc:`../runs/release`). On run 11's layout the ``rebuilt``
+On run 34, ``make signoff`` from a clean checkout of commit 53c8197 ran
+``make views``, the whole sign-off, with its ``rebuilt`` check passing 4
+of 4 on the committed views, and ``make check-views``
+(:doc:`../runs/release`); its figures are in the README's table. Not
+measured on run 34 for this page: sign-off's slack against the views and
+the read-back of the LEF in OpenROAD. On run 11's layout the ``rebuilt``
 check was seen to fail on a model value changed by hand.
 
 Not run at all: a chip-level placement, route or timing with these views,
