@@ -92,9 +92,8 @@ for both modes at ss, tt and ff)::
     clock-check: offset_cfg                 routed     ff     -0.057 ns  limit 0 +- 0.2 ns      PASS  (962 pins)
 
 ``signoff run signoff/cerise_sync.toml --release --out
-build/signoff-release`` ran on the same build once the sign-off had ended,
-beside the project's checks, and compared the record that the ``--record``
-run had written. It ended in ``SIGNOFF PASS`` after 59 minutes, with the
+build/signoff-release`` ran on the same build once ``make signoff`` had
+ended, and compared the record that the ``--record`` run had written. It ended in ``SIGNOFF PASS`` after 59 minutes, with the
 release bars and its ``record`` check passing 18 of 18 items, its notes left
 out::
 
