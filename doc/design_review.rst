@@ -6,8 +6,8 @@ and who worked concrete cases through it. A second reading of the plan later
 added five cases (R2-1 to R2-5), and the changes the specification makes to
 the plan were reviewed once more (R3), as were the alternating lane mode for
 LANES of 21 to 41 (R4), the clock-gating plan of release 1.1 before its
-RTL (R5), the faults that release 1.2 mends with their fixes (R6) and the
-spare cells of release 1.3 (R7). Each row gives the failing case, its
+RTL (R5), the faults that release 1.2 mends with their fixes (R6), the
+spare cells of release 1.3 (R7) and the metal-only ECO of release 1.4 (R8). Each row gives the failing case, its
 severity, the fix, and the test or run that covers it. Bench runs are named by
 their ``+test`` plusarg.
 
@@ -747,3 +747,55 @@ and ``antenna`` were not run on a layout with spares.
        (``spare_g007_nand21``), and the plan says that groups are numbered
        from south to north. The names keep their form.
      - the spare check's name rule
+
+Release 1.4 metal-only ECO (R8)
+-------------------------------
+
+A reading of release 1.3's RTL found R8-1 and R8-2. The plan of the
+metal-only ECO that mends R8-1 (:doc:`eco`, Metal-only ECO of release 1.4)
+was then reviewed against the requirements and the specification before the
+release run; R8-3 onwards are that review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R8-1
+     - ``tdd_switch.v`` fires output ``i`` only when the distance to the
+       boundary crosses the lead between two count updates. Locked, with
+       LEAD_0 = 100 and TT_0 giving 1 for code(S+1) and 0 for code(S) and
+       code(S+2), firmware writes LEAD_0 = 2,000 at count B(S+1) - 1,000.
+       The distance before each update is then at most 1,000, below the
+       lead, so the event for B(S+1) never fires and ``fe_ctrl[0]`` shows
+       TT_0[code(S+1)] for no part of the symbol. A lead lowered after its
+       event fires a second time.
+     - medium
+     - A pending bit for each output, set when the symbol advances and
+       cleared when its event fires, in place of the compare against the
+       distance before the update (``eco/tdd_lead.patch``), built by the
+       metal-only ECO. The specification's TDD switch section and the
+       interface's table of requests that meet state each case.
+     - ``make bench-lead-patched`` (``lead_raise``, ``lead_lower``,
+       ``lead_event_cycle``, ``lead_boundary``, ``lock_first``) on the
+       patched RTL and, in ``make metal-checks``, on the ECO's routed
+       netlist; ``make bench-lead-fails`` sees the first four fail on
+       release 1.3's RTL in CI
+   * - R8-2
+     - ENGINE_EN = 1, a peak starts an SSB run at core cycle c0 and a cfg
+       reset of a few cycles comes at c0 + 5,000. ``ssb_engine.v`` clears
+       ``held`` only while ``cfg_in_reset`` is high, so the run goes on and
+       holds the soft-bit buffer at its end, and every accepted peak after
+       the new set-up is skipped until SOFTBIT_RELEASE.
+     - low
+     - The outcome is stated rather than mended: the run's decode is valid
+       and SOFTBITS_HELD shows it, so the specification's cfg reset row
+       says that a run in progress finishes and holds, and that set-up
+       after a cfg reset ends with SOFTBIT_RELEASE. Mending it would take
+       one more register near the engine, where no freed register lies.
+     - ``cfg_reset_run``, which passes on release 1.3's RTL and on the
+       patched one, since the behaviour is the stated one

@@ -347,6 +347,17 @@ Where requests meet
      - the value used is the one held one core cycle after the event; a write
        whose B response has completed before the event is always used, one
        accepted after that cycle never, and one in between may go either way
+   * - LEAD_i write while locked, for any position of the count
+     - output ``i`` fires exactly once for each boundary: a lead raised past
+       the count fires late, at most two core cycles after LEAD_i takes the
+       value, and a lead lowered after its event does not fire again
+       (the specification's TDD switch section gives each case)
+   * - LEAD_i write before the first event after the lock command
+     - an output whose event position the count has passed when the switch
+       is armed shows SAFE_STATE until the next boundary's event
+   * - cfg reset while an SSB engine run is in progress
+     - the run finishes and holds the soft-bit buffer; accepted peaks are
+       skipped until SOFTBIT_RELEASE
    * - peak while the engine is busy
      - counted in PEAK_COUNT[31:16], ignored
    * - peak while the soft-bit buffer is held

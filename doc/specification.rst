@@ -436,6 +436,44 @@ at which the frame count reaches or passes the event position, and
 after the lock command sets its first pattern value. Until then, and
 whenever the tracker is not locked, the output shows its SAFE_STATE bit.
 
+Each output fires at most once for each boundary. A pending bit for each
+output is set when the symbol advances and cleared when its event fires, and
+the event fires at the first count update that reaches or passes the event
+position while the bit is set. A LEAD_i write therefore never loses or
+doubles an event. It acts as follows, where ``d = B(S+1) - f`` is the
+distance that the count still has to the boundary ahead once the new lead is
+in force.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LEAD_i write while locked
+     - outcome for the boundary ahead
+   * - raised to ``L >= d`` before that boundary's event has fired
+     - the event fires late, at once: ``fe_ctrl[i]`` takes
+       ``TT_i[code(S+1)]`` three core cycles after the first count update
+       that the switch compares with the new lead, which is at most two core
+       cycles after the cycle in which LEAD_i takes the new value
+   * - raised or lowered, new position still ahead of the count
+     - the event fires at the new position, three cycles after the count
+       reaches it
+   * - lowered after the event has fired
+     - no second event; the next event is at ``B(S+2) - L``
+   * - in the cycle of the event, or within three core cycles of the
+       boundary
+     - one event for that boundary, by the old lead or late by the new one,
+       and one for the next boundary
+   * - before the first event after the lock command
+     - as for the first event itself: the switch is armed after the
+       alignment walk, and an output whose event position the count has
+       already passed by then takes its first value at the next boundary's
+       event, as in release 1.3
+
+Release 1.3 compared the lead with the distance before and after each count
+update. A lead raised past the count while locked lost that symbol's event,
+and one lowered after its event fired a second time, with the same value
+unless TRUTH or PATTERN had changed.
+
 Resets
 ------
 
@@ -473,6 +511,10 @@ synchronizers are bypassed and each domain's reset follows its port.
        so ``fe_ctrl`` shows SAFE_STATE, whose reset value is 0, until firmware
        has rewritten the configuration and issued the lock command again. The
        soft-bit buffer is released. Search continues with reset settings.
+       An SSB engine run in progress when the cfg reset comes finishes and
+       holds its results (SOFTBITS_HELD, SSB_DONE and SSB_ID valid), and
+       every accepted peak is skipped until the release, so firmware ends
+       its set-up after a cfg reset with SOFTBIT_RELEASE.
        A pending B or R response, or a waiting soft-bit read, is dropped
        without a handshake, although the access may already have acted in
        the core. The AXI master must be reset with the cfg domain.
