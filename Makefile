@@ -27,6 +27,7 @@ include mk/gatecheck.mk
 include mk/phase.mk
 include mk/eco.mk
 include mk/lead.mk
+include mk/metal.mk
 
 export TOP THREADS FLOW_HOME PDK_ROOT
 export FLOW_OUT := $(BUILD)
@@ -329,15 +330,18 @@ compare-model: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_$(MODEL_CORNER).spef $(VIEWS)/$
 	done
 	@grep "^model-compare:" $(BUILD)/logs/compare_model_$(MODEL_CORNER).log
 
-# Sign-off of the whole block, then the project's own checks of what it does
-# not measure. Every step runs even when an earlier one fails.
-# SIGNOFF_FLAGS=--record writes runs/signoff.csv from this run.
+# Sign-off of release 1.3's layout and of the metal-only ECO on it, each
+# followed by the project's own checks of what sign-off does not measure.
+# Every step runs even when an earlier one fails. SIGNOFF_FLAGS=--record
+# writes runs/signoff.csv from these runs.
 signoff: $(BUILD)/$(TOP).gds $(BUILD)/final.def views
 	@mkdir -p build/signoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) > build/signoff/$(TOP).log 2>&1 || status=1; \
 	tail -n 3 build/signoff/$(TOP).log; \
 	$(MAKE) routed-checks || status=1; \
+	$(MAKE) metal-signoff || status=1; \
+	$(MAKE) metal-checks || status=1; \
 	exit $$status
 
 # The project's checks of the routed layout as it stands. They read the

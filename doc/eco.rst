@@ -160,3 +160,170 @@ the frozen table's pins, pin order, outline and placement with no cell under
 ``except``, so that only wiring may change, and its router would route the
 changed nets with every other net held, as the sign-off notes on ECOs
 describe.
+
+Metal-only ECO of release 1.4
+=============================
+
+Release 1.4 mends R8-1 of :doc:`design_review` (a LEAD write that loses a
+symbol's event) on release 1.3's routed layout by changing wiring on met1 to
+met4 alone. Every cell, fill cell, via4 and met5 shape, the clock tree, the
+scan chains, the pins and the outline stay as release 1.3 has them, and
+``make`` still rebuilds release 1.3's DEF byte for byte. The RTL fix is
+``eco/tdd_lead.patch``: in ``tdd_switch.v`` a pending bit for each output,
+set when the symbol advances and cleared when the output fires, takes the
+place of the compare of the lead against ``distance_before``, which goes.
+``make metal-signoff`` builds and signs off the ECO, ``make metal-checks``
+runs the project's checks on it, and ``make signoff`` runs both after release
+1.3's own.
+
+The patch's logic
+-----------------
+
+For output ``i``, with ``later_i = LEAD_i < distance_after`` and
+``advance`` true in the cycle after the symbol changed:
+
+.. code-block:: none
+
+   fired[i]   <= ~rst & armed & pending[i] & ~later_i
+   pending[i] <= advance | (later_i & (~armed | pending[i]))
+
+``advance`` needs no new register: ``next_symbol`` holds the last cycle's
+symbol plus one, so bit 0 of ``symbol`` and of ``next_symbol`` agree exactly
+in the cycle after the symbol changed. The pending bit takes no reset of its
+own. From the second reset edge the switch is disarmed and
+``distance_after`` is 0, so the bit clears.
+
+What the layout holds
+---------------------
+
+The groups of spares were meant for fixes of a few gates and a register or
+two (R7-4). This fix needs eight registers, one per output, and the logic
+around them. The groups near the switch cannot serve it:
+
+* The switch's event logic lies in a block of about 60 by 90 um around
+  x = 2,530 to 2,600 um, y = 1,140 to 1,230 um. Five complete groups lie
+  within 130 um of the event registers (``spare_g063`` at 55 to 75 um,
+  ``spare_g110``, ``spare_g067``, ``spare_g052`` and ``spare_g066`` at 85 to
+  130 um), and the next four 150 to 280 um away.
+* A group holds one ``mux2_1``, one ``a21o_1`` and one flop. A form of the
+  pending logic from the groups' cells needs one of each for every output,
+  so nine groups (the ninth for the shared advance), four of them beyond
+  150 um.
+* The compare that the logic reads is driven by an ``a21oi_1``, ``o22ai_1``
+  or ``o22a_1``. A first routed trial of that mapping read 1.07 to 2.16 ns
+  of slew at the spare inputs 86 um and more away, against the SDC's
+  0.75 ns (``runs/metal_eco.rst``).
+* One of those nine groups, ``spare_g067``, has no ungated core_clk leaf
+  register within the plan's 60 um of clock wire (105 um), and two more
+  have one at 50 to 60 um.
+
+The fix frees what the layout needs instead. ``distance_before`` and the
+compare of each lead against it have no use once the pending bit decides.
+Bits 0 to 10 of ``distance_before`` are scan flops on core_clk leaves, each
+driving an inverter, and each output's old compare ends in two ``o22ai_1``
+that drive nothing else. Those registers hold the pending bits, the two
+``o22ai_1`` compute each bit's next state, and the old event gate (a
+``nor3`` or ``nor3b``) takes the pending bit through its register's inverter
+in place of the old compare. Spares give only the two signals that all eight
+outputs share.
+
+Mapping
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cells
+     - nets read
+   * - ``fired[i]`` next state
+     - the old event gate of output ``i``, one pin moved
+     - ``disarm`` (``~armed | rst``), the compare, and the pending bit's
+       inverted net (``held_n``)
+   * - ``pending[i]`` next state, compare as ``later_i``
+     - two freed ``o22ai_1``: ``t = ~((armed_n | pending) & later)`` and
+       ``next = ~(advance_n & t)``
+     - ``armed_n``, the pending bit, the compare, ``advance_n``
+   * - ``pending[i]`` next state, compare as ``reached_i`` (``~later_i``)
+     - two freed ``o22ai_1``: ``n = ~(armed_n | pending)`` and
+       ``next = ~(advance_n & (reached | n))``
+     - as above
+   * - ``armed_n``
+     - ``inv_2`` and ``buf_4`` of the group nearest the armed register
+     - ``u_tdd.armed``
+   * - ``advance_n``
+     - ``inv_2``, ``mux2_1`` (exclusive-or) and ``buf_4`` of the group
+       nearest the symbol registers that keeps the plan's reach
+     - ``u_tracker.symbol[0]``, ``u_tdd.next_symbol[0]``
+
+An ``o22ai`` gives ``~((A1 | A2) & (B1 | B2))``. With its inputs paired it
+is a two-input NAND, ``A1 = B1`` and ``A2 = B2`` make it a NOR, and the
+forms above use it as an or-and-invert. Outputs 0, 1, 2, 6 and 7 read the
+compare as ``later``, outputs 3, 4 and 5 as ``reached``, as the old event
+gates do.
+
+Spares by cell, the goal of the run: ``buf_4`` 2, ``inv_2`` 2, ``mux2_1``
+1, from two groups. Cells added, removed, moved or resized: none. Nets: 76
+routed again and 33 left with no pin, so 109 at most.
+
+How the nets were found and proved
+----------------------------------
+
+``scripts/metal_taps.py`` reads release 1.3's routed netlist. For each tap it
+builds the function from register outputs and ports (the compare from
+``distance_after`` and the LEAD register bits, ``disarm`` from ``armed``,
+``test_mode``, ``core_rst_n`` and the reset synchronizer), looks for nets
+with the same value on 4,096 random leaf patterns among the old event
+logic's nets, and proves the one it keeps equal by an AIG sweep. Every tap
+of the layout has one candidate, and all 20 taps (the eight compares,
+``disarm``, ``armed``, the two symbol bits and 11 inverted
+``distance_before`` bits) are proved. ``u_tdd.distance_before[11]`` drives
+no inverter and is not used. Sign-off's ``equiv`` and ``rtl`` then compare
+the whole ECO netlist with the patched RTL's synthesis and with the
+patched RTL.
+
+Registers, clocks, resets and scan
+----------------------------------
+
+No spare flop is used, so no sink joins the clock tree and no chain changes.
+``scripts/metal_taps.py`` and the stage assign each output the freed bit
+nearest its next-state gate, keeping the longest of those wires as short as
+it can be (61 to 89 um). A pending bit keeps its register's clock leaf, scan
+place and Q net, and its old D logic is left driving nothing. The reset is
+built into D as above; the registers have no reset pin.
+
+Timing
+------
+
+The new paths and their wires, from the stage's first look on the layout
+tool's own parasitics at ss and ff with the flow's constraints: setup at the
+pending bits +3.92 ns at worst, hold +0.36 ns, and no slew or capacitance
+miss. The event gates keep their hold buffers. Sign-off times every mode at
+ss and ff with 5% OCV on its own parasitics, and its figures are in
+:doc:`../runs/metal_eco`.
+
+Routing and antennas
+--------------------
+
+``flow/metal_route.tcl`` reads the patched DEF, turns every other net's
+wires into special wiring of that net, with a keep-out that holds the
+spacing of the 39 nets with a non-default rule, routes the changed nets on
+met1 to met4, and fails on a router violation on a changed net, an unreached
+pin or a changed cell. ``scripts/metal_splice.py`` puts the changed nets'
+wiring into the patched DEF and leaves every other line as it is, and
+``scripts/metal_check.tcl`` reads the result back: placement, the router's
+rule check, antennas and the non-default spacing. No diode can be added,
+so an antenna violation would be mended by rerouting the net with a layer
+jump; none occurred. ``scripts/metal_wires_check.py`` compares every held
+net, the components, the pins and every met5 and via4 shape with release
+1.3's DEF.
+
+Sign-off
+--------
+
+``signoff/cerise_sync-metal.toml`` includes the locked limits. Its design
+file is the patched copy's, ``equiv`` compares the ECO's netlist with the
+patched RTL's synthesis, the LEAD-write testbench is an extra bench, and the
+``[frozen]`` table starts at release 1.3's routed DEF and keeps base layers,
+placement, clock tree, pins, pin order and outline, with met5 and via4 held.
+Its goals hold cells added, removed, moved and resized to 0.

@@ -45,7 +45,8 @@ PINS = {
 }
 
 REASONS = ["list", "missing", "wrong master", "not listed", "unplaced", "incomplete group", "unknown pin",
-           "connected to logic", "untied input", "output drives", "tie net", "reach", "unit reach", "unit cells"]
+           "connected to logic", "untied input", "output drives", "tie net", "reach", "unit reach", "unit cells",
+           "used list", "used goal"]
 SHOWN = 12
 
 SPARE_NAME = re.compile(r"spare_g(\d+)_(\S+)$")
@@ -441,6 +442,8 @@ def main():
     parser.add_argument("--unit-reach", type=float, required=True, help="um, cells of --units")
     parser.add_argument("--units", nargs="+", default=UNITS)
     parser.add_argument("--macro-lef", nargs="+", required=True, help="LEF files that give the macros' sizes")
+    parser.add_argument("--used", help="spares that an ECO put to use, as 'instance cell group' lines")
+    parser.add_argument("--used-goal", nargs="+", default=[], help="cell:count of the spares in use, e.g. buf_4:3")
     parser.add_argument("--gap", type=float, default=30.0,
                         help="um: facing macro edges closer than this make a gap whose cells are reported, not judged")
     args = parser.parse_args()
@@ -450,6 +453,16 @@ def main():
     try:
         mix = read_mix(args.mix)
         listed = read_list(args.spare_list, mix, faults)
+        used = {}
+        if args.used:
+            with open(args.used) as listing:
+                for number, line in enumerate(listing, 1):
+                    fields = line.split()
+                    if not fields:
+                        continue
+                    if len(fields) != 3:
+                        raise Unreadable(f"{args.used}:{number}: not 'instance cell group': {line.strip()}")
+                    used[fields[0]] = full_master(fields[1])
         design = read_def(args.def_file)
         sizes = read_macro_sizes(args.macro_lef)
         gaps = macro_gaps(design, sizes, args.gap)
@@ -516,7 +529,25 @@ def main():
                              + [f"{count} {kind_of(master)} over" for master, count in sorted(extra.items())])
             faults.add("incomplete group", f"{labels[group]}: {sum(have.values())} of {sum(expected.values())} cells"
                                            + (f", {text}" if text else ", listed cells missing"))
-    print(f"groups: {len(members)}, {len(complete)} complete")
+    for name, master in sorted(used.items()):
+        if name not in listed:
+            faults.add("used list", f"{name} is not a listed spare")
+        elif listed[name][0] != master:
+            faults.add("used list", f"{name} is a {listed[name][0]}, listed in use as {master}")
+    in_use = sorted({listed[name][1] for name in used if name in listed})
+    complete = [group for group in complete if group not in in_use]
+    if args.used:
+        counts = Counter(master.split("__")[-1] for master in used.values())
+        goal = Counter()
+        for entry in args.used_goal:
+            cell, _, count = entry.partition(":")
+            goal[cell] = int(count)
+        text = " ".join(f"{cell}:{count}" for cell, count in sorted(counts.items()))
+        print(f"in use: {len(used)} spares ({text}) in {len(in_use)} groups, "
+              + ", ".join(labels[group] for group in in_use) + f"; goal {' '.join(args.used_goal) or 'none'}")
+        if counts != goal:
+            faults.add("used goal", f"in use {text or 'none'}, goal {' '.join(args.used_goal) or 'none'}")
+    print(f"groups: {len(members)}, {len(complete)} complete and free")
 
     for name in design.unplaced:
         faults.add("unplaced", name)
@@ -532,7 +563,7 @@ def main():
                 pin_net[pin] = net
     for net, pins in design.spare_nets.items():
         logic = [pin for pin in pins if pin[0] not in spares]
-        ours = [pin for pin in pins if pin[0] in spares]
+        ours = [pin for pin in pins if pin[0] in spares and pin[0] not in used]
         if logic and ours:
             faults.add("connected to logic", f"net {net}: {' '.join(ours[0])} with {len(logic)} other pins, "
                                              f"such as {' '.join(logic[0])}")
@@ -568,7 +599,7 @@ def main():
             tie_nets_clean += clean
 
         for name in sorted(members[group]):
-            if name not in spares or name == tie:
+            if name not in spares or name == tie or name in used:
                 continue
             kind = kind_of(spares[name])
             if kind not in PINS:
