@@ -799,3 +799,82 @@ release run; R8-3 onwards are that review's findings.
        one more register near the engine, where no freed register lies.
      - ``cfg_reset_run``, which passes on release 1.3's RTL and on the
        patched one, since the behaviour is the stated one
+   * - R8-3
+     - If the switch were armed in the cycle after the walk's last symbol
+       change, that change's ``advance`` would set the pending bit for a
+       boundary whose event position the count has passed, and a lock that
+       ends 10 to 40 counts before ``B(S+1)`` with a lead of 100 would fire
+       late where release 1.3 shows SAFE_STATE (124 of 240 landings in the
+       review's model of such a tracker).
+     - medium
+     - Not a fault of this tracker: ``aligning`` is a register cleared one
+       edge after the walk's check holds, and ``armed`` one edge later, so
+       the pending bit has followed the count for a cycle by then. The TDD
+       switch's patch notes in :doc:`eco` state this timing.
+     - ``lock_first`` (locks whose event positions are passed before,
+       during and after the walk) on the patched RTL and the ECO's netlist
+   * - R8-4
+     - The patched RTL names the pending bits ``u_tdd.pending[0..7]``, the
+       ECO's netlist keeps them in ``distance_before`` registers chosen by
+       place, and four ``distance_before`` registers stay with no partner,
+       so equivalence by name finds unmatched points on both sides.
+     - medium
+     - Shown not to fail: sign-off's ``equiv`` (ECO netlist against the
+       patched RTL's synthesis) and ``rtl`` pair the registers by function
+       and pass, and the four left over drive only dead logic.
+     - ``equiv`` and ``rtl`` of ``signoff/cerise_sync-metal.toml``;
+       ``make metal-equiv``
+   * - R8-5
+     - The plan named the LEAD-write testbench without its cases, did not
+       show it failing on release 1.3's RTL, and the statement of work's
+       reset cases (a one-cycle core reset while locked, a cfg reset while
+       locked, a LEAD write in the first cycle after each reset) are not
+       among its runs.
+     - medium
+     - Done in part: the plan's Tests section lists the runs and where they
+       fail. The bench is a new file, as the fix's tests are to be, and
+       changes no frozen test. The reset cases with a LEAD write are not
+       added; the crossing testbench's one-cycle core reset runs on the
+       patched RTL and the ECO's netlist.
+     - ``make bench-lead-fails`` in CI; ``make metal-bench-crossing``
+   * - R8-6
+     - The plan said that the switch is disarmed from the second reset edge
+       and that the reset is built into D. ``armed`` and ``distance_after``
+       are 0 from the first edge, and after a one-cycle reset a pending bit
+       can leave the reset at 1.
+     - low
+     - The plan and the patch's comment now say that the bit is 0 from the
+       second edge, and that after a one-cycle reset it changes nothing,
+       since ``fired`` is reset and the switch stays disarmed until the
+       next walk ends.
+     - ``make metal-xcheck`` (four-state reset on the patched RTL and the
+       ECO's netlist)
+   * - R8-7
+     - The plan counted 20 proved taps but listed 23.
+     - low
+     - The plan now says that the 20 proved are the compares, ``disarm``
+       and 11 inverted ``distance_before`` bits, and that ``armed`` and the
+       symbol bits are register outputs read as they are.
+     - ``scripts/metal_taps.py``'s report
+   * - R8-8
+     - The ``[frozen]`` table holds met5 and via4 but not the grid's met1 to
+       met4 shapes, the goals name no spare or net count, and the stage's
+       own read-back repeats routing and antenna checks of sign-off.
+     - low
+     - Done in part. The goals hold nets routed again or removed to 109;
+       spares by cell have no sign-off figure and are held by
+       ``make metal-spare-check``. ``scripts/metal_wires_check.py`` compares
+       every special net, the grid included, and every held net with
+       release 1.3's DEF. The read-back is the stage's stop on its own
+       result, not a sign-off of it.
+     - ``make metal-wires-check``, ``make metal-spare-check``,
+       ``make metal-spare-check-fault``
+   * - R8-9
+     - The plan took the armed signal's group as the nearest one, where the
+       advance's was chosen to keep the spares' reach, and gave no reach
+       after the ECO.
+     - low
+     - Both groups are chosen by the same rule (``spare_g052`` and
+       ``spare_g071``), and the spare check on the ECO's DEF reports the
+       reach of the groups left complete.
+     - ``make metal-spare-check``

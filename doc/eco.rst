@@ -189,9 +189,18 @@ For output ``i``, with ``later_i = LEAD_i < distance_after`` and
 
 ``advance`` needs no new register: ``next_symbol`` holds the last cycle's
 symbol plus one, so bit 0 of ``symbol`` and of ``next_symbol`` agree exactly
-in the cycle after the symbol changed. The pending bit takes no reset of its
-own. From the second reset edge the switch is disarmed and
-``distance_after`` is 0, so the bit clears.
+in the cycle after the symbol changed. The symbol and the boundary ahead
+change at the same edge, and every change while armed is a step of one or the
+wrap from 279 to 0. The alignment walk's steps change the symbol too, but
+the switch is armed two core cycles after the walk's last step (``aligning``
+is a register), so the pending bit then follows the count alone.
+
+The pending bit takes no reset of its own. From the first reset edge
+``armed`` and ``distance_after`` are 0 and ``advance`` is 0 (``symbol`` 0,
+``next_symbol`` 1), so the bit is 0 from the second edge. After a reset of
+one cycle it can leave the reset as it was, which changes nothing: ``fired``
+is reset, and the switch stays disarmed until the next lock's walk ends,
+while the bit follows the count.
 
 What the layout holds
 ---------------------
@@ -249,12 +258,19 @@ Mapping
        ``next = ~(advance_n & (reached | n))``
      - as above
    * - ``armed_n``
-     - ``inv_2`` and ``buf_4`` of the group nearest the armed register
+     - ``inv_2`` and ``buf_4`` of a group beside the armed register
      - ``u_tdd.armed``
    * - ``advance_n``
-     - ``inv_2``, ``mux2_1`` (exclusive-or) and ``buf_4`` of the group
-       nearest the symbol registers that keeps the plan's reach
+     - ``inv_2``, ``mux2_1`` (exclusive-or) and ``buf_4`` of a group near
+       the symbol registers
      - ``u_tracker.symbol[0]``, ``u_tdd.next_symbol[0]``
+
+``scripts/metal_groups.py`` takes for each of the two the free group
+nearest its registers whose use leaves the groups still complete within the
+plan's reach (150 um for every cell, 105 um for the units), as the spare
+check measures it: ``spare_g052`` 18 um from the armed register, and
+``spare_g071`` 126 um from the symbol registers, since ``spare_g065``,
+``spare_g062`` and ``spare_g068`` would leave the units at 116 to 132 um.
 
 An ``o22ai`` gives ``~((A1 | A2) & (B1 | B2))``. With its inputs paired it
 is a two-input NAND, ``A1 = B1`` and ``A2 = B2`` make it a NOR, and the
@@ -274,11 +290,11 @@ builds the function from register outputs and ports (the compare from
 ``distance_after`` and the LEAD register bits, ``disarm`` from ``armed``,
 ``test_mode``, ``core_rst_n`` and the reset synchronizer), looks for nets
 with the same value on 4,096 random leaf patterns among the old event
-logic's nets, and proves the one it keeps equal by an AIG sweep. Every tap
-of the layout has one candidate, and all 20 taps (the eight compares,
-``disarm``, ``armed``, the two symbol bits and 11 inverted
-``distance_before`` bits) are proved. ``u_tdd.distance_before[11]`` drives
-no inverter and is not used. Sign-off's ``equiv`` and ``rtl`` then compare
+logic's nets, and proves the one it keeps equal by an AIG sweep. Every
+compare has one candidate, and all 20 such taps (the eight compares,
+``disarm`` and 11 inverted ``distance_before`` bits) are proved. ``armed``
+and the two symbol bits are register outputs, read as they are.
+``u_tdd.distance_before[11]`` drives no inverter and is not used. Sign-off's ``equiv`` and ``rtl`` then compare
 the whole ECO netlist with the patched RTL's synthesis and with the
 patched RTL.
 
@@ -290,7 +306,9 @@ No spare flop is used, so no sink joins the clock tree and no chain changes.
 nearest its next-state gate, keeping the longest of those wires as short as
 it can be (61 to 89 um). A pending bit keeps its register's clock leaf, scan
 place and Q net, and its old D logic is left driving nothing. The reset is
-built into D as above; the registers have no reset pin.
+of the pending bit is in its D logic as above; the registers have no reset
+pin. Bit 11 and the three freed bits that no output takes keep their old D
+logic and drive only dead logic.
 
 Timing
 ------
@@ -326,4 +344,23 @@ file is the patched copy's, ``equiv`` compares the ECO's netlist with the
 patched RTL's synthesis, the LEAD-write testbench is an extra bench, and the
 ``[frozen]`` table starts at release 1.3's routed DEF and keeps base layers,
 placement, clock tree, pins, pin order and outline, with met5 and via4 held.
-Its goals hold cells added, removed, moved and resized to 0.
+Its goals hold cells added, removed, moved and resized to 0 and the nets
+routed again or removed to the mapping's 109. Sign-off has no figure for
+spares by cell, so ``make metal-spare-check`` holds them to the mapping's
+goal. Its ``equiv`` and ``rtl`` pair the pending bits with the
+``distance_before`` registers that hold them by function, with no map.
+
+Tests
+-----
+
+``tests/benches/lead_tb.sv`` drives the cases of the TDD switch section
+from the ports and checks ``fe_ctrl`` against it on outputs 0 and 5:
+``lead_raise``, ``lead_lower``, ``lead_event_cycle`` and ``lead_boundary``
+(leads raised past the count, lowered after the event, writes from four
+cycles before to four after the event and at distances of 3 to 0 from the
+boundary, and at the frame wrap), ``lock_first`` (locks in symbols 0, 5,
+150 and 279 with event positions passed before, during and after the walk)
+and ``cfg_reset_run`` (R8-2). The first four fail on release 1.3's RTL
+(``make bench-lead-fails``, in CI) and every run passes on the patched copy
+and on the ECO's routed netlist. The bench is new and changes no frozen
+test.

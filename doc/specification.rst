@@ -439,7 +439,8 @@ whenever the tracker is not locked, the output shows its SAFE_STATE bit.
 Each output fires at most once for each boundary. A pending bit for each
 output is set when the symbol advances and cleared when its event fires, and
 the event fires at the first count update that reaches or passes the event
-position while the bit is set. A LEAD_i write therefore never loses or
+position while the bit is set. The switch is armed two core cycles after the
+alignment walk's last step, so no step of the walk is taken for a boundary. A LEAD_i write therefore never loses or
 doubles an event. It acts as follows, where ``d = B(S+1) - f`` is the
 distance that the count still has to the boundary ahead once the new lead is
 in force.

@@ -90,7 +90,7 @@
      always @(posedge clk) begin
          if (rst) begin
              fired <= 8'd0;
-@@ -96,11 +103,19 @@
+@@ -96,11 +103,20 @@
              active <= armed;
              value_fired <= value_next;
              for (i = 0; i < 8; i = i + 1) begin
@@ -100,8 +100,9 @@
          end
      end
  
-+    // The pending bits need no reset of their own: from the second reset
-+    // edge the switch is disarmed and distance_after is 0, so they clear.
++    // The pending bits need no reset of their own. From the first reset edge
++    // the switch is disarmed, distance_after is 0 and the symbol stands, so
++    // they clear at the second.
 +    always @(posedge clk) begin
 +        for (i = 0; i < 8; i = i + 1) begin
 +            pending[i] <= advance | ((leads[12*i +: 12] < distance_after) & (~armed | pending[i]));

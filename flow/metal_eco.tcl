@@ -58,6 +58,7 @@ proc fail {message} {
 
 # every net whose pins change loses its wires at the end
 set changed [dict create]
+set rewired [dict create]
 proc touch {net} {
     dict set ::changed [$net getName] $net
 }
@@ -80,6 +81,7 @@ proc attach {inst pin net} {
     }
     $term connect $net
     touch $net
+    dict set ::rewired [$inst getName] [[$inst getMaster] getName]
 }
 
 proc pin_net {inst pin} {
@@ -414,6 +416,12 @@ foreach group [list $armed_group $symbol_group] {
     }
 }
 close $used_out
+
+set cells_out [open $out/rewired_cells.txt w]
+dict for {name master} $rewired {
+    puts $cells_out "$name $master"
+}
+close $cells_out
 
 set nets_out [open $out/changed_nets.txt w]
 foreach name [lsort [dict keys $changed]] {

@@ -16,10 +16,8 @@ write_verilog $out/final.v
 # the new nets. Sign-off times the layout on its own parasitics.
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
-foreach corner {ss ff} {
-    report_worst_slack -max -corner $corner -digits 3
-    report_worst_slack -min -corner $corner -digits 3
-}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 set new_nets [get_nets metal_*]
 report_checks -through $new_nets -path_delay max -corner ss -format end -group_path_count 20
 report_checks -through $new_nets -path_delay min -corner ff -format end -group_path_count 20

@@ -25,9 +25,9 @@ METAL_LIBERTY := $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
 # multiplexer and a buffer beside the symbol registers.
 METAL_SPARES_GOAL := buf_4:2 inv_2:2 mux2_1:1
 
-.PHONY: metal-rtl metal-synth metal-layout metal-views metal-views-update metal-signoff metal-built metal-checks \
+.PHONY: metal-rtl metal-synth metal-layout metal-views metal-views-update metal-picture metal-signoff metal-built metal-checks \
 	metal-scan-check metal-xcheck metal-gate-xcheck metal-clock-check metal-check-views metal-bench-crossing \
-	metal-bench-lead metal-clock-phase metal-spare-check metal-wires-check
+	metal-bench-lead metal-clock-phase metal-spare-check metal-wires-check metal-taps-fault metal-spare-check-fault metal-equiv
 
 $(METAL)/sums/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -70,6 +70,27 @@ $(METAL_FLOW)/groups.tcl: $(METAL)/sums/groups.sum
 		> $(METAL_FLOW)/logs/groups.log 2>&1 || { cat $(METAL_FLOW)/logs/groups.log; rm -f $@; exit 1; }
 	cat $(METAL_FLOW)/logs/groups.log
 
+# A copy of the netlist with two inputs of output 5's compare gate swapped
+# must stop the taps, and a spare goal one buffer short must fail the spare
+# check.
+METAL_FAULT_NET := _28993_
+metal-taps-fault: $(BUILD)/final.v scripts/metal_taps.py tests/cases/metal_taps_fault.py
+	@mkdir -p $(METAL)/fault
+	python3 tests/cases/metal_taps_fault.py $(BUILD)/final.v $(METAL_FAULT_NET) $(METAL)/fault/final.v
+	@if python3 scripts/metal_taps.py $(METAL)/fault/final.v --liberty $(METAL_LIBERTY) --tcl $(METAL)/fault/taps.tcl \
+		--report $(METAL)/fault/taps.txt > $(METAL)/fault/taps.log 2>&1; then \
+		echo "metal-taps-fault: the taps passed a netlist whose compare gate has swapped inputs"; exit 1; fi
+	@tail -n 1 $(METAL)/fault/taps.log
+	@grep -q "output 5: no net of the old event logic is the lead compare" $(METAL)/fault/taps.log
+
+metal-spare-check-fault: metal-built
+	@mkdir -p $(METAL_CHECKS)/spares_fault
+	@if $(call spare_check,$(METAL_FLOW)/final.def,$(METAL_FLOW)/spares.txt --used $(METAL_FLOW)/spares_used.txt \
+		--used-goal buf_4:1 inv_2:2 mux2_1:1,$(METAL_CHECKS)/spares_fault/check.log); then \
+		echo "metal-spare-check-fault: the check passed a goal one buffer short"; exit 1; fi
+	@tail -n 1 $(METAL_CHECKS)/spares_fault/check.log
+	@grep -q "^spare-check: FAIL .*used goal" $(METAL_CHECKS)/spares_fault/check.log
+
 # connections, routing of the changed nets with every other wire held, and
 # the spliced layout
 METAL_ENV = KIT_COPY=$(KIT_COPY) SDC_FUNC=$(SDC_FUNC) FLOW_OUT=$(METAL_FLOW)
@@ -106,6 +127,11 @@ metal-views: $(METAL_FLOW)/final.odb
 	$(METAL_MAKE) gds views
 
 # Copies the ECO's LEF and Liberty into views/metal/ after a new ECO layout.
+# picture of the ECO around its changes, for runs/
+metal-picture: metal-built scripts/metal_picture.py
+	$${PYTHON_EXE:-python3} scripts/metal_picture.py $(METAL_FLOW)/final.def $(METAL_FLOW)/changed_nets.txt \
+		$(METAL_FLOW)/rewired_cells.txt runs/metal_eco.png 900 $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
+
 metal-views-update: metal-views
 	@mkdir -p views/metal
 	cp $(METAL_FLOW)/views/$(TOP).lef $(METAL_FLOW)/views/$(TOP)_ss.lib $(METAL_FLOW)/views/$(TOP)_tt.lib \
@@ -143,6 +169,19 @@ metal-clock-check: metal-built
 metal-check-views: metal-built
 	$(METAL_MAKE) check-views
 
+# The equivalence tool's own proof of the patched RTL's synthesis against
+# the patched RTL. Sign-off's equiv proves the ECO's netlist equal to that
+# synthesis, so the two proofs cover the points that sign-off's rtl check
+# leaves to random cycles. On a routed netlist the tool ended with no answer
+# (runs/metal_eco.rst).
+METAL_EQUIV = $(realpath $(METAL))/equiv
+metal-equiv: $(METAL_SYNTH) $(METAL_DESIGN)
+	@rm -rf $(METAL_EQUIV) && mkdir -p $(METAL_EQUIV)/inputs
+	$(call write_reference,$(METAL_EQUIV)/inputs/reference.v,$(METAL_RTL))
+	tclsh scripts/remove_ports.tcl $(METAL_SYNTH) $(METAL_EQUIV)/inputs/netlist.v scan_out
+	tclsh scripts/equiv_job.tcl $(TOP) "$(SYNTH_LIBS)" > $(METAL_EQUIV)/job.yaml
+	$(call run_equiv,$(METAL_EQUIV),job.yaml,equiv.log)
+
 # the crossing and clock-phase benches on the patched RTL, and the crossing
 # bench on the ECO's routed netlist
 metal-bench-crossing: metal-built $(METAL_DESIGN)
@@ -173,6 +212,7 @@ metal-wires-check: metal-built
 metal-checks:
 	status=0; \
 	$(MAKE) metal-bench-lead || status=1; \
+	$(MAKE) metal-equiv || status=1; \
 	$(MAKE) metal-bench-crossing || status=1; \
 	$(MAKE) metal-clock-phase || status=1; \
 	$(MAKE) metal-scan-check || status=1; \
