@@ -68,9 +68,16 @@ change. The LEF and the three Liberty models are also committed under
 ``views/``, with the same first line as the built files, so that sign-off's
 ``rebuilt`` check can compare them.
 
-The chip takes release 1.3's views: the LEF and Liberty models under
-``views/``, which are byte for byte those that ``make views`` built from run
-34, and the GDS, netlists, parasitics and constraints below. ``views/eco/``
+The chip takes release 1.4's views, those of the metal-only ECO on release
+1.3's layout (:doc:`eco`): the LEF and Liberty models under
+``views/metal/`` and the GDS, netlists, parasitics and constraints that
+``make metal-views`` writes under ``build/metal/flow/`` by the same rules as
+the table below gives for ``build/flow/``. Release 1.4 keeps release 1.3's
+pins, outline, cells and base layers exactly, and its LEF holds the same
+lines as release 1.3's in another order, so a chip built around release 1.3
+takes release 1.4 by new metal masks and new timing models. Release 1.3's
+own views stay under ``views/``, byte for byte those that ``make views``
+built from run 34. ``views/eco/``
 holds release 1.2's LEF and Liberty models, release 1.1's layout with the
 functional ECO (:doc:`eco`), and stays as that release's record. Release
 1.2's other views are built from its own commit, 9d44e8a. The two sets must

@@ -1225,6 +1225,71 @@ expected differences::
 The first 20 mismatches of that reset_core run were all allowed ones, so
 only the count told the planted fault apart there.
 
+LEAD-write tests
+----------------
+
+``lead_tb`` in ``tests/benches/lead_tb.sv`` checks the TDD switch's
+outcomes for LEAD writes that meet their output's event (R8-1) and a cfg
+reset during an SSB run (R8-2), from the ports alone, so that it runs on the
+RTL and on a routed netlist. Each case locks the tracker again through
+FRAME_OFFSET so that the count stands at a chosen position at a known edge,
+with NCO_FREQ 0, and checks that calibration by FRAME_POS and by a reference
+output whose lead stays 700. Pattern codes alternate and each truth table
+gives the two codes opposite values, so every event changes its pin, and
+after the event of the boundary under test the bench flips that entry, so
+that a second event would change the pin again. Every change on all eight
+pins is matched in order against the expected events.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+     - what it checks
+     - release 1.3's RTL
+   * - lead_raise
+     - 90
+     - a raised lead already passed by the count fires late and once, at
+       distances of 2,000 down to 1 and at the frame wrap, on outputs 0
+       and 5; a raised lead still ahead fires at its position
+     - 16 fail (the event is lost)
+   * - lead_lower
+     - 98
+     - a lead lowered after its event does not fire again, at distances of
+       2,000 down to 0 and at the wrap
+     - 18 fail (a second event)
+   * - lead_event_cycle
+     - 146
+     - writes accepted from four core cycles before to four after the old
+       event, raising 300 to 1,200 and lowering 1,200 to 300
+     - 18 fail
+   * - lead_boundary
+     - 130
+     - writes at distances of 3 to 0 from the boundary: one event for each
+       of the two boundaries
+     - 22 fail
+   * - lock_first
+     - 14
+     - locks in symbols 0, 5, 150 and 279, with event positions passed
+       before, during and after the walk
+     - pass
+   * - cfg_reset_run
+     - 6
+     - a cfg reset of four cfg cycles 5,000 cycles into an SSB run: the run
+       ends held, peaks are skipped, and SOFTBIT_RELEASE starts the engine
+       again
+     - pass
+
+``make bench-lead`` runs them on ``LEAD_RTL``, ``make bench-lead-patched``
+on a copy of ``rtl`` with ``eco/tdd_lead.patch`` applied, and
+``make bench-lead-fails`` on ``rtl``, release 1.3's RTL, where it passes only
+if the first four runs end in ``BENCH FAIL`` on the checks named in
+``mk/lead.mk`` and every calibration check passes. Each run takes 2 to 6 s
+on the RTL and 3 to 28 s on the routed netlist. A second event with the same
+value within a few cycles of the first changes no pin, so no port-level test
+sees it; the count steps by one throughout, so steps of 0 and 2 meet no LEAD
+write here.
+
 Crossing and reset tests
 ------------------------
 

@@ -76,6 +76,40 @@ that cross the die edge at the ports. The router reports them in the scratch
 session only; the read-back of the spliced layout checks every wire with the
 router's rule check and finds none.
 
+Trial 35d was then judged in the working build. A partial sign-off of
+``signoff/cerise_sync-metal.toml`` (``--only
+equiv,rtl,structure,frozen,goals,routing,antenna,slack,electrical``) passed
+every check it ran but ``goals``, whose locked goals need the figures of the
+checks it left out; its own goals read 0 cells added, removed, resized and
+moved, and 109 nets routed again::
+
+   PASS  equiv        6 of 6 items passed, 314 s
+   PASS  slack        48 of 48 items passed, 362 s
+   PASS  frozen       8 of 8 items passed, 540 s
+   PASS  routing      6 of 6 items passed, 984 s
+   PASS  rtl          7 of 7 items passed, 1377 s
+           note: not a full proof: 183 of 38729 compare points rest on 20000 random cycles (u_combine.energy[10], u_combine.energy[11], u_combine.energy[12] and 180 more)
+
+``make metal-checks`` passed the LEAD-write and crossing testbenches on the
+patched RTL and the ECO's routed netlist, the clock-phase check, scan shift
+through all 16 chains, the four-state reset and clock-gate checks, the spare
+check (5 spares in use as planned, reach 148.6 um and 102.3 um in the units
+for the 110 groups left complete), the wire comparison (54,502 held nets
+and 9,543 met5 and via4 statements as in release 1.3, 33 nets dropped), the
+clock targets and the views' read-back. Its first version also ran the
+equivalence tool on the ECO's routed netlist against the patched RTL, which
+ended with no answer::
+
+   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+The same job on release 1.3's routed netlist against ``rtl/`` ended the same
+way, so the tool does not serve a routed netlist in this form. On the
+patched RTL's synthesis it proved equality (exit 0, 622 compare points,
+registers free, ``scan_en`` held at 0), and sign-off's ``equiv`` proves the
+ECO's netlist equal to that synthesis, so the 183 points that sign-off's
+``rtl`` leaves to random cycles are covered by the two proofs together.
+``make metal-equiv`` now runs that proof.
+
 .. image:: metal_eco.png
    :width: 640
 

@@ -182,6 +182,14 @@ global routing.
      - none where detailed routing starts
      - 0
      - 2,435,122 (31)
+   * - 35, metal-only ECO of release 1.4 on run 34 (:doc:`metal_eco`, :doc:`release`)
+     - run 34's layout with met1 to met4 of 76 nets changed, every check, both modes
+     - +0.788 (all clocks)
+     - 0.0
+     - +0.091
+     - the ECO's routes only, 0 router violations
+     - 0
+     - run 34's (no cell changed)
 
 Area is that of all cells and macros at the last stage reached. The core is
 2,687.32 x 1,808.80 um (4.861 mm2) in runs 10 to 12 and 22 to 24 (up to 2,690.08 um wide in runs 13 to 21), with an aspect of 1.486.
