@@ -1,6 +1,168 @@
 Release sign-off runs
 =====================
 
+Release 1.4 (run 35, whole sign-off of both layouts)
+-----------------------------------------------------
+
+On commit 6fbb2d2 the repository was cloned into an empty folder beside the
+locked limits, ``build/`` linked to an empty folder under /var/cache, and
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` run. It built release
+1.3's layout with a DEF byte for byte that of run 34 (MD5
+e5ca73a4a863da1a7e9a44e5dca0d0b9), ran release 1.3's whole sign-off and the
+project's checks of that layout, then built the metal-only ECO, whose DEF
+was byte for byte that of the working build (MD5
+d5220a1693689f00aa7e8ed1d25b90a6), its GDS and views, the ECO's sign-off and
+the project's checks of the ECO's layout. Release 1.3's sign-off passed, as
+did every project check on both layouts. The ECO's sign-off failed
+``power`` and ``ir`` with::
+
+    ERROR power        0 of 1 items passed, 1476 s
+            error run: make exited with 2: c++: fatal error: Killed signal terminated program cc1plus
+
+since the kernel stopped one compile of the power workload's simulation at
+11.6 GB for lack of memory, while the deck checks ran beside it, and
+``goals``, which needs the power figure. The run exited 2 after 141
+minutes. ``make metal-signoff SIGNOFF_FLAGS=--record THREADS=8`` then ran the
+ECO's sign-off again on the same build with nothing else running, and ended
+in ``SIGNOFF PASS`` after 52 minutes; its lines are below. The ``--record``
+runs wrote the ``cerise_sync`` rows of ``runs/signoff.csv``, equal to
+release 1.3's, and the ``cerise_sync-metal`` rows. The lock check ran,
+since the locked limits stood beside the clone. Release 1.3's project checks
+gave the lines of its own release below.
+
+Release 1.3's sign-off (``build/signoff/cerise_sync``), its notes left out::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  lock         3 of 3 items passed, 4 s
+    PASS  design       14 of 14 items passed, 6 s
+    PASS  size         2 of 2 items passed, 21 s
+    PASS  structure    7 of 7 items passed, 57 s
+    PASS  bench        17 of 17 items passed, 87 s
+    PASS  equiv        6 of 6 items passed, 192 s
+    PASS  coverage     3 of 3 items passed, 239 s
+    PASS  antenna      1 of 1 items passed, 293 s
+    PASS  grid         7 of 7 items passed, 315 s
+    PASS  parasitics   3 of 3 items passed, 356 s
+    PASS  crossings    6 of 6 items passed, 357 s
+    PASS  electrical   19 of 19 items passed, 358 s
+    PASS  slack        48 of 48 items passed, 374 s
+    PASS  corners      12 of 12 items passed, 388 s
+    PASS  placement    4 of 4 items passed, 420 s
+    PASS  macros       11 of 11 items passed, 581 s
+    PASS  exceptions   3 of 3 items passed, 843 s
+    PASS  clocks       22 of 22 items passed, 843 s
+    PASS  constrained  19 of 19 items passed, 844 s
+    PASS  sdc          22 of 22 items passed, 846 s
+    PASS  power        5 of 5 items passed, 1129 s
+    PASS  gatesim      24 of 24 items passed, 1162 s
+    PASS  routing      6 of 6 items passed, 1209 s
+    PASS  mutants      2 of 2 items passed, 1269 s
+    PASS  ir           2 of 2 items passed, 1346 s
+    PASS  rtl          7 of 7 items passed, 1793 s
+    PASS  lvs          11 of 11 items passed, 2130 s
+    PASS  drc          3 of 3 items passed, 3377 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: bench_switch_latency_cycles=3 bench_search_cycles_per_sample=19 bench_sample_drops=0 synth_cells=40652 die_area_um2=5.1944e+06 core_area_um2=4.8608e+06 cell_area_um2=6.7822e+05 wire_length_um=2.6689e+06 power_mw=91.371 period_ns=13.021 setup_slack_ns=0.78778 hold_slack_ns=0.090808 timed_endpoints=56967 exceptions=16 excepted_endpoints=101 max_delays_ns=71.5
+    SIGNOFF PASS cerise_sync: 30 passed; not applicable: frozen, levels, faults, record
+
+The ECO's sign-off (``build/signoff/cerise_sync-metal``), its notes left out::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  lock         2 of 2 items passed, 3 s
+    PASS  design       14 of 14 items passed, 6 s
+    PASS  size         2 of 2 items passed, 22 s
+    PASS  structure    7 of 7 items passed, 58 s
+    PASS  bench        17 of 17 items passed, 120 s
+    PASS  antenna      1 of 1 items passed, 204 s
+    PASS  grid         7 of 7 items passed, 301 s
+    PASS  equiv        6 of 6 items passed, 303 s
+    PASS  crossings    6 of 6 items passed, 344 s
+    PASS  placement    4 of 4 items passed, 399 s
+    PASS  parasitics   3 of 3 items passed, 422 s
+    PASS  electrical   19 of 19 items passed, 423 s
+    PASS  macros       11 of 11 items passed, 427 s
+    PASS  slack        48 of 48 items passed, 442 s
+    PASS  corners      12 of 12 items passed, 446 s
+    PASS  coverage     3 of 3 items passed, 572 s
+    PASS  exceptions   3 of 3 items passed, 705 s
+    PASS  constrained  19 of 19 items passed, 706 s
+    PASS  clocks       22 of 22 items passed, 706 s
+    PASS  sdc          22 of 22 items passed, 708 s
+    PASS  frozen       8 of 8 items passed, 712 s
+    PASS  gatesim      24 of 24 items passed, 995 s
+    PASS  routing      6 of 6 items passed, 1078 s
+    PASS  mutants      2 of 2 items passed, 1128 s
+    PASS  power        5 of 5 items passed, 1678 s
+    PASS  rtl          7 of 7 items passed, 1687 s
+    PASS  ir           2 of 2 items passed, 1790 s
+    PASS  lvs          11 of 11 items passed, 1879 s
+    PASS  drc          3 of 3 items passed, 3080 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        11 of 11 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: bench_switch_latency_cycles=3 bench_search_cycles_per_sample=19 bench_sample_drops=0 synth_cells=40067 die_area_um2=5.1944e+06 core_area_um2=4.8608e+06 cell_area_um2=6.7822e+05 wire_length_um=2.6707e+06 power_mw=91.327 period_ns=13.021 setup_slack_ns=0.78778 hold_slack_ns=0.090961 timed_endpoints=56967 exceptions=16 excepted_endpoints=101 max_delays_ns=71.5
+    SIGNOFF PASS cerise_sync-metal: 31 passed; not applicable: levels, faults, record
+
+The project's checks of the ECO's layout from the same run (``make
+metal-checks``; the chains other than 14 and 15, the clock-phase check's
+lines by macro and the read-back of the views are left out: every chain
+passed, every macro clock rose on core_clk only, and the read-back printed
+24 PASS lines and 18 clock-arrival lines, with no failure, for both modes at
+ss, tt and ff; the first six ``bench-lead`` lines and the first three
+``bench-crossing`` lines are on the patched RTL, the next ones on the ECO's
+routed netlist)::
+
+    bench-lead lead_raise: pass, RUN lead_raise: 90 checks, 0 failed, 242857 core cycles, exit 0
+    bench-lead lead_lower: pass, RUN lead_lower: 98 checks, 0 failed, 264879 core cycles, exit 0
+    bench-lead lead_event_cycle: pass, RUN lead_event_cycle: 146 checks, 0 failed, 396961 core cycles, exit 0
+    bench-lead lead_boundary: pass, RUN lead_boundary: 130 checks, 0 failed, 353057 core cycles, exit 0
+    bench-lead lock_first: pass, RUN lock_first: 14 checks, 0 failed, 29011 core cycles, exit 0
+    bench-lead cfg_reset_run: pass, RUN cfg_reset_run: 6 checks, 0 failed, 117121 core cycles, exit 0
+    bench-lead lead_raise: pass, RUN lead_raise: 90 checks, 0 failed, 242857 core cycles, exit 0
+    bench-lead lead_lower: pass, RUN lead_lower: 98 checks, 0 failed, 264879 core cycles, exit 0
+    bench-lead lead_event_cycle: pass, RUN lead_event_cycle: 146 checks, 0 failed, 396961 core cycles, exit 0
+    bench-lead lead_boundary: pass, RUN lead_boundary: 130 checks, 0 failed, 353057 core cycles, exit 0
+    bench-lead lock_first: pass, RUN lock_first: 14 checks, 0 failed, 29011 core cycles, exit 0
+    bench-lead cfg_reset_run: pass, RUN cfg_reset_run: 6 checks, 0 failed, 117121 core cycles, exit 0
+    bench-crossing core_reset_pulse: pass, RUN core_reset_pulse: 78 checks, 0 failed, 29407 core cycles, exit 0
+    bench-crossing freq_strobes: pass, RUN freq_strobes: 61 checks, 0 failed, 223871 core cycles, exit 0
+    bench-crossing response_hold: pass, RUN response_hold: 49 checks, 0 failed, 27697 core cycles, exit 0
+    bench-crossing core_reset_pulse: pass, RUN core_reset_pulse: 78 checks, 0 failed, 29407 core cycles, exit 0
+    bench-crossing freq_strobes: pass, RUN freq_strobes: 61 checks, 0 failed, 223871 core cycles, exit 0
+    bench-crossing response_hold: pass, RUN response_hold: 49 checks, 0 failed, 27697 core cycles, exit 0
+    scan: 16 chains, 12759 flops, longest 870, 112 spare flops set aside
+    chain 14: length  481, measured  481, PASS
+    chain 15: length  488, measured  488, PASS
+    SCAN PASS
+    xcheck rtl: XCHECK PASS
+    xcheck netlist: XCHECK PASS
+    xcheck routed: XCHECK PASS
+    gate-xcheck rtl: gates watched: 55, expected 55, over 215 core cycles after reset, 0 unknown, 48 seen open, XCHECK PASS GATECHECK PASS exit 0
+    gate-xcheck build_metal_flow_synth_cerise_sync: gates watched: 55, expected 55, over 215 core cycles after reset, 0 unknown, 48 seen open, XCHECK PASS GATECHECK PASS exit 0
+    gate-xcheck build_metal_flow_final: gates watched: 579, expected 579, over 215 core cycles after reset, 0 unknown, 572 seen open, XCHECK PASS GATECHECK PASS exit 0
+    in use: 5 spares (buf_4:2 inv_2:2 mux2_1:1) in 2 groups, spare_g052, spare_g071; goal buf_4:2 inv_2:2 mux2_1:1
+    spare-check: PASS 1120 spares and 112 tie cells in 110 complete groups, reach 148.6 of 150 um, unit reach 102.3 of 105 um, 5.7 s
+    metal_wires_check: 54502 held nets, 76 listed, 33 dropped, 9543 met5 and via4 statements in the release, 0 differences
+    clock-check: utilization                scan       ss        48.01%  limit 48.0 +- 0.5%     PASS  (cells and macros over the core)
+    clock-check: aspect                     scan       ss         1.453  limit <= 1.5           PASS  (outline 2747.7 x 1890.5 um)
+    clock-check: hold_buffer_share          routed     ss         0.29%  limit < 8.0%           PASS  (324 cells named hold*, 1973 of 678220 um2)
+    clock-check: core_clk_insertion         routed     ss      3.423 ns  limit <= 3.5 ns        PASS  (11323 clock pins)
+    clock-check: unscheduled_skew           routed     ss      0.271 ns  limit <= 0.6 ns        PASS  (11301 flops)
+    clock-check: offset_sram                routed     ss      0.037 ns  limit 0 +- 0.2 ns      PASS  (7 pins)
+    clock-check: offset_fe_out              routed     ss      0.028 ns  limit 0 +- 0.2 ns      PASS  (8 pins)
+    clock-check: offset_cfg                 routed     ss     -0.041 ns  limit 0 +- 0.2 ns      PASS  (962 pins)
+    clock-check: unscheduled_skew           routed     ff      0.092 ns  limit <= 0.6 ns        PASS  (11301 flops)
+    clock-check: offset_sram                routed     ff      0.002 ns  limit 0 +- 0.2 ns      PASS  (7 pins)
+    clock-check: offset_fe_out              routed     ff      0.020 ns  limit 0 +- 0.2 ns      PASS  (8 pins)
+    clock-check: offset_cfg                 routed     ff     -0.056 ns  limit 0 +- 0.2 ns      PASS  (962 pins)
+    metal-equiv: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
+
+
 Release 1.3 (run 34, whole sign-off)
 ------------------------------------
 
