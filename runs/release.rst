@@ -30,6 +30,18 @@ release 1.3's, and the ``cerise_sync-metal`` rows. The lock check ran,
 since the locked limits stood beside the clone. Release 1.3's project checks
 gave the lines of its own release below.
 
+``signoff run signoff/cerise_sync-metal.toml --release`` was then run on
+the same build with nothing else running. Its power compile was killed for
+lack of memory again, at 1,445 s::
+
+    ERROR power        0 of 1 items passed, 1445 s
+            error run: make exited with 2: c++: fatal error: Killed signal terminated program cc1plus
+    ERROR ir           0 of 1 items passed, 1445 s
+    PASS  lvs          11 of 11 items passed, 2007 s
+
+Every other check that had ended when this record was written passed, and
+its ``drc`` was still running, so release 1.4 has no passing release run.
+
 Release 1.3's sign-off (``build/signoff/cerise_sync``), its notes left out::
 
     N/A   frozen       the configuration freezes nothing
