@@ -186,7 +186,7 @@ $(BUILD)/$(TOP).gds: $(BUILD)/sums/gds.sum
 
 # checks of the placed design
 early: $(BUILD)/placed.def
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD)/placed.def
 
 EQUIV_DIR = $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/equiv
 equiv: $(BUILD)/placed.v
@@ -330,6 +330,36 @@ compare-model: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_$(MODEL_CORNER).spef $(VIEWS)/$
 	done
 	@grep "^model-compare:" $(BUILD)/logs/compare_model_$(MODEL_CORNER).log
 
+# Sign-off cores
+# Every sign-off runs on a pinned number of cores, which its checks share,
+# and the power workload's compile takes up to four of them. The metal-only
+# ECO's workload model holds two C++ files of 50 MB that take 11 GB each to
+# compile, and with four cores the run peaked at 40.7 GB, so it gets three
+# (runs/signoff_memory.rst). A sampler beside each run logs the memory in
+# use every 15 s, and a peak above the limit fails the target.
+SIGNOFF_CORES ?= 8
+METAL_SIGNOFF_CORES ?= 3
+SIGNOFF_MEMORY_LIMIT_GB := 40
+
+# $(call signoff_watched,CONFIG,NAME,CORES)
+signoff_watched = rm -f build/signoff/$(2).memory; \
+	python3 scripts/mem_sampler.py watch build/signoff/$(2).memory -- \
+		signoff run $(1) -j $(3) $(SIGNOFF_FLAGS) --out build/signoff/$(2) > build/signoff/$(2).log 2>&1
+
+# $(call signoff_peak,NAME)
+signoff_peak = python3 scripts/mem_sampler.py peak build/signoff/$(1).memory --limit-gb $(SIGNOFF_MEMORY_LIMIT_GB)
+
+# The peak step must fail on a sample line it cannot read and on a peak over
+# the limit.
+.PHONY: memory-peak-fault
+memory-peak-fault: scripts/mem_sampler.py tests/cases/memory_unreadable.txt tests/cases/memory_over_limit.txt
+	@python3 scripts/mem_sampler.py peak tests/cases/memory_unreadable.txt --limit-gb $(SIGNOFF_MEMORY_LIMIT_GB) && \
+		{ echo "memory-peak-fault: an unreadable sample passed"; exit 1; } || true
+	@python3 scripts/mem_sampler.py peak tests/cases/memory_over_limit.txt --limit-gb $(SIGNOFF_MEMORY_LIMIT_GB) && \
+		{ echo "memory-peak-fault: a peak over the limit passed"; exit 1; } || true
+	@python3 scripts/mem_sampler.py peak /dev/null && { echo "memory-peak-fault: an empty log passed"; exit 1; } || true
+	@echo "memory-peak-fault: the peak step failed on all three bad logs"
+
 # Sign-off of release 1.3's layout and of the metal-only ECO on it, each
 # followed by the project's own checks of what sign-off does not measure.
 # Every step runs even when an earlier one fails. SIGNOFF_FLAGS=--record
@@ -337,8 +367,9 @@ compare-model: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_$(MODEL_CORNER).spef $(VIEWS)/$
 signoff: $(BUILD)/$(TOP).gds $(BUILD)/final.def views
 	@mkdir -p build/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) > build/signoff/$(TOP).log 2>&1 || status=1; \
+	$(call signoff_watched,$(SIGNOFF_CONFIG),$(TOP),$(SIGNOFF_CORES)) || status=1; \
 	tail -n 3 build/signoff/$(TOP).log; \
+	$(call signoff_peak,$(TOP)) || status=1; \
 	$(MAKE) routed-checks || status=1; \
 	$(MAKE) metal-signoff || status=1; \
 	$(MAKE) metal-checks || status=1; \

@@ -350,6 +350,15 @@ spares by cell, so ``make metal-spare-check`` holds them to the mapping's
 goal. Its ``equiv`` and ``rtl`` pair the pending bits with the
 ``distance_before`` registers that hold them by function, with no map.
 
+The compares that the fix disconnects stay in the layout without a reader,
+as seven chains of ten a221oi stages. The simulator folds such a chain into
+the power workload's sampler word, one stage into the next, and since each
+stage names the one before it three times, the workload's C++ grows from
+102 MB to 251 MB, with two files of 50 MB that take 11 GB each to compile.
+The ECO's sign-off therefore runs with three cores, and a later metal-only
+ECO that leaves a ripple chain without a reader needs the same care
+(``runs/signoff_memory.rst``).
+
 Tests
 -----
 

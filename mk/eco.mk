@@ -120,6 +120,11 @@ eco-checks:
 # SIGNOFF_FLAGS as for the flow's sign-off
 eco-signoff: $(ECO_FLOW)/final.odb
 	$(MAKE) eco-views
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)-eco
+	@mkdir -p build/signoff
+	status=0; \
+	$(call signoff_watched,$(ECO_CONFIG),$(TOP)-eco,$(SIGNOFF_CORES)) || status=1; \
+	tail -n 3 build/signoff/$(TOP)-eco.log; \
+	$(call signoff_peak,$(TOP)-eco) || status=1; \
+	exit $$status
 
 endif

@@ -141,8 +141,11 @@ metal-views-update: metal-views
 metal-signoff: $(METAL_FLOW)/final.odb $(METAL_SYNTH)
 	$(MAKE) metal-views
 	@mkdir -p build/signoff
-	signoff run $(METAL_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)-metal > build/signoff/$(TOP)-metal.log 2>&1; \
-		status=$$?; tail -n 3 build/signoff/$(TOP)-metal.log; exit $$status
+	status=0; \
+	$(call signoff_watched,$(METAL_CONFIG),$(TOP)-metal,$(METAL_SIGNOFF_CORES)) || status=1; \
+	tail -n 3 build/signoff/$(TOP)-metal.log; \
+	$(call signoff_peak,$(TOP)-metal) || status=1; \
+	exit $$status
 
 # the project's own checks on the ECO's layout
 # They read the ECO's layout as it stands and never start the ECO stage.
