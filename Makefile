@@ -51,7 +51,7 @@ SPARE_UNIT_REACH := 105
 SETTINGS := flow/settings.tcl flow/spares.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
 
 .PHONY: all synth floorplan scan place_global scan_stitch place cts route_global route_detail eco finish gds ci-flow early equiv check-floorplan \
-	check-floorplan-catches kit picture picture-routed picture-spares signoff views views-update check-views compare-model clean FORCE
+	check-floorplan-catches pin-ranges pin-ranges-catches kit picture picture-routed picture-spares signoff views views-update check-views compare-model clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -229,11 +229,23 @@ check-floorplan-catches: $(BUILD)/placed.odb
 		echo "check-floorplan passed a bad floorplan"; exit 1; fi
 	@grep "check: FAIL" $(BUILD)/logs/check_floorplan_bad.log
 
+# The pin table against the specification's pin ranges, and a table with a
+# pin outside them.
+pin-ranges: flow/pins.tsv doc/specification.rst scripts/pin_positions.py
+	python3 scripts/pin_positions.py ranges flow/pins.tsv doc/specification.rst
+
+pin-ranges-catches: tests/cases/pins_out_of_range.tsv doc/specification.rst scripts/pin_positions.py
+	@mkdir -p $(BUILD)/logs
+	@if python3 scripts/pin_positions.py ranges $< doc/specification.rst > $(BUILD)/logs/pin_ranges_bad.log; then \
+		echo "pin-ranges passed a pin outside its range"; exit 1; fi
+	@grep "FAIL fe_ctrl\[7\]" $(BUILD)/logs/pin_ranges_bad.log
+
 ci-flow: $(BUILD)/placed.def
 	$(MAKE) early
 	$(MAKE) equiv
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-catches
+	$(MAKE) pin-ranges pin-ranges-catches
 
 # hand-off views
 # Each family is written in a session of its own, and each Liberty model with
