@@ -84,7 +84,7 @@ $(BUILD)/sums/%.sum: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/sums/synth.sum: $(RTL) tools/synth.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
-$(BUILD)/sums/floorplan.sum: $(SYNTH_NETLIST) flow/floorplan.tcl $(SETTINGS)
+$(BUILD)/sums/floorplan.sum: $(SYNTH_NETLIST) flow/floorplan.tcl flow/pins.tsv $(SETTINGS)
 $(BUILD)/sums/scan.sum: $(BUILD)/floorplan.odb flow/scan_insert.tcl $(SETTINGS)
 $(BUILD)/sums/global.sum: $(BUILD)/scan.odb flow/place_global.tcl $(SETTINGS)
 $(BUILD)/sums/stitch.sum: $(BUILD)/global.odb flow/scan_stitch.tcl $(SETTINGS)

@@ -188,26 +188,21 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 tapcell -distance $tap_distance -tapcell_master $tap_master
 
 # pins
-# West: the sample port. North: AXI, east of the ring banks. East: fe_ctrl.
-# South: clock, reset and test ports east of the soft-bit buffer, with core_clk
-# in the gap between the FFT buffers near the middle of the edge.
-set band_low [expr {$bank_y + $bank_height + $macro_halo + 2 * $route_grid}]
-set band_high [expr {$north_y - $macro_halo - 2 * $route_grid}]
-set north_free [expr {$core_x + 3 * $bank_width + $port0_channel + $port1_gap + $macro_halo + 10}]
-set south_free [expr {$core_x + $bank_width + 3 * $buffer_width + 2 * $port0_channel + $port1_gap + $macro_halo + 10}]
-set east_edge [expr {$die_width - 10}]
-
-set west_pins [concat rx_clk rx_rst_n sample_valid [get_ports sample_ant0*] [get_ports sample_ant1*]]
-set north_pins [concat cfg_clk cfg_rst_n irq [get_ports s_axi_*]]
-set south_pins [concat core_rst_n test_mode scan_en [get_ports scan_in*] [get_ports scan_out*]]
-set_io_pin_constraint -pin_names $west_pins -region left:[format %.2f $band_low]-[format %.2f $band_high]
-set_io_pin_constraint -pin_names $north_pins -region top:[format %.2f $north_free]-[format %.2f $east_edge]
-set_io_pin_constraint -pin_names [get_ports fe_ctrl*] -region right:[format %.2f $band_low]-[format %.2f $band_high]
-set_io_pin_constraint -pin_names $south_pins -region bottom:[format %.2f $south_free]-[format %.2f $east_edge]
-
-set fft_gap [expr {$core_x + $bank_width + $port0_channel + $buffer_width + $port1_gap / 2}]
-place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list $fft_gap 0] -pin_size {0.28 2.0}
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2
+# Every signal pin stands where release 1.3 put it, as the pin table gives
+# it. The table's status is kept as well (core_clk FIXED, the others PLACED),
+# so that the floorplan's DEF stays release 1.3's byte for byte.
+set tech [$db getTech]
+set pins [read_pin_table $dbu]
+foreach term [$block getBTerms] {
+    set name [$term getName]
+    if {![dict exists $pins $name]} { error "floorplan: $name is not in $pin_table" }
+    lassign [dict get $pins $name] direction layer box status
+    set pin [odb::dbBPin_create $term]
+    odb::dbBox_create $pin [$tech findLayer $layer] {*}$box
+    $pin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : "PLACED"}]
+    dict unset pins $name
+}
+if {[dict size $pins]} { error "floorplan: [join [dict keys $pins] {, }] of $pin_table not in the design" }
 
 # read-capture regions
 # Each SRAM read is captured by a register straight at its dout0 pin. Registers
@@ -291,6 +286,8 @@ set y1 [expr {[$fft_box0 yMax] + $halo + $depth}]
 make_region butterfly_bound [list [list [$fft_box0 xMin] $y1 [$fft_box1 xMax] [expr {$y1 + [um $butterfly_bound_depth]}]]] \
     INCLUSIVE $butterfly
 set nco [matching_insts $nco_registers]
+set band_low [expr {$bank_y + $bank_height + $macro_halo + 2 * $route_grid}]
+set band_high [expr {$north_y - $macro_halo - 2 * $route_grid}]
 set x2 [um [expr {$core_x + $core_width - $macro_halo}]]
 set y_mid [um [expr {($band_low + $band_high) / 2}]]
 set size [um $nco_bound_size]

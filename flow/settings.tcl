@@ -54,8 +54,33 @@ set route_grid 6.9
 set route_grid_offset 0.8
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
-set pin_layer_horizontal met3
-set pin_layer_vertical met2
+
+# Signal pins, one a line: group, name, direction, side, layer, position
+# (x y), rectangle relative to it (x1 y1 x2 y2) in um, and DEF status. The
+# result is each pin's direction, layer, box in database units and status.
+set pin_table flow/pins.tsv
+proc read_pin_table {dbu} {
+    global pin_table
+    set channel [open $pin_table]
+    set lines [split [read $channel] \n]
+    close $channel
+    set pins [dict create]
+    foreach line $lines {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        set fields [split $line \t]
+        if {[llength $fields] != 12} { error "pin table: unparsed line in $pin_table: $line" }
+        lassign $fields group name direction side layer x y x1 y1 x2 y2 status
+        if {[dict exists $pins $name]} { error "pin table: $name twice in $pin_table" }
+        set x [expr {round($x * $dbu)}]
+        set y [expr {round($y * $dbu)}]
+        set box {}
+        foreach {dx dy} [list $x1 $y1 $x2 $y2] {
+            lappend box [expr {$x + round($dx * $dbu)}] [expr {$y + round($dy * $dbu)}]
+        }
+        dict set pins $name [list $direction $layer $box $status]
+    }
+    return $pins
+}
 
 # Repair puts the buffers that it adds behind a grouped register into that
 # register's group, and places them outside its region. Only the registers
