@@ -228,6 +228,10 @@ check-floorplan-catches: $(BUILD)/placed.odb
 		$(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/logs/check_floorplan_bad.log); then \
 		echo "check-floorplan passed a bad floorplan"; exit 1; fi
 	@grep "check: FAIL" $(BUILD)/logs/check_floorplan_bad.log
+	@if CHECK_DB=$(BUILD)/placed.odb CHECK_CASE=tests/cases/moved_pin.tcl \
+		$(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/logs/check_floorplan_moved_pin.log); then \
+		echo "check-floorplan passed a moved pin"; exit 1; fi
+	@grep "check: FAIL pin_table" $(BUILD)/logs/check_floorplan_moved_pin.log
 
 # The pin table against the specification's pin ranges, and a table with a
 # pin outside them.

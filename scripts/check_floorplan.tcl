@@ -124,6 +124,39 @@ foreach term [$block getBTerms] {
 }
 verdict pin_sides [expr {![llength $misplaced]}] [expr {[llength $misplaced] ? [join [lrange $misplaced 0 4] ", "] : "$counted pins"}]
 
+# pins at their table positions
+proc shape_text {layer box} {
+    return "$layer ([join [lmap value $box { format %.3f [um $value] }]])"
+}
+set table [read_pin_table $dbu]
+set moved {}
+set counted 0
+foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    set name [$term getName]
+    if {![dict exists $table $name]} {
+        lappend moved "$name not in $pin_table"
+        continue
+    }
+    lassign [dict get $table $name] direction layer box
+    dict unset table $name
+    set shapes {}
+    foreach pin [$term getBPins] {
+        foreach shape [$pin getBoxes] {
+            lappend shapes [shape_text [[$shape getTechLayer] getName] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+        }
+    }
+    if {$shapes ne [list [shape_text $layer $box]]} {
+        lappend moved "$name at [expr {[llength $shapes] ? [join $shapes {, }] : "no shape"}], table [shape_text $layer $box]"
+    } elseif {[string tolower [$term getIoType]] ne $direction} {
+        lappend moved "$name [string tolower [$term getIoType]], table $direction"
+    }
+    incr counted
+}
+foreach name [dict keys $table] { lappend moved "$name not in the design" }
+set more [expr {[llength $moved] > 3 ? ", [expr {[llength $moved] - 3}] more" : ""}]
+verdict pin_table [expr {![llength $moved]}] [expr {[llength $moved] ? "[join [lrange $moved 0 2] {; }]$more" : "$counted pins as $pin_table gives them"}]
+
 # scan chains
 set clock_of [dict create]
 foreach inst [$block getInsts] {
