@@ -878,3 +878,35 @@ release run; R8-3 onwards are that review's findings.
        ``spare_g071``), and the spare check on the ECO's DEF reports the
        reach of the groups left complete.
      - ``make metal-spare-check``
+
+Pins after release 1.4 (R9)
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R9-2
+     - ``flow/floorplan.tcl`` places every pin but ``core_clk`` with the pin
+       placer inside its side's range, so each fresh layout can move the
+       pins: 90 of 206 moved between releases 1.2 and 1.3. The chip now
+       routes to release 1.3's pins, which release 1.4, a metal-only ECO of
+       release 1.3, keeps.
+     - medium
+     - The floorplan places every signal pin, ``core_clk`` included, from
+       ``flow/pins.tsv``, which ``scripts/pin_positions.py`` wrote from run
+       34's routed DEF, and the pin placer no longer runs. The sides and
+       ranges of the specification stand, and all 204 signal pins of the
+       table lie inside them.
+     - ``make check-floorplan`` (``pin_table``: layer, position and shape of
+       every pin against the table, and no pin missing from either) in
+       ``make ci-flow``, where ``make check-floorplan-catches`` sees it fail
+       on a pin moved by one track (``tests/cases/moved_pin.tcl``) and
+       ``make pin-ranges pin-ranges-catches`` holds the table to the ranges;
+       the floorplan built from the table wrote run 34's floorplan DEF byte
+       for byte

@@ -10,10 +10,12 @@ This page describes release 1.3, the layout of run 34
 (:doc:`../runs/spares`). Release 1.3 holds release 1.2's fix in its RTL and
 is laid out afresh, with spare cells, on release 1.1's outline, macro
 placement and power grid. The pins keep their names, sides, layers and
-shapes, but the floorplan stage's pin placer places them within each side's
-range afresh in every layout, and run 34 put 90 of the 206 pins at new
-positions. A chip routed to release 1.1 or 1.2 must therefore be routed
-again to the pins of the table below.
+shapes, but run 34 put 90 of the 206 pins at new positions, since the
+floorplan stage then let the pin placer choose them within each side's
+range. A chip routed to release 1.1 or 1.2 must therefore be routed again
+to the pins of the table below. Release 1.4 keeps these pins, and the
+floorplan stage now places every signal pin from a committed table of run
+34's positions, so that a later layout keeps them too (Pins, below).
 
 Figures that this page's own commands can measure on the built views were
 measured again on run 34, and power and static drop come from release
@@ -186,10 +188,22 @@ Pins
 ----
 
 Signal pins sit on the die edge, on met2 on the north and south edges and
-on met3 on the west and east edges. The table is written by
-``scripts/pin_table.py`` from the committed LEF. Positions run from the
-south-west corner, along x on the north and south edges and along y on the
-west and east edges.
+on met3 on the west and east edges. They are the pins of releases 1.3 and
+1.4. The floorplan stage places each of the 204 signal pins, ``core_clk``
+included, from ``flow/pins.tsv``, which ``scripts/pin_positions.py`` wrote
+from run 34's routed DEF and which must not be edited by hand. A row gives
+the pin's group, direction, side, layer, position and rectangle relative to
+that position, as in DEF, with the groups of the specification's Floorplan
+section. A later layout therefore keeps every pin where release 1.3 has
+it. ``make check-floorplan`` fails on a pin whose layer, position or shape
+differs from the table, and on a pin that is missing from the table or
+from the design. ``make pin-ranges`` checks that every pin of the table
+lies inside its side's range in the specification. The two supply pins
+follow the met5 ring and are not in the table.
+
+The table below is written by ``scripts/pin_table.py`` from the committed
+LEF. Positions run from the south-west corner, along x on the north and
+south edges and along y on the west and east edges.
 
 Against release 1.1 and 1.2, every west pin (51), 31 north pins and the
 eight ``fe_ctrl`` pins moved. The south pins, ``core_clk`` among them, and
@@ -930,6 +944,16 @@ build/flow/final.odb``):
   views in OpenSTA, the spare cells counted by name in both netlists and the
   routed DEF, the chains from the layout's chain list, and the committed LEF
   and models compared byte for byte with the built ones.
+
+The floorplan placed from ``flow/pins.tsv`` (``make floorplan`` on a
+synthesized netlist byte for byte that of run 34) wrote a DEF byte for byte
+that of run 34's floorplan. Its pins equal those of run 34's routed DEF in
+name, layer, position and rectangle, all 206 with the supply pins, and the
+table that ``scripts/pin_positions.py`` writes from it has the same rows as
+``flow/pins.tsv``. No later stage was run from it. The signal pin
+rectangles of both committed LEFs (``views/`` and ``views/metal/``) were
+compared with the table by a short Python reading of the LEF, which is not
+kept, and all 204 were equal.
 
 On run 34, ``make signoff`` from a clean checkout of commit 53c8197 ran
 ``make views``, the whole sign-off, with its ``rebuilt`` check passing 4
