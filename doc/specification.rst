@@ -764,6 +764,17 @@ ECO cannot add antenna diodes either; its router repairs an antenna by
 rising to a higher layer next to the gate input, and the ECO's sign-off
 reads the antennas.
 
+Release 1.5 keeps the mix and the count. Release 1.4's fix showed where they
+end: a register, a multiplexer and an a21o for each of the eight outputs is
+one group an output, and only five groups lie within 130 um of the TDD
+switch's event registers. Eight would take a lattice some 80 um apart over
+the switch, and the same density anywhere a bus-wide fault could lie is
+several hundred groups, which the reach targets do not justify. A fix of
+that width is a functional ECO, with new cells on the base layers, and the
+freed logic of the old function serves a metal-only ECO first, as it did in
+release 1.4. The spare flops remain untried in an ECO (R7-5), so their
+clock, reset and scan hook-up above stands as planned, not as shown.
+
 Clocking
 --------
 
