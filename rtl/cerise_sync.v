@@ -483,7 +483,6 @@ module cerise_sync #(
         .leads         (leads),
         .safe_state    (safe_state),
         .event_enable  (event_enable),
-        .prev_count    (prev_count),
         .raw_count     (raw_count),
         .next_boundary (next_boundary),
         .symbol        (symbol),

@@ -1,11 +1,12 @@
 // TDD switch: symbol pattern to the eight front-end controls
 //
-// Each output fires once per symbol boundary, when the frame count crosses
-// the boundary less the output's lead, and then takes its truth-table value
-// for the next symbol's pattern code. We compare the lead against the
-// distance to the boundary before and after each count update, so a step of
-// 0 or 2 neither loses nor doubles an event. The pipeline is fixed: the pin
-// changes three cycles after the count update that crosses the event.
+// Each output fires once per symbol boundary, at the first count update
+// that reaches or passes the boundary less the output's lead, and then takes
+// its truth-table value for the next symbol's pattern code. A pending bit for
+// each output remembers that the coming boundary's event has not fired, so
+// neither a step of 0 or 2 nor a lead written while locked loses or doubles
+// an event. The pipeline is fixed: the pin changes three cycles after the
+// count update that reaches the event.
 module tdd_switch (
     input  wire         clk,
     input  wire         rst,
@@ -18,7 +19,6 @@ module tdd_switch (
 
     // frame tracker
     input  wire         event_enable,
-    input  wire [19:0]  prev_count,
     input  wire [19:0]  raw_count,
     input  wire [19:0]  next_boundary,
     input  wire [8:0]   symbol,
@@ -43,7 +43,6 @@ module tdd_switch (
     wire [1:0] next_code = pattern_padded[{next_symbol, 1'b0} +: 2];
 
     // Distance to the boundary
-    wire [20:0] prev_distance = {1'b0, next_boundary} - {1'b0, prev_count};
     wire [20:0] raw_distance = {1'b0, next_boundary} - {1'b0, raw_count};
 
     function [11:0] clamp_distance;
@@ -61,7 +60,6 @@ module tdd_switch (
 
     // Stage 1: distances and next values
     reg        armed;
-    reg [11:0] distance_before;
     reg [11:0] distance_after;
     reg [7:0]  value_next;
     integer    i;
@@ -69,12 +67,10 @@ module tdd_switch (
     always @(posedge clk) begin
         if (rst) begin
             armed <= 1'b0;
-            distance_before <= 12'd0;
             distance_after <= 12'd0;
             value_next <= 8'd0;
         end else begin
             armed <= event_enable;
-            distance_before <= clamp_distance(prev_distance);
             distance_after <= clamp_distance(raw_distance);
             for (i = 0; i < 8; i = i + 1) begin
                 value_next[i] <= truth[{i[2:0], next_code}];
@@ -82,10 +78,21 @@ module tdd_switch (
         end
     end
 
-    // Stage 2: crossing of each lead
+    // Stage 2: events
+    // A pending bit says that its output's event for the boundary ahead has
+    // not fired. It is set when the symbol advances, and kept while the count
+    // is short of the event position, so a lead raised past the count fires
+    // late instead of never, and a lead lowered after its event does not fire
+    // again. Before the switch is armed it follows the count alone, so the
+    // first event after the lock command is the first one the count reaches.
     reg [7:0] fired;
+    reg [7:0] pending;
     reg [7:0] value_fired;
     reg       active;
+
+    // next_symbol holds the last cycle's symbol plus one, so bit 0 of the two
+    // agrees only in the cycle after the symbol has changed.
+    wire advance = ~(symbol[0] ^ next_symbol[0]);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -96,8 +103,17 @@ module tdd_switch (
             active <= armed;
             value_fired <= value_next;
             for (i = 0; i < 8; i = i + 1) begin
-                fired[i] <= armed & (distance_after <= leads[12*i +: 12]) & (leads[12*i +: 12] < distance_before);
+                fired[i] <= armed & pending[i] & (distance_after <= leads[12*i +: 12]);
             end
+        end
+    end
+
+    // The pending bits need no reset of their own. From the first reset edge
+    // the switch is disarmed, distance_after is 0 and the symbol stands, so
+    // they clear at the second.
+    always @(posedge clk) begin
+        for (i = 0; i < 8; i = i + 1) begin
+            pending[i] <= advance | ((leads[12*i +: 12] < distance_after) & (~armed | pending[i]));
         end
     end
 
