@@ -6,17 +6,24 @@ LEAD_RUNS := lead_raise lead_lower lead_event_cycle lead_boundary lock_first cfg
 LEAD_RTL ?= $(RTL)
 LEAD_OUT ?= $(LEAD_BUILD)/bench
 
-# Release 1.4's switch is release 1.3's RTL with the patch applied.
-LEAD_FIX ?= eco/tdd_lead.patch
-LEAD_PATCHED := $(LEAD_BUILD)/patched
-LEAD_PATCHED_RTL = $(RTL:%=$(LEAD_PATCHED)/src/%)
+# Release 1.3's RTL
+# rtl/ holds release 1.4's fix, so release 1.3 is a copy of rtl/ with the
+# patch reversed. The patch must reverse exactly, with no fuzz and no guess
+# that it is already out, or the copy would not be release 1.3.
+LEAD_FIX := eco/tdd_lead.patch
 LEAD_RELEASE := $(LEAD_BUILD)/release13
+LEAD_RELEASE_RTL = $(RTL:%=$(LEAD_RELEASE)/src/%)
+
+# $(call release13_rtl,FOLDER)
+release13_rtl = rm -rf $(1) && mkdir -p $(1) && cp --parents $(RTL) $(1)/ && \
+	{ patch -R --forward -p1 --fuzz=0 --no-backup-if-mismatch -d $(1) < $(LEAD_FIX) || \
+		{ echo "release 1.3: $(LEAD_FIX) does not reverse exactly on rtl/"; exit 1; }; }
 
 # Each run takes a few seconds. A simulator that stops making progress is
 # ended well after that and counts as a failure.
 LEAD_TIME_LIMIT := 300
 
-.PHONY: bench-lead bench-lead-patched bench-lead-fails
+.PHONY: bench-lead bench-lead-fails
 
 # $(call lead_run,RTL_FILES,FOLDER,RUN)
 # The exit status goes on the log's last line, so that a crash or a time-out
@@ -45,12 +52,6 @@ lead_bench = rm -rf $(2); \
 bench-lead: $(LEAD_RTL) $(LEAD_BENCH)
 	@$(call lead_bench,$(LEAD_RTL),$(LEAD_OUT),bench-lead)
 
-bench-lead-patched: $(RTL) $(LEAD_FIX) $(LEAD_BENCH)
-	@rm -rf $(LEAD_PATCHED) && mkdir -p $(LEAD_PATCHED)/src
-	@cp --parents $(RTL) $(LEAD_PATCHED)/src/
-	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(LEAD_PATCHED)/src < $(LEAD_FIX)
-	@$(call lead_bench,$(LEAD_PATCHED_RTL),$(LEAD_PATCHED)/bench,bench-lead-patched)
-
 # The checks that release 1.3's switch must fail. It compares the lead with
 # the distance to the boundary before and after each count update, so a lead
 # raised past the count never fires for that boundary (lost event), and a
@@ -72,18 +73,19 @@ LEAD_CYCLE_CAUGHT := $(foreach out,0 5,$(foreach at,-4 -3 -2 -1 0 1,cycle_raise_
 LEAD_BOUNDARY_CAUGHT := $(foreach out,0 5,$(foreach d,3 2 1 0,boundary_raise0_out$(out)_d$(d)) \
 	$(foreach d,3 2 1,boundary_raise2_out$(out)_d$(d)) $(foreach d,3 2 1 0,boundary_lower40_out$(out)_d$(d)))
 
-# Release 1.3, which is rtl/ as it stands, must fail the four lead runs on
-# exactly those checks, each with a verdict of its own and not a crash or a
-# time-out, with every calibration check of the run passing. lock_first and
+# Release 1.3 must fail the four lead runs on exactly those checks, each with
+# a verdict of its own and not a crash or a time-out, with every calibration
+# check of the run passing. lock_first and
 # cfg_reset_run cover behaviour that release 1.4 keeps and must pass.
-bench-lead-fails: $(RTL) $(LEAD_BENCH)
-	@rm -rf $(LEAD_RELEASE)
+bench-lead-fails: $(RTL) $(LEAD_FIX) $(LEAD_BENCH)
+	@$(call release13_rtl,$(LEAD_RELEASE)/src)
+	@rm -rf $(LEAD_RELEASE)/bench
 	@for run in $(LEAD_RUNS); do \
-		$(call lead_run,$(RTL),$(LEAD_RELEASE),$$run); \
+		$(call lead_run,$(LEAD_RELEASE_RTL),$(LEAD_RELEASE)/bench,$$run); \
 	done
 	@status=0; \
 	for run in $(LEAD_RUNS); do \
-		log=$(LEAD_RELEASE)/$$run.log; \
+		log=$(LEAD_RELEASE)/bench/$$run.log; \
 		missing=; \
 		tail -n 1 $$log | grep -qx "exit 0" || missing="$$missing clean-exit"; \
 		grep -q "^CHECK \(watchdog\|test_name\)" $$log && missing="$$missing no-watchdog"; \

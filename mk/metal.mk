@@ -1,8 +1,9 @@
 # Metal-only ECO on the routed layout of release 1.3
 #
-# The RTL fix stands as a patch of rtl/, METAL_PATCH, which make applies to a
-# copy. The stage changes only wiring on met1 to met4 of the finished layout
-# that the flow builds from the tree, which stays as it is:
+# The RTL fix is METAL_PATCH, which rtl/ now holds. The stage changes only
+# wiring on met1 to met4 of the finished layout that the flow builds in
+# $(BUILD), which stays as it is. That layout is release 1.3's only when the
+# flow ran on release 1.3's RTL (a checkout of release 1.3 or 1.4).
 #
 #   make metal-signoff      layout, GDS, views and sign-off of the ECO
 #   make metal-checks       the project's own checks of the ECO's layout
@@ -35,12 +36,15 @@ $(METAL)/sums/%.sum: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # patched copy of the RTL, and its design file for sign-off
+# The stage holds releases 1.3 and 1.4, so the copy is built as before from
+# release 1.3's RTL (rtl/ with the patch reversed) with the patch applied
+# again. That is rtl/ itself while both apply exactly, and the build stops
+# when they do not.
 $(METAL)/sums/src.sum: design.json $(RTL) $(METAL_PATCH) scripts/eco_design.py
 metal-rtl: $(METAL_DESIGN)
 $(METAL_DESIGN): $(METAL)/sums/src.sum
-	rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC)
-	cp --parents $(RTL) $(METAL_SRC)/
-	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(METAL_SRC) < $(METAL_PATCH)
+	$(call release13_rtl,$(METAL_SRC))
+	patch --forward -p1 --fuzz=0 --no-backup-if-mismatch -d $(METAL_SRC) < $(METAL_PATCH)
 	python3 scripts/eco_design.py design.json $(METAL_SRC) > $@
 $(METAL_RTL): $(METAL_DESIGN)
 
