@@ -2,7 +2,8 @@
 
 LEAD_BUILD := build/lead
 LEAD_BENCH := tb/sample_source.sv tests/benches/lead_tb.sv
-LEAD_RUNS := lead_raise lead_lower lead_event_cycle lead_boundary lock_first cfg_reset_run
+LEAD_RUNS := lead_raise lead_lower lead_event_cycle lead_boundary lead_step lead_core_reset lead_cfg_reset \
+	lock_first cfg_reset_run
 LEAD_RTL ?= $(RTL)
 LEAD_OUT ?= $(LEAD_BUILD)/bench
 
@@ -72,28 +73,57 @@ LEAD_CYCLE_CAUGHT := $(foreach out,0 5,$(foreach at,-4 -3 -2 -1 0 1,cycle_raise_
 # the first and sets the same value.
 LEAD_BOUNDARY_CAUGHT := $(foreach out,0 5,$(foreach d,3 2 1 0,boundary_raise0_out$(out)_d$(d)) \
 	$(foreach d,3 2 1,boundary_raise2_out$(out)_d$(d)) $(foreach d,3 2 1 0,boundary_lower40_out$(out)_d$(d)))
+# lead_step: the switch compares each count update two edges after it, so a
+# raise accepted after the compare of the update that reached the new
+# position is lost (3 edges after a step of 2 onto it, 2 and 4 edges after
+# a step of 0 that holds it), and a lower accepted after the old event's
+# compare fires again.
+LEAD_STEP_CAUGHT := $(foreach out,0 5,step2_raise1_out$(out)_at3 $(foreach at,3 5 7,step2_lower1_out$(out)_at$(at)) \
+	$(foreach at,3 5 7,step2_lower2_out$(out)_at$(at)) $(foreach at,2 4,step0_raise0_out$(out)_at$(at)) \
+	$(foreach at,2 4 6 8,step0_lower0_out$(out)_at$(at)))
 
-# Release 1.3 must fail the four lead runs on exactly those checks, each with
-# a verdict of its own and not a crash or a time-out, with every calibration
-# check of the run passing. lock_first and
-# cfg_reset_run cover behaviour that release 1.4 keeps and must pass.
-bench-lead-fails: $(RTL) $(LEAD_FIX) $(LEAD_BENCH)
+# The reset runs pass on release 1.3 as on 1.4, so they are seen to fail on
+# a copy of rtl/ whose register file drops a LEAD write accepted while
+# CORE_IN_RESET reads 1, or as the first write after a cfg reset: in every
+# case on the read-back of LEAD_i and on the output's events after the lock.
+LEAD_RESET_FAULT := tests/cases/lead_reset_fault.patch
+LEAD_FAULT := $(LEAD_BUILD)/reset_fault
+LEAD_FAULT_RTL = $(RTL:%=$(LEAD_FAULT)/src/%)
+LEAD_FAULT_RUNS := lead_core_reset lead_cfg_reset
+LEAD_CORE_RESET_CAUGHT := $(foreach kind,raise lower,$(foreach out,0 5,$(foreach edge,e0 e1,\
+	core_$(kind)_out$(out)_$(edge) core_$(kind)_out$(out)_$(edge)_registers)))
+LEAD_CFG_RESET_CAUGHT := $(foreach kind,raise lower,$(foreach out,0 5,cfg_$(kind)_out$(out) cfg_$(kind)_out$(out)_registers))
+
+# Release 1.3 must fail the five runs above and the fault copy the reset
+# runs on exactly those checks, each with a verdict of its own and not a
+# crash or a time-out, with every calibration check of the run passing. Every
+# other run covers behaviour that release 1.4 keeps, and must pass.
+bench-lead-fails: $(RTL) $(LEAD_FIX) $(LEAD_RESET_FAULT) $(LEAD_BENCH)
 	@$(call release13_rtl,$(LEAD_RELEASE)/src)
+	@rm -rf $(LEAD_FAULT) && mkdir -p $(LEAD_FAULT)/src && cp --parents $(RTL) $(LEAD_FAULT)/src/
+	@patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(LEAD_FAULT)/src < $(LEAD_RESET_FAULT)
 	@rm -rf $(LEAD_RELEASE)/bench
 	@for run in $(LEAD_RUNS); do \
 		$(call lead_run,$(LEAD_RELEASE_RTL),$(LEAD_RELEASE)/bench,$$run); \
 	done
+	@for run in $(LEAD_FAULT_RUNS); do \
+		$(call lead_run,$(LEAD_FAULT_RTL),$(LEAD_FAULT)/bench,$$run); \
+	done
 	@status=0; \
-	for run in $(LEAD_RUNS); do \
-		log=$(LEAD_RELEASE)/bench/$$run.log; \
+	for log in $(LEAD_RUNS:%=$(LEAD_RELEASE)/bench/%.log) $(LEAD_FAULT_RUNS:%=$(LEAD_FAULT)/bench/%.log); do \
+		run=$$(basename $$log .log); \
+		case $$log in $(LEAD_FAULT)/*) copy="the reset fault";; *) copy="release 1.3";; esac; \
 		missing=; \
 		tail -n 1 $$log | grep -qx "exit 0" || missing="$$missing clean-exit"; \
 		grep -q "^CHECK \(watchdog\|test_name\)" $$log && missing="$$missing no-watchdog"; \
-		case $$run in \
-		lead_raise) caught="$(LEAD_RAISE_CAUGHT)";; \
-		lead_lower) caught="$(LEAD_LOWER_CAUGHT)";; \
-		lead_event_cycle) caught="$(LEAD_CYCLE_CAUGHT)";; \
-		lead_boundary) caught="$(LEAD_BOUNDARY_CAUGHT)";; \
+		case "$$copy:$$run" in \
+		"release 1.3:lead_raise") caught="$(LEAD_RAISE_CAUGHT)";; \
+		"release 1.3:lead_lower") caught="$(LEAD_LOWER_CAUGHT)";; \
+		"release 1.3:lead_event_cycle") caught="$(LEAD_CYCLE_CAUGHT)";; \
+		"release 1.3:lead_boundary") caught="$(LEAD_BOUNDARY_CAUGHT)";; \
+		"release 1.3:lead_step") caught="$(LEAD_STEP_CAUGHT)";; \
+		"the reset fault:lead_core_reset") caught="$(LEAD_CORE_RESET_CAUGHT)";; \
+		"the reset fault:lead_cfg_reset") caught="$(LEAD_CFG_RESET_CAUGHT)";; \
 		*) caught=;; \
 		esac; \
 		case $$run in \
@@ -112,9 +142,9 @@ bench-lead-fails: $(RTL) $(LEAD_FIX) $(LEAD_BENCH)
 			case " $$caught " in *" $$name "*) ;; *) missing="$$missing unexpected-$$name";; esac; \
 		done; \
 		if [ -n "$$missing" ]; then \
-			status=1; echo "bench-lead-fails $$run: NOT as expected on release 1.3, missing$$missing"; \
+			status=1; echo "bench-lead-fails $$run: NOT as expected on $$copy, missing$$missing"; \
 		else \
-			echo "bench-lead-fails $$run: as expected on release 1.3, $$(grep -h "^RUN .* checks" $$log)"; \
+			echo "bench-lead-fails $$run: as expected on $$copy, $$(grep -h "^RUN .* checks" $$log)"; \
 		fi; \
 	done; \
 	exit $$status

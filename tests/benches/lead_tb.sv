@@ -14,6 +14,7 @@ module lead_tb;
     localparam logic [11:0] EXPECTED_POS = 12'h030;
     localparam logic [11:0] LOCK_CFG = 12'h034;
     localparam logic [11:0] LOOP_CFG = 12'h038;
+    localparam logic [11:0] NCO_FREQ = 12'h03C;
     localparam logic [11:0] TRACK_STATUS = 12'h040;
     localparam logic [11:0] SAFE_STATE = 12'h044;
     localparam logic [11:0] LEAD = 12'h048;
@@ -35,6 +36,7 @@ module lead_tb;
     localparam int LOCKED = 0;
     localparam int ENGINE_BUSY = 1;
     localparam int SOFTBITS_HELD = 2;
+    localparam int CORE_IN_RESET = 3;
 
     localparam int SSB_DONE = 1;
     localparam int SSB_SKIPPED = 2;
@@ -429,7 +431,42 @@ module lead_tb;
     // With NCO_FREQ at 0 and no steering peak the count steps by one each
     // core cycle, so count_base + e is the count after core edge e. FRAME_POS
     // holds the count of the cycle that ends at its read's acceptance edge.
+    // Steps of 0 or 2 that a run brings about with NCO_FREQ are listed with
+    // their edges.
+    localparam int MAX_STEPS = 4;
     longint count_base;
+    int     step_count = 0;
+    longint step_edge [MAX_STEPS];
+    int     step_size [MAX_STEPS];
+
+    task automatic add_step(input longint edge_index, input int size);
+        if (step_count < MAX_STEPS) begin
+            step_edge[step_count] = edge_index;
+            step_size[step_count] = size;
+            step_count++;
+        end
+    endtask
+
+    function automatic longint count_after(input longint edge_index);
+        longint count;
+        count = count_base + edge_index;
+        for (int k = 0; k < step_count; k++) begin
+            if (step_edge[k] <= edge_index) begin
+                count += step_size[k] - 1;
+            end
+        end
+        return count;
+    endfunction
+
+    // the edge of the first count update that reaches or passes position
+    function automatic longint reach_edge(input longint position);
+        longint edge_index;
+        edge_index = position - count_base - step_count;
+        while (count_after(edge_index) < position) begin
+            edge_index++;
+        end
+        return edge_index;
+    endfunction
 
     task automatic read_count(output longint base, output bit valid);
         transfer_t result;
@@ -442,7 +479,7 @@ module lead_tb;
         transfer_t result;
         longint    expected;
         axi_read_at(FRAME_POS, 0, result);
-        expected = frame_wrap(count_base + result.accept_edge - 1);
+        expected = frame_wrap(count_after(result.accept_edge - 1));
         matched = written_ok(result) && longint'(result.data[19:0]) == expected;
         detail = $sformatf("FRAME_POS %0d at edge %0d, expected %0d", result.data[19:0], result.accept_edge, expected);
     endtask
@@ -662,7 +699,7 @@ module lead_tb;
                                  input int last, input longint arm_low, input longint arm_high);
         longint crossing;
         for (int n = first; n <= last; n++) begin
-            crossing = boundary(n) - lead - count_base;
+            crossing = reach_edge(boundary(n) - lead);
             if (crossing < arm_low) begin
                 continue;
             end
@@ -682,6 +719,7 @@ module lead_tb;
         lock_edge = core_edge + 24;
         lock_edge += lock_edge % 2;
         count_base = position - lock_edge;
+        step_count = 0;
         write_register(FRAME_OFFSET, 32'(frame_wrap(count_base - unlocked_base)));
         watch_start();
         axi_write_at(CTRL, LOCK, 4'hF, lock_edge - 2, lock_write);
@@ -741,13 +779,31 @@ module lead_tb;
     // out is flipped for code(n1), so that a second event for B(n1) would
     // change the pin. Where the old event fires well before the write, the
     // table is flipped before the write.
+    //
+    // With step 0 or 2 the count takes that step where it stands distance
+    // short of B(n1), and the write is accepted offset edges after the step.
+    // NCO_FREQ of 2^26 gives a step of 2 on the 64th update after the word
+    // is loaded, and -2^26 steps of 0 on the first and the 65th. The bench
+    // takes the second, and writes 0 again before the next step is due.
+    // Two outputs other than out have their events on the counts either
+    // side of the step, which places the step exactly.
+    localparam int PROBE_LOW = 3;
+    localparam int PROBE_HIGH = 6;
+    localparam int NCO_PERIOD = 64;
+
     task automatic lead_case(input string name, input int out, input int lead_before, input int lead_after,
-                             input int n1, input int distance);
+                             input int n1, input int distance, input int step = 1, input int offset = 0);
         transfer_t   lock_write;
         transfer_t   lead_write;
         transfer_t   guard_write;
+        transfer_t   nco_write;
+        transfer_t   nco_stop;
         logic [31:0] guard_truth;
         longint      lock_edge;
+        longint      step_at;
+        longint      nco_edge;
+        longint      probe_low_edge;
+        longint      probe_high_edge;
         longint      write_edge;
         longint      accept;
         longint      answer;
@@ -767,12 +823,24 @@ module lead_tb;
         string       end_detail;
         string       detail;
         string       others_detail;
+        string       step_detail;
         logic        value;
+        bit          stepped;
+        bit          step_pass;
 
         // set-up while unlocked
+        stepped = step != 1;
         write_register(CTRL, UNLOCK);
         for (int j = 0; j < 8; j++) begin
-            set_lead(j, j == out ? lead_before : base_lead[j]);
+            if (j == out) begin
+                set_lead(j, lead_before);
+            end else if (stepped && j == PROBE_LOW) begin
+                set_lead(j, step == 2 ? distance - 1 : distance);
+            end else if (stepped && j == PROBE_HIGH) begin
+                set_lead(j, step == 2 ? distance - 2 : distance - 1);
+            end else begin
+                set_lead(j, base_lead[j]);
+            end
         end
         if (truth_now !== TRUTH_ALTERNATE) begin
             write_register(TRUTH, TRUTH_ALTERNATE);
@@ -780,8 +848,20 @@ module lead_tb;
         end
 
         // The write must be accepted at an even edge, so the count's parity
-        // follows the distance's.
+        // follows the distance's. A step of 2 comes on an odd edge and a
+        // step of 0 on an even one.
         lock_at(boundary(n1 - 3) + 10 + (distance % 2), lock_edge, lock_write, counted_lock, lock_detail);
+        if (stepped) begin
+            step_at = boundary(n1) - distance - count_base + (step == 2 ? 1 : 2);
+            nco_edge = step_at - NCO_PERIOD - (step == 2 ? 1 : 2);
+            if (step == 0) begin
+                add_step(step_at - NCO_PERIOD, 0);
+            end
+            add_step(step_at, step);
+            write_edge = step_at + offset;
+        end else begin
+            write_edge = boundary(n1) - distance - count_base;
+        end
 
         clear_slots();
         for (int j = 0; j < 8; j++) begin
@@ -791,20 +871,27 @@ module lead_tb;
         end
         expect_events(out, lead_before, TRUTH_ALTERNATE, n1 - 2, n1 - 1, lock_edge, lock_edge + n1 + 12);
 
-        previous_crossing = boundary(n1 - 1) - lead_before - count_base;
-        old_crossing = boundary(n1) - lead_before - count_base;
-        new_crossing = boundary(n1) - lead_after - count_base;
-        write_edge = boundary(n1) - distance - count_base;
+        previous_crossing = reach_edge(boundary(n1 - 1) - lead_before);
+        old_crossing = reach_edge(boundary(n1) - lead_before);
+        new_crossing = reach_edge(boundary(n1) - lead_after);
         guard_truth = TRUTH_ALTERNATE ^ (32'h1 << (4 * out + symbol_code[n1 % 280]));
         guard_first = old_crossing + 14 <= write_edge;
         guard_write = '{accepted: 0, answered: 0, accept_edge: -1, answer_edge: -1, response: 2'bxx, data: 'x};
+        nco_write = guard_write;
+        nco_stop = guard_write;
 
+        if (stepped) begin
+            axi_write_at(NCO_FREQ, step == 2 ? 32'h0400_0000 : 32'hFC00_0000, 4'hF, nco_edge - 2, nco_write);
+        end
         if (guard_first) begin
             wait_before_edge(old_crossing + PIPELINE + 1);
             axi_write_at(TRUTH, guard_truth, 4'hF, 0, guard_write);
         end
         axi_write_at(LEAD + 12'(4 * out), lead_after, 4'hF, write_edge - 2, lead_write);
         lead_now[out] = lead_after;
+        if (stepped) begin
+            axi_write_at(NCO_FREQ, 32'h0, 4'hF, 0, nco_stop);
+        end
         accept = lead_write.accepted ? lead_write.accept_edge : write_edge;
         answer = lead_write.answered ? lead_write.answer_edge : accept + 2;
 
@@ -847,10 +934,10 @@ module lead_tb;
         end
         truth_now = guard_truth;
         open_slot(out, n1 + 1, table_bit(guard_truth, out, n1 + 1), 0);
-        allow(out, boundary(n1 + 1) - lead_after - count_base + PIPELINE,
-              boundary(n1 + 1) - lead_after - count_base + PIPELINE);
+        allow(out, reach_edge(boundary(n1 + 1) - lead_after) + PIPELINE,
+              reach_edge(boundary(n1 + 1) - lead_after) + PIPELINE);
 
-        last_edge = boundary(n1 + 1) + 10 - count_base;
+        last_edge = reach_edge(boundary(n1 + 1) + 10);
         wait_before_edge(last_edge + 1);
         count_matches(counted_end, end_detail);
 
@@ -860,17 +947,32 @@ module lead_tb;
               $sformatf("LOCK %s for %0d, LEAD_%0d %s for %0d, table flip %s%s", describe(lock_write), lock_edge, out,
                         describe(lead_write), write_edge, describe(guard_write),
                         pick(guard_first, " before the write", " after the event")));
-        reference_crossing = boundary(n1 - 1) - lead_now[REFERENCE] - count_base;
+        reference_crossing = reach_edge(boundary(n1 - 1) - lead_now[REFERENCE]);
+        step_pass = 1;
+        step_detail = "";
+        if (stepped) begin
+            probe_low_edge = reach_edge(boundary(n1) - lead_now[PROBE_LOW]) + PIPELINE;
+            probe_high_edge = reach_edge(boundary(n1) - lead_now[PROBE_HIGH]) + PIPELINE;
+            step_pass = written_ok(nco_write) && nco_write.accept_edge == nco_edge && written_ok(nco_stop)
+                        && nco_stop.accept_edge < nco_edge + 2 * NCO_PERIOD - 1
+                        && change_at(PROBE_LOW, probe_low_edge) && change_at(PROBE_HIGH, probe_high_edge);
+            step_detail = $sformatf("; step of %0d at %0d: NCO_FREQ %s for %0d, 0 %s, output %0d changes at %0d (%s), output %0d at %0d (%s)",
+                                    step, step_at, describe(nco_write), nco_edge, describe(nco_stop), PROBE_LOW,
+                                    probe_low_edge, pick(change_at(PROBE_LOW, probe_low_edge), "seen", "not seen"),
+                                    PROBE_HIGH, probe_high_edge,
+                                    pick(change_at(PROBE_HIGH, probe_high_edge), "seen", "not seen"));
+        end
         check({name, "_calibration"}, counted_lock && counted_end && pin_start === SAFE_LEAD
-              && change_at(REFERENCE, reference_crossing + PIPELINE),
-              $sformatf("after the lock %s; at the end %s; output %0d changes at %0d for B(%0d) (%s); fe_ctrl %02h at the lock",
+              && change_at(REFERENCE, reference_crossing + PIPELINE) && step_pass,
+              $sformatf("after the lock %s; at the end %s; output %0d changes at %0d for B(%0d) (%s); fe_ctrl %02h at the lock%s",
                         lock_detail, end_detail, REFERENCE, reference_crossing + PIPELINE, n1 - 1,
-                        pick(change_at(REFERENCE, reference_crossing + PIPELINE), "seen", "not seen"), pin_start));
+                        pick(change_at(REFERENCE, reference_crossing + PIPELINE), "seen", "not seen"), pin_start,
+                        step_detail));
 
         judge_output(out, last_edge, pass, detail);
         check(name, pass,
               $sformatf("lead %0d to %0d accepted at %0d (count %0d, d %0d), answered at %0d; B(%0d) at %0d, old position reached at %0d, new at %0d: %s",
-                        lead_before, lead_after, accept, count_base + accept, boundary(n1) - count_base - accept, answer,
+                        lead_before, lead_after, accept, count_after(accept), boundary(n1) - count_after(accept), answer,
                         n1, boundary(n1), old_crossing, new_crossing, detail));
 
         others_pass = 1;
@@ -978,6 +1080,355 @@ module lead_tb;
                     n1 = n1 == 14 ? 3 : n1 + 1;
                 end
             end
+        end
+        check_lock_kept();
+    endtask
+
+    // Writes that meet a count step, with the count x = B(n1) - 1,000 just
+    // before it: a step of 2 from x to x + 2, so that x + 1 is skipped, or a
+    // step of 0 that leaves x for two cycles. Rows hold the step, the old
+    // and the new position as counts past x, and the first and last edge of
+    // acceptance counted from the step's edge.
+    localparam int STEP_DISTANCE = 1000;
+
+    task automatic run_lead_step();
+        string kinds [7] = '{"step2_raise1", "step2_raise2", "step2_lower1", "step2_lower2", "step0_raise0",
+                             "step0_raise1", "step0_lower0"};
+        int    rows [7][5] = '{'{2, 800, 1, -5, 3}, '{2, 800, 2, -1, 1}, '{2, 1, 800, 1, 7}, '{2, 2, 800, 3, 7},
+                               '{0, 800, 0, -4, 4}, '{0, 800, 1, -2, 2}, '{0, 0, 800, 2, 8}};
+        int    n1;
+        lead_setup();
+        n1 = 3;
+        foreach (rows[r]) begin
+            for (int offset = rows[r][3]; offset <= rows[r][4]; offset += 2) begin
+                for (int out = 0; out < 8; out += 5) begin
+                    lead_case($sformatf("%s_out%0d_at%0d", kinds[r], out, offset), out, STEP_DISTANCE - rows[r][1],
+                              STEP_DISTANCE - rows[r][2], n1, STEP_DISTANCE, rows[r][0], offset);
+                    n1 = n1 == 14 ? 3 : n1 + 1;
+                end
+            end
+        end
+        check_lock_kept();
+    endtask
+
+    // Resets while locked
+    // The tracker locks as for a LEAD write, and the reset comes where the
+    // count is 1,250 short of B(n1), with no event near. LEAD_out is written
+    // in the first cycle after the reset, and firmware then locks again at
+    // the same position. Every output must follow its lead from the first
+    // event after that lock, out the lead written after the reset.
+    localparam int RESET_DISTANCE = 1250;
+
+    // fe_ctrl after edge edge_index, and the pin changes in (low, high]
+    function automatic logic [7:0] pins_after(input longint edge_index);
+        logic [7:0] pins;
+        pins = pin_start;
+        for (int j = 0; j < 8; j++) begin
+            for (int c = 0; c < change_count[j] && c < MAX_CHANGES; c++) begin
+                if (change_edge[j][c] <= edge_index) begin
+                    pins[j] = change_value[j][c];
+                end
+            end
+        end
+        return pins;
+    endfunction
+
+    function automatic int changes_within(input longint low, input longint high);
+        int count;
+        count = 0;
+        for (int j = 0; j < 8; j++) begin
+            for (int c = 0; c < change_count[j] && c < MAX_CHANGES; c++) begin
+                count += int'(change_edge[j][c] > low && change_edge[j][c] <= high);
+            end
+        end
+        return count;
+    endfunction
+
+    task automatic reset_lock(input int out, input int lead_before, input int n1, output longint lock_edge,
+                              output longint reset_edge, output bit pass, output string detail);
+        transfer_t lock_write;
+        bit        counted;
+        bit        events_pass;
+        bit        output_pass;
+        string     lock_detail;
+        string     output_detail;
+        longint    crossing;
+
+        write_register(CTRL, UNLOCK);
+        for (int j = 0; j < 8; j++) begin
+            set_lead(j, j == out ? lead_before : base_lead[j]);
+        end
+        if (truth_now !== TRUTH_ALTERNATE) begin
+            write_register(TRUTH, TRUTH_ALTERNATE);
+            truth_now = TRUTH_ALTERNATE;
+        end
+        lock_at(boundary(n1 - 3) + 10, lock_edge, lock_write, counted, lock_detail);
+        reset_edge = reach_edge(boundary(n1) - RESET_DISTANCE);
+
+        // events up to the reset
+        clear_slots();
+        for (int j = 0; j < 8; j++) begin
+            for (int n = n1 - 2; n <= n1; n++) begin
+                crossing = reach_edge(boundary(n) - lead_now[j]);
+                if (crossing >= lock_edge && crossing + PIPELINE < reset_edge) begin
+                    open_slot(j, n, table_bit(TRUTH_ALTERNATE, j, n), crossing <= lock_edge + n1 + 12);
+                    allow(j, crossing + PIPELINE, crossing + PIPELINE);
+                end
+            end
+        end
+        wait_before_edge(reset_edge - 1);
+        events_pass = 1;
+        detail = "";
+        for (int j = 0; j < 8; j++) begin
+            judge_output(j, reset_edge - 1, output_pass, output_detail);
+            if (!output_pass) begin
+                events_pass = 0;
+                detail = {detail, $sformatf(" output %0d: %s;", j, output_detail)};
+            end
+        end
+        pass = written_ok(lock_write) && lock_write.accept_edge == lock_edge && counted && pin_start === SAFE_LEAD
+               && events_pass;
+        detail = $sformatf("LOCK %s for %0d, %s, fe_ctrl %02h at the lock; events up to the reset%s", describe(lock_write),
+                           lock_edge, lock_detail, pin_start, pick(events_pass, " as placed", {":", detail}));
+    endtask
+
+    // The lock again, and every output's events from it. The first check
+    // holds the set-up of the whole case.
+    task automatic reset_relock(input string name, input int out, input int n1, input bit setup_pass,
+                                input string setup_detail);
+        transfer_t lock_write;
+        longint    lock_edge;
+        longint    last_edge;
+        longint    reference_crossing;
+        bit        counted_lock;
+        bit        counted_end;
+        bit        pass;
+        bit        others_pass;
+        string     lock_detail;
+        string     end_detail;
+        string     detail;
+        string     others_detail;
+
+        lock_at(boundary(n1 - 3) + 10, lock_edge, lock_write, counted_lock, lock_detail);
+        clear_slots();
+        for (int j = 0; j < 8; j++) begin
+            expect_events(j, lead_now[j], TRUTH_ALTERNATE, n1 - 2, n1 + 1, lock_edge, lock_edge + n1 + 12);
+        end
+        last_edge = reach_edge(boundary(n1 + 1) + 10);
+        wait_before_edge(last_edge + 1);
+        count_matches(counted_end, end_detail);
+
+        reference_crossing = reach_edge(boundary(n1 - 1) - lead_now[REFERENCE]);
+        check({name, "_calibration"}, setup_pass && written_ok(lock_write) && lock_write.accept_edge == lock_edge
+              && counted_lock && counted_end && pin_start === SAFE_LEAD
+              && change_at(REFERENCE, reference_crossing + PIPELINE),
+              $sformatf("%s; LOCK again %s for %0d, %s, at the end %s; output %0d changes at %0d for B(%0d) (%s); fe_ctrl %02h at the lock",
+                        setup_detail, describe(lock_write), lock_edge, lock_detail, end_detail, REFERENCE,
+                        reference_crossing + PIPELINE, n1 - 1,
+                        pick(change_at(REFERENCE, reference_crossing + PIPELINE), "seen", "not seen"), pin_start));
+
+        judge_output(out, last_edge, pass, detail);
+        check(name, pass, $sformatf("lead %0d after the lock at %0d: %s", lead_now[out], lock_edge, detail));
+
+        others_pass = 1;
+        others_detail = "";
+        for (int j = 0; j < 8; j++) begin
+            if (j != out) begin
+                judge_output(j, last_edge, pass, detail);
+                if (!pass) begin
+                    others_pass = 0;
+                    others_detail = {others_detail, $sformatf(" output %0d: %s;", j, detail)};
+                end
+            end
+        end
+        check({name, "_others"}, others_pass,
+              pick(others_pass, $sformatf("every other output's events as placed up to edge %0d", last_edge), others_detail));
+    endtask
+
+    // LEAD_j as read back, against the expected values
+    task automatic leads_read(input int expected [8], output bit pass, output string detail);
+        logic [31:0] data;
+        pass = 1;
+        detail = "LEAD";
+        for (int j = 0; j < 8; j++) begin
+            read_register(LEAD + 12'(4 * j), data);
+            pass &= data === 32'(expected[j]);
+            detail = {detail, $sformatf(" %0d", data)};
+        end
+        detail = {detail, ", expected"};
+        for (int j = 0; j < 8; j++) begin
+            detail = {detail, $sformatf(" %0d", expected[j])};
+        end
+    endtask
+
+    // core_rst_n low at edge E alone, E even (a cfg edge) or odd. The reset
+    // acts at E + 2 for one cycle. The first cfg edge after that, E + 4 or
+    // E + 3, still answers as during the reset: LEAD_out is written there,
+    // an ordinary write that completes with OKAY, and a STATUS read beside
+    // it must show CORE_IN_RESET. fe_ctrl is 0 after E + 2 and shows
+    // SAFE_STATE within the pipeline's three cycles, until the lock again.
+    task automatic core_reset_case(input string name, input int out, input int lead_before, input int lead_after,
+                                   input int n1, input int parity);
+        transfer_t   lead_write;
+        transfer_t   status_read;
+        logic [31:0] status;
+        logic [7:0]  pins_before;
+        logic [7:0]  pins_reset;
+        logic [7:0]  pins_safe;
+        longint      lock_edge;
+        longint      reset_edge;
+        longint      first_edge;
+        longint      quiet_end;
+        int          quiet_changes;
+        int          expected [8];
+        bit          setup_pass;
+        bit          leads_pass;
+        string       setup_detail;
+        string       leads_detail;
+
+        reset_lock(out, lead_before, n1, lock_edge, reset_edge, setup_pass, setup_detail);
+        if (reset_edge % 2 != parity) begin
+            reset_edge++;
+        end
+        first_edge = reset_edge + 3 + (reset_edge + 3) % 2;
+        fork
+            begin
+                wait_before_edge(reset_edge);
+                core_rst_n = 1'b0;
+                @(negedge core_clk);
+                core_rst_n = 1'b1;
+            end
+            axi_write_at(LEAD + 12'(4 * out), lead_after, 4'hF, first_edge - 2, lead_write);
+            axi_read_at(STATUS, first_edge - 2, status_read);
+        join
+        lead_now[out] = lead_after;
+        wait_cycles(24);
+        read_register(STATUS, status);
+        for (int j = 0; j < 8; j++) begin
+            expected[j] = lead_now[j];
+        end
+        leads_read(expected, leads_pass, leads_detail);
+
+        pins_before = pins_after(reset_edge + 1);
+        pins_reset = pins_after(reset_edge + 2);
+        pins_safe = pins_after(reset_edge + 2 + PIPELINE);
+        quiet_end = core_edge;
+        quiet_changes = changes_within(reset_edge + 2 + PIPELINE, quiet_end);
+        check({name, "_reset"}, written_ok(lead_write) && lead_write.accept_edge == first_edge
+              && lead_write.answer_edge == first_edge + 2 && written_ok(status_read)
+              && status_read.accept_edge == first_edge && status_read.data[CORE_IN_RESET] === 1'b1
+              && status_read.data[LOCKED] === 1'b0 && pins_before === pins_after(reset_edge - 1)
+              && pins_reset === 8'h00 && pins_safe === SAFE_LEAD && quiet_changes == 0 && fe_ctrl === SAFE_LEAD
+              && status[LOCKED] === 1'b0 && status[CORE_IN_RESET] === 1'b0,
+              $sformatf("core_rst_n low at edge %0d; LEAD_%0d = %0d %s for %0d; STATUS %s, %08h; fe_ctrl %02h after %0d, %02h after %0d, %02h after %0d, %0d changes from then to %0d; STATUS %08h after 24 cycles",
+                        reset_edge, out, lead_after, describe(lead_write), first_edge, describe(status_read),
+                        status_read.data, pins_before, reset_edge + 1, pins_reset, reset_edge + 2, pins_safe,
+                        reset_edge + 2 + PIPELINE, quiet_changes, quiet_end, status));
+        check({name, "_registers"}, leads_pass, leads_detail);
+
+        reset_relock(name, out, n1, setup_pass, setup_detail);
+    endtask
+
+    // cfg_rst_n low at two cfg edges. The master is reset with the cfg
+    // domain and raises its LEAD_out write right after the first rising edge
+    // with cfg_rst_n high, so that the slave takes it in the first cycle in
+    // which it accepts a transfer. Every other cfg register is back at its
+    // reset value, and fe_ctrl shows SAFE_STATE's, 0, until firmware has set
+    // up again and locked. LEAD_out is left as written.
+    localparam int CFG_RESET_ACCEPT = 8;
+
+    task automatic cfg_reset_case(input string name, input int out, input int lead_before, input int lead_after,
+                                  input int n1);
+        transfer_t   lead_write;
+        logic [31:0] status;
+        logic [31:0] data;
+        longint      lock_edge;
+        longint      reset_edge;
+        longint      release_edge;
+        longint      quiet_start;
+        longint      quiet_end;
+        int          quiet_changes;
+        int          expected [8];
+        bit          setup_pass;
+        bit          leads_pass;
+        bit          safe_reset;
+        bit          truth_reset;
+        string       setup_detail;
+        string       leads_detail;
+
+        reset_lock(out, lead_before, n1, lock_edge, reset_edge, setup_pass, setup_detail);
+        reset_edge += reset_edge % 2;
+        wait_before_edge(reset_edge);
+        cfg_rst_n = 1'b0;
+        master_reset();
+        tick();
+        tick();
+        cfg_rst_n = 1'b1;
+        master_idle();
+        release_edge = core_edge + 1;
+        axi_write_at(LEAD + 12'(4 * out), lead_after, 4'hF, release_edge, lead_write);
+        quiet_start = core_edge;
+        read_register(STATUS, status);
+        for (int j = 0; j < 8; j++) begin
+            lead_now[j] = j == out ? lead_after : 0;
+            expected[j] = lead_now[j];
+        end
+        leads_read(expected, leads_pass, leads_detail);
+        read_register(SAFE_STATE, data);
+        safe_reset = data === 32'h0;
+        read_register(TRUTH, data);
+        truth_reset = data === 32'h0;
+        quiet_end = core_edge;
+        quiet_changes = changes_within(quiet_start, quiet_end);
+        check({name, "_reset"}, written_ok(lead_write) && lead_write.accept_edge <= release_edge + CFG_RESET_ACCEPT
+              && lead_write.answer_edge == lead_write.accept_edge + 2 && pins_after(quiet_start) === 8'h00
+              && quiet_changes == 0 && status[LOCKED] === 1'b0,
+              $sformatf("cfg_rst_n low at edges %0d and %0d, high from %0d; LEAD_%0d = %0d %s; STATUS %08h; fe_ctrl %02h at %0d, %0d changes from then to %0d",
+                        reset_edge, reset_edge + 2, release_edge, out, lead_after, describe(lead_write), status,
+                        pins_after(quiet_start), quiet_start, quiet_changes, quiet_end));
+        check({name, "_registers"}, leads_pass && safe_reset && truth_reset,
+              $sformatf("%s; SAFE_STATE %s, TRUTH %s", leads_detail, pick(safe_reset, "reset", "not reset"),
+                        pick(truth_reset, "reset", "not reset")));
+
+        // set-up again, all but LEAD_out
+        tracker_setup();
+        write_pattern();
+        write_register(SAFE_STATE, SAFE_LEAD);
+        write_register(TRUTH, TRUTH_ALTERNATE);
+        truth_now = TRUTH_ALTERNATE;
+        for (int j = 0; j < 8; j++) begin
+            if (j != out) begin
+                set_lead(j, base_lead[j]);
+            end
+        end
+
+        reset_relock(name, out, n1, setup_pass, setup_detail);
+    endtask
+
+    task automatic run_lead_core_reset();
+        int n1;
+        lead_setup();
+        n1 = 3;
+        for (int parity = 0; parity < 2; parity++) begin
+            for (int out = 0; out < 8; out += 5) begin
+                core_reset_case($sformatf("core_raise_out%0d_e%0d", out, parity), out, 300, 1200, n1, parity);
+                n1++;
+                core_reset_case($sformatf("core_lower_out%0d_e%0d", out, parity), out, 1500, 300, n1, parity);
+                n1++;
+            end
+        end
+        check_lock_kept();
+    endtask
+
+    task automatic run_lead_cfg_reset();
+        int n1;
+        lead_setup();
+        n1 = 3;
+        for (int out = 0; out < 8; out += 5) begin
+            cfg_reset_case($sformatf("cfg_raise_out%0d", out), out, 300, 1200, n1);
+            n1++;
+            cfg_reset_case($sformatf("cfg_lower_out%0d", out), out, 1500, 300, n1);
+            n1++;
         end
         check_lock_kept();
     endtask
@@ -1282,6 +1733,9 @@ module lead_tb;
             "lead_lower": run_lead_lower();
             "lead_event_cycle": run_lead_event_cycle();
             "lead_boundary": run_lead_boundary();
+            "lead_step": run_lead_step();
+            "lead_core_reset": run_lead_core_reset();
+            "lead_cfg_reset": run_lead_cfg_reset();
             "lock_first": run_lock_first();
             "cfg_reset_run": run_cfg_reset_run();
             default: check("test_name", 0, {"no run named ", test});
