@@ -6,10 +6,10 @@ CROSSING_RUNS := core_reset_pulse freq_strobes response_hold
 CROSSING_RTL ?= $(RTL)
 CROSSING_OUT ?= $(CROSSING)/bench
 
-# Release 1.1, whose RTL must fail the first two runs, is the present RTL
-# with the fix of release 1.2 taken out again. The copy differs from release
-# 1.1 (commit 19033b5) only in corr_array's unused search_en input, which is
-# gone from the module and its instance.
+# Release 1.1, whose RTL must fail the first two runs, is release 1.3's RTL
+# (mk/lead.mk) with the fix of release 1.2 taken out again. The copy differs
+# from release 1.1 (commit 19033b5) only in corr_array's unused search_en
+# input, which is gone from the module and its instance.
 CROSSING_FIX ?= eco/axi_core.patch
 CROSSING_RELEASE_OUT := $(CROSSING)/release
 CROSSING_RELEASE_RTL = $(RTL:%=$(CROSSING_RELEASE_OUT)/src/%)
@@ -49,8 +49,8 @@ bench-crossing: $(CROSSING_RTL) $(CROSSING_BENCH)
 # verdict of its own and not a crash or a time-out, after the calibration
 # checks of its run have passed. response_hold passes on it.
 bench-crossing-fails: $(RTL) $(CROSSING_FIX) $(CROSSING_BENCH)
-	@rm -rf $(CROSSING_RELEASE_OUT) && mkdir -p $(CROSSING_RELEASE_OUT)/src
-	@cp --parents $(RTL) $(CROSSING_RELEASE_OUT)/src/
+	@rm -rf $(CROSSING_RELEASE_OUT)
+	@$(call release13_rtl,$(CROSSING_RELEASE_OUT)/src)
 	patch -R -p1 --fuzz=0 --no-backup-if-mismatch -d $(CROSSING_RELEASE_OUT)/src < $(CROSSING_FIX)
 	@status=0; \
 	for run in $(CROSSING_RUNS); do \
