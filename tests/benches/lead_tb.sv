@@ -1,4 +1,4 @@
-// LEAD_i writes that meet their events, and a cfg reset during an engine run
+// LEAD_i writes that meet their events or follow a reset, and a cfg reset during an engine run
 `timescale 1ns/1fs
 
 module lead_tb;
