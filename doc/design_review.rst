@@ -7,7 +7,8 @@ added five cases (R2-1 to R2-5), and the changes the specification makes to
 the plan were reviewed once more (R3), as were the alternating lane mode for
 LANES of 21 to 41 (R4), the clock-gating plan of release 1.1 before its
 RTL (R5), the faults that release 1.2 mends with their fixes (R6), the
-spare cells of release 1.3 (R7) and the metal-only ECO of release 1.4 (R8). Each row gives the failing case, its
+spare cells of release 1.3 (R7), the metal-only ECO of release 1.4 (R8)
+and the changes of release 1.5 (R9). Each row gives the failing case, its
 severity, the fix, and the test or run that covers it. Bench runs are named by
 their ``+test`` plusarg.
 
@@ -780,10 +781,10 @@ release run; R8-3 onwards are that review's findings.
        distance before the update (``eco/tdd_lead.patch``), built by the
        metal-only ECO. The specification's TDD switch section and the
        interface's table of requests that meet state each case.
-     - ``make bench-lead-patched`` (``lead_raise``, ``lead_lower``,
-       ``lead_event_cycle``, ``lead_boundary``, ``lock_first``) on the
-       patched RTL and, in ``make metal-checks``, on the ECO's routed
-       netlist; ``make bench-lead-fails`` sees the first four fail on
+     - ``make bench-lead`` (``lead_raise``, ``lead_lower``,
+       ``lead_event_cycle``, ``lead_boundary``, ``lock_first``) on the RTL,
+       which holds the fix, and, in ``make metal-checks``, on the ECO's
+       routed netlist; ``make bench-lead-fails`` sees the first four fail on
        release 1.3's RTL in CI
    * - R8-2
      - ENGINE_EN = 1, a peak starts an SSB run at core cycle c0 and a cfg
@@ -879,8 +880,12 @@ release run; R8-3 onwards are that review's findings.
        reach of the groups left complete.
      - ``make metal-spare-check``
 
-Pins after release 1.4 (R9)
----------------------------
+Release 1.5 (R9)
+----------------
+
+A reading of release 1.4 found R9-1 to R9-5. Release 1.5 takes release
+1.4's fix into the RTL, which holds ``eco/tdd_lead.patch`` from here on;
+release 1.3's RTL is built from it by reversing the patch on a copy.
 
 .. list-table::
    :header-rows: 1
@@ -910,3 +915,23 @@ Pins after release 1.4 (R9)
        ``make pin-ranges pin-ranges-catches`` holds the table to the ranges;
        the floorplan built from the table wrote run 34's floorplan DEF byte
        for byte
+   * - R9-4
+     - The reset cases of R8-5 are not tested. The specification asks for
+       each reset alone, in mid-traffic, and an access in the first cycle
+       after it ends. No run wrote LEAD in the first cycle after a core or
+       cfg reset while locked, and no run met a LEAD write with a count step
+       of 0 or 2.
+     - medium
+     - Done: three more runs of the LEAD-write testbench. ``lead_core_reset``
+       writes LEAD_0 or LEAD_5 at the first cfg edge after a one-cycle core
+       reset while locked, on both phases of a cfg cycle, and
+       ``lead_cfg_reset`` as the first transfer after a cfg reset while
+       locked. Both check the reset's outcome, then lock again and check
+       every output's events. ``lead_step`` brings steps of 2 and 0 about
+       with NCO_FREQ and meets them with leads raised and lowered around the
+       step. ``lead_step`` fails on release 1.3's RTL on 26 checks. The
+       reset runs pass there, since release 1.3 behaves alike, and fail on a
+       copy of the RTL whose register file drops such a write.
+     - ``lead_core_reset``, ``lead_cfg_reset`` and ``lead_step`` in
+       ``make bench-lead``; ``make bench-lead-fails`` (release 1.3's RTL and
+       ``tests/cases/lead_reset_fault.patch``) in CI

@@ -176,6 +176,12 @@ place of the compare of the lead against ``distance_before``, which goes.
 runs the project's checks on it, and ``make signoff`` runs both after release
 1.3's own.
 
+The RTL has since taken the patch in for the next base layout. The stage
+therefore builds its copy from release 1.3's RTL, the RTL with the patch
+reversed, and applies the patch again, which gives the same copy as before.
+The layout it starts from is the flow's, and that is release 1.3's only when
+the flow ran on release 1.3's RTL, as in a checkout of release 1.4.
+
 The patch's logic
 -----------------
 

@@ -405,6 +405,10 @@ Coverage
      - main, internal, register and clock-phase
      - 99.8% (1,733 of 1,737)
      - 98.9% (938 of 948)
+   * - RTL with release 1.4's fix (commit 9748734)
+     - main, internal, register, clock-phase and crossing
+     - 99.8% (1,734 of 1,738)
+     - 99.2% (940 of 948)
 
 The main testbench alone reaches 99.4% of lines and 98.2% of branches in
 ``signoff-tests-after3``, which is what binds at a release. The clamps, the
@@ -448,6 +452,9 @@ logic, and the bench must catch 26 and 14 of them.
      - 20 of 20
    * - RTL with release 1.2's fix and the clock-phase testbench, commit
        2ef60d0 (``build/v/signoff-func``)
+     - 30 of 30 (27 by the main testbench alone)
+     - 20 of 20 (1 more proved equivalent)
+   * - RTL with release 1.4's fix, commit 9748734
      - 30 of 30 (27 by the main testbench alone)
      - 20 of 20 (1 more proved equivalent)
 
@@ -498,6 +505,16 @@ of the cfg reset synchronizer inverted) counted as hung in reset_cfg. In a
 first run on the same draw, whose checker differed only in the paths it
 prints, that mutant failed there instead, and every other verdict was the
 same.
+
+The run of commit 9748734 (``--only lock,design,bench,mutants,coverage``
+with two cores on a shared machine) passed all five checks, in 205 s for
+the bench, 367 s for coverage and 1,352 s for the mutants. The main
+testbench alone reached 99.4% of lines and 98.1% of branches. Its draw left
+the same three mutants to the other testbenches and set aside and proved
+equivalent the same two as above. One mutant fell in the TDD switch's new
+event logic (``tdd_switch.v:106``, bit 6 of ``distance_after`` stuck at 1 in
+the compare with the lead), and reset_cfg caught it. The LEAD-write
+testbench is not among the sign-off's testbenches.
 
 These survivors of ``signoff-mutE`` were caught before:
 
@@ -566,8 +583,8 @@ for later work.
 - Saturation of the 4-bit drop count per FIFO word (15 drops between two
   words), of DROP_COUNT itself and of the butterfly. No stream drives them
   that far.
-- ``tdd_switch.v:54``, the limit on a boundary distance of 4,096 or more,
-  is reached by no run. Its cause was not looked into.
+- ``tdd_switch.v:53`` and ``54``, the limit on a boundary distance of 4,096
+  or more, is reached by no run. Its cause was not looked into.
 - ``test_mode`` and ``scan_en`` stay 0 in every run. The reset bypass is
   exercised only by the scan shift check (``make scan-check``) and the
   four-state reset check (``make xcheck``), which are separate targets.
@@ -1229,16 +1246,18 @@ LEAD-write tests
 ----------------
 
 ``lead_tb`` in ``tests/benches/lead_tb.sv`` checks the TDD switch's
-outcomes for LEAD writes that meet their output's event (R8-1) and a cfg
-reset during an SSB run (R8-2), from the ports alone, so that it runs on the
-RTL and on a routed netlist. Each case locks the tracker again through
-FRAME_OFFSET so that the count stands at a chosen position at a known edge,
-with NCO_FREQ 0, and checks that calibration by FRAME_POS and by a reference
-output whose lead stays 700. Pattern codes alternate and each truth table
-gives the two codes opposite values, so every event changes its pin, and
-after the event of the boundary under test the bench flips that entry, so
-that a second event would change the pin again. Every change on all eight
-pins is matched in order against the expected events.
+outcomes for LEAD writes that meet their output's event (R8-1), LEAD writes
+just after a core or cfg reset while locked and LEAD writes that meet a
+count step of 0 or 2 (R9-4), and a cfg reset during an SSB run (R8-2). It
+uses the ports alone, so that it runs on the RTL and on a routed netlist.
+Each case locks the tracker again through FRAME_OFFSET so that the count
+stands at a chosen position at a known edge, and checks that calibration by
+FRAME_POS and by a reference output whose lead stays 700. Pattern codes
+alternate and each truth table gives the two codes opposite values, so every
+event changes its pin, and after the event of the boundary under test the
+bench flips that entry, so that a second event would change the pin again.
+Every change on all eight pins is matched in order against the expected
+events.
 
 .. list-table::
    :header-rows: 1
@@ -1268,6 +1287,22 @@ pins is matched in order against the expected events.
      - writes at distances of 3 to 0 from the boundary: one event for each
        of the two boundaries
      - 22 fail
+   * - lead_step
+     - 210
+     - writes that meet a step of 2 or of 0, with leads raised onto the
+       count that the step skips, lands on or holds, and lowered from it
+     - 26 fail
+   * - lead_core_reset
+     - 42
+     - a one-cycle core reset while locked, on both phases of a cfg cycle,
+       with LEAD_0 or LEAD_5 raised or lowered in the first cycle after it,
+       then a new lock
+     - pass
+   * - lead_cfg_reset
+     - 22
+     - a cfg reset of two cfg cycles while locked, with a LEAD write as the
+       first transfer after it, then set-up and a new lock
+     - pass
    * - lock_first
      - 14
      - locks in symbols 0, 5, 150 and 279, with event positions passed
@@ -1280,15 +1315,65 @@ pins is matched in order against the expected events.
        again
      - pass
 
-``make bench-lead`` runs them on ``LEAD_RTL``, ``make bench-lead-patched``
-on a copy of ``rtl`` with ``eco/tdd_lead.patch`` applied, and
-``make bench-lead-fails`` on ``rtl``, release 1.3's RTL, where it passes only
-if the first four runs end in ``BENCH FAIL`` on the checks named in
-``mk/lead.mk`` and every calibration check passes. Each run takes 2 to 6 s
-on the RTL and 3 to 28 s on the routed netlist. A second event with the same
-value within a few cycles of the first changes no pin, so no port-level test
-sees it; the count steps by one throughout, so steps of 0 and 2 meet no LEAD
-write here.
+The count steps by one in every run but lead_step, with NCO_FREQ at 0.
+lead_step writes NCO_FREQ while locked: 2^26 gives a step of 2 on the 64th
+count update after the word is loaded, and -2^26 gives steps of 0 on the
+first and the 65th. The bench takes the step of 2 or the second step of 0,
+and writes 0 again before the next one is due. The step comes where the
+count ``x`` stands 1,000 short of the boundary, so a step of 2 goes from
+``x`` to ``x + 2`` and a step of 0 holds ``x`` for two cycles, and the LEAD
+write is accepted from five edges before the step to eight after it. A
+write acts one core cycle after the cfg edge that accepts it, but the bench
+does not rely on that alone: outputs 3 and 6 get their events on the counts
+either side of the step (``x + 1`` and ``x + 2`` for a step of 2, ``x`` and
+``x + 1`` for a step of 0), so their pins place the step to the edge, and
+each case's calibration check holds them.
+
+The reset runs lock, let every output run its events, and reset where the
+count is 1,250 short of the boundary, away from every event. lead_core_reset
+holds core_rst_n low at one core edge ``E``, once on a cfg edge and once
+between two. The reset acts at ``E + 2`` for that cycle alone, and the first
+cfg edge after it is ``E + 4`` or ``E + 3``. That edge still answers as
+during the reset (the interface description, AXI4-Lite behaviour), and the
+LEAD write is accepted there beside a STATUS read, which must show
+CORE_IN_RESET set and LOCKED clear. The write is an ordinary one and must
+complete with OKAY and take effect. ``fe_ctrl`` must read 0 after ``E + 2``
+and SAFE_STATE three cycles later, and stay there until firmware locks
+again. lead_cfg_reset holds cfg_rst_n low at two cfg edges and resets the
+master with the cfg domain. The master raises its LEAD write just after the
+first rising edge with cfg_rst_n high, so that the slave takes it in the
+first cycle in which it accepts a transfer. That is six core edges after the
+release in this RTL, and the bench allows eight. Every other LEAD_i,
+SAFE_STATE and TRUTH must then read their reset values and ``fe_ctrl`` 0.
+Firmware sets up again, except for the LEAD just written. In both runs the
+tracker then locks at the same position as before, and every output must
+follow its lead from the first event on, the output under test the lead
+written after the reset.
+
+``make bench-lead`` runs every run on ``LEAD_RTL``, the RTL of
+``design.json`` unless given, which holds release 1.4's fix.
+``make bench-lead-fails`` builds release 1.3's RTL as a copy of ``rtl`` with
+``eco/tdd_lead.patch`` reversed, with no fuzz, and stops if the patch does
+not reverse exactly. It passes only if lead_raise, lead_lower,
+lead_event_cycle, lead_boundary and lead_step end in ``BENCH FAIL`` there on
+exactly the checks named in ``mk/lead.mk``, the other runs pass, and every
+calibration check passes. A raise on release 1.3 is lost when the write is
+accepted after the switch has compared the count update that reaches the new
+position, which it does two edges after that update, and a lower fires again
+when accepted after the old event's compare. In lead_step that is a write 3
+edges after a step of 2 onto the new position and 2 or 4 edges after a step
+of 0 that holds it.
+
+The reset runs pass on release 1.3 too, so ``make bench-lead-fails`` also
+runs them on a copy of ``rtl`` with ``tests/cases/lead_reset_fault.patch``,
+whose register file drops a LEAD write accepted while CORE_IN_RESET reads 1
+or as the first write after a cfg reset. Every case must then fail its
+read-back of LEAD_i and the events of its output, and nothing else. Each run
+takes 1 to 6 s on the RTL and lead_step about 7 s. On the routed netlist of
+release 1.4 the runs took 3 to 28 s each, before lead_step and the reset runs
+were added, which have not been run on a netlist. A second event with the
+same value within a few cycles of the first changes no pin, so no port-level
+test sees it.
 
 Crossing and reset tests
 ------------------------
@@ -1307,7 +1392,8 @@ from reset with the same phase between the clocks every time.
 ``CROSSING_RTL``, the RTL of ``design.json`` unless given, with logs in
 ``build/crossing/bench``. It fails unless every run ends in ``BENCH PASS``
 with a clean exit. ``make bench-crossing-fails`` builds the RTL of release
-1.1 as a copy of ``rtl`` with ``eco/axi_core.patch`` reversed, and passes
+1.1 as a copy of ``rtl`` with ``eco/tdd_lead.patch`` and then
+``eco/axi_core.patch`` reversed, and passes
 only if core_reset_pulse and freq_strobes end in ``BENCH FAIL`` on their
 own checks, after the checks that set up each run have passed, and
 response_hold passes. Both targets are in ``mk/crossing.mk``.
