@@ -1368,12 +1368,15 @@ The reset runs pass on release 1.3 too, so ``make bench-lead-fails`` also
 runs them on a copy of ``rtl`` with ``tests/cases/lead_reset_fault.patch``,
 whose register file drops a LEAD write accepted while CORE_IN_RESET reads 1
 or as the first write after a cfg reset. Every case must then fail its
-read-back of LEAD_i and the events of its output, and nothing else. Each run
-takes 1 to 6 s on the RTL and lead_step about 7 s. On the routed netlist of
-release 1.4 the runs took 3 to 28 s each, before lead_step and the reset runs
-were added, which have not been run on a netlist. A second event with the
-same value within a few cycles of the first changes no pin, so no port-level
-test sees it.
+read-back of LEAD_i and the events of its output, and nothing else.
+
+Each run takes 2 to 6 s on the RTL with its build, and lead_step 8 to 10 s,
+on a shared machine. All nine runs also pass in Verilator on the RTL, with
+the same core cycles, lead_step in 3.5 s after a build of 17 minutes. On
+the routed netlist of release 1.4 the runs took 3 to 28 s each, before
+lead_step and the reset runs were added, which have not been run on a
+netlist. A second event with the same value within a few cycles of the
+first changes no pin, so no port-level test sees it.
 
 Crossing and reset tests
 ------------------------
