@@ -376,10 +376,11 @@ memory-peak-fault: scripts/mem_sampler.py tests/cases/memory_unreadable.txt test
 	@python3 scripts/mem_sampler.py peak /dev/null && { echo "memory-peak-fault: an empty log passed"; exit 1; } || true
 	@echo "memory-peak-fault: the peak step failed on all three bad logs"
 
-# Sign-off of release 1.3's layout and of the metal-only ECO on it, each
-# followed by the project's own checks of what sign-off does not measure.
-# Every step runs even when an earlier one fails. SIGNOFF_FLAGS=--record
-# writes runs/signoff.csv from these runs.
+# Sign-off of the layout, followed by the project's own checks of what
+# sign-off does not measure. Every step runs even when an earlier one fails.
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv from the run. The metal-only
+# and functional ECO configurations hold releases 1.4 and 1.2, which are
+# built from their own commits (README, Building a release).
 signoff: $(BUILD)/$(TOP).gds $(BUILD)/final.def views
 	@mkdir -p build/signoff
 	status=0; \
@@ -387,8 +388,6 @@ signoff: $(BUILD)/$(TOP).gds $(BUILD)/final.def views
 	tail -n 3 build/signoff/$(TOP).log; \
 	$(call signoff_peak,$(TOP)) || status=1; \
 	$(MAKE) routed-checks || status=1; \
-	$(MAKE) metal-signoff || status=1; \
-	$(MAKE) metal-checks || status=1; \
 	exit $$status
 
 # The project's checks of the routed layout as it stands. They read the
@@ -407,6 +406,10 @@ routed-checks: routed-built
 	$(MAKE) -o $(BUILD)/final.odb gate-xcheck GATE_X_NETLISTS="$(SYNTH_NETLIST) $(BUILD)/final.v" || status=1; \
 	$(MAKE) bench-crossing || status=1; \
 	$(MAKE) -o $(BUILD)/final.odb bench-crossing CROSSING_RTL=$(BUILD)/final.v CROSSING_OUT=$(ROUTED_CHECKS)/crossing || status=1; \
+	$(MAKE) bench-lead || status=1; \
+	$(MAKE) -o $(BUILD)/final.odb bench-lead LEAD_RTL=$(BUILD)/final.v LEAD_OUT=$(ROUTED_CHECKS)/lead || status=1; \
+	$(MAKE) clock-phase || status=1; \
+	$(MAKE) -o $(BUILD)/final.odb clock-phase CLOCK_PHASE_RTL=$(BUILD)/final.v CHECKS=$(ROUTED_CHECKS) || status=1; \
 	$(MAKE) -o $(BUILD)/final.odb spare-check || status=1; \
 	cp $(BUILD)/final.odb $(BUILD)/routed.odb; \
 	$(MAKE) -o $(BUILD)/final.odb -o $(BUILD)/routed.odb clock-check || status=1; \

@@ -1,6 +1,9 @@
 # The metal-only ECO of eco/tdd_lead.patch on release 1.3's routed layout
 # (make metal-signoff builds what this reads). Its goals come from the
-# mapping in doc/eco.rst, set before the run.
+# mapping in doc/eco.rst, set before the run. This configuration holds
+# release 1.4, which is built and signed off from its own commit (README,
+# Building a release); on a later layout it stands as the model for the
+# next metal-only ECO, whose mapping sets its goals and frozen table anew.
 include = "signoff/cerise_sync.limits.toml"
 name = "cerise_sync-metal"
 design = "build/metal/src/design.json"

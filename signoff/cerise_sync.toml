@@ -25,6 +25,15 @@ files = ["tb/axi_lite_master.sv", "tb/sample_source.sv", "tb/internal_probes.sv"
 timescale = "1ns/1fs"
 plusargs = ["+test=wrap", "+test=overrun", "+test=collisions", "+test=loop"]
 
+# LEAD writes that meet their output's event (R8-1), after a one-cycle core
+# reset and a cfg reset while locked, and against count steps of 0 and 2
+# (R9-4); a cfg reset during an SSB run
+[[extra_bench]]
+top = "lead_tb"
+files = ["tb/sample_source.sv", "tests/benches/lead_tb.sv"]
+timescale = "1ns/1fs"
+plusargs = ["+test=lead_raise", "+test=lead_lower", "+test=lead_event_cycle", "+test=lead_boundary", "+test=lead_step", "+test=lead_core_reset", "+test=lead_cfg_reset", "+test=lock_first", "+test=cfg_reset_run"]
+
 # LEAD_i written around the clamp of 2,700, where 4,095 alone misses a compare bit stuck at 0
 [[extra_bench]]
 top = "register_tb"
