@@ -111,6 +111,20 @@ clock-check-fault: $(CLOCK_START_DB) $(CLOCK_DBS) $(CLOCK_SPEFS) scripts/clock_t
 		done; \
 		echo "clock-check-fault: every target failed"
 
+# core_clk insertion by part of the tree, for the worst pin and each
+# schedule group, on the database and parasitics that the clock check reads.
+# A database without wires is timed on its placement (CLOCK_INSERTION_SPEF=).
+CLOCK_INSERTION_DB ?= $(BUILD)/routed.odb
+CLOCK_INSERTION_SPEF ?= $(CLOCK_SPEF_DIR)/routed_ss.spef
+CLOCK_INSERTION_CORNER ?= ss
+.PHONY: clock-insertion
+clock-insertion: $(CLOCK_INSERTION_DB) scripts/clock_insertion.tcl
+	@mkdir -p $(CHECKS)
+	@CLOCK_DB=$(CLOCK_INSERTION_DB) CLOCK_SPEF=$(CLOCK_INSERTION_SPEF) CLOCK_CORNER=$(CLOCK_INSERTION_CORNER) \
+		$(call run_check_layout,scripts/clock_insertion.tcl,$(CHECKS)/clock_insertion.log) || status=1; \
+		grep -h "^clock-insertion:\|^Error\|ERROR" $(CHECKS)/clock_insertion.log; \
+		exit $${status:-0}
+
 # power by unit and kind
 POWER_INSTANCES ?= build/signoff/cerise_sync/power/instances.tsv
 
