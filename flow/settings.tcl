@@ -233,24 +233,31 @@ proc mean_register_latency {clock} {
 
 # clock tree
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
-# The trunk is built of the strongest buffer, which keeps core_clk's
-# insertion delay under the specification's 3.5 ns at ss across a band 2.7 mm
-# wide. Each leaf gets clkbuf_8 or clkbuf_16 by its load, and leaves of up to
-# 40 sinks over 200 um take a level out of the tree.
 set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_leaf_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_cluster_size 40
 set clock_cluster_diameter 200
-# Each clock gate is copied so that no copy drives more sinks, or a wider
-# span, than a leaf buffer would.
-set clock_gate_fanout 24
-# The tree builder's depth moves with small changes of placement, by 0.2 to
-# 0.4 ns of insertion delay, and with the sizes of the copies and the leaves
-# in no steady way: on run 33's placement the latest register came at 3.39
-# to 3.88 ns over the six pairs below. The stage builds a tree for each pair
-# of copy and leaf size and keeps the one whose latest register is earliest.
-set clock_gate_fanouts {24 32 40}
-set clock_cluster_sizes {40 30}
+# core_clk and cfg_clk get trunks of their own: a buf_16 root, then clkinv_16
+# levels that split the leaf cells two ways and then four, down to taps of at
+# most clock_trunk_tap leaf cells. The three upper levels are routed at twice
+# the spacing.
+set clock_trunk_root sky130_fd_sc_hd__buf_16
+set clock_trunk_cell sky130_fd_sc_hd__clkinv_16
+set clock_trunk_fanouts {2 4 4 4}
+set clock_trunk_tap 16
+set clock_trunk_ndr_levels 3
+# Free registers go under leaf buffers of up to clock_cluster_size within
+# clock_leaf_span, a clkbuf_8 for at most clock_small_leaf of them.
+set clock_cluster_size 24
+set clock_leaf_span 150.0
+set clock_small_leaf 12
+# Each clock gate copy drives its registers itself, and sdlclkp_4 keeps the
+# clock pin slew at 0.21 ns at ss for about ten of them.
+set clock_gate_fanout 10
+# The stage builds a tree for each pair of copy and leaf size and keeps the
+# one whose latest register is earliest. On run 34's placement the four pairs
+# below ended within 0.03 ns of each other.
+set clock_gate_fanouts {8 10}
+set clock_cluster_sizes {24 32}
 set clock_gate_span 100.0
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 # 150 ps at tt reads about 0.23 ns at ss on placement wires.
