@@ -41,18 +41,20 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 
 # path of one clock pin
 # The cells from the clock port down to the pin, each with its master and
-# the late arrival at its input and at its output.
+# the late arrival at its input and at its output. An inverter's output
+# carries the falling edge of the clock, so its arrival is the falling one.
 set cell_arrivals [dict create]
-proc cell_arrival {inst output} {
+proc cell_arrival {inst input output inverted} {
     global cell_arrivals
     set name [$inst getName]
     if {![dict exists $cell_arrivals $name]} {
-        set input [$inst findITerm A]
-        if {$input eq "NULL"} { set input [$inst findITerm CLK] }
-        if {$input eq "NULL"} { error "clock-insertion: $name has no clock input" }
+        set in_edge [expr {$inverted ? "fall" : "rise"}]
+        set out_inverted [expr {$inverted ^ [string match *inv* [[$inst getMaster] getName]]}]
+        set out_edge [expr {$out_inverted ? "fall" : "rise"}]
         set in_pin [get_pins $name/[[$input getMTerm] getName]]
         set out_pin [get_pins $name/[[$output getMTerm] getName]]
-        dict set cell_arrivals $name [list [get_property $in_pin arrival_max_rise] [get_property $out_pin arrival_max_rise] $input]
+        dict set cell_arrivals $name [list [get_property $in_pin arrival_max_$in_edge] \
+            [get_property $out_pin arrival_max_$out_edge] $out_inverted]
     }
     dict get $cell_arrivals $name
 }
@@ -62,9 +64,9 @@ proc clock_path {name port} {
     set parts [split $name /]
     set inst [$block findInst [join [lrange $parts 0 end-1] /]]
     set net [[$inst findITerm [lindex $parts end]] getNet]
-    set steps {}
+    set chain {}
     while {1} {
-        if {[llength $steps] > 32} { error "clock-insertion: $name: no port within 32 cells" }
+        if {[llength $chain] > 32} { error "clock-insertion: $name: no port within 32 cells" }
         if {[llength [$net getBTerms]]} {
             if {[[lindex [$net getBTerms] 0] getName] ne $port} { error "clock-insertion: $name is reached from [[lindex [$net getBTerms] 0] getName]" }
             break
@@ -75,11 +77,21 @@ proc clock_path {name port} {
         }
         if {$driver eq ""} { error "clock-insertion: $name: net [$net getName] has no driver" }
         set cell [$driver getInst]
-        lassign [cell_arrival $cell $driver] arrival_in arrival_out input
-        lappend steps [list [$cell getName] [[$cell getMaster] getName] $arrival_in $arrival_out]
+        set input [$cell findITerm A]
+        if {$input eq "NULL"} { set input [$cell findITerm CLK] }
+        if {$input eq "NULL"} { error "clock-insertion: [$cell getName] has no clock input" }
+        lappend chain [list $cell $input $driver]
         set net [$input getNet]
     }
-    return [lreverse $steps]
+    set steps {}
+    set inverted 0
+    foreach entry [lreverse $chain] {
+        lassign $entry cell input output
+        lassign [cell_arrival $cell $input $output $inverted] arrival_in arrival_out inverted
+        lappend steps [list [$cell getName] [[$cell getMaster] getName] $arrival_in $arrival_out]
+    }
+    if {$inverted} { error "clock-insertion: $name sees the inverted clock" }
+    return $steps
 }
 
 # Parts of a path. Root: the port, its wire and the first cell. Gate: the
