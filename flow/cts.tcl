@@ -185,11 +185,11 @@ proc make_leaf_buffers {port} {
 
 # Trunks
 # The tree builder splits a clock two or three ways at each level, and a
-# clkbuf_16 with such a load costs about 0.45 ns at ss. The trunk here halves
-# the leaf cells by place instead, two ways at the root and four at each level
-# below (clock_trunk_fanouts), with clkinv_16 between the root and the leaf
-# cells. An inverter costs about 0.3 ns on the same load. Each cell sits at
-# the mean place of the cells it drives.
+# clkbuf_16 with such a load costs about 0.45 ns at ss. The trunk here splits
+# the leaf cells by place instead, between clock_trunk_roots root buffers
+# and then four ways at each level (clock_trunk_fanouts), with clkinv_16
+# between the roots and the leaf cells. An inverter costs about 0.3 ns on the
+# same load. Each cell sits at the mean place of the cells it drives.
 proc halve {points parts} {
     if {$parts <= 1 || [llength $points] < 2} { return [list $points] }
     set xs [lsort -integer [lmap point $points { lindex $point 1 }]]
@@ -211,11 +211,13 @@ proc halve {points parts} {
 
 proc trunk_cell {port points level masters} {
     global clock_trunk_fanouts trunk_cells
-    if {$level == [llength $masters] - 1} {
+    if {$level == 0} {
+        set loads [list [trunk_cell $port $points 1 $masters]]
+    } elseif {$level == [llength $masters] - 1} {
         set loads $points
     } else {
         set loads {}
-        foreach part [halve $points [lindex $clock_trunk_fanouts $level]] {
+        foreach part [halve $points [lindex $clock_trunk_fanouts [expr {$level - 1}]]] {
             if {[llength $part]} { lappend loads [trunk_cell $port $part [expr {$level + 1}] $masters] }
         }
     }
@@ -244,22 +246,23 @@ proc trunk_cell {port points level masters} {
 # taps are inverters where that makes the inversions from the port even, and
 # clkbuf_16 where it would not.
 proc make_trunk {port} {
-    global clock_trunk_fanouts clock_trunk_tap clock_trunk_root clock_trunk_cell clock_root_buffer
+    global clock_trunk_roots clock_trunk_fanouts clock_trunk_tap clock_trunk_root clock_trunk_cell clock_root_buffer
     set net [[[ord::get_db_block] findBTerm $port] getNet]
     set points [lmap term [$net getITerms] { expr {[$term isInputSignal] ? [located_term $term] : [continue]} }]
-    set levels 1
-    set taps 1
+    set levels 2
+    set taps $clock_trunk_roots
     while {[llength $points] > $taps * $clock_trunk_tap} {
-        if {$levels > [llength $clock_trunk_fanouts]} { error "cts: $port has [llength $points] leaf cells, more than clock_trunk_fanouts reach" }
-        set taps [expr {$taps * [lindex $clock_trunk_fanouts [expr {$levels - 1}]]}]
+        if {$levels - 2 >= [llength $clock_trunk_fanouts]} { error "cts: $port has [llength $points] leaf cells, more than clock_trunk_fanouts reach" }
+        set taps [expr {$taps * [lindex $clock_trunk_fanouts [expr {$levels - 2}]]}]
         incr levels
     }
     set masters [list $clock_trunk_root]
     for {set level 1} {$level < $levels} {incr level} { lappend masters $clock_trunk_cell }
     if {($levels - 1) % 2} { lset masters end $clock_root_buffer }
-    set root [lindex [trunk_cell $port $points 0 $masters] 0]
-    $root connect $net
-    puts "cts: $port has [llength $points] leaf cells under a trunk of $levels levels ([lmap master $masters { regsub {^sky130_fd_sc_hd__} $master {} }])"
+    foreach part [halve $points $clock_trunk_roots] {
+        [lindex [trunk_cell $port $part 0 $masters] 0] connect $net
+    }
+    puts "cts: $port has [llength $points] leaf cells under $clock_trunk_roots roots and [expr {$levels - 1}] levels ([lmap master $masters { regsub {^sky130_fd_sc_hd__} $master {} }])"
 }
 
 set trunk_cells {}
@@ -284,11 +287,13 @@ clock_tree_synthesis -root_buf $clock_root_buffer -tree_buf $clock_root_buffer -
     -clk_nets [[[$block findBTerm rx_clk] getNet] getName]
 set_propagated_clock [all_clocks]
 
-# core_clk root
+# core_clk roots
 # The pin lies in the 20 um gap between the FFT buffers, which holds no row,
 # and the chip's clock driver would drive the whole wire to wherever the
-# trunk's mean place put its root. The root buffer moves to the first row
-# above the gap, so that its own stronger drive takes that wire.
+# trunk's mean place put its roots. The root buffers move to the first row
+# above the gap, so that their own stronger drive takes that wire. One root
+# for each half of the core, in place of one for both, took 0.2 ns off every
+# path on run 34's placement, because each drives half the wire.
 set pin_box [[$block findBTerm core_clk] getBBox]
 set gap_top 0
 foreach inst [$block getInsts] {

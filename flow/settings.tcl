@@ -236,13 +236,14 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_leaf_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_cluster_diameter 200
-# core_clk and cfg_clk get trunks of their own: a buf_16 root, then clkinv_16
-# levels that split the leaf cells two ways and then four, down to taps of at
-# most clock_trunk_tap leaf cells. The three upper levels are routed at twice
-# the spacing.
+# core_clk and cfg_clk get trunks of their own: two buf_16 roots, one for
+# each half of the leaf cells, then clkinv_16 levels that split them four ways,
+# down to taps of at most clock_trunk_tap leaf cells. The three upper levels
+# are routed at twice the spacing.
 set clock_trunk_root sky130_fd_sc_hd__buf_16
 set clock_trunk_cell sky130_fd_sc_hd__clkinv_16
-set clock_trunk_fanouts {2 4 4 4}
+set clock_trunk_roots 2
+set clock_trunk_fanouts {4 4 4}
 set clock_trunk_tap 16
 set clock_trunk_ndr_levels 3
 # Free registers go under leaf buffers of up to clock_cluster_size within
