@@ -67,8 +67,9 @@ xcheck-fault: $(RTL) tb/reset_x_tb.sv tests/cases/remove_reset.py
 # do not depend on the corner and are counted once.
 CLOCK_START_DB ?= $(BUILD)/scan.odb
 # The targets hold after routing. The database right after the tree is timed
-# with placement wires only and reads about 0.4 ns late, so it is read by hand
-# (CLOCK_DBS=$(BUILD)/cts.odb) and not judged here.
+# with placement wires only (run 34's tree read 3.388 ns there and 3.423 ns
+# routed), so it is read by hand (CLOCK_DBS=$(BUILD)/cts.odb) and not judged
+# here.
 CLOCK_DBS ?= $(BUILD)/routed.odb
 # Latencies are read on the parasitics that sign-off extracts, from the views.
 CLOCK_SPEF_DIR ?= $(BUILD)/clock_spef
