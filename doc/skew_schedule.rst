@@ -41,9 +41,9 @@ Clock gates
 -----------
 
 Release 1.1 stops the clock where nothing changes (:doc:`power`). The gates
-change where the tree ends but not the plan above, because the tree builder
-counts the time behind a gate as part of its branch and balances it against
-the rest of the tree.
+change where the tree ends but not the plan above, because every gate copy
+is a leaf cell of the tree like a leaf buffer, at the same depth as the
+leaf buffers of the free registers (see Tree top below).
 
 .. list-table::
    :header-rows: 1
@@ -52,19 +52,19 @@ the rest of the tree.
      - where they sit
      - planned offset
    * - seven SRAM gates, one in each wrapper
-     - the last cell ahead of the macro's ``clk0``, which is its only load,
-       so the placer puts it beside the pin. Its clock pin is an ordinary
-       sink of the core_clk tree.
+     - the last cell ahead of the macro's ``clk0``, which is its only load.
+       The tree stage moves it beside the pin, and its clock pin is a leaf
+       cell of the core_clk tree.
      - the sram group stays at 0. The gate's delay of about 0.4 ns at ss is
        taken from the branch above it, and a read still has half a period to
        reach its capture register.
    * - the engine, FFT, SSS search and PBCH gates, the configuration
        registers' gate on cfg_clk, and the 43 correlator gates
-     - copied before the tree is built, once for each group of at most 24
-       registers within 100 um, so that each copy drives its registers in
-       place of a leaf buffer. The copies share the gate's clock, enable and
-       test enable. After the tree, a copy whose output is slower than
-       0.21 ns at ss is split once more between its registers.
+     - copied before the tree is built, once for each group of at most 8 or
+       10 registers within 100 um, so that each copy drives its registers
+       as a leaf cell. The copies share the gate's clock, enable and test
+       enable. After the tree, a copy whose output is slower than 0.21 ns at
+       ss is split once more between its registers.
      - none: their registers are unscheduled and count for the skew. The
        cfg group stays at 0.
 
@@ -72,8 +72,8 @@ One gate in front of a whole unit would put four or five buffer levels
 behind it. The tree builder then holds every other branch back to match. A
 trial layout of the gated RTL with the tree builder's own copies of the lane
 gates read 4.44 ns of insertion delay and 0.73 ns of skew at ss
-(``runs/clock_gating.rst``). With copies of at most 24 registers the tree
-ends about as early as release 1.0's.
+(Clock gating and the tree). With copies of at most 24 registers, release
+1.1's tree ended about as early as release 1.0's.
 
 The enables are timed by the gate cells' own setup and hold checks, in both
 modes at ss and ff. The unit gates take their enables from their own state
@@ -85,6 +85,97 @@ command through the 2:1 boundary, which is timed as a single-cycle core_clk
 path, and the configuration gate's ``write_accept`` comes from the AXI ports
 within their input budget on the 26 ns cfg_clk period. The sign-off's
 ``slack`` check covers these gating checks with every other path.
+
+Tree top
+--------
+
+core_clk and cfg_clk get trees that the tree stage builds itself, and
+rx_clk keeps the tree builder's. On release 1.3's layout the builder's
+trunk split the clock two or three ways at each level, and every path held
+seven cells of about 0.45 ns each at ss, whatever its length (Clock tree
+insertion delay, Where run 34's insertion delay goes). The tree below has
+six cells on every path, and four of them are inverters, which cost about
+0.3 ns at ss on a load where a clkbuf_16 costs 0.45 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells
+     - placement
+   * - roots
+     - two ``buf_16``, one for each half of the leaf cells
+     - on the first row above the pin's gap between the FFT buffers, so that
+       the chip's driver drives only the 470 um through the gap
+   * - trunk
+     - four levels of ``clkinv_16``, each splitting its leaf cells four ways
+       by place, down to taps of at most 16 leaf cells
+     - each cell at the mean place of the cells it drives. A cut lies
+       halfway between the median and the middle of the span, which loads
+       the sparse east of the core less than the median alone
+   * - gate copies
+     - ``sdlclkp_4``, one for each group of at most 8 or 10 registers
+       within 100 um, driving its registers itself
+     - among its registers. Each SRAM gate beside its ``clk0``
+   * - leaves
+     - the free registers under ``clkbuf_8`` (at most 12 registers) or
+       ``clkbuf_16`` (up to 24 or 32) within 150 um
+     - among its registers
+
+The four inverters restore the clock's polarity. Where a trunk needs an odd
+count of inverter levels, as cfg_clk's 142 leaf cells do with three, its
+taps are clkbuf_16 instead. Every clock net is routed on met3 and met4, and
+the nets of the roots and of the first two inverter levels at twice the
+spacing, as the builder's upper levels were. A leaf cell whose output is
+slower than 0.21 ns at ss on placement wires is split once more between its
+registers. The tree stage builds one tree for each pair of copy size (8 or
+10) and leaf size (24 or 32) and keeps the earliest, which on run 34's
+placement changed the result by at most 0.07 ns.
+
+The insertion delay is budgeted per part for the worst pin at ss, with the
+constraints' 5% derate as the clock check reads it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - budget (ns)
+     - run 34's placement, tree stage, worst path (ns)
+     - same, mean over core_clk (ns)
+   * - root: the chip's driver, the pin's wire and a root buffer
+     - 0.80
+     - 0.753
+     - 0.736
+   * - trunk: four inverter levels
+     - 1.65
+     - 1.575
+     - 1.516
+   * - leaf cell: a gate copy or leaf buffer and its wire to the pin
+     - 0.50
+     - 0.469
+     - 0.402
+   * - routing, balance and the next placement
+     - 0.25
+     - not routed
+     - not routed
+   * - total, against the aim of 3.2 ns
+     - 3.20
+     - 2.797
+     - 2.655
+
+The root's 0.80 ns is 0.25 ns for the chip's clkbuf_8 driving the gap's wire
+and two buf_16 inputs, and 0.5 ns for a buf_16 driving about 1,100 um and
+one clkinv_16 input (about 0.2 pF). The four trunk levels drive about
+1,200, 600, 340 and 200 um with four clkinv_16 inputs of 38 fF each, or
+with the taps' leaf cells, and take about 0.5, 0.45, 0.35 and 0.25 ns. A
+gate copy with ten registers takes about 0.45 ns. Routing added 0.035 ns
+to release 1.3's tree, and the four trees of one placement differ by
+0.07 ns. The remainder of the 0.25 ns is for a placement whose registers
+lie wider apart. At the tree stage this tree reads 0.42 ns of skew at ss
+and 0.18 ns at ff against release 1.3's 0.26 and 0.10 ns, because the trunk
+is balanced by place and not by delay. Every group lands within 0.09 ns of
+its offset at ss. At ff the sram and fe_out groups land within 0.06 ns, and
+cfg at -0.13 ns.
 
 Limits
 ------
@@ -360,3 +451,7 @@ that the earlier attempts had not made: building no tree behind the gate
 copies, so that each copy drives its registers with no buffer behind it
 (``runs/spares.rst``, clock tree trial). The tree builder then added a
 trunk level instead, and the tree came out 0.22 ns later on average.
+
+The next layout takes the tree under Tree top above, which read 2.797 ns
+at the tree stage on run 34's placement, against 3.388 ns for release 1.3's
+own tree there.

@@ -780,11 +780,13 @@ Clocking
 
 core_clk enters at the south edge, in the 20 um gap between the FFT
 buffers, and feeds about
-11,300 registers and the seven macros' ``clk0`` pins. The trunk is built of
-clkbuf_16, and the leaves, about 20 registers each, of clkbuf_8. cfg_clk gets
-its own tree, balanced to the mean latency of core_clk's registers so that
-the 2:1 paths see the two clocks as one. rx_clk's tree serves the FIFO's
-write side and the sample registers at the west pins.
+11,300 registers and the seven macros' ``clk0`` pins. Two buf_16 roots
+above the gap drive a trunk of clkinv_16, whose taps drive the leaf cells,
+which are the clock gate copies of up to 10 registers each and clkbuf_8 or
+clkbuf_16 leaf buffers of up to 32. cfg_clk gets its own tree of the same
+kind, balanced to the mean latency of core_clk's registers so that the 2:1
+paths see the two clocks as one. rx_clk's tree serves the FIFO's write side
+and the sample registers at the west pins.
 
 Clocks stop where nothing changes. Each SRAM's ``clk0`` passes a clock gate
 in its wrapper, enabled by the chip select of the cycle and of the cycle
@@ -795,10 +797,9 @@ file's configuration registers have one that runs on a write or a reset.
 The correlator keeps its gates on the delay line and the lane accumulators.
 :doc:`power` lists every gate with its enable.
 
-The insertion limit of 3.5 ns at ss leaves little room, and the tree
-builder's result moves with the placement, so the tree stage builds six
-trees, with gate copies of 24, 32 or 40 sinks and leaves of 40 or 30, and
-keeps the one whose latest core_clk register is earliest
-(:doc:`skew_schedule`, Release 1.3). Every group of the
-skew schedule is planned at zero offset, and the tree builder balances the
-branches behind the gates against the rest of the tree.
+The tree stage builds these two trees itself (:doc:`skew_schedule`, Tree
+top), four times, with gate copies of 8 or 10 registers and leaves of 24 or
+32, and keeps the one whose latest core_clk register is earliest. rx_clk's
+tree comes from the tree builder. Every group of the skew schedule is
+planned at zero offset, and each gate copy stands at the depth of a leaf
+buffer, so the registers behind the gates end with the rest of the tree.
