@@ -170,8 +170,9 @@ one clkinv_16 input (about 0.2 pF). The four trunk levels drive about
 with the taps' leaf cells, and take about 0.5, 0.45, 0.35 and 0.25 ns. A
 gate copy with ten registers takes about 0.45 ns. Routing added 0.035 ns
 to release 1.3's tree, and the four trees of one placement differ by
-0.07 ns. The remainder of the 0.25 ns is for a placement whose registers
-lie wider apart. At the tree stage this tree reads 0.42 ns of skew at ss
+0.07 ns. A second placement of the same netlist gave 2.791 ns. The
+remainder of the 0.25 ns is for a placement whose registers lie wider
+apart. At the tree stage this tree reads 0.42 ns of skew at ss
 and 0.18 ns at ff against release 1.3's 0.26 and 0.10 ns, because the trunk
 is balanced by place and not by delay. Every group lands within 0.09 ns of
 its offset at ss. At ff the sram and fe_out groups land within 0.06 ns, and

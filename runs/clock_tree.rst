@@ -370,6 +370,53 @@ at ss, since the geometric trunk has no delay balancing. The east root
 drives a longer wire than the west one, and its taps come about 0.1 ns
 later. Hold repair still took fewer cells than with release 1.3's tree.
 
+A second placement
+------------------
+
+To see whether the new tree moves with the placement as the builder's does,
+run 34's netlist was placed once more from its ``scan.odb`` with another
+seed of the global placer, and then stitched and legalized by the flow's
+own stages. Half the cells moved by more than 16 um and a tenth by more
+than 210 um. Both tree stages were run on it, release 1.3's with its six
+trees and the new one with its four:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage, second placement
+     - trees built (ns, latest register)
+     - insertion at ss (ns)
+     - skew ss / ff (ns)
+     - sram ss / ff (ns)
+     - fe_out ss / ff (ns)
+     - cfg ss / ff (ns)
+     - clock pin slew at tt (ps)
+     - hold cells
+   * - release 1.3's tree stage
+     - 3.342 to 3.943
+     - 3.350
+     - 0.281 / 0.113
+     - +0.011 / +0.003
+     - 0.000 / +0.008
+     - -0.054 / -0.092
+     - 128.3
+     - 0.19%
+   * - the new tree stage
+     - 2.796 to 2.845
+     - 2.791
+     - 0.445 / 0.207
+     - -0.053 / -0.036
+     - +0.031 / +0.038
+     - +0.115 / -0.061
+     - 140.1
+     - 0.13%
+
+The new tree reads within 0.01 ns of its figure on run 34's placement, and
+its four trees lie within 0.05 ns of each other, where the builder's six
+spread over 0.6 ns. The cfg group lands 0.115 ns late at ss here, outside
+the aim of 0.1 ns and inside the limit. That group is set by the cfg_clk
+balance buffers, whose step is about 0.19 ns at ss.
+
 What was not checked
 --------------------
 
@@ -385,4 +432,5 @@ enable drives twice as many pins. Timing repair after the tree left
 +0.456 ns of setup slack on core_clk against +0.384 ns with release 1.3's
 tree. The cfg group's offset at ff is -0.130 ns, outside the project's aim
 of 0.1 ns and inside the 0.2 ns limit, as release 1.3's -0.114 ns was at
-the same stage. Only run 34's placement was tried.
+the same stage. Two placements of one netlist were tried, and no other
+netlist.
