@@ -420,14 +420,15 @@ balance buffers, whose step is about 0.19 ns at ss.
 What was not checked
 --------------------
 
-Nothing of these trees was routed. Release 1.3's tree gained 0.035 ns
-from the tree stage to its routed layout, and a like gain would leave the
-kept tree at about 2.83 ns, but the new trunk's long nets and their
+Nothing of these trees was routed. Release 1.3's tree read 0.035 ns more
+once routed than at the tree stage, and as much again would leave the kept
+tree at about 2.83 ns, but the new trunk's long nets and their
 double-spaced rule have not been through the router. Overflow, setup and
-hold after routing, and power on the workload are not measured. On
-OpenROAD's default activities at tt the clock group reads 24.6 mW against
-23.1 mW for release 1.3's tree at the same stage, so the tree is likely to
-cost about 1.5 mW. The gate copies grew from 572 to 1,085, so each gate's
+hold after routing, and power on the workload are not measured. With
+OpenROAD's default activities at tt and placement wires, the clock group
+reads 24.6 mW against 23.1 mW for release 1.3's tree at the same stage, and
+the whole block 119 mW against 117 mW, so the tree is likely to cost 1.5 to
+2 mW of the 3.6 mW left under release 1.1's goal of 95 mW. The gate copies grew from 572 to 1,085, so each gate's
 enable drives twice as many pins. Timing repair after the tree left
 +0.456 ns of setup slack on core_clk against +0.384 ns with release 1.3's
 tree. The cfg group's offset at ff is -0.130 ns, outside the project's aim
