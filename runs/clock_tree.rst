@@ -423,8 +423,10 @@ What was not checked
 Nothing of these trees was routed. Release 1.3's tree read 0.035 ns more
 once routed than at the tree stage, and as much again would leave the kept
 tree at about 2.83 ns, but the new trunk's long nets and their
-double-spaced rule have not been through the router. Overflow, setup and
-hold after routing, and power on the workload are not measured. With
+double-spaced rule have not been through the router. core_clk's nets add
+up to 127 mm of half-perimeter in 1,378 nets, against 117 mm in 1,259 for
+release 1.3's tree. Overflow, setup and hold after routing, and power on
+the workload are not measured. With
 OpenROAD's default activities at tt and placement wires, the clock group
 reads 24.6 mW against 23.1 mW for release 1.3's tree at the same stage, and
 the whole block 119 mW against 117 mW, so the tree is likely to cost 1.5 to
