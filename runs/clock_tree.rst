@@ -368,7 +368,10 @@ four clkinv_16 inputs of 38 fF each, and cost 0.50 and 0.44 ns. They and
 the root are what limits the tree now. The skew rose from 0.26 to 0.42 ns
 at ss, since the geometric trunk has no delay balancing. The east root
 drives a longer wire than the west one, and its taps come about 0.1 ns
-later. Hold repair still took fewer cells than with release 1.3's tree.
+later. Slowing the early taps after the roots were placed (clkinv_8 in
+place of clkinv_16 where a tap was 0.06 or 0.1 ns ahead of the latest)
+raised the skew to 0.47 and 0.48 ns and was dropped. Hold repair still took
+fewer cells than with release 1.3's tree.
 
 A second placement
 ------------------
