@@ -51,7 +51,7 @@ SPARE_UNIT_REACH := 105
 SETTINGS := flow/settings.tcl flow/spares.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
 
 .PHONY: all synth floorplan scan place_global scan_stitch place cts route_global route_detail eco finish gds ci-flow early equiv check-floorplan \
-	check-floorplan-catches pin-ranges pin-ranges-catches kit picture picture-routed picture-spares signoff views views-update check-views compare-model clean FORCE
+	check-floorplan-catches pin-ranges pin-ranges-catches pins-routed pins-routed-catches kit picture picture-routed picture-spares signoff views views-update check-views compare-model clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -244,6 +244,28 @@ pin-ranges-catches: tests/cases/pins_out_of_range.tsv doc/specification.rst scri
 		echo "pin-ranges passed a pin outside its range"; exit 1; fi
 	@grep "FAIL fe_ctrl\[7\]" $(BUILD)/logs/pin_ranges_bad.log
 
+# The routed layout's pins against the table: every column but the status,
+# which the floorplan sets to fixed.
+PINS_ROUTED := $(BUILD)/logs/pins_routed.tsv
+pin_columns = grep -v '^\#' $(1) | cut -f 1-11 | sort
+.PHONY: pins-routed pins-routed-catches
+pins-routed: $(BUILD)/final.def flow/pins.tsv scripts/pin_positions.py
+	@python3 scripts/pin_positions.py write $(BUILD)/final.def $(PINS_ROUTED) "the routed DEF" > /dev/null
+	@$(call pin_columns,flow/pins.tsv) > $(PINS_ROUTED).table
+	@$(call pin_columns,$(PINS_ROUTED)) > $(PINS_ROUTED).layout
+	@diff $(PINS_ROUTED).table $(PINS_ROUTED).layout > $(BUILD)/logs/pins_routed.diff || \
+		{ echo "pins-routed: FAIL, pins differ from flow/pins.tsv:"; head -n 8 $(BUILD)/logs/pins_routed.diff; exit 1; }
+	@echo "pins-routed: PASS, $$($(call pin_columns,$(PINS_ROUTED)) | wc -l) pins of $(BUILD)/final.def as flow/pins.tsv gives them"
+
+# the same comparison against a table with one pin out of place
+pins-routed-catches: $(BUILD)/final.def tests/cases/pins_out_of_range.tsv scripts/pin_positions.py
+	@python3 scripts/pin_positions.py write $(BUILD)/final.def $(PINS_ROUTED) "the routed DEF" > /dev/null
+	@$(call pin_columns,tests/cases/pins_out_of_range.tsv) > $(PINS_ROUTED).table
+	@$(call pin_columns,$(PINS_ROUTED)) > $(PINS_ROUTED).layout
+	@if diff $(PINS_ROUTED).table $(PINS_ROUTED).layout > /dev/null; then \
+		echo "pins-routed-catches: a moved pin passed"; exit 1; fi
+	@echo "pins-routed-catches: the comparison failed on a table with fe_ctrl[7] moved"
+
 ci-flow: $(BUILD)/placed.def
 	$(MAKE) early
 	$(MAKE) equiv
@@ -411,6 +433,7 @@ routed-checks: routed-built
 	$(MAKE) clock-phase || status=1; \
 	$(MAKE) -o $(BUILD)/final.odb clock-phase CLOCK_PHASE_RTL=$(BUILD)/final.v CHECKS=$(ROUTED_CHECKS) || status=1; \
 	$(MAKE) -o $(BUILD)/final.odb spare-check || status=1; \
+	$(MAKE) -o $(BUILD)/final.def pins-routed pins-routed-catches || status=1; \
 	cp $(BUILD)/final.odb $(BUILD)/routed.odb; \
 	$(MAKE) -o $(BUILD)/final.odb -o $(BUILD)/routed.odb clock-check || status=1; \
 	$(MAKE) -o $(BUILD)/final.odb check-views || status=1; \

@@ -189,8 +189,8 @@ tapcell -distance $tap_distance -tapcell_master $tap_master
 
 # pins
 # Every signal pin stands where release 1.3 put it, as the pin table gives
-# it. The table's status is kept as well (core_clk FIXED, the others PLACED),
-# so that the floorplan's DEF stays release 1.3's byte for byte.
+# it, and is fixed there so that no later stage can move it. Release 1.3's
+# status (core_clk FIXED, the others PLACED) stays in the table.
 set tech [$db getTech]
 set pins [read_pin_table $dbu]
 foreach term [$block getBTerms] {
@@ -199,7 +199,7 @@ foreach term [$block getBTerms] {
     lassign [dict get $pins $name] direction layer box status
     set pin [odb::dbBPin_create $term]
     odb::dbBox_create $pin [$tech findLayer $layer] {*}$box
-    $pin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : "PLACED"}]
+    $pin setPlacementStatus FIRM
     dict unset pins $name
 }
 if {[dict size $pins]} { error "floorplan: [join [dict keys $pins] {, }] of $pin_table not in the design" }
