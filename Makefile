@@ -436,6 +436,7 @@ routed-checks: routed-built
 	$(MAKE) -o $(BUILD)/final.def pins-routed pins-routed-catches || status=1; \
 	cp $(BUILD)/final.odb $(BUILD)/routed.odb; \
 	$(MAKE) -o $(BUILD)/final.odb -o $(BUILD)/routed.odb clock-check || status=1; \
+	$(MAKE) -o $(BUILD)/final.odb -o $(BUILD)/routed.odb clock-insertion || status=1; \
 	$(MAKE) -o $(BUILD)/final.odb check-views || status=1; \
 	exit $$status
 

@@ -923,7 +923,8 @@ adds a clock pin to the Clocks table and a flop to that chain. The
 specification's Floorplan section (Spare cells) gives what such an ECO may
 change and how a spare flop is connected, and the ECO notes
 (:doc:`eco`, From release 1.3 on) give how a fix is taken into the layout.
-No metal-only ECO has been run, and the flow has no stage for one.
+Release 1.4 is a metal-only ECO that used five spare gates (:doc:`eco`,
+Metal-only ECO of release 1.4). No spare flop has been used in an ECO.
 
 What was checked
 ----------------

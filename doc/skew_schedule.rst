@@ -94,8 +94,8 @@ rx_clk keeps the tree builder's. On release 1.3's layout the builder's
 trunk split the clock two or three ways at each level, and every path held
 seven cells of about 0.45 ns each at ss, whatever its length (Clock tree
 insertion delay, Where run 34's insertion delay goes). The tree below has
-six cells on every path, and four of them are inverters, which cost about
-0.3 ns at ss on a load where a clkbuf_16 costs 0.45 ns.
+six cells on every path, and four of them are inverters, which take 0.25
+to 0.5 ns each at ss by level against a clkbuf_16's 0.45 ns on the same load.
 
 .. list-table::
    :header-rows: 1
@@ -164,8 +164,8 @@ constraints' 5% derate as the clock check reads it:
      - 2.655
 
 The root's 0.80 ns is 0.25 ns for the chip's clkbuf_8 driving the gap's wire
-and two buf_16 inputs, and 0.5 ns for a buf_16 driving about 1,100 um and
-one clkinv_16 input (about 0.2 pF). The four trunk levels drive about
+and two buf_16 inputs, 0.5 ns for a buf_16 driving about 1,100 um and
+one clkinv_16 input (about 0.2 pF), and 0.05 ns to spare. The four trunk levels drive about
 1,200, 600, 340 and 200 um with four clkinv_16 inputs of 38 fF each, or
 with the taps' leaf cells, and take about 0.5, 0.45, 0.35 and 0.25 ns. A
 gate copy with ten registers takes about 0.45 ns. Routing added 0.035 ns

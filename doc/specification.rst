@@ -603,7 +603,8 @@ buffers, and the NCO registers in a 120 um bound.
 The table gives the range that each group may use. The south row leaves the
 core edge free only east of the soft-bit buffer, except for the gaps between
 the macros. core_clk enters through the gap between the FFT buffers, near
-the middle of the edge, about 0.9 mm below the tree's root.
+the middle of the edge, and the tree's two roots stand on the first row
+above the gap.
 
 Signals route on met1 to met4. The grid has met1 followpins, met4 straps of
 1.6 um at a 27.14 um pitch over the band and channels, stopping at a halo
@@ -764,16 +765,20 @@ ECO cannot add antenna diodes either; its router repairs an antenna by
 rising to a higher layer next to the gate input, and the ECO's sign-off
 reads the antennas.
 
-Release 1.5 keeps the mix and the count. Release 1.4's fix showed where they
-end: a register, a multiplexer and an a21o for each of the eight outputs is
-one group an output, and only five groups lie within 130 um of the TDD
+Release 1.5 keeps the mix and the reach rules, and the count follows from
+the reach on its placement as before. Release 1.4's fix showed where a group
+ends: a register, a multiplexer and an a21o for each of the eight outputs
+is one group an output, and only five groups lie within 130 um of the TDD
 switch's event registers. Eight would take a lattice some 80 um apart over
-the switch, and the same density anywhere a bus-wide fault could lie is
-several hundred groups, which the reach targets do not justify. A fix of
-that width is a functional ECO, with new cells on the base layers, and the
-freed logic of the old function serves a metal-only ECO first, as it did in
-release 1.4. The spare flops remain untried in an ECO (R7-5), so their
-clock, reset and scan hook-up above stands as planned, not as shown.
+the switch, and the same density wherever a bus-wide fault could lie is
+several hundred groups. Two registers, multiplexers and a21o cells a group
+(50 um2 more, 0.12% of the core for 112 groups) would give the five groups
+ten sets, but the fix would still have failed: the freed compares'
+single-strength drivers reached 1.07 ns of slew at the nearest group, 86 um
+away, against the 0.75 ns limit. A fix of that width is served by freed
+logic, as in release 1.4, or by a functional ECO with new cells on the base
+layers. The spare flops remain untried in an ECO (R7-5), so their clock,
+reset and scan hook-up above stands as planned, not as shown.
 
 Clocking
 --------
