@@ -1,6 +1,61 @@
 Release sign-off runs
 =====================
 
+Release 1.4 on pinned cores (commit d7128e6)
+--------------------------------------------
+
+Commit d7128e6 runs every sign-off on pinned cores with a memory sampler
+beside it (``runs/signoff_memory.rst``). It was cloned into an empty folder
+beside the locked limits, ``build/`` linked to an empty folder under
+/var/cache, and ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` run, so
+that both configurations were judged with the release bars in the same run.
+It exited 0 after 154 minutes. The DEFs were byte for byte those of run 34
+(MD5 e5ca73a4a863da1a7e9a44e5dca0d0b9) and of the ECO (MD5
+d5220a1693689f00aa7e8ed1d25b90a6). Other work ran on the machine at the
+same time, and the sampler counts all of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - cores
+     - verdict
+     - time
+     - peak in use
+     - largest processes at the peak (GB)
+   * - ``signoff/cerise_sync.toml`` (release 1.3)
+     - 8
+     - ``SIGNOFF PASS cerise_sync: 31 passed; not applicable: frozen, levels, faults``
+     - 43 min
+     - 21.6 GB at 811 s
+     - openroad 10.6, the sign-off's own process 8.4
+   * - ``signoff/cerise_sync-metal.toml`` (release 1.4)
+     - 3
+     - ``SIGNOFF PASS cerise_sync-metal: 32 passed; not applicable: levels, faults``
+     - 78 min
+     - 37.2 GB at 2,192 s
+     - compilers 11.2, 11.0 and 1.9, the sign-off's own process 9.1, klayout 3.5
+
+Both runs' ``record`` checks passed (18 of 18 items for the ECO), against
+the rows that the ``--record`` runs of 6fbb2d2 wrote. The ECO's power
+compile ran once drc, lvs and the timing checks had freed two of its three
+cores, and its two 50 MB files compiled side by side, which set the peak,
+3 GB under the 40 GB limit.
+
+The project's checks passed on both layouts: scan shift through 16 chains
+(12,759 flops, 112 spare flops set aside), the four-state reset and
+clock-gate checks on the RTL, the synthesized and the routed netlists, the
+crossing testbench on the RTL and the routed netlist, the spare check
+(reach 148.6 of 150 um, units 98.5 of 105 um; on the ECO with its spares in
+use 102.3 of 105 um), the clock targets (3.423 ns, skew 0.271 ns at ss), the
+views' read-back, and on the ECO the LEAD-write testbench's six runs on the
+patched RTL and the routed netlist, the clock-phase check, the equivalence
+tool's proof of the patched synthesis (``Verdict: EQUIVALENT``) and the
+held-wire comparison::
+
+    metal_wires_check: 54502 held nets, 76 listed, 33 dropped, 9543 met5 and via4 statements in the release, 0 differences
+    build/signoff/cerise_sync-metal.memory: 315 samples, peak 37.2 GB of 47.2 GB at 2192 s: 11.19:cc1plus 11.04:cc1plus 9.14:python3 3.49:klayout.bin 1.88:cc1plus
+
 Release 1.4 (run 35, whole sign-off of both layouts)
 -----------------------------------------------------
 

@@ -111,4 +111,26 @@ Nothing in the design, the workload or a check was changed.
 Peaks of the release run
 ------------------------
 
-The figures of the clean-checkout release run follow in the release record.
+The clean-checkout run of commit d7128e6 (``make signoff
+SIGNOFF_FLAGS=--release``, ``runs/release.rst``) passed both
+configurations with these peaks, the machine's whole memory in use:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - cores
+     - peak before (default cores)
+     - peak after
+   * - release 1.3's
+     - 8
+     - not sampled (15 cores, no kill)
+     - 21.6 GB at 811 s
+   * - the metal-only ECO's
+     - 3
+     - killed at 11.6 GB for one compiler in two of three runs (15 cores);
+       40.7 GB with 4 cores on the heavy checks alone
+     - 37.2 GB at 2,192 s, with two compilers of 11.2 and 11.0 GB
+
+No sampler ran beside the earlier runs at the default core count. Other
+work shared the machine during the release run, and the sampler counts it.
