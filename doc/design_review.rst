@@ -885,7 +885,14 @@ Release 1.5 (R9)
 
 A reading of release 1.4 found R9-1 to R9-5. Release 1.5 takes release
 1.4's fix into the RTL, which holds ``eco/tdd_lead.patch`` from here on;
-release 1.3's RTL is built from it by reversing the patch on a copy.
+release 1.3's RTL is built from it by reversing the patch on a copy. The
+pin table, the top of the clock tree and the spare decision were then
+reviewed by one reviewer who saw only the requirements, the specification
+and those plans (the Floorplan and Clocking sections, the skew schedule's
+Tree top, the integration notes' pins and the pin table), after the tree
+had been tried on run 34's placement and before release 1.5's layout was
+fixed. R9-6 to R9-20 are that review's findings. Figures of runs 37 and 38
+are the project's clock check on the routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -896,6 +903,20 @@ release 1.3's RTL is built from it by reversing the patch on a copy.
      - severity
      - fix
      - covered by
+   * - R9-1
+     - Release 1.4's sign-off does not fit the machine. In two of its three
+       runs the kernel killed a compiler of the power workload at 11.6 GB,
+       with the deck checks beside it, and ``power`` and ``ir`` failed.
+     - high
+     - Done. The cause is in the ECO's netlist as the simulator reads it:
+       seven compares that the ECO disconnected stay as chains of ten
+       a221oi without a reader, and the simulator folds each into the power
+       sampler, tripling the expression a stage, so its C++ grows from 102
+       to 251 MB (``runs/signoff_memory.rst``). ``make signoff`` runs each
+       sign-off on pinned cores (8 for the base layout, 3 for the ECO) with a
+       memory sampler beside it, and fails on a peak above 40 GB.
+     - the peaks of the release runs in ``runs/release.rst``;
+       ``make memory-peak-fault`` in CI
    * - R9-2
      - ``flow/floorplan.tcl`` places every pin but ``core_clk`` with the pin
        placer inside its side's range, so each fresh layout can move the
@@ -935,3 +956,152 @@ release 1.3's RTL is built from it by reversing the patch on a copy.
      - ``lead_core_reset``, ``lead_cfg_reset`` and ``lead_step`` in
        ``make bench-lead``; ``make bench-lead-fails`` (release 1.3's RTL and
        ``tests/cases/lead_reset_fault.patch``) in CI
+   * - R9-3
+     - core_clk insertion was 3.423 ns at ss against the specification's
+       3.5 ns, and the aim of 3.2 ns was missed in every release. Every path
+       held seven cells of about 0.45 ns, whatever its length, and a tree
+       that moves with placement can lose the 77 ps left.
+     - medium
+     - Done. The tree stage builds core_clk's and cfg_clk's trunks itself:
+       two buf_16 roots above the pin's gap and four levels of clkinv_16
+       split by place over the gate copies and leaf buffers (the skew
+       schedule, Tree top). Run 34's placement read 2.797 ns at the tree
+       stage, and release 1.5's routed layout (run 38) 2.854 ns.
+     - ``make clock-check`` and ``make clock-insertion`` in ``make signoff``
+   * - R9-5
+     - The spare mix is untried for registers: trial 35a found no group near
+       enough for a fix of one register per output, and no spare flop has
+       been used, so R7-4 and R7-5 stand.
+     - low
+     - Stated. Release 1.5 keeps the mix and the reach rules (the
+       specification, Spare cells), for the reason R9-17 gives.
+     - not covered; R7-5 stays untried
+   * - R9-6
+     - The faster tree moves the block's clock arrival at the chip. Run
+       34's core_clk mean was 3.135 ns at ss and 1.180 ns at ff, and the new
+       tree's is some 0.5 ns earlier at ss. A chip balanced to release
+       1.3's views would clock the front-end controller's flops late
+       against ``fe_ctrl``, and the chip also sees a new clock pin load.
+     - high
+     - Done. The chip takes release 1.5's views with its new arrivals, and
+       the integration notes give them per clock and corner and say that
+       core_clk and cfg_clk are to be balanced again at the chip, with the
+       pin loads read anew.
+     - ``make check-views`` (arrival by clock and corner) in ``make signoff``;
+       the integration notes' table of arrivals
+   * - R9-7
+     - The port budgets seemed to count from one named register near release
+       1.3's mean arrival, which a by-place tree can move 0.4 ns away.
+     - medium
+     - No change needed. The constraints take each budget's reference with
+       the sign-off's ``at_mean_arrival``, which places a reference pin at
+       the mean arrival of each corner's own tree once the tree is built.
+     - sign-off's ``slack`` and ``corners`` at ss and ff on release 1.5's
+       layout
+   * - R9-8
+     - The plan names no balance for the new cfg_clk tree, whose trunk
+       scales from ss to ff unlike core_clk's. At the tree stage cfg landed
+       at -0.13 ns at ff on run 34's placement, outside the 0.1 ns aim.
+     - medium
+     - Not changed. The balance buffers stay, trimmed on the routed
+       parasitics. Release 1.5's routed layout reads cfg at +0.011 ns at ss
+       and -0.057 ns at ff (run 38), inside the aim.
+     - ``make clock-check`` at ss and ff in ``make signoff``
+   * - R9-9
+     - The trunk's depth follows the leaf-cell count, and a by-place split
+       can load a tap above 16 leaf cells; an extra level would invert a
+       branch and its clock gates.
+     - medium
+     - Stated. The stage takes the fewest levels whose taps average at most
+       16 leaf cells and, where the count of inverter levels is odd, makes
+       the last level buffers, so that polarity holds whatever the depth. A
+       busy tap is not split again. Release 1.5's core tree has four levels.
+     - ``make clock-insertion`` on the routed layout, which stops on a
+       register that sees the inverted clock; sign-off's ``clocks`` and
+       ``gatesim``
+   * - R9-10
+     - The 150 ps clock pin slew is in no plan document, and the tree splits
+       a leaf cell only above 0.21 ns at ss. The SRAMs' clk0 pins read 0.205
+       to 0.224 ns at ss in earlier releases.
+     - medium
+     - The limit is the sign-off's, 150 ps at tt on every clock pin, and
+       the plan gives no limit at ss. Release 1.5's figure is in the README.
+     - sign-off's ``electrical``
+   * - R9-11
+     - Skew rose from 0.26 to 0.42 ns at ss at the tree stage, and routing
+       grew release 1.3's by about 0.1 ns, which would leave some 0.08 ns
+       to the 0.6 ns limit. No skew budget is planned.
+     - medium
+     - Open. Release 1.5's routed layout reads 0.522 ns at ss and 0.203 ns
+       at ff (run 38), 0.078 ns inside the limit. Padding the early taps
+       raised the skew on run 34's placement and was not kept.
+     - ``make clock-check`` in ``make signoff``
+   * - R9-12
+     - The stage keeps the earliest of its four trees whatever their skew
+       and offsets.
+     - low
+     - Open. The four trees lie within 0.07 ns, and the kept one is judged
+       by the clock check like any other.
+     - ``make clock-check``
+   * - R9-13
+     - The correction from the tree stage to the routed tree was unsettled
+       (from -0.2 to +0.06 ns in the figures of earlier runs).
+     - low
+     - Measured. Release 1.5's kept tree read 2.854 ns routed (run 38),
+       within the 0.25 ns that the budget leaves for routing and the next
+       placement.
+     - ``runs/clock_tree.rst``, release 1.5's layout
+   * - R9-14
+     - Only the floorplan is held to the pin table, and 203 of its pins were
+       placed rather than fixed, so a later stage could move one unseen.
+     - medium
+     - Done. The floorplan fixes every pin, and the routed checks compare
+       every pin of the routed DEF with the table.
+     - ``make pins-routed`` in ``make signoff`` (204 of 204 in run 38),
+       with ``make pins-routed-catches``; sign-off's ``rebuilt`` compares
+       the LEF
+   * - R9-15
+     - core_clk's pin reaches 1 um below the die edge in the DEF, unlike
+       every other south pin, and lies off the met2 track grid.
+     - low
+     - Kept as release 1.3 placed it, since the chip routes to it. The LEF
+       view trims the pin to the die edge, as in releases 1.3 and 1.4.
+     - ``make check-views``; sign-off's ``rebuilt``
+   * - R9-16
+     - A pin that must move has no path but a layout whose pin placer moves
+       the others too, since the table is written whole from a DEF.
+     - low
+     - Open. The floorplan stops on a pin missing from the table or from
+       the design; a scripted edit of named rows is not written.
+     - ``make floorplan``; not covered for a moved pin
+   * - R9-17
+     - The reason given for keeping the mix argued only against more
+       groups. Two registers, multiplexers and a21o cells a group would give
+       the five groups near the switch ten sets for 0.12% of the core.
+     - medium
+     - Restated. Ten sets would not have carried release 1.4's fix, since
+       the freed compares' single-strength drivers reached 1.07 ns of slew
+       at the nearest group, 86 um away, against the 0.75 ns limit; the mix
+       stays.
+     - not covered by a run
+   * - R9-18
+     - The plan said it keeps the count, which is an output of the reach
+       rules, and the integration notes said that no metal-only ECO had run.
+     - low
+     - Done. The specification keeps the mix and reach rules and lets the
+       count follow, and the integration notes name release 1.4's ECO.
+     - ``make spare-check`` (count and reach) in ``make signoff``
+   * - R9-19
+     - A spare flop's clock hook-up was sized on release 1.3's leaves. A
+       gate copy now drives 8 to 10 registers itself, so a spare flop adds
+       a third of its load, and the hook-up is untried.
+     - medium
+     - Open, with R7-5. No trial ECO with spare flops was run on release
+       1.5's layout.
+     - not covered
+   * - R9-20
+     - The plan's text was out of date or inconsistent in places: core_clk
+       0.9 mm below the root, the inverters' cost, the root's budget.
+     - low
+     - Done in the text.
+     - reading of the specification and the skew schedule

@@ -440,3 +440,58 @@ tree. The cfg group's offset at ff is -0.130 ns, outside the project's aim
 of 0.1 ns and inside the 0.2 ns limit, as release 1.3's -0.114 ns was at
 the same stage. Two placements of one netlist were tried, and no other
 netlist.
+
+Release 1.5's layout
+--------------------
+
+Release 1.5's RTL (release 1.4's fix in the TDD switch) was laid out on the
+frozen floorplan with the pins from the pin table, first with release 1.3's
+tree stage (run 36) and then with the tree top above (runs 37 and 38; run
+38 differs only in that every pin is fixed at the floorplan, and its figures
+equal run 37's). The clock check read the routed layouts with the views'
+parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 36, release 1.3's tree
+     - run 38, tree top
+   * - core_clk insertion at ss, worst pin
+     - 3.419 ns
+     - 2.854 ns
+   * - unscheduled skew, ss / ff
+     - 0.480 / 0.166 ns
+     - 0.522 / 0.203 ns
+   * - sram offset, ss / ff
+     - -0.022 / -0.020 ns
+     - -0.068 / -0.040 ns
+   * - fe_out offset, ss / ff
+     - -0.056 / -0.017 ns
+     - +0.167 / +0.083 ns
+   * - cfg offset, ss / ff
+     - +0.064 / -0.021 ns
+     - +0.011 / -0.057 ns
+   * - hold buffers
+     - 0.25%
+     - 0.33%
+   * - core_clk setup WNS at global route (layout tool)
+     - +0.777 ns
+     - +0.746 ns
+
+Routing added 0.057 ns to the tree stage's estimate of the worst pin. The
+insertion report (``make clock-insertion``) on run 38 gives 0.682 ns of root,
+1.716 ns of trunk and 0.454 ns of gate copy on the worst path, and a mean of
+2.643 ns over 11,312 core_clk pins.
+
+The fe_out group lands 0.167 ns late at ss, outside the 0.1 ns aim and
+inside the 0.2 ns limit. Its eight registers sit near the east pins, and
+their branch runs through the longest trunk wires (1,649 um at the first
+inverter level), so their trunk takes 1.747 ns against the mean's 1.571 ns.
+The same east branch sets the skew, 0.078 ns inside its limit. No tree was
+tried that gives that branch its own faster path, so both stay open with
+these figures.
+
+The report read the worst register clock pin slew at ss as 206.0 ps
+(``u_corr.u_delay.entries[1756]``) and the worst at an SRAM's clk0 as
+117.8 ps. Sign-off judges the 150 ps limit at tt.

@@ -190,6 +190,22 @@ global routing.
      - the ECO's routes only, 0 router violations
      - 0
      - run 34's (no cell changed)
+   * - 36, release 1.5's RTL with release 1.3's tree stage, pins from the table (:doc:`clock_tree`)
+     - routed; layout tool's timing at global route, project's clock check
+     - +0.777 (core, global route)
+     - 0.0
+     - +0.101 (layout tool)
+     - not kept (its logs were overwritten by run 37)
+     - not kept
+     - not kept
+   * - 37, 38, release 1.5's layout with the tree top (:doc:`clock_tree`, :doc:`release`)
+     - routed; 38 every check, both modes
+     - +0.746 (core, global route)
+     - 0.0
+     - see the release record
+     - 1 track over the adjusted capacity on 1 gcell edge, with free tracks
+     - 0
+     - see the release record
 
 Area is that of all cells and macros at the last stage reached. The core is
 2,687.32 x 1,808.80 um (4.861 mm2) in runs 10 to 12 and 22 to 24 (up to 2,690.08 um wide in runs 13 to 21), with an aspect of 1.486.
