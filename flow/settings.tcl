@@ -298,9 +298,12 @@ set spare_bin 20.0
 set spare_site_density 0.6
 set spare_group_span 40.0
 # On the legal places, groups are added until every cell has a group's
-# farthest cell within these reaches, a few um inside the plan's, for as
-# many rounds; a new group counts by this radius until legalized.
-set spare_legal_reach 142.0
+# farthest cell within these reaches, inside the plan's, for as many
+# rounds; a new group counts by this radius until legalized. The tree and
+# the timing repairs add cells after this stage, and in run 38 one repair
+# inverter at the east edge of the core ended 156 um from a group, so the
+# whole-core reach keeps 18 um in hand.
+set spare_legal_reach 132.0
 set spare_legal_unit_reach 98.0
 set spare_group_radius 20.0
 set spare_topup_rounds 3
