@@ -701,9 +701,12 @@ or more or lies in the standard-cell area, where later stages may still add
 cells; then, for the farthest cell beyond 140 um, to the clear site within
 140 um of it that serves the most uncovered cells, until none is left; and
 then the same for the five units at 90 um. Reach is then measured on the
-legal places, exactly, and a served cell beyond 142 um (98 um in the five
+legal places, exactly, and a served cell beyond 132 um (98 um in the five
 units) gets another group at the clear site that serves the most such
-cells, in up to three rounds of legalization. Each group is laid out in rows
+cells, in up to three rounds of legalization. The 18 um left to the 150 um
+reach is for the cells that the tree and timing repairs add later; with
+8 um left, a repair inverter at the core's east edge ended 156 um from a
+group in release 1.5's first layout (run 38). Each group is laid out in rows
 24 um wide, largest cells first, and legalized with the rest; a group on
 one of the placement regions joins the region's group, since the legalizer
 moves cells of no group out of a region. The margins
