@@ -891,8 +891,8 @@ reviewed by one reviewer who saw only the requirements, the specification
 and those plans (the Floorplan and Clocking sections, the skew schedule's
 Tree top, the integration notes' pins and the pin table), after the tree
 had been tried on run 34's placement and before release 1.5's layout was
-fixed. R9-6 to R9-20 are that review's findings. Figures of runs 37 and 38
-are the project's clock check on the routed layout.
+fixed. R9-6 to R9-20 are that review's findings. Figures of runs 38 and 39
+are the project's clock check on the routed layout; run 39 is release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -966,7 +966,7 @@ are the project's clock check on the routed layout.
        two buf_16 roots above the pin's gap and four levels of clkinv_16
        split by place over the gate copies and leaf buffers (the skew
        schedule, Tree top). Run 34's placement read 2.797 ns at the tree
-       stage, and release 1.5's routed layout (run 38) 2.854 ns.
+       stage, and release 1.5's routed layout (run 39) 2.851 ns.
      - ``make clock-check`` and ``make clock-insertion`` in ``make signoff``
    * - R9-5
      - The spare mix is untried for registers: trial 35a found no group near
@@ -1004,8 +1004,8 @@ are the project's clock check on the routed layout.
        at -0.13 ns at ff on run 34's placement, outside the 0.1 ns aim.
      - medium
      - Not changed. The balance buffers stay, trimmed on the routed
-       parasitics. Release 1.5's routed layout reads cfg at +0.011 ns at ss
-       and -0.057 ns at ff (run 38), inside the aim.
+       parasitics. Release 1.5's routed layout reads cfg at -0.006 ns at ss
+       and -0.061 ns at ff (run 39), inside the aim.
      - ``make clock-check`` at ss and ff in ``make signoff``
    * - R9-9
      - The trunk's depth follows the leaf-cell count, and a by-place split
@@ -1032,8 +1032,8 @@ are the project's clock check on the routed layout.
        grew release 1.3's by about 0.1 ns, which would leave some 0.08 ns
        to the 0.6 ns limit. No skew budget is planned.
      - medium
-     - Open. Release 1.5's routed layout reads 0.522 ns at ss and 0.203 ns
-       at ff (run 38), 0.078 ns inside the limit. Padding the early taps
+     - Open. Release 1.5's routed layout reads 0.510 ns at ss and 0.206 ns
+       at ff (run 39), 0.090 ns inside the limit. Padding the early taps
        raised the skew on run 34's placement and was not kept.
      - ``make clock-check`` in ``make signoff``
    * - R9-12
@@ -1047,7 +1047,7 @@ are the project's clock check on the routed layout.
      - The correction from the tree stage to the routed tree was unsettled
        (from -0.2 to +0.06 ns in the figures of earlier runs).
      - low
-     - Measured. Release 1.5's kept tree read 2.854 ns routed (run 38),
+     - Measured. Release 1.5's kept tree read 2.851 ns routed (run 39),
        within the 0.25 ns that the budget leaves for routing and the next
        placement.
      - ``runs/clock_tree.rst``, release 1.5's layout
@@ -1057,7 +1057,8 @@ are the project's clock check on the routed layout.
      - medium
      - Done. The floorplan fixes every pin, and the routed checks compare
        every pin of the routed DEF with the table.
-     - ``make pins-routed`` in ``make signoff`` (204 of 204 in run 38),
+     - ``make pins-routed`` in ``make signoff`` (204 of 204 in runs 38 and
+       39),
        with ``make pins-routed-catches``; sign-off's ``rebuilt`` compares
        the LEF
    * - R9-15

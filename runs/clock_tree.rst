@@ -446,10 +446,13 @@ Release 1.5's layout
 
 Release 1.5's RTL (release 1.4's fix in the TDD switch) was laid out on the
 frozen floorplan with the pins from the pin table, first with release 1.3's
-tree stage (run 36) and then with the tree top above (runs 37 and 38; run
-38 differs only in that every pin is fixed at the floorplan, and its figures
-equal run 37's). The clock check read the routed layouts with the views'
-parasitics:
+tree stage (run 36) and then with the tree top above (runs 37 to 39). Run 38
+differs from run 37 only in that every pin is fixed at the floorplan, and its
+figures equal run 37's. Run 38 failed the spare check (a repair inverter at
+the core's east edge 156 um from a group, against 150 um), so run 39 adds
+spare groups on the legal places up to 132 um in place of 142 um, which
+gave 147 groups in place of 119. Run 39 is release 1.5. The clock check
+read the routed layouts with the views' parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -457,41 +460,54 @@ parasitics:
    * - figure
      - run 36, release 1.3's tree
      - run 38, tree top
+     - run 39, tree top, 147 spare groups
    * - core_clk insertion at ss, worst pin
      - 3.419 ns
      - 2.854 ns
+     - 2.851 ns
    * - unscheduled skew, ss / ff
      - 0.480 / 0.166 ns
      - 0.522 / 0.203 ns
+     - 0.510 / 0.206 ns
    * - sram offset, ss / ff
      - -0.022 / -0.020 ns
      - -0.068 / -0.040 ns
+     - -0.066 / -0.040 ns
    * - fe_out offset, ss / ff
      - -0.056 / -0.017 ns
      - +0.167 / +0.083 ns
+     - +0.160 / +0.081 ns
    * - cfg offset, ss / ff
      - +0.064 / -0.021 ns
      - +0.011 / -0.057 ns
+     - -0.006 / -0.061 ns
    * - hold buffers
      - 0.25%
      - 0.33%
+     - 0.35%
    * - core_clk setup WNS at global route (layout tool)
      - +0.777 ns
      - +0.746 ns
+     - +0.144 ns
 
-Routing added 0.057 ns to the tree stage's estimate of the worst pin. The
-insertion report (``make clock-insertion``) on run 38 gives 0.682 ns of root,
-1.716 ns of trunk and 0.454 ns of gate copy on the worst path, and a mean of
-2.643 ns over 11,312 core_clk pins.
+Routing added 0.054 to 0.057 ns to the tree stage's estimate of the worst
+pin. The insertion report (``make clock-insertion``) on run 39 gives
+0.682 ns of root, 1.713 ns of trunk and 0.454 ns of gate copy on the worst
+path, and a mean of 2.647 ns over 11,312 core_clk pins.
 
-The fe_out group lands 0.167 ns late at ss, outside the 0.1 ns aim and
+The fe_out group lands 0.160 ns late at ss, outside the 0.1 ns aim and
 inside the 0.2 ns limit. Its eight registers sit near the east pins, and
 their branch runs through the longest trunk wires (1,649 um at the first
-inverter level), so their trunk takes 1.747 ns against the mean's 1.571 ns.
-The same east branch sets the skew, 0.078 ns inside its limit. No tree was
+inverter level), so their trunk takes 1.745 ns against the mean's 1.573 ns.
+The same east branch sets the skew, 0.090 ns inside its limit. No tree was
 tried that gives that branch its own faster path, so both stay open with
 these figures.
 
-The report read the worst register clock pin slew at ss as 206.0 ps
-(``u_corr.u_delay.entries[1756]``) and the worst at an SRAM's clk0 as
-117.8 ps. Sign-off judges the 150 ps limit at tt.
+The report read the worst register clock pin slew at ss as 210.1 ps
+(``u_tracker.raw_count[14]``) and the worst at an SRAM's clk0 as 117.2 ps.
+Sign-off judges the 150 ps limit at tt.
+
+The 28 groups more in run 39 cost setup slack: the layout tool read
++0.144 ns at global route and +0.178 ns after the routed repair, against
++0.746 ns at global route in run 38. The worst path's cause was not
+examined.

@@ -198,12 +198,20 @@ global routing.
      - not kept (its logs were overwritten by run 37)
      - not kept
      - not kept
-   * - 37, 38, release 1.5's layout with the tree top (:doc:`clock_tree`, :doc:`release`)
-     - routed; 38 every check, both modes
-     - +0.746 (core, global route)
+   * - 37, 38, release 1.5's RTL with the tree top (:doc:`clock_tree`)
+     - routed; 38 every sign-off check, both modes, spare check failed (156 um)
+     - +0.746 (core, global route), +0.751 (sign-off, 38)
+     - 0.0
+     - +0.103 (sign-off, 38)
+     - 1 track over the adjusted capacity on 1 gcell edge, with free tracks
+     - 0
+     - 682,547 (38)
+   * - 39, release 1.5 (:doc:`clock_tree`, :doc:`release`)
+     - routed, every check, both modes
+     - +0.144 (core, global route), +0.178 (layout tool, routed)
      - 0.0
      - see the release record
-     - 1 track over the adjusted capacity on 1 gcell edge, with free tracks
+     - 2 tracks over the adjusted capacity on 2 gcell edges, with free tracks
      - 0
      - see the release record
 
