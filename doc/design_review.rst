@@ -891,7 +891,11 @@ reviewed by one reviewer who saw only the requirements, the specification
 and those plans (the Floorplan and Clocking sections, the skew schedule's
 Tree top, the integration notes' pins and the pin table), after the tree
 had been tried on run 34's placement and before release 1.5's layout was
-fixed. R9-6 to R9-20 are that review's findings. Figures of runs 38 and 39
+fixed. R9-6 to R9-20 are that review's findings. The spare stage's reach
+on the legal places, changed from 142 to 132 um after run 38 failed the
+spare check, was reviewed the same way by another reviewer, who saw only
+the requirements and the Spare cells section, while release 1.5's release
+run was under way; R9-21 to R9-28 are that review's findings. Figures of runs 38 and 39
 are the project's clock check on the routed layout; run 39 is release 1.5.
 
 .. list-table::
@@ -1106,3 +1110,65 @@ are the project's clock check on the routed layout; run 39 is release 1.5.
      - low
      - Done in the text.
      - reading of the specification and the skew schedule
+   * - R9-21
+     - The 18 um margin is fitted to one cell in one layout. A cell that the
+       tree or a repair adds later can land on any free site, so the next
+       layout can pass 150 um again: run 39 read 148.9 um at a repair
+       inverter at the same east edge, 1.1 um inside the limit.
+     - high
+     - Open. A bound (reach measured over every free site, or a top-up of
+       groups after the last repair) is not built. The routed layout's
+       reach is judged at every release, so a miss fails ``make signoff``,
+       as run 38's did.
+     - ``make spare-check`` on the routed layout in ``make signoff``
+   * - R9-22
+     - The count no longer follows the plan's 1 to 2% aim: 147 groups are
+       1,470 spares, 2.9% of the other standard cells and 3.7% of
+       synthesis's, and the text called 2.2% the top of the aim.
+     - medium
+     - Stated. The specification gives the 1.5 count as above the aim and
+       why; the cheaper remedy of R9-24 is not built.
+     - ``make spare-check`` (count)
+   * - R9-23
+     - The top-up on the legal places (132 um) is now tighter than the first
+       pass (140 um), so the greedy top-up does the lattice's work, and the
+       plan does not say what happens if three rounds leave cells over.
+     - medium
+     - Open. Run 39's top-up converged in two rounds; the first pass was
+       not changed, and a stop after the third round is not stated.
+     - the spare stage's log (``spares: round``)
+   * - R9-24
+     - A remedy aimed at the cause, a group at the nearest clear site for
+       each cell beyond the limit after the last repair, or probe points on
+       the core-edge rows, would likely cost one or two groups in place of
+       28.
+     - medium
+     - Open. Not built in release 1.5.
+     - not covered
+   * - R9-25
+     - Setup slack at global route fell from +0.75 ns (run 38, 119 groups)
+       to +0.14 ns (run 39, 147 groups), which 0.06% of the core in spares
+       does not explain.
+     - high
+     - Open. Sign-off's figure for run 39 is in the README. The worst paths
+       of the two runs were not compared.
+     - sign-off's ``slack``; not explained
+   * - R9-26
+     - The five-unit rule goes by instance name, so a cell that the tree or
+       a repair adds on a unit's net is held only to 150 um, and the units'
+       margin (105 against 98 um) is 7 um.
+     - medium
+     - Stated in the specification. Not changed.
+     - ``make spare-check`` (unit reach 98.3 um in run 39)
+   * - R9-27
+     - The specification named no final reach check.
+     - medium
+     - Done. It names ``make spare-check`` on the routed layout, which fails
+       above 150 or 105 um and did so on run 38 at 156.0 um.
+     - ``make spare-check`` in ``make signoff``
+   * - R9-28
+     - The spare text kept release 1.3's count, area and utilization, and a
+       sentence on margins that no longer read clearly.
+     - low
+     - Done in the text (147 groups, 13,794 um2, 0.28% of the core, 48.3%).
+     - reading of the specification

@@ -683,14 +683,18 @@ edges) that is some 65 groups. The lattice misses cells at the core's edges
 and in the channels, the five units need a closer spacing, and a group's
 cells spread around its site when legalized, so that more groups are needed
 for the reach to the farthest cell; on the 1.3 placement these add some 45
-groups, for 112 in all. At 10 spare cells a group that is 1,120 cells, 2.2%
-of the some 51,000 standard cells of the routed layout (taps and fill left
-out), at the top of the 1 to 2% aimed at, or 2.7% of the 41,500 that
-synthesis gives, since the reach binds; and 10,510 um2 with the tie cells,
-0.22% of the core area. Utilization at the start of placement stays at
+groups, for 112 in all, and on the 1.5 placement, with the reach on the
+legal places below, 147. At 10 spare cells a group that is 1,470 cells,
+2.9% of the 50,483 other standard cells of the routed layout (taps and fill
+left out), above the 1 to 2% aimed at, or 3.7% of the 40,067 that
+synthesis gives, since the reach binds; and 13,794 um2 with the tie cells,
+0.28% of the core area. Utilization at the start of placement stays at
 48.0%, since the spares come after global placement; with them it is
-48.2%. A group holds one flop, and the five units' denser groups give an
-ECO there several within reach.
+48.3%. A group holds one flop, and the five units' denser groups give an
+ECO there several within reach. The reach is judged on the routed layout
+by ``make spare-check``, which fails above 150 or 105 um; a cell that the
+tree or the repairs add belongs to no unit there, since units go by
+instance name.
 
 Placement. The detailed-placement stage places the groups on the global
 placement, once the port, SRAM-input and repair buffers are in and before
@@ -709,8 +713,7 @@ reach is for the cells that the tree and timing repairs add later; with
 group in release 1.5's first layout (run 38). Each group is laid out in rows
 24 um wide, largest cells first, and legalized with the rest; a group on
 one of the placement regions joins the region's group, since the legalizer
-moves cells of no group out of a region. The margins
-against 150 and 105 um leave room for that. A group whose cells end up
+moves cells of no group out of a region. A group whose cells end up
 more than 40 um from its middle stops the flow.
 
 Names. A group is ``spare_g<NNN>``, numbered by site from south to north,
@@ -769,13 +772,13 @@ rising to a higher layer next to the gate input, and the ECO's sign-off
 reads the antennas.
 
 Release 1.5 keeps the mix and the reach rules, and the count follows from
-the reach on its placement as before. Release 1.4's fix showed where a group
+the reach on its placement. Release 1.4's fix showed where a group
 ends: a register, a multiplexer and an a21o for each of the eight outputs
 is one group an output, and only five groups lie within 130 um of the TDD
 switch's event registers. Eight would take a lattice some 80 um apart over
 the switch, and the same density wherever a bus-wide fault could lie is
 several hundred groups. Two registers, multiplexers and a21o cells a group
-(50 um2 more, 0.12% of the core for 112 groups) would give the five groups
+(50 um2 more a group, 0.15% of the core for 147 groups) would give the five groups
 ten sets, but the fix would still have failed: the freed compares'
 single-strength drivers reached 1.07 ns of slew at the nearest group, 86 um
 away, against the 0.75 ns limit. A fix of that width is served by freed
