@@ -6,56 +6,59 @@ Integration notes
 instance, feeds its met5 supply ring, balances its own clock tree against
 the block's clock arrival and meets the port budgets below.
 
-This page describes release 1.3, the layout of run 34
-(:doc:`../runs/spares`). Release 1.3 holds release 1.2's fix in its RTL and
-is laid out afresh, with spare cells, on release 1.1's outline, macro
-placement and power grid. The pins keep their names, sides, layers and
-shapes, but run 34 put 90 of the 206 pins at new positions, since the
-floorplan stage then let the pin placer choose them within each side's
-range. A chip routed to release 1.1 or 1.2 must therefore be routed again
-to the pins of the table below. Release 1.4 keeps these pins, and the
-floorplan stage now places every signal pin from a committed table of run
-34's positions, so that a later layout keeps them too (Pins, below).
+This page describes release 1.5, the layout of run 39
+(:doc:`../runs/clock_tree`). Release 1.5 holds release 1.4's fix in its RTL
+and is laid out afresh on release 1.1's outline, macro placement and power
+grid, with every signal pin placed from a committed table of release 1.3's
+positions (Pins, below), so the pins of releases 1.3, 1.4 and 1.5 are the
+same. Its clock tree has a trunk of its own, and its clock arrivals are
+some 0.6 ns earlier at ss than release 1.3's and 1.4's, so a chip balanced
+to those must be balanced again (Clocks, below). A chip routed to release
+1.1 or 1.2 must be routed again to the pins of the table below, since run
+34 put 90 of the 206 pins at new positions.
 
-Figures that this page's own commands can measure on the built views were
-measured again on run 34, and power and static drop come from release
-1.3's whole sign-off of run 34 (:doc:`../runs/release`). The others are
-still release 1.1's (run 24, :doc:`../runs/clock_gating`), for the reason
-given:
+Some figures of this page were measured again on run 39; the others are
+still those of release 1.3 (run 34, :doc:`../runs/spares`) or 1.1 (run 24,
+:doc:`../runs/clock_gating`), as the table gives:
 
 .. list-table::
    :header-rows: 1
 
    * - figures
      - section
-     - source for release 1.3
+     - source
    * - outline, macros, supply rings and grid, pin sides and layers
      - Pins, Power
-     - release 1.1's floorplan, unchanged. Run 34's LEF has release 1.2's
-       size, supply pins and obstructions exactly.
-   * - pin positions and antenna figures
+     - release 1.1's floorplan, unchanged
+   * - pin positions
      - Pins
-     - run 34's LEF, table written again
-   * - read-back of the views, worst slack
-     - Views
-     - ``make check-views`` on run 34
-   * - clock arrival, clock pins, clock port loads and drivers
+     - ``flow/pins.tsv`` (run 34's), which run 39's routed DEF and LEF
+       match pin for pin (``make pins-routed``, and the table below
+       written again from run 39's LEF unchanged)
+   * - antenna figures of the pins
+     - Pins
+     - run 34's LEF; run 39's LEF was not compared field by field
+   * - clock arrival and clock pins
      - Clocks
-     - ``make check-views``, the Liberty models and the views of run 34
+     - ``make check-views`` on run 39
+   * - clock port drivers, read-back of the views, worst slack
+     - Clocks, Views
+     - run 34's views, not read again on run 39
    * - port budgets
      - Port budgets
      - release 1.1's, since neither the constraints nor sign-off's port
-       entries changed. They count from run 34's clock means.
+       entries changed. They count from each corner's clock means.
    * - model against block, ss and ff
      - Timing models against the block
-     - ``make compare-model`` on run 34
+     - ``make compare-model`` on run 34, not run on run 39
    * - static drop and power
      - Power, SRAM views
-     - release 1.3's whole sign-off of run 34, from a clean checkout of
-       commit 53c8197
+     - release 1.3's sign-off of run 34. Release 1.5's sign-off reads
+       93.5 mW and 0.84% (15.2 mV) of drop (README)
    * - SRAM input slews
      - SRAM input slew
-     - ``scripts/sram_slews.tcl`` on run 34
+     - ``scripts/sram_slews.tcl`` on run 34. Run 39 reads 0.125 ns on data
+       and 0.095 ns on address (README)
    * - cells by LANES
      - Lane count
      - synthesis of commit f221229, independent of the layout
@@ -454,58 +457,55 @@ own share is the arrival less the driver. Port budgets count from the mean.
    * - clock
      - clock pins
      - ss mean (range), ns
-     - ss driver, ns
+     - tt mean (range), ns
      - ff mean (range), ns
-     - ff driver, ns
    * - core_clk
-     - 11,316
-     - 3.135 (2.903 to 3.258)
-     - 0.168
-     - 1.180 (1.107 to 1.212)
-     - 0.067
+     - 11,312
+     - 2.521 (2.183 to 2.715)
+     - 1.430 (1.256 to 1.564)
+     - 0.975 (0.866 to 1.068)
    * - cfg_clk
      - 962
-     - 3.096 (3.027 to 3.188)
-     - 0.032
-     - 1.126 (1.091 to 1.151)
-     - 0.012
+     - 2.516 (2.371 to 2.601)
+     - 1.374 (1.314 to 1.416)
+     - 0.917 (0.880 to 0.942)
    * - rx_clk
      - 488
-     - 1.111 (1.098 to 1.123)
-     - 0.062
-     - 0.428 (0.422 to 0.434)
-     - 0.026
+     - 1.023 (1.014 to 1.035)
+     - 0.587 (0.582 to 0.597)
+     - 0.402 (0.398 to 0.409)
 
-The arrivals are ``make check-views`` figures on run 34's views. The driver
-columns were read on the same views at the input of the first cell of each
-clock net, midway between early and late, with sign-off's derates. The
-driver figures of earlier versions of this page (0.341 ns for core_clk at
-ss) were run 11's, whose core_clk pin carried twice today's load.
+The arrivals are ``make check-views`` figures on release 1.5's views (run
+39). The driver's own delay into the pin's load was read on run 34's views
+as 0.168 ns for core_clk at ss (0.067 ns at ff), 0.032 ns for cfg_clk and
+0.062 ns for rx_clk; it was not read again on release 1.5's, whose core_clk
+pin drives two buf_16 inputs in place of the tree builder's root.
 
-core_clk and cfg_clk reach release 1.3's registers later than release
-1.1's, and rx_clk within 5 ps of it:
+Release 1.5's tree has a trunk of its own (the skew schedule, Tree top), so
+core_clk and cfg_clk reach its registers much earlier than release 1.3's and
+1.4's, and rx_clk a little earlier:
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - ss mean, run 24 / run 34 (ns)
-     - ff mean, run 24 / run 34 (ns)
+     - ss mean, run 34 / run 39 (ns)
+     - ff mean, run 34 / run 39 (ns)
    * - core_clk
-     - 3.021 / 3.135
-     - 1.141 / 1.180
+     - 3.135 / 2.521
+     - 1.180 / 0.975
    * - cfg_clk
-     - 3.057 / 3.096
-     - 1.107 / 1.126
+     - 3.096 / 2.516
+     - 1.126 / 0.917
    * - rx_clk
-     - 1.106 / 1.111
-     - 0.431 / 0.428
+     - 1.111 / 1.023
+     - 0.428 / 0.402
 
-A chip balanced to release 1.1 or 1.2 therefore clocks its interface flops
-0.114 ns early against core_clk at ss (0.039 ns at ff). That skew comes off
-the hold margin of every input and the setup margin of every output, so the
-chip's tree must be balanced again to these means, or its side kept that
-much inside the budgets.
+A chip balanced to release 1.3 or 1.4 therefore clocks its interface flops
+0.614 ns late against core_clk at ss (0.205 ns at ff). That skew comes off
+the setup margin of every input and the hold margin of every output, so the
+chip's tree must be balanced again to these means, and the core_clk pin's
+load read again from the LEF and Liberty views.
 
 The SRAMs' port 1 clock pins are tied low and do not count. The count
 includes the gates' tail counters and the SRAM wrappers' select registers

@@ -405,7 +405,7 @@ Coverage
      - main, internal, register and clock-phase
      - 99.8% (1,733 of 1,737)
      - 98.9% (938 of 948)
-   * - RTL with release 1.4's fix (commit 9748734)
+   * - RTL with release 1.4's fix (commit 4e177c4's RTL)
      - main, internal, register, clock-phase and crossing
      - 99.8% (1,734 of 1,738)
      - 99.2% (940 of 948)
@@ -454,7 +454,7 @@ logic, and the bench must catch 26 and 14 of them.
        2ef60d0 (``build/v/signoff-func``)
      - 30 of 30 (27 by the main testbench alone)
      - 20 of 20 (1 more proved equivalent)
-   * - RTL with release 1.4's fix, commit 9748734
+   * - RTL with release 1.4's fix, commit 4e177c4's RTL
      - 30 of 30 (27 by the main testbench alone)
      - 20 of 20 (1 more proved equivalent)
 
@@ -506,7 +506,7 @@ first run on the same draw, whose checker differed only in the paths it
 prints, that mutant failed there instead, and every other verdict was the
 same.
 
-The run of commit 9748734 (``--only lock,design,bench,mutants,coverage``
+The run on the RTL of commit 4e177c4 (``--only lock,design,bench,mutants,coverage``
 with two cores on a shared machine) passed all five checks, in 205 s for
 the bench, 367 s for coverage and 1,352 s for the mutants. The main
 testbench alone reached 99.4% of lines and 98.1% of branches. Its draw left
