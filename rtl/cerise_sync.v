@@ -331,6 +331,7 @@ module cerise_sync #(
         .peak_nid2       (peak_nid2),
         .peak_fpos       (peak_fpos),
         .peak_start      (peak_start),
+        .peak_metric     (peak_metric),
         .engine_en       (engine_en),
         .engine_filter   (engine_filter),
         .engine_nid2     (engine_nid2),

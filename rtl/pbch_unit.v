@@ -1,6 +1,7 @@
 // PBCH DMRS detection, channel estimation, equalization and soft bits.
 // A detect command tries the eight i_SSB hypotheses in turn on the DMRS of
-// symbol 2 in the FFT buffer. An equalize command walks the PBCH groups of
+// symbol 2 in the FFT buffer, adding the magnitudes of the two DMRS groups'
+// sums so that a sample of timing error cannot cancel them. An equalize command walks the PBCH groups of
 // one symbol, reading each group's DMRS first for its estimate and then its
 // three data elements, which are equalized on one 16 x 17 multiplier over four
 // cycles and packed four soft bits to a word into the soft-bit buffer.
@@ -42,7 +43,7 @@ module pbch_unit (
     reg  [10:0] scaled_id;
     reg  [10:0] best_scaled_id;
     reg  [2:0]  best_issb;
-    reg  [22:0] best_metric;
+    reg  [23:0] best_metric;
     reg  [6:0]  seek_count;
     reg  [5:0]  group;
     reg  [1:0]  slot;
@@ -266,6 +267,7 @@ module pbch_unit (
     reg         h_valid;
     reg  [21:0] sum_re;
     reg  [21:0] sum_im;
+    reg  [4:0]  dmrs_count;
 
     always @(posedge unit_clk) begin
         if (x_dmrs) begin
@@ -282,11 +284,24 @@ module pbch_unit (
         end
     end
 
-    // i_SSB detection: sum of H over the 24 DMRS of symbol 2
+    // i_SSB detection: sums of H over the 12 DMRS of each edge of symbol 2
+    wire upper_first = h_valid && (dmrs_count == 5'd12);
+
+    always @(posedge unit_clk) begin
+        if (state == LOAD) begin
+            dmrs_count <= 5'd0;
+        end else if (h_valid) begin
+            dmrs_count <= dmrs_count + 5'd1;
+        end
+    end
+
     always @(posedge unit_clk) begin
         if (state == LOAD) begin
             sum_re <= 22'd0;
             sum_im <= 22'd0;
+        end else if (upper_first) begin
+            sum_re <= {{5{h_re[16]}}, h_re};
+            sum_im <= {{5{h_im[16]}}, h_im};
         end else if (h_valid) begin
             sum_re <= sum_re + {{5{h_re[16]}}, h_re};
             sum_im <= sum_im + {{5{h_im[16]}}, h_im};
@@ -295,11 +310,19 @@ module pbch_unit (
 
     wire [21:0] magnitude_re = sum_re[21] ? -sum_re : sum_re;
     wire [21:0] magnitude_im = sum_im[21] ? -sum_im : sum_im;
-    reg  [22:0] hypothesis_metric;
+    wire [22:0] magnitude = {1'b0, magnitude_re} + {1'b0, magnitude_im};
+    reg  [22:0] lower_magnitude;
+    reg  [23:0] hypothesis_metric;
+
+    always @(posedge unit_clk) begin
+        if (upper_first) begin
+            lower_magnitude <= magnitude;
+        end
+    end
 
     always @(posedge unit_clk) begin
         if (state == METRIC) begin
-            hypothesis_metric <= {1'b0, magnitude_re} + {1'b0, magnitude_im};
+            hypothesis_metric <= {1'b0, lower_magnitude} + {1'b0, magnitude};
         end
     end
 

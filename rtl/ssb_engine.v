@@ -4,6 +4,9 @@
 // each read from the ring, combined and loaded into the FFT and transformed.
 // Symbol 2 feeds the SSS search and the i_SSB detection, and every symbol is
 // equalized into the soft-bit buffer, which is then held until released.
+// Until symbol 2 is read, a much larger peak that follows closely restarts
+// the run, since the side lobes and the prefix of the donor's own PSS come
+// up to 137 search samples before its true peak.
 module ssb_engine (
     input  wire        clk,
     input  wire        rst,
@@ -13,6 +16,7 @@ module ssb_engine (
     input  wire [1:0]  peak_nid2,
     input  wire [19:0] peak_fpos,
     input  wire [23:0] peak_start,
+    input  wire [26:0] peak_metric,
 
     input  wire        engine_en,
     input  wire        engine_filter,
@@ -91,6 +95,8 @@ module ssb_engine (
     reg  [2:0]  state;
     reg  [1:0]  symbol;
     reg  [3:0]  run_soft_shift;
+    reg  [26:0] run_metric;
+    reg         draining;
     reg  [8:0]  granted;
     reg  [1:0]  pause;
     reg  [3:0]  in_flight;
@@ -110,6 +116,15 @@ module ssb_engine (
     wire        still_held = held && !release_cmd && !cfg_in_reset;
     wire        start = peak_valid && !busy && accepted && !still_held;
 
+    // Restart on a peak more than eight times larger whose ring start is 0 to
+    // 280 samples (140 search samples) after the run's, while the run still
+    // reads its weights or symbol 2
+    wire [23:0] start_offset = peak_start - res_start;
+    wire        restartable = (state == WEIGHTS) || ((state == LOAD) && (symbol == 2'd2));
+    wire        much_larger = {3'b000, peak_metric} > {run_metric, 3'b000};
+    wire        restart = peak_valid && restartable && !ring_rd_overrun && accepted && (start_offset <= 24'd280)
+                          && much_larger;
+
     // A window start of a frame or more counts as 0
     always @(posedge clk) begin
         if (win_start >= FRAME[19:0]) begin
@@ -125,7 +140,7 @@ module ssb_engine (
             ignored <= 1'b0;
             skipped <= 1'b0;
         end else begin
-            ignored <= peak_valid && busy;
+            ignored <= peak_valid && busy && !restart;
             skipped <= peak_valid && !busy && accepted && still_held;
         end
     end
@@ -160,6 +175,7 @@ module ssb_engine (
             pbch_equalize <= 1'b0;
             done <= 1'b0;
             overrun <= 1'b0;
+            draining <= 1'b0;
         end else begin
             clear <= 1'b0;
             fft_start <= 1'b0;
@@ -170,6 +186,17 @@ module ssb_engine (
             overrun <= 1'b0;
             if (ring_reading && ring_rd_overrun) begin
                 state <= ABORT;
+                draining <= 1'b0;
+            end else if (restart) begin
+                state <= WEIGHTS;
+                symbol <= 2'd2;
+                draining <= 1'b1;
+            end else if (draining) begin
+                // reads of the abandoned peak are still in flight
+                if (in_flight == 4'd0) begin
+                    draining <= 1'b0;
+                    clear <= 1'b1;
+                end
             end else begin
                 case (state)
                     IDLE: begin
@@ -250,6 +277,8 @@ module ssb_engine (
         if (rst) begin
             ring_rd_req <= 1'b0;
             pause <= 2'd0;
+        end else if (restart || draining) begin
+            ring_rd_req <= 1'b0;
         end else if (clear) begin
             ring_rd_req <= 1'b1;
             pause <= 2'd0;
@@ -305,11 +334,13 @@ module ssb_engine (
             res_fpos <= 20'd0;
             res_start <= 24'd0;
             run_soft_shift <= 4'd0;
-        end else if (start) begin
+            run_metric <= 27'd0;
+        end else if (start || restart) begin
             res_nid2 <= peak_nid2;
             res_fpos <= peak_fpos;
             res_start <= peak_start;
             run_soft_shift <= soft_shift;
+            run_metric <= peak_metric;
         end
     end
 
@@ -345,7 +376,7 @@ module ssb_engine (
         .rst          (rst),
         .clear        (clear && (state == WEIGHTS)),
         .nid2         (res_nid2),
-        .sample_valid (ring_rd_valid && (state == WEIGHTS)),
+        .sample_valid (ring_rd_valid && (state == WEIGHTS) && !draining),
         .sample       (ring_rd_data),
         .ready        (weights_ready),
         .v0_re        (v0_re),
@@ -362,7 +393,7 @@ module ssb_engine (
         .v0_im        (v0_im),
         .v1_re        (v1_re),
         .v1_im        (v1_im),
-        .sample_valid (ring_rd_valid && (state == LOAD)),
+        .sample_valid (ring_rd_valid && (state == LOAD) && !draining),
         .sample       (ring_rd_data),
         .load_valid   (fft_load_valid),
         .load_index   (fft_load_index),
