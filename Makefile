@@ -25,9 +25,7 @@ include mk/registers.mk
 include mk/crossing.mk
 include mk/gatecheck.mk
 include mk/phase.mk
-include mk/eco.mk
 include mk/lead.mk
-include mk/metal.mk
 
 export TOP THREADS FLOW_HOME PDK_ROOT
 export FLOW_OUT := $(BUILD)
@@ -370,13 +368,10 @@ compare-model: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_$(MODEL_CORNER).spef $(VIEWS)/$
 
 # Sign-off cores
 # Every sign-off runs on a pinned number of cores, which its checks share,
-# and the power workload's compile takes up to four of them. The metal-only
-# ECO's workload model holds two C++ files of 50 MB that take 11 GB each to
-# compile, and with four cores the run peaked at 40.7 GB, so it gets three
-# (runs/signoff_memory.rst). A sampler beside each run logs the memory in
-# use every 15 s, and a peak above the limit fails the target.
+# and the power workload's compile takes up to four of them. A sampler beside
+# each run logs the memory in use every 15 s, and a peak above the limit
+# fails the target (runs/signoff_memory.rst).
 SIGNOFF_CORES ?= 8
-METAL_SIGNOFF_CORES ?= 3
 SIGNOFF_MEMORY_LIMIT_GB := 40
 
 # $(call signoff_watched,CONFIG,NAME,CORES)
@@ -400,9 +395,7 @@ memory-peak-fault: scripts/mem_sampler.py tests/cases/memory_unreadable.txt test
 
 # Sign-off of the layout, followed by the project's own checks of what
 # sign-off does not measure. Every step runs even when an earlier one fails.
-# SIGNOFF_FLAGS=--record writes runs/signoff.csv from the run. The metal-only
-# and functional ECO configurations hold releases 1.4 and 1.2, which are
-# built from their own commits (README, Building a release).
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv from the run.
 signoff: $(BUILD)/$(TOP).gds $(BUILD)/final.def views
 	@mkdir -p build/signoff
 	status=0; \
