@@ -26,6 +26,7 @@ include mk/crossing.mk
 include mk/gatecheck.mk
 include mk/phase.mk
 include mk/lead.mk
+include mk/ssb.mk
 
 export TOP THREADS FLOW_HOME PDK_ROOT
 export FLOW_OUT := $(BUILD)
