@@ -1684,3 +1684,160 @@ must::
    bench-crossing-fails core_reset_pulse: NOT as expected on release 1.1, missing verdict pulse_read
    bench-crossing-fails freq_strobes: NOT as expected on release 1.1, missing verdict partial_write freq_same_cycle_parities
    bench-crossing-fails response_hold: as expected on release 1.1, RUN response_hold: 49 checks, 0 failed, 27697 core cycles
+
+SSB ring start tests
+--------------------
+
+``ssb_start_tb`` in ``tests/benches/ssb_start_tb.sv`` plays clean SS/PBCH
+blocks of a donor cell and judges what firmware gets from them. It acts as
+firmware does at start-up (Integration notes, Firmware): it waits for
+CORE_IN_RESET to clear, makes the case's register writes, and on each
+SSB_DONE reads IRQ_STATUS, SSB_ID, SSB_START and the 216 soft-bit words,
+clears SSB_DONE and writes SOFTBIT_RELEASE with its CTRL bits. It uses the
+ports alone, so that it runs on the RTL and on a routed netlist, and takes
+LANES as a parameter. The shipped 42 is built without the parameter, which a
+netlist does not have. ``tb/sample_source.sv`` places the case's window
+(``tests/cases/README.rst``, SSB ring start cases) every 38,400 samples with
+the source's own noise off, and its first sample is the first after the
+set-up, so stream index and ring write index are the same. All three clocks
+run at their rated frequencies.
+
+Every burst's first SSB_DONE is judged, and an SSB_DONE belongs to the burst
+whose window the stream has reached when it comes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - passes when
+   * - ``bK_cell``
+     - SSB_ID is valid and holds the N_ID sent and its N_ID2
+   * - ``bK_issb``
+     - SSB_ID holds the i_SSB sent
+   * - ``bK_ssb_start``
+     - SSB_START is the first useful PSS sample ``s`` for an even ``s``, and
+       ``s - 1`` or ``s + 1`` for an odd one, since ``P0 = 2m - 256`` is
+       even
+   * - ``bK_soft_bits``
+     - all 864 soft bits have the sign of the bit sent, positive for 0, and
+       none is zero
+   * - ``bK_done``
+     - exactly one SSB_DONE came for burst K, judged at the end
+   * - ``irq_events``, ``skips``
+     - no IRQ_STATUS read shows SSB_SKIPPED or SSB_OVERRUN, and SKIP_COUNT
+       reads 0 at the end
+   * - ``drops``
+     - DROP_COUNT reads 0, so no sample and no ring word was lost
+   * - ``case_files``, ``setup``, ``axi_responses``
+     - the case loaded, every register written reads back, and every access
+       was answered with OKAY
+
+On these inputs release 1.5's rules, as its specification states them, give
+the following. In ``side_lobe`` the donor's PSS also correlates with
+sequence 0, 45 search samples before its own peak, with ``64 M / E`` above
+THRESHOLD. That tracker confirms its peak first, and the engine starts on it
+with N_ID2 0, 90 ring samples early, and ignores the donor's peak, which
+comes while it is busy. In ``prefix_a`` and ``prefix_b`` the window that
+ends where the useful PSS begins holds the prefix's search samples, which
+match the tail of the reference (``64 M / E`` of 959 and 1,064). The donor's
+peak comes 128 search samples later, beyond the largest PEAK_WINDOW of 127,
+so that candidate is confirmed first and the engine starts 256 ring samples
+early, on the donor's own N_ID2. In ``odd_start`` the ring start is one
+sample early. That turns subcarrier ``k`` by ``2 pi k / 256``, and the i_SSB
+metric, summed over both DMRS groups of symbol 2, then favours another
+i_SSB. With one antenna's energy in the threshold test, LANES = 21 finds
+only the donor's peak in the first three cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+     - core cycles
+     - time (s)
+     - release 1.5's RTL
+   * - side_lobe_42
+     - 21
+     - 846,535
+     - 6 to 10
+     - 12 fail: ``_cell``, ``_issb``, ``_ssb_start`` and ``_soft_bits`` of
+       each burst (N_ID 696, SSB_START 3,758 for 3,848)
+   * - prefix_a_42
+     - 21
+     - 871,445
+     - 5 to 7
+     - 12 fail, as above (N_ID 359, SSB_START 6,078 for 6,334)
+   * - prefix_b_42
+     - 21
+     - 871,409
+     - 5
+     - 12 fail, as above (N_ID 110, SSB_START 6,078)
+   * - odd_start_42
+     - 11
+     - 72,169
+     - 1
+     - 2 fail: ``b0_issb`` (5 for 7) and ``b0_soft_bits`` (429 of 864
+       wrong), with SSB_START 3,208 for 3,209
+   * - side_lobe_21, prefix_a_21, prefix_b_21
+     - 21
+     - as at 42
+     - 4 to 6
+     - pass
+   * - odd_start_21
+     - 11
+     - 72,169
+     - 1
+     - 2 fail, as at 42
+
+The times are wall times of one run with its build, on the RTL with two
+threads. Every burst of a case gives the same values, since its window is
+the same. Every other check passes on release 1.5, whose SSB_ID, ring start
+and counts of wrong and zero soft bits are those that the bit-exact model
+gives on the same streams. A routed netlist takes the same cycles, and its
+runs are far slower.
+
+``make bench-ssb`` runs every case at each LANES of ``SSB_LANES`` (42 and
+21) on ``SSB_RTL``, the RTL of ``design.json`` unless given, with logs in
+``SSB_OUT`` (``build/ssb/bench``). A run passes only with ``BENCH PASS`` as
+its only verdict and a clean exit within ``SSB_TIME_LIMIT`` (600 s), and
+each log ends with the run's wall time and exit status. A netlist holds
+LANES = 42 alone, so it runs with ``SSB_LANES=42``, and the layout must not
+be rebuilt for it, as in ``make -o build/flow/final.odb bench-ssb
+SSB_RTL=build/flow/final.v SSB_LANES=42 SSB_OUT=build/ssb/routed``.
+``make bench-ssb-fails`` builds release 1.5's RTL as a copy of ``rtl`` with
+``tests/cases/ssb_start_fix.patch`` (``SSB_FIX``) reversed with no fuzz,
+and stops if the patch is missing or does not reverse exactly. It passes
+only if the LANES = 42 runs of side_lobe, prefix_a and prefix_b end in
+``BENCH FAIL`` on ``_cell``, ``_ssb_start`` and ``_soft_bits`` of every
+burst, both odd_start runs on ``b0_issb`` and ``b0_soft_bits``, each with a
+clean exit and no other failed check but the ``_issb`` of the first three,
+and the other three LANES = 21 runs pass. An i_SSB decoded under the wrong
+cell is right only by chance, so those checks may fail or pass.
+
+The target was run with a stand-in patch whose reversal only adds a comment
+line to a copy of ``rtl/ssb_engine.v``, which leaves release 1.5, and every
+run came out as expected. With a routed netlist that passes the LANES = 42
+runs in place of the copy, all eight runs were reported as not as expected,
+the LANES = 21 runs because a netlist cannot be built with that parameter.
+
+Each check was seen to fail, the cell, i_SSB, ring start and soft-bit checks
+on release 1.5 and the others on copies of a case with a fault in it: bursts
+2,100 samples apart (``bK_done``, ``irq_events`` and ``skips``), a register
+whose field is narrower than the value written (``setup``), another N_ID,
+i_SSB or ``pss_line`` (``bK_cell``, ``bK_issb``, ``bK_ssb_start``), inverted
+bits (``bK_soft_bits``), a missing bits file (``case_files``) and a watchdog
+of 0.3 ms (``watchdog``). ``drops`` and ``axi_responses`` were not seen to
+fail.
+
+Not covered:
+
+- The noise repeats at every burst, and the stream is silent between
+  windows. The generator checks that the search sees that silence as it
+  would see the noise, and the engine reads only within a window.
+- The odd start's outcome depends on which of the two search samples
+  around it peaks. The case's draw peaks on the earlier at both lane counts,
+  and the case has one burst only.
+- At LANES = 21 every run ends long before the first dwell toggle, so only
+  antenna 0 is searched.
+- rx_clk runs at its nominal rate, and SSB_POS and SSS_METRIC are not
+  judged.
