@@ -199,7 +199,8 @@ written and always reads 0. Counters saturate at their all-ones value.
      - PEAK_COUNT
      - RO
      - 0
-     - [15:0] confirmed peaks, [31:16] peaks ignored while the engine was busy
+     - [15:0] confirmed peaks, [31:16] peaks that arrived while the engine
+       was busy and did not restart its run
    * - 0x02C
      - FRAME_OFFSET
      - RW
@@ -282,12 +283,13 @@ written and always reads 0. Counters saturate at their all-ones value.
      - SSB_POS
      - RO, held
      - 0
-     - [19:0] frame position of the starting peak
+     - [19:0] frame position of the run's peak (the starting peak, or the
+       last peak that restarted the run)
    * - 0x080
      - SSB_START
      - RO, held
      - 0
-     - [23:0] ring start ``P0`` of the starting peak
+     - [23:0] ring start ``P0`` of the run's peak
    * - 0x084
      - SSS_METRIC
      - RO, held
@@ -359,7 +361,10 @@ Where requests meet
      - the run finishes and holds the soft-bit buffer; accepted peaks are
        skipped until SOFTBIT_RELEASE
    * - peak while the engine is busy
-     - counted in PEAK_COUNT[31:16], ignored
+     - restarts the run if it comes within 140 search samples of the run's
+       peak with more than eight times its metric before symbol 2 has been
+       read (specification, SSB engine), else counted in PEAK_COUNT[31:16]
+       and ignored
    * - peak while the soft-bit buffer is held
      - counted in SKIP_COUNT, SSB_SKIPPED raised, held results unchanged
    * - LOCK and UNLOCK in one write

@@ -260,9 +260,35 @@ SSB engine
 The engine starts on a confirmed peak when ENGINE_EN is set, it is idle, the
 soft-bit buffer is released and, with ENGINE_FILTER set, the peak's ``N_ID2``
 equals ENGINE_NID2 and its frame position lies in the engine window. A peak
-that arrives while the engine is busy is counted and ignored. A peak that
-would start the engine while the buffer is still held is counted as skipped
-and raises SSB_SKIPPED. Each run takes these steps in order.
+that would start the engine while the buffer is still held is counted as
+skipped and raises SSB_SKIPPED.
+
+A tracker can confirm a weaker echo of the donor's own PSS before its true
+peak arrives. The window that holds only the cyclic prefix, 128 search
+samples before the true peak, matches the tail of the same sequence, and
+windows that overlap the PSS in part match the other two sequences. All such
+windows end within 137 search samples before the true peak. The engine
+therefore restarts a run that has not yet read all of symbol 2 on a
+confirmed peak that passes the start rules, comes no more than 140 search
+samples after the run's peak (``0 <= P0' - P0 <= 280`` mod ``2^24``) and
+has an ``M_s`` more than eight times the run's. The restarted run takes the
+new peak's ``N_ID2``, frame position, ``P0``, metric and SOFT_SHIFT, lets
+the ring reads in flight return unused and begins again with the weights.
+It compares later peaks with the new metric, so restarts can follow one
+another. A peak that neither starts nor restarts a busy engine is counted
+and ignored.
+
+The reference model's study of 2,400 clean donors (Reference model, Start
+rule study) sets both numbers. The earliest such peak came 128 search
+samples before the true one, so 140 leaves 12 samples, and with
+PEAK_WINDOW up to 127 every peak within 140 samples is confirmed before
+symbol 2 has been read. The true peak was at least 13.7 times as large as
+any earlier one, 2.3 dB above the factor of eight. A second cell of another
+``N_ID2`` up to 3 dB stronger, a few samples behind the first, stays below
+the factor except with clipped search samples (at most 9.0 times). It then
+restarts the run and is decoded in place of the first.
+
+Each run takes these steps in order.
 
 1. Combining weights. For both antennas,
    ``w_a = sum over k = 0..255 of r_a(P0 + k) conj(c7(k))``, where ``c7`` is
@@ -290,7 +316,9 @@ read, one with ``d`` of 0 or of ``2^24 - 2047`` or more is not yet written
 and is waited for, and any other is overwritten: the engine abandons the run, counts
 a ring overrun and raises SSB_OVERRUN.
 
-The deadlines count from the write of ring index ``P0``. Symbol 2's last
+The deadlines count from the write of ring index ``P0`` of the peak that
+the run uses last. A restart reaches the engine no later than a start on
+that peak would, so the deadlines hold after any restart. Symbol 2's last
 sample is written at about 8,050 cycles, and the FFT (2,104) and the SSS
 search (21 passes of 127 bins, 3,150 cycles with ranking) end near 13,300.
 The eight ``i_SSB`` hypotheses then run one after another, each entering the
@@ -344,8 +372,17 @@ DMRS of symbol 1 sit at ``k = v, v+4, ..., v+236`` (``m`` = 0 to 59), of
 symbol 2 at ``k = v .. v+44`` and ``192+v .. 236+v`` in steps of 4
 (``m`` = 60 to 83), and of symbol 3 as in symbol 1 (``m`` = 84 to 143).
 
-``i_SSB`` is the ``i`` (0 to 7) that maximizes ``|Re D| + |Im D|`` with
-``D = sum over m = 60..83 of X(bin(k_m)) conj(rt_i(m))``, the lowest on a tie.
+``i_SSB`` is the ``i`` (0 to 7) that maximizes
+``|Re D_lo| + |Im D_lo| + |Re D_hi| + |Im D_hi|``, the lowest on a tie, with
+
+``D_lo = sum over m = 60..71 of X(bin(k_m)) conj(rt_i(m))`` (subcarriers 0 to 47) and
+
+``D_hi = sum over m = 72..83 of X(bin(k_m)) conj(rt_i(m))`` (subcarriers 192 to 239).
+
+The two edges are summed apart because ``P0`` is even. A block whose first
+useful sample is odd is read one sample early or late, which turns
+subcarrier ``k`` by ``2 pi k / 256``, about 4.7 rad between the centres of
+the two edges, and would cancel much of a single sum over both.
 
 Each group of four subcarriers ``4g .. 4g+3`` holds one DMRS. Its estimate
 ``H_g = X(bin(k_m)) conj(rt(m))`` serves the group's three data elements.
@@ -468,12 +505,7 @@ in force.
      - as for the first event itself: the switch is armed after the
        alignment walk, and an output whose event position the count has
        already passed by then takes its first value at the next boundary's
-       event, as in release 1.3
-
-Release 1.3 compared the lead with the distance before and after each count
-update. A lead raised past the count while locked lost that symbol's event,
-and one lowered after its event fired a second time, with the same value
-unless TRUTH or PATTERN had changed.
+       event
 
 Resets
 ------
@@ -532,7 +564,7 @@ Modes
 never cross a clock domain (13 on core_clk, 2 on cfg_clk, 1 on rx_clk), so no
 lockup latch is needed. Clock gates are ``sdlclkp`` cells with their test
 enable on ``scan_en``. No chain ends on a synchronizer's first stage.
-From release 1.3 the layout also holds spare scan flops (Spare cells, in
+The layout also holds spare scan flops (Spare cells, in
 the Floorplan section), which stay tied and off the chains until an ECO
 uses one; the ECO's chain list then holds it.
 
@@ -616,10 +648,8 @@ four sides. Each SRAM counts 6 mW for the static drop.
 Spare cells
 ~~~~~~~~~~~
 
-From release 1.3 the layout carries spare cells, so that a fault found
-after tape-out can be mended by a metal-only ECO, which keeps the base
-layers. Release 1.2's functional ECO, which had no spares to use, needed new
-base layers.
+The layout carries spare cells, so that a fault found after tape-out can be
+mended by a metal-only ECO, which keeps the base layers.
 
 Spares come in groups of a fixed mix, one tie cell to each group:
 
@@ -771,8 +801,7 @@ ECO cannot add antenna diodes either; its router repairs an antenna by
 rising to a higher layer next to the gate input, and the ECO's sign-off
 reads the antennas.
 
-Release 1.5 keeps the mix and the reach rules, and the count follows from
-the reach on its placement. Release 1.4's fix showed where a group
+The count follows from the reach on the placement. Release 1.4's fix showed where a group
 ends: a register, a multiplexer and an a21o for each of the eight outputs
 is one group an output, and only five groups lie within 130 um of the TDD
 switch's event registers. Eight would take a lattice some 80 um apart over
