@@ -583,8 +583,10 @@ count from run 34's means (Clocks).
      - 1.0 / 20.0
      - 0.0 / 20.0
 
-The reset ports are asynchronous. Each reaches only the first two flops of
-its synchronizer and is bounded to one period of its domain from the pin
+The reset ports are asynchronous. ``core_rst_n`` and ``cfg_rst_n`` reach
+only the D input of the first flop of their synchronizers, which assert
+synchronously, and ``rx_rst_n`` reaches the asynchronous resets of both
+flops of its own. Each is bounded to one period of its domain from the pin
 (``core_rst_n`` 13.0 ns, ``cfg_rst_n`` 26.0 ns, ``rx_rst_n`` 32.5 ns),
 without a hold check. Every AXI output is registered and no input reaches an
 output in the same cycle. ``fe_ctrl`` is driven straight from registers and
@@ -691,6 +693,10 @@ Each domain has its own active-low reset port and can be reset alone. The
 core and cfg resets pass two-flop synchronizers and act synchronously on
 their own clock, so each must be held low for at least three cycles of its
 clock with the clock running (39 ns for core_rst_n, 78 ns for cfg_rst_n).
+This is the minimum for every reset port. A shorter pulse can be missed. One
+that the synchronizer samples low at even a single edge resets its domain
+completely, for as many cycles as it was sampled low, and the cfg side
+still sees CORE_IN_RESET.
 ``rx_rst_n`` asserts asynchronously and is released synchronously inside the
 block. In ``test_mode`` the synchronizers are bypassed and each domain's
 reset follows its port.
@@ -724,7 +730,13 @@ A typical start-up is as follows.
 
 1. Wait for STATUS[3] (CORE_IN_RESET) to read 0.
 2. Program GAIN, SEARCH_CFG and THRESHOLD, set SEARCH_EN and ENGINE_EN, and
-   enable the PEAK and SSB_DONE interrupts.
+   enable the PEAK and SSB_DONE interrupts. THRESHOLD sets the false-alarm
+   rate for equal noise in the two antennas' search samples (specification,
+   Alternating antennas), so firmware first sets GAIN to bring the
+   antennas' noise to the same level. Where the levels cannot be matched,
+   ``THRESHOLD = -128 ln p`` keeps the rate below ``p`` per sample and
+   sequence for any ratio of the two (1,686 for the 1.9e-6 of the reset
+   value with equal noise).
 3. On SSB_DONE read the soft bits, SSB_ID and SSB_POS, decode the PBCH, and
    write SOFTBIT_RELEASE.
 4. From the decoded SSB index, half-frame bit and the SSB's position, compute
@@ -763,9 +775,9 @@ The cell counts are those of synthesis at commit f221229
      - 19 to 10
      - 36,115 at 21, 38,474 at 30, 40,324 at 40
      - The threshold test uses twice the searched antenna's own energy. For
-       the false-alarm rate of a THRESHOLD ``T`` in the both-antenna mode,
-       firmware programs ``64 (t - ln(1 + t))`` with ``t = T / 64`` (about
-       843 for 1,024), keeps EXPECTED_POS at least ``20 LANES + 180`` and
+       the false-alarm rate of a THRESHOLD ``T`` in the both-antenna mode
+       with equal noise in the two antennas, firmware programs
+       ``64 (t - ln(1 + t))`` with ``t = T / 64`` (about 843 for 1,024), keeps EXPECTED_POS at least ``20 LANES + 180`` and
        MISS_LIMIT at 2 or more. STATUS[5] shows the antenna searched now and
        PEAK_POS[22] the antenna of each peak.
    * - 20

@@ -49,7 +49,8 @@ Ports
      - in
      - 1
      - rx_clk
-     - a sample pair is present, one cycle in four
+     - a sample pair is present; high at most one cycle in four, and may
+       stay low for any time, every stage waiting for the samples
    * - sample_ant0, sample_ant1
      - in
      - 24 each
@@ -112,7 +113,8 @@ with SLVERR. Ordinary register writes complete with OKAY, and the ordinary
 fields of a CTRL write that ends with SLVERR are still written. The core
 reset takes effect two core_clk edges after ``core_rst_n`` changes.
 CORE_IN_RESET still reads 1 at the first cfg_clk edge after the core reset
-ends, so that even a reset of one core cycle is seen. By that edge the core
+ends, so that a core reset is seen however few core cycles the synchronizer
+held it. By that edge the core
 may have run for a cycle, and status fields from the core can differ from
 their reset values. From the second cfg_clk edge after the end every access
 behaves normally.
@@ -129,6 +131,17 @@ Registers
 All registers are 32 bits wide. Fields not listed read 0. RW1C bits clear
 where a 1 is written. A "command" bit acts once in the core domain when 1 is
 written and always reads 0. Counters saturate at their all-ones value.
+
+LOCK, UNLOCK, SOFTBIT_RELEASE and an NCO_FREQ write act in the core cycle
+that begins at the cfg_clk edge at which the write is accepted, always that
+cycle. Every other field is in force from the same core cycle at the stage
+that uses it: GAIN for each sample component that enters the gain stage,
+SEARCH_SHIFT for each half-band output being requantized, THRESHOLD for
+each threshold test and PEAK_WINDOW at the trackers' next search sample. A
+sample already past a stage keeps the old value there, so the components of
+one word can take different gains. A cfg reset returns the fields in the
+same way, from the first cfg_clk edge at which the synchronized reset is
+active.
 
 .. list-table::
    :header-rows: 1
@@ -148,7 +161,11 @@ written and always reads 0. Counters saturate at their all-ones value.
      - RW / command
      - 0
      - [0] SEARCH_EN, [1] ENGINE_EN, [2] ENGINE_FILTER, [8] LOCK (command),
-       [9] UNLOCK (command), [10] SOFTBIT_RELEASE (command)
+       [9] UNLOCK (command), [10] SOFTBIT_RELEASE (command). While SEARCH_EN
+       is clear the peak trackers hold no candidate and report no peak, and
+       the correlator, the ring and the dwell count run on. Clearing
+       ENGINE_EN lets a run in progress finish and hold its results.
+       SOFTBIT_RELEASE with nothing held has no effect
    * - 0x008
      - STATUS
      - RO
@@ -200,13 +217,14 @@ written and always reads 0. Counters saturate at their all-ones value.
      - RO
      - 0
      - [15:0] confirmed peaks, [31:16] peaks that arrived while the engine
-       was busy and did not restart its run
+       was busy and did not restart its run. [31:16] counts such a peak one
+       core cycle after [15:0] does, so a read can show it in [15:0] alone
    * - 0x02C
      - FRAME_OFFSET
      - RW
      - 0
      - [19:0] added to the frame count by LOCK, 0 to 767,999 (a larger value
-       is taken as 0)
+       is taken as 0 and reads back as written)
    * - 0x030
      - EXPECTED_POS
      - RW
@@ -239,7 +257,8 @@ written and always reads 0. Counters saturate at their all-ones value.
      - RO
      - 0
      - [8:0] signed error of the last steering peak (saturated), [15:12] miss
-       count, [31:16] OTHER_PEAKS
+       count (kept when lock is lost, until the next LOCK), [31:16]
+       OTHER_PEAKS
    * - 0x044
      - SAFE_STATE
      - RW
@@ -261,13 +280,14 @@ written and always reads 0. Counters saturate at their all-ones value.
      - ENGINE_CFG
      - RW
      - 0x000A0000
-     - [1:0] ENGINE_NID2, [19:16] SOFT_SHIFT (reset 10)
+     - [1:0] ENGINE_NID2, [19:16] SOFT_SHIFT (reset 10). A run uses the
+       SOFT_SHIFT in force when it starts or is last restarted
    * - 0x070
      - ENGINE_WIN_START
      - RW
      - 0
      - [19:0] start of the engine's frame-position window (768,000 or more is
-       taken as 0)
+       taken as 0 and reads back as written)
    * - 0x074
      - ENGINE_WIN_LEN
      - RW
@@ -278,7 +298,8 @@ written and always reads 0. Counters saturate at their all-ones value.
      - SSB_ID
      - RO, held
      - 0
-     - [9:0] N_ID, [12:10] i_SSB, [21:20] N_ID2, [31] valid
+     - [9:0] N_ID, [12:10] i_SSB, [21:20] N_ID2, [31] valid, which reads 1
+       exactly while the results are held (SOFTBITS_HELD)
    * - 0x07C
      - SSB_POS
      - RO, held
@@ -351,8 +372,9 @@ Where requests meet
        accepted after that cycle never, and one in between may go either way
    * - LEAD_i write while locked, for any position of the count
      - output ``i`` fires exactly once for each boundary: a lead raised past
-       the count fires late, at most two core cycles after LEAD_i takes the
-       value, and a lead lowered after its event does not fire again
+       the count fires late, ``fe_ctrl[i]`` changing two core cycles after
+       the cfg_clk edge at which the write is accepted, and a lead lowered
+       after its event does not fire again
        (the specification's TDD switch section gives each case)
    * - LEAD_i write before the first event after the lock command
      - an output whose event position the count has passed when the switch

@@ -173,11 +173,17 @@ searched antenna's own window energy, where ``E_a`` sums antenna ``a``'s
 terms of ``E`` below. A weak antenna is thus judged against its own noise
 and not against the sum of both.
 
-In noise, ``64 M_s / E`` is the sum of two unit exponential variables with
-both antennas searched and one such variable with one antenna, so a given
-THRESHOLD gives more false alarms in the alternating mode. With
-``t = THRESHOLD / 64``, the same false-alarm rate per sample needs
-``THRESHOLD' = 64 (t - ln(1 + t))``. The reset value 1,024 becomes about 843.
+The threshold test compares ``M_s / E`` with ``t = THRESHOLD / 64``. In
+white noise of power ``P_0`` and ``P_1`` in the two antennas' search
+samples, ``M_s / E = 2 (P_0 X_0 + P_1 X_1) / (P_0 + P_1)`` with ``X_0`` and
+``X_1`` unit exponential variables. With equal noise powers this is
+``X_0 + X_1``, whose tail is ``(1 + t) e^-t`` (1.9e-6 at the reset value
+``t = 16``). With one antenna's noise dominant it tends to ``2 X``, whose
+tail is ``e^(-t/2)`` (3.4e-4 at ``t = 16``). In the alternating mode the
+statistic is ``X_a`` of the searched antenna alone, whatever the other
+antenna's noise, with tail ``e^-t``. For equal noise powers the
+alternating mode therefore matches the both-antenna false-alarm rate of a
+THRESHOLD ``T`` at ``THRESHOLD' = 64 (t - ln(1 + t))``, about 843 for 1,024.
 
 Antenna 0 is searched after the core reset. The searched antenna toggles in
 two ways.
@@ -199,7 +205,8 @@ The dwell count clears on the core reset, in the LOCK cycle and whenever
 lock ends (loss of lock, UNLOCK or the cfg reset), so each antenna is kept
 for at least 162.1 ms in search. In a cycle where LOCK acts, the count
 clears and no toggle happens. In a cycle where lock ends, no locked toggle
-happens.
+happens, and a sample that enters the delay line in that cycle does not
+count toward the next dwell, which starts with the next sample.
 
 A toggle takes effect for the first sample that enters the delay line after
 the toggle's core cycle. A sample that enters in that cycle belongs to the
@@ -244,6 +251,9 @@ replaces it only when its ``M_s`` is strictly larger, and is otherwise
 dropped. A tracker confirms its candidate ``m`` as a peak when samples
 ``m + 1`` to ``m + PEAK_WINDOW`` have passed with no larger candidate of that
 sequence, and then waits for a candidate after sample ``m + PEAK_WINDOW``.
+A candidate held when PEAK_WINDOW changes is confirmed at sample
+``m + PEAK_WINDOW`` of the new value, or at the next sample if that one has
+already passed.
 Peaks confirmed at the same sample are reported one per cycle, lowest
 ``N_ID2`` first. A confirmed peak carries:
 
@@ -472,6 +482,11 @@ at which the frame count reaches or passes the event position, and
 ``fe_ctrl`` is driven straight from registers. The first event of each output
 after the lock command sets its first pattern value. Until then, and
 whenever the tracker is not locked, the output shows its SAFE_STATE bit.
+LOCK and the end of lock reach ``fe_ctrl`` three core cycles after the
+edge at which they change the tracker's lock state, the same delay that an
+event has from its count update. An event that fired in the two cycles
+before the end of lock or a LOCK therefore still shows for one or two
+cycles, and then SAFE_STATE.
 
 Each output fires at most once for each boundary. A pending bit for each
 output is set when the symbol advances and cleared when its event fires, and
@@ -489,9 +504,8 @@ in force.
      - outcome for the boundary ahead
    * - raised to ``L >= d`` before that boundary's event has fired
      - the event fires late, at once: ``fe_ctrl[i]`` takes
-       ``TT_i[code(S+1)]`` three core cycles after the first count update
-       that the switch compares with the new lead, which is at most two core
-       cycles after the cycle in which LEAD_i takes the new value
+       ``TT_i[code(S+1)]`` two core cycles after the cfg_clk edge at which
+       the write is accepted
    * - raised or lowered, new position still ahead of the count
      - the event fires at the new position, three cycles after the count
        reaches it
@@ -533,14 +547,14 @@ synchronizers are bypassed and each domain's reset follows its port.
        core reset is synchronized into the rx domain and clears the FIFO's
        write side. The AXI port stays up. Soft-bit reads and command writes
        complete with SLVERR, and a read in flight completes with SLVERR.
-       CORE_IN_RESET is held for two core cycles, so the cfg domain sees even
-       a one-cycle reset, and it still reads 1 at the first cfg edge after
-       the reset ends. Status reads return reset values, except that the
+       CORE_IN_RESET is held for two core cycles, so the cfg domain sees a
+       core reset of any length, and it still reads 1 at the first cfg edge
+       after the reset ends. Status reads return reset values, except that the
        core may have run for one cycle by that edge.
    * - cfg
-     - Every cfg register returns to its reset value and the AXI ready
-       outputs stay low. Fields that show core state (status, counters,
-       NCO_FREQ's present word, frame position) keep it. The core sees the cfg reset as a timed level: it drops lock,
+     - Every cfg register returns to its reset value, IRQ_STATUS clears and
+       the AXI ready outputs stay low. Fields that show core state (status,
+       counters, NCO_FREQ's present word, frame position) keep it. The core sees the cfg reset as a timed level: it drops lock,
        so ``fe_ctrl`` shows SAFE_STATE, whose reset value is 0, until firmware
        has rewritten the configuration and issued the lock command again. The
        soft-bit buffer is released. Search continues with reset settings.
