@@ -73,9 +73,11 @@ foreach {clock first last} {core_clk 0 12 cfg_clk 13 14 rx_clk 15 15} {
 }
 
 # resets
-# Each reset port is asynchronous and reaches only the first two flops of its
-# reset synchronizer. It is bounded to one period of its domain, and its hold
-# check is dropped because the synchronizer takes care of metastability.
+# Each reset port is asynchronous. core_rst_n and cfg_rst_n reach only the D
+# input of their synchronizer's first flop, and rx_rst_n the asynchronous
+# resets of both flops of its own. Each is bounded to one period of its
+# domain, and its hold check is dropped because the synchronizer takes care
+# of metastability.
 set_max_delay 13.0 -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay 26.0 -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_max_delay 32.5 -ignore_clock_latency -from [get_ports rx_rst_n]
