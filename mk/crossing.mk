@@ -48,7 +48,7 @@ bench-crossing: $(CROSSING_RTL) $(CROSSING_BENCH)
 # freq_strobes on a partial write accepted at the update's edge, each with a
 # verdict of its own and not a crash or a time-out, after the calibration
 # checks of its run have passed. response_hold passes on it.
-bench-crossing-fails: $(RTL) $(CROSSING_FIX) $(CROSSING_BENCH)
+bench-crossing-fails: $(RTL) $(RELEASE15_FIX) $(LEAD_FIX) $(CROSSING_FIX) $(CROSSING_BENCH)
 	@rm -rf $(CROSSING_RELEASE_OUT)
 	@$(call release13_rtl,$(CROSSING_RELEASE_OUT)/src)
 	patch -R -p1 --fuzz=0 --no-backup-if-mismatch -d $(CROSSING_RELEASE_OUT)/src < $(CROSSING_FIX)

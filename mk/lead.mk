@@ -8,15 +8,19 @@ LEAD_RTL ?= $(RTL)
 LEAD_OUT ?= $(LEAD_BUILD)/bench
 
 # Release 1.3's RTL
-# rtl/ holds release 1.4's fix, so release 1.3 is a copy of rtl/ with the
-# patch reversed. The patch must reverse exactly, with no fuzz and no guess
-# that it is already out, or the copy would not be release 1.3.
+# rtl/ holds release 1.6's SSB engine change and release 1.4's fix, so
+# release 1.3 is a copy of rtl/ with both patches reversed, the later first.
+# Each must reverse exactly, with no fuzz and no guess that it is already
+# out, or the copy would not be release 1.3.
+RELEASE15_FIX := tests/cases/ssb_start_fix.patch
 LEAD_FIX := eco/tdd_lead.patch
 LEAD_RELEASE := $(LEAD_BUILD)/release13
 LEAD_RELEASE_RTL = $(RTL:%=$(LEAD_RELEASE)/src/%)
 
 # $(call release13_rtl,FOLDER)
 release13_rtl = rm -rf $(1) && mkdir -p $(1) && cp --parents $(RTL) $(1)/ && \
+	{ patch -R --forward -p1 --fuzz=0 --no-backup-if-mismatch -d $(1) < $(RELEASE15_FIX) > /dev/null || \
+		{ echo "release 1.5: $(RELEASE15_FIX) does not reverse exactly on rtl/"; exit 1; }; } && \
 	{ patch -R --forward -p1 --fuzz=0 --no-backup-if-mismatch -d $(1) < $(LEAD_FIX) || \
 		{ echo "release 1.3: $(LEAD_FIX) does not reverse exactly on rtl/"; exit 1; }; }
 
@@ -98,7 +102,7 @@ LEAD_CFG_RESET_CAUGHT := $(foreach kind,raise lower,$(foreach out,0 5,cfg_$(kind
 # runs on exactly those checks, each with a verdict of its own and not a
 # crash or a time-out, with every calibration check of the run passing. Every
 # other run covers behaviour that release 1.4 keeps, and must pass.
-bench-lead-fails: $(RTL) $(LEAD_FIX) $(LEAD_RESET_FAULT) $(LEAD_BENCH)
+bench-lead-fails: $(RTL) $(RELEASE15_FIX) $(LEAD_FIX) $(LEAD_RESET_FAULT) $(LEAD_BENCH)
 	@$(call release13_rtl,$(LEAD_RELEASE)/src)
 	@rm -rf $(LEAD_FAULT) && mkdir -p $(LEAD_FAULT)/src && cp --parents $(RTL) $(LEAD_FAULT)/src/
 	@patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(LEAD_FAULT)/src < $(LEAD_RESET_FAULT)

@@ -57,6 +57,14 @@ files = ["tb/sample_source.sv", "tests/benches/crossing_tb.sv"]
 timescale = "1ns/1fs"
 plusargs = ["+test=core_reset_pulse", "+test=freq_strobes", "+test=response_hold"]
 
+# Clean donors whose side lobe in another sequence, or whose own prefix
+# window, is confirmed before the true peak, and an odd-timed block
+[[extra_bench]]
+top = "ssb_start_tb"
+files = ["tb/axi_lite_master.sv", "tb/sample_source.sv", "tests/benches/ssb_start_tb.sv"]
+timescale = "1ns/1fs"
+plusargs = ["+case=side_lobe +cases=tests/cases/ssb_start", "+case=prefix_a +cases=tests/cases/ssb_start", "+case=prefix_b +cases=tests/cases/ssb_start", "+case=odd_start +cases=tests/cases/ssb_start"]
+
 # SRAMs by the run-time copies of their views
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
