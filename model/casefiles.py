@@ -89,15 +89,19 @@ def settings_pairs(settings):
     return pairs
 
 
+# The peak is the one the engine run finally used, the first peak when no
+# run started. A restarts line is written only for a run that restarted.
 def result_pairs(result, engine):
     pairs = [("peaks", len(result.peaks))]
-    if result.peaks:
-        peak = result.peaks[0]
+    peak = engine.peak if engine is not None else (result.peaks[0] if result.peaks else None)
+    if peak is not None:
         pairs += [("p0", peak.p0), ("nid2", peak.nid2), ("metric", peak.metric),
                   ("peak_sample", peak.m), ("confirm_sample", peak.confirm_sample)]
         if result.antenna is not None:
             pairs.append(("antenna", peak.antenna))
     if engine is not None:
+        if engine.restarts:
+            pairs.append(("restarts", len(engine.restarts)))
         pairs += [("nid", engine.nid), ("nid1", engine.nid1), ("issb", engine.issb),
                   ("sss_metric", engine.sss_metric), ("weight_shift", engine.weight_shift)]
     return pairs

@@ -154,6 +154,7 @@ class Peak:
     metric: int
     confirmed: int = 0
     antenna: int = 0
+    position: int = None
 
     @property
     def p0(self):
@@ -355,6 +356,8 @@ class Engine:
     spectra: dict
     soft_bits: np.ndarray
     words: list
+    peak: Peak = None
+    restarts: list = field(default_factory=list)
 
 
 def combining_weights(stream, p0, nid2):
@@ -403,13 +406,20 @@ def _dmrs_parts(nid, issb):
 
 
 def issb_detect(x_re, x_im, nid):
+    """Largest |Re D_lo| + |Im D_lo| + |Re D_hi| + |Im D_hi|, lowest i on a tie.
+
+    The two DMRS groups of symbol 2 are added without their relative phase,
+    because a sample of timing error turns one against the other by about
+    4.7 rad.
+    """
     positions = sequences.dmrs_positions(nid)[60:84]
     bins = sequences.ssb_bin([k for _, k in positions])
     metrics = np.zeros(8, dtype=np.int64)
     for issb in range(8):
         rt_re, rt_im = _dmrs_parts(nid, issb)
         d_re, d_im = cmul_conj(x_re[bins], x_im[bins], rt_re[60:84], rt_im[60:84])
-        metrics[issb] = abs(int(d_re.sum())) + abs(int(d_im.sum()))
+        for group in (slice(0, 12), slice(12, 24)):
+            metrics[issb] += abs(int(d_re[group].sum())) + abs(int(d_im[group].sum()))
     return int(np.argmax(metrics)), metrics
 
 
@@ -472,14 +482,85 @@ def run_engine(stream, peak, settings):
         equalize(x_re, x_im, estimate, nid, symbol, settings.soft_shift, soft_bits)
 
     return Engine(weights, shift, nid1, nid, int(sss_metrics[nid1]), sss_metrics,
-                  issb, issb_metrics, combined, spectra, soft_bits, pack_soft_bits(soft_bits))
+                  issb, issb_metrics, combined, spectra, soft_bits, pack_soft_bits(soft_bits), peak)
 
 
-def run(sample_i, sample_q, settings, locks=()):
-    """Ingress and search over a whole stream, then the engine on the first peak."""
+# Engine start and restart
+FRAME = 2 * HALF_FRAME
+RING_INDICES = 1 << 24
+RESTART_SPAN = 140
+RESTART_SHIFT = 2
+SYMBOL2_END = 2 * SYMBOL_STRIDE + 255
+
+
+@dataclass
+class EngineControl:
+    """ENGINE_EN, ENGINE_FILTER, ENGINE_NID2 and the engine window.
+
+    The fields other than enable default to their reset values. A window of
+    768,000 or more holds every position, otherwise the filter needs the
+    peak's frame position, which the chain does not know.
+    """
+    enable: bool = True
+    filter: bool = False
+    nid2: int = 0
+    window_start: int = 0
+    window_length: int = 0
+
+    def admits(self, peak):
+        if not self.enable:
+            return False
+        if not self.filter:
+            return True
+        if peak.nid2 != self.nid2:
+            return False
+        if self.window_length >= FRAME:
+            return True
+        if peak.position is None:
+            raise ValueError("the engine window needs the frame position of the peak at m = %d" % peak.m)
+        start = self.window_start if self.window_start < FRAME else 0
+        return (peak.position - start) % FRAME < self.window_length
+
+
+def engine_start(peaks, control=None, span=RESTART_SPAN, shift=RESTART_SHIFT):
+    """Peak the run finally uses, or None, and the peaks that restarted it.
+
+    peaks are in report order. The first peak that the control admits starts
+    the run. A later admitted peak restarts it when its P0 lies 0 to 2 span
+    ring samples after the running peak's and its metric exceeds the running
+    metric << shift. Every other peak is ignored, as busy or as skipped.
+    """
+    control = control or EngineControl()
+    running = None
+    restarts = []
+    for peak in peaks:
+        if not control.admits(peak):
+            continue
+        if running is None:
+            running = peak
+            continue
+        ahead = (peak.p0 - running.p0) % RING_INDICES
+        if ahead > 2 * span or peak.metric <= running.metric << shift:
+            continue
+
+        # The restart must be reported before ring index P0 + 803, the end of
+        # symbol 2, is written. PEAK_WINDOW up to 127 and a span up to 145
+        # keep every such peak in time, so a late one is raised, not dropped.
+        if peak.confirm_sample >= running.p0 + SYMBOL2_END:
+            raise RuntimeError("peak at m = %d would restart the run of m = %d after symbol 2 was read"
+                               % (peak.m, running.m))
+        restarts.append(peak)
+        running = peak
+    return running, restarts
+
+
+def run(sample_i, sample_q, settings, locks=(), control=None):
+    """Ingress and search over a whole stream, then the engine on the peak the start rule gives."""
     stream = ingress(sample_i, sample_q, settings)
     result = search(stream, settings, locks)
     engine = None
-    if result.peaks:
-        engine = run_engine(stream, result.peaks[0], settings)
+    peak, restarts = engine_start(result.peaks, control)
+    if peak is not None:
+        engine = run_engine(stream, peak, settings)
+        engine.restarts = restarts
     return stream, result, engine

@@ -15,6 +15,10 @@ def check(name, condition, detail=""):
         failures.append(name)
 
 
+def polar(level, degrees):
+    return level * np.exp(1j * np.radians(degrees))
+
+
 # Sequences
 def test_sequences():
     check("pss first elements", list(sequences.pss(0)[:7]) == [1, -1, -1, 1, -1, -1, -1])
@@ -121,6 +125,87 @@ def test_clean_ssb():
     check("clean ssb i_ssb", engine.issb == issb, str(engine.issb))
     errors = int(((engine.soft_bits < 0).astype(int) != burst.pbch_bits).sum())
     check("clean ssb soft bits", errors == 0, "%d errors" % errors)
+
+
+# i_SSB from the two DMRS groups of symbol 2
+def test_issb_groups():
+    nid, issb = 3 * 200 + 1, 7
+    rt = sequences.dmrs(nid, issb)
+    x = np.zeros(256, dtype=complex)
+    for m, (_, k) in enumerate(sequences.dmrs_positions(nid)[60:84]):
+        x[sequences.ssb_bin(k)] = rt[60 + m] * (1 if m < 12 else -1)
+
+    # Each group sums to D = 24 for the right hypothesis, so the metric is
+    # 48, where D over both groups would be zero.
+    found, metrics = chain.issb_detect(x.real.astype(np.int64), x.imag.astype(np.int64), nid)
+    check("i_ssb groups opposed", found == issb and metrics[issb] == 48,
+          "i_SSB %d, metrics %s" % (found, [int(value) for value in metrics]))
+    zero = np.zeros(256, dtype=np.int64)
+    check("i_ssb tie", chain.issb_detect(zero, zero, nid)[0] == 0)
+
+
+def test_odd_block():
+    # Seed 10 puts the peak one sample before the odd first useful sample,
+    # where the groups summed together pick i_SSB 5.
+    nid, issb, start = 3 * 239, 7, 709
+    burst = signal.Burst(nid, issb, start, (polar(250, 51), polar(230, -56)))
+    samples = signal.receive(start + 1400, [burst], noise_rms=3.0, seed=10)
+    sample_i, sample_q = signal.quantize(samples)
+    _, _, engine = chain.run(sample_i, sample_q, chain.Settings())
+    errors = int(((engine.soft_bits < 0).astype(int) != burst.pbch_bits).sum())
+    check("odd block", (engine.peak.p0, engine.nid, engine.issb, errors) == (start - 1, nid, issb, 0),
+          "P0 %d, N_ID %d, i_SSB %d, %d bit errors" % (engine.peak.p0, engine.nid, engine.issb, errors))
+
+
+# Engine start and restart
+def test_restart_rule():
+    def peak(m, nid2, metric, window=64):
+        return chain.Peak(m, nid2, metric, m + window)
+
+    # B is exactly R times A, C is 45 samples on, D exactly the span after C
+    # and E one sample beyond it
+    shift, span = chain.RESTART_SHIFT, chain.RESTART_SPAN
+    a, b, c = peak(1000, 0, 1000), peak(1010, 2, 1000 << shift), peak(1045, 1, (1000 << shift) + 1)
+    d = peak(1045 + span, 1, (c.metric << shift) + 1)
+    e = peak(d.m + span + 1, 2, 10 ** 7)
+    peaks = [a, b, c, d, e]
+    final, restarts = chain.engine_start(peaks)
+    check("restart chain", final is d and restarts == [c, d],
+          "m %d, restarts at %s" % (final.m, [p.m for p in restarts]))
+
+    final, restarts = chain.engine_start(peaks, chain.EngineControl(filter=True, nid2=1, window_length=chain.FRAME))
+    check("restart with filter", final is d and restarts == [d])
+    check("engine disabled", chain.engine_start(peaks, chain.EngineControl(enable=False)) == (None, []))
+
+    for p, position in zip(peaks, (767500, 1000, 100, 5000, 6000)):
+        p.position = position
+    window = chain.EngineControl(filter=True, nid2=1, window_start=767000, window_length=4000)
+    final, restarts = chain.engine_start(peaks, window)
+    check("engine window", final is c and restarts == [],
+          "m %s" % (final.m if final else None))
+
+    # A span beyond 145 with PEAK_WINDOW 127 lets a restart come after symbol 2
+    try:
+        chain.engine_start([peak(1000, 0, 1000, 127), peak(1150, 0, 10 ** 6, 127)], span=150)
+        late = False
+    except RuntimeError:
+        late = True
+    check("late restart refused", late)
+
+
+def test_prefix_restart():
+    # At THRESHOLD 843 the window that holds only the PSS's prefix is
+    # confirmed first, one useful symbol before the PSS's own peak.
+    nid, start = 3 * 250 + 2, 700
+    burst = signal.Burst(nid, 3, start, (polar(210, -40), polar(410, -154)))
+    samples = signal.receive(start + 1400, [burst], seed=5)
+    sample_i, sample_q = signal.quantize(samples)
+    _, result, engine = chain.run(sample_i, sample_q, chain.Settings(threshold=843, peak_window=127))
+    errors = int(((engine.soft_bits < 0).astype(int) != burst.pbch_bits).sum())
+    check("restart from the prefix", result.peaks[0].p0 == start - 256 and engine.peak.p0 == start
+          and len(engine.restarts) == 1 and (engine.nid, errors) == (nid, 0),
+          "first P0 %d, run P0 %d, N_ID %d, %d bit errors"
+          % (result.peaks[0].p0, engine.peak.p0, engine.nid, errors))
 
 
 # Alternating antennas
@@ -244,6 +329,10 @@ def main():
     test_fft()
     test_peak_tracker()
     test_clean_ssb()
+    test_issb_groups()
+    test_odd_block()
+    test_restart_rule()
+    test_prefix_restart()
     test_antenna_schedule()
     test_alternating_search()
     test_frame()
