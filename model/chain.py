@@ -489,7 +489,7 @@ def run_engine(stream, peak, settings):
 FRAME = 2 * HALF_FRAME
 RING_INDICES = 1 << 24
 RESTART_SPAN = 140
-RESTART_SHIFT = 2
+RESTART_SHIFT = 3
 SYMBOL2_END = 2 * SYMBOL_STRIDE + 255
 
 
