@@ -288,8 +288,8 @@ It compares later peaks with the new metric, so restarts can follow one
 another. A peak that neither starts nor restarts a busy engine is counted
 and ignored.
 
-The reference model's study of 2,400 clean donors (Reference model, Start
-rule study) sets both numbers. The earliest such peak came 128 search
+The reference model's study of 2,400 clean donors (Reference model,
+Start-rule study) sets both numbers. The earliest such peak came 128 search
 samples before the true one, so 140 leaves 12 samples, and with
 PEAK_WINDOW up to 127 every peak within 140 samples is confirmed before
 symbol 2 has been read. The true peak was at least 13.7 times as large as
