@@ -10,9 +10,10 @@ run_check_sim = $(SIM_TOOL) sim --threads $(CHECK_THREADS) --seed 1 -nospecify -
 	--top $(1) -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v $(2) \
 	$(if $(3),-f $(3)) > $(4) 2>&1
 
-# the same with the top's LANES: $(call run_check_sim_lanes,TOP,LANES,FILES,PLUSARGS_FILE,LOG)
+# the same with the bench's BENCH_LANES, which the shipped 42 leaves undefined:
+# $(call run_check_sim_lanes,TOP,LANES,FILES,PLUSARGS_FILE,LOG), LANES a shell word
 run_check_sim_lanes = $(SIM_TOOL) sim --threads $(CHECK_THREADS) --seed 1 -nospecify -DFUNCTIONAL -DUNIT_DELAY= \
-	--top $(1) -G LANES=$(2) -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v $(3) \
+	--top $(1) $$([ "$(2)" = 42 ] || echo -DBENCH_LANES=$(2)) -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v $(3) \
 	$(if $(4),-f $(4)) > $(5) 2>&1
 
 # layout script: $(call run_check_layout,SCRIPT,LOG)
