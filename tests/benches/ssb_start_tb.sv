@@ -1,8 +1,15 @@
 // Cell, ring start and soft bits that firmware reads at each SSB_DONE of a clean donor
 `timescale 1ns/1fs
 
+// A lane count other than the shipped 42 comes as BENCH_LANES, so that the
+// bench builds against a netlist or a flattened design, which have no
+// parameter.
 module ssb_start_tb #(
+`ifdef BENCH_LANES
+    parameter int LANES = `BENCH_LANES
+`else
     parameter int LANES = 42
+`endif
 );
 
     // register map
@@ -87,13 +94,11 @@ module ssb_start_tb #(
     logic        scan_en = 1'b0;
     logic [15:0] scan_in = '0;
 
-    // The shipped lane count is built without the parameter, so that the
-    // bench also runs on a netlist, which has none.
-    if (LANES == 42) begin : shipped
-        cerise_sync dut (.*);
-    end else begin : lanes
-        cerise_sync #(.LANES(LANES)) dut (.*);
-    end
+`ifdef BENCH_LANES
+    cerise_sync #(.LANES(LANES)) dut (.*);
+`else
+    cerise_sync dut (.*);
+`endif
 
     axi_lite_master axi (
         .core_clk  (core_clk),
