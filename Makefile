@@ -424,6 +424,8 @@ routed-checks: routed-built
 	$(MAKE) -o $(BUILD)/final.odb bench-crossing CROSSING_RTL=$(BUILD)/final.v CROSSING_OUT=$(ROUTED_CHECKS)/crossing || status=1; \
 	$(MAKE) bench-lead || status=1; \
 	$(MAKE) -o $(BUILD)/final.odb bench-lead LEAD_RTL=$(BUILD)/final.v LEAD_OUT=$(ROUTED_CHECKS)/lead || status=1; \
+	$(MAKE) bench-ssb || status=1; \
+	$(MAKE) -o $(BUILD)/final.odb bench-ssb SSB_RTL=$(BUILD)/final.v SSB_LANES=42 SSB_OUT=$(ROUTED_CHECKS)/ssb || status=1; \
 	$(MAKE) clock-phase || status=1; \
 	$(MAKE) -o $(BUILD)/final.odb clock-phase CLOCK_PHASE_RTL=$(BUILD)/final.v CHECKS=$(ROUTED_CHECKS) || status=1; \
 	$(MAKE) -o $(BUILD)/final.odb spare-check || status=1; \
