@@ -6,18 +6,17 @@ Integration notes
 instance, feeds its met5 supply ring, balances its own clock tree against
 the block's clock arrival and meets the port budgets below.
 
-This page describes release 1.5, the layout of run 39
-(:doc:`../runs/clock_tree`). Release 1.5 holds release 1.4's fix in its RTL
-and is laid out afresh on release 1.1's outline, macro placement and power
-grid, with every signal pin placed from a committed table of release 1.3's
-positions (Pins, below), so the pins of releases 1.3, 1.4 and 1.5 are the
-same. Its clock tree has a trunk of its own, and its clock arrivals are
-some 0.6 ns earlier at ss than release 1.3's and 1.4's, so a chip balanced
-to those must be balanced again (Clocks, below). A chip routed to release
-1.1 or 1.2 must be routed again to the pins of the table below, since run
-34 put 90 of the 206 pins at new positions.
+This page describes release 1.6, the layout of run 41
+(:doc:`../runs/ssb_start`). It is laid out afresh on release 1.1's outline,
+macro placement and power grid, with every signal pin placed from a
+committed table of release 1.3's positions (Pins, below), so the pins of
+releases 1.3 to 1.6 are the same. Its clock tree is built as release 1.5's,
+with a trunk of its own, and its clock arrivals lie within 0.09 ns of
+release 1.5's (Clocks, below). A chip routed to release 1.1 or 1.2 must be
+routed again to the pins of the table below, since run 34 put 90 of the 206
+pins at new positions.
 
-Some figures of this page were measured again on run 39; the others are
+Some figures of this page were measured again on run 41; the others are
 still those of release 1.3 (run 34, :doc:`../runs/spares`) or 1.1 (run 24,
 :doc:`../runs/clock_gating`), as the table gives:
 
@@ -32,33 +31,32 @@ still those of release 1.3 (run 34, :doc:`../runs/spares`) or 1.1 (run 24,
      - release 1.1's floorplan, unchanged
    * - pin positions
      - Pins
-     - ``flow/pins.tsv`` (run 34's), which run 39's routed DEF and LEF
-       match pin for pin (``make pins-routed``, and the table below
-       written again from run 39's LEF unchanged)
+     - ``flow/pins.tsv`` (run 34's), which run 41's routed DEF matches pin
+       for pin (``make pins-routed``)
    * - antenna figures of the pins
      - Pins
-     - run 34's LEF; run 39's LEF was not compared field by field
+     - run 34's LEF; run 41's LEF was not compared field by field
    * - clock arrival and clock pins
      - Clocks
-     - ``make check-views`` on run 39
+     - ``make check-views`` on run 41
    * - clock port drivers, read-back of the views, worst slack
      - Clocks, Views
-     - run 34's views, not read again on run 39
+     - run 34's views, not read again on run 41
    * - port budgets
      - Port budgets
      - release 1.1's, since neither the constraints nor sign-off's port
        entries changed. They count from each corner's clock means.
    * - model against block, ss and ff
      - Timing models against the block
-     - ``make compare-model`` on run 34, not run on run 39
+     - ``make compare-model`` on run 34, not run on run 41
    * - static drop and power
      - Power, SRAM views
-     - release 1.3's sign-off of run 34. Release 1.5's sign-off reads
-       93.5 mW and 0.84% (15.2 mV) of drop (README)
+     - release 1.3's sign-off of run 34. Release 1.6's sign-off figures
+       are in the README
    * - SRAM input slews
      - SRAM input slew
-     - ``scripts/sram_slews.tcl`` on run 34. Run 39 reads 0.125 ns on data
-       and 0.095 ns on address (README)
+     - ``scripts/sram_slews.tcl`` on run 34. Run 41's figures are in the
+       README
    * - cells by LANES
      - Lane count
      - synthesis of commit f221229, independent of the layout
@@ -460,52 +458,51 @@ own share is the arrival less the driver. Port budgets count from the mean.
      - tt mean (range), ns
      - ff mean (range), ns
    * - core_clk
-     - 11,312
-     - 2.521 (2.183 to 2.715)
-     - 1.430 (1.256 to 1.564)
-     - 0.975 (0.866 to 1.068)
+     - 11,370
+     - 2.487 (2.160 to 2.642)
+     - 1.414 (1.243 to 1.490)
+     - 0.963 (0.854 to 1.016)
    * - cfg_clk
      - 962
-     - 2.516 (2.371 to 2.601)
-     - 1.374 (1.314 to 1.416)
-     - 0.917 (0.880 to 0.942)
+     - 2.430 (2.243 to 2.519)
+     - 1.324 (1.240 to 1.373)
+     - 0.887 (0.835 to 0.919)
    * - rx_clk
      - 488
-     - 1.023 (1.014 to 1.035)
-     - 0.587 (0.582 to 0.597)
-     - 0.402 (0.398 to 0.409)
+     - 1.012 (1.005 to 1.021)
+     - 0.582 (0.577 to 0.588)
+     - 0.398 (0.395 to 0.403)
 
-The arrivals are ``make check-views`` figures on release 1.5's views (run
-39). The driver's own delay into the pin's load was read on run 34's views
+The arrivals are ``make check-views`` figures on release 1.6's views (run
+41). The driver's own delay into the pin's load was read on run 34's views
 as 0.168 ns for core_clk at ss (0.067 ns at ff), 0.032 ns for cfg_clk and
-0.062 ns for rx_clk; it was not read again on release 1.5's, whose core_clk
-pin drives two buf_16 inputs in place of the tree builder's root.
+0.062 ns for rx_clk; it was not read again since, and the core_clk pin now
+drives two buf_16 inputs in place of the tree builder's root.
 
-Release 1.5's tree has a trunk of its own (the skew schedule, Tree top), so
-core_clk and cfg_clk reach its registers much earlier than release 1.3's and
-1.4's, and rx_clk a little earlier:
+Against release 1.5's views (run 39) the means moved as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - ss mean, run 34 / run 39 (ns)
-     - ff mean, run 34 / run 39 (ns)
+     - ss mean, run 39 / run 41 (ns)
+     - ff mean, run 39 / run 41 (ns)
    * - core_clk
-     - 3.135 / 2.521
-     - 1.180 / 0.975
+     - 2.521 / 2.487
+     - 0.975 / 0.963
    * - cfg_clk
-     - 3.096 / 2.516
-     - 1.126 / 0.917
+     - 2.516 / 2.430
+     - 0.917 / 0.887
    * - rx_clk
-     - 1.111 / 1.023
-     - 0.428 / 0.402
+     - 1.023 / 1.012
+     - 0.402 / 0.398
 
-A chip balanced to release 1.3 or 1.4 therefore clocks its interface flops
-0.614 ns late against core_clk at ss (0.205 ns at ff). That skew comes off
-the setup margin of every input and the hold margin of every output, so the
-chip's tree must be balanced again to these means, and the core_clk pin's
-load read again from the LEF and Liberty views.
+A chip balanced to release 1.5 clocks its interface flops 0.034 ns late
+against core_clk at ss (0.012 ns at ff), which comes off the setup margin of
+every input and the hold margin of every output. A chip balanced to release
+1.3 or 1.4 is 0.648 ns late at ss. Either must be balanced again to these
+means, and the core_clk pin's load read again from the LEF and Liberty
+views.
 
 The SRAMs' port 1 clock pins are tied low and do not count. The count
 includes the gates' tail counters and the SRAM wrappers' select registers
@@ -738,7 +735,9 @@ A typical start-up is as follows.
    sequence for any ratio of the two (1,686 for the 1.9e-6 of the reset
    value with equal noise).
 3. On SSB_DONE read the soft bits, SSB_ID and SSB_POS, decode the PBCH, and
-   write SOFTBIT_RELEASE.
+   write SOFTBIT_RELEASE. Once the donor is decoded, set ENGINE_NID2,
+   ENGINE_WIN_START and ENGINE_WIN_LEN around its bursts and ENGINE_FILTER,
+   so that a stronger cell close behind the donor cannot take a run.
 4. From the decoded SSB index, half-frame bit and the SSB's position, compute
    FRAME_OFFSET and EXPECTED_POS, write LOCK_CFG with the locked ``N_ID2``,
    the SSB period and phase, then the pattern, truth tables, leads and

@@ -383,7 +383,7 @@ Where requests meet
      - the run finishes and holds the soft-bit buffer; accepted peaks are
        skipped until SOFTBIT_RELEASE
    * - peak while the engine is busy
-     - restarts the run if it comes within 140 search samples of the run's
+     - restarts the run if it comes 0 to 140 search samples after the run's
        peak with more than eight times its metric before symbol 2 has been
        read (specification, SSB engine), else counted in PEAK_COUNT[31:16]
        and ignored

@@ -179,7 +179,9 @@ samples, ``M_s / E = 2 (P_0 X_0 + P_1 X_1) / (P_0 + P_1)`` with ``X_0`` and
 ``X_1`` unit exponential variables. With equal noise powers this is
 ``X_0 + X_1``, whose tail is ``(1 + t) e^-t`` (1.9e-6 at the reset value
 ``t = 16``). With one antenna's noise dominant it tends to ``2 X``, whose
-tail is ``e^(-t/2)`` (3.4e-4 at ``t = 16``). In the alternating mode the
+tail is ``e^(-t/2)`` (3.4e-4 at ``t = 16``), and so is the statistic on a
+random signal common to both antennas, such as the donor's own data
+symbols, whatever the noise. In the alternating mode the
 statistic is ``X_a`` of the searched antenna alone, whatever the other
 antenna's noise, with tail ``e^-t``. For equal noise powers the
 alternating mode therefore matches the both-antenna false-alarm rate of a
@@ -285,18 +287,38 @@ has an ``M_s`` more than eight times the run's. The restarted run takes the
 new peak's ``N_ID2``, frame position, ``P0``, metric and SOFT_SHIFT, lets
 the ring reads in flight return unused and begins again with the weights.
 It compares later peaks with the new metric, so restarts can follow one
-another. A peak that neither starts nor restarts a busy engine is counted
-and ignored.
+another. A ring overrun in the same cycle abandons the run instead. A peak
+that neither starts nor restarts a busy engine is counted and ignored.
 
 The reference model's study of 2,400 clean donors (Reference model,
 Start-rule study) sets both numbers. The earliest such peak came 128 search
-samples before the true one, so 140 leaves 12 samples, and with
-PEAK_WINDOW up to 127 every peak within 140 samples is confirmed before
-symbol 2 has been read. The true peak was at least 13.7 times as large as
-any earlier one, 2.3 dB above the factor of eight. A second cell of another
-``N_ID2`` up to 3 dB stronger, a few samples behind the first, stays below
-the factor except with clipped search samples (at most 9.0 times). It then
-restarts the run and is decoded in place of the first.
+samples before the true one, so 140 leaves 12 samples. A peak reaches the
+engine 5 ring samples after its confirming sample, so with PEAK_WINDOW 127
+a restart 140 search samples on arrives about 9 ring samples (90 core
+cycles) before the run has loaded symbol 2. The RTL takes restarts until
+the combiner's last output of symbol 2, and the drain delays the first
+weight read by up to 5 core cycles.
+
+The true peak was at least 13.7 times as large as any earlier one in the
+study's random draw. A sweep over antenna phase finds less: 11.4 at GAIN 48
+and a block RMS of 400 LSB, 1.5 dB above the factor of eight, and 12.9 at
+GAIN 16 and 800 LSB. Near the input's full scale (a gained block RMS of
+1,700 LSB and more) a peak of another ``N_ID2`` 2 search samples ahead can
+reach a fifth of the donor's, and 1 to 3 of 288 runs then decode that
+sequence.
+
+Any admitted peak that meets the rule takes the run, whatever its cell. A
+second cell of another ``N_ID2`` up to 3 dB stronger, a few samples behind
+the first, stays below the factor except with clipped search samples (at
+most 9.0 times), and one 10 dB stronger takes the run. Firmware keeps the
+donor once it is decoded with ENGINE_FILTER and the engine window.
+
+The restart reaches only early peaks within 140 search samples. The
+threshold statistic on the donor's own signal, which is common to both
+antennas, is ``2 X`` with a tail of ``e^(-t/2)`` in the both-antenna mode
+(Alternating antennas), so data symbols sent before the block can give
+peaks further ahead that start the run. The block's own symbol before the
+PSS is empty.
 
 Each run takes these steps in order.
 
