@@ -1814,11 +1814,15 @@ clean exit and no other failed check but the ``_issb`` of the first three,
 and the other three LANES = 21 runs pass. An i_SSB decoded under the wrong
 cell is right only by chance, so those checks may fail or pass.
 
-The target was run with a stand-in patch whose reversal only adds a comment
-line to a copy of ``rtl/ssb_engine.v``, which leaves release 1.5, and every
-run came out as expected. With a routed netlist that passes the LANES = 42
-runs in place of the copy, all eight runs were reported as not as expected,
-the LANES = 21 runs because a netlist cannot be built with that parameter.
+With ``tests/cases/ssb_start_fix.patch``, which reverses on ``rtl/`` to
+release 1.5's RTL byte for byte, every run came out as expected. Before the
+patch existed, the target was run with a stand-in patch whose reversal only
+adds a comment line to a copy of ``rtl/ssb_engine.v``, which leaves release
+1.5, with the same outcome. With a routed netlist that passes the LANES = 42
+runs in place of the copy, all eight runs were reported as not as expected.
+On release 1.6's RTL every run of ``make bench-ssb`` passes, and so do the
+four LANES = 42 runs on run 41's routed netlist, in 50 to 55 s each for the
+three-burst cases.
 
 Each check was seen to fail, the cell, i_SSB, ring start and soft-bit checks
 on release 1.5 and the others on copies of a case with a fault in it: bursts
