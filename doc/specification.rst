@@ -749,14 +749,14 @@ edges) that is some 65 groups. The lattice misses cells at the core's edges
 and in the channels, the five units need a closer spacing, and a group's
 cells spread around its site when legalized, so that more groups are needed
 for the reach to the farthest cell; on the 1.3 placement these add some 45
-groups, for 112 in all, and on the 1.5 placement, with the reach on the
-legal places below, 147. At 10 spare cells a group that is 1,470 cells,
-2.9% of the 50,483 other standard cells of the routed layout (taps and fill
-left out), above the 1 to 2% aimed at, or 3.7% of the 40,067 that
-synthesis gives, since the reach binds; and 13,794 um2 with the tie cells,
+groups, for 112 in all, and on release 1.6's placement, with the reach on
+the legal places below, 146. At 10 spare cells a group that is 1,460 cells,
+2.9% of the 50,986 other standard cells of the routed layout (taps and fill
+left out), above the 1 to 2% aimed at, or 3.6% of the 40,856 that
+synthesis gives, since the reach binds; and 13,700 um2 with the tie cells,
 0.28% of the core area. Utilization at the start of placement stays at
-48.0%, since the spares come after global placement; with them it is
-48.3%. A group holds one flop, and the five units' denser groups give an
+48.1%, since the spares come after global placement; with them it is
+48.4%. A group holds one flop, and the five units' denser groups give an
 ECO there several within reach. The reach is judged on the routed layout
 by ``make spare-check``, which fails above 150 or 105 um; a cell that the
 tree or the repairs add belongs to no unit there, since units go by
@@ -843,7 +843,7 @@ is one group an output, and only five groups lie within 130 um of the TDD
 switch's event registers. Eight would take a lattice some 80 um apart over
 the switch, and the same density wherever a bus-wide fault could lie is
 several hundred groups. Two registers, multiplexers and a21o cells a group
-(50 um2 more a group, 0.15% of the core for 147 groups) would give the five groups
+(50 um2 more a group, 0.15% of the core for 146 groups) would give the five groups
 ten sets, but the fix would still have failed: the freed compares'
 single-strength drivers reached 1.07 ns of slew at the nearest group, 86 um
 away, against the 0.75 ns limit. A fix of that width is served by freed
