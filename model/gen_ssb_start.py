@@ -3,7 +3,7 @@
 import argparse
 import os
 import sys
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 
 import numpy as np
 
@@ -72,9 +72,11 @@ def engine_filter_writes(nid2):
             (ENGINE_WIN_LEN, 768000, "ENGINE_WIN_LEN 768,000")]
 
 
+SIDE_LOBE = Case("side_lobe", 373, 0, 3848, 188.0, 6.0, (0.6196 - 0.8876j, -0.8682 + 0.0080j), 3,
+                 enable_writes(SEARCH_EN | ENGINE_EN), 401)
+
 CASES = [
-    Case("side_lobe", 373, 0, 3848, 188.0, 6.0, (0.6196 - 0.8876j, -0.8682 + 0.0080j), 3,
-         enable_writes(SEARCH_EN | ENGINE_EN), 401),
+    SIDE_LOBE,
     Case("prefix_a", 752, 0, 6334, 250.0, 0.0, (0.4174 - 0.3582j, -0.9697 - 0.4679j), 3,
          [(THRESHOLD, 843, "THRESHOLD 843"),
           (SEARCH_CFG, (127 << 8) | 6, "PEAK_WINDOW 127, SEARCH_SHIFT 6")]
@@ -87,6 +89,11 @@ CASES = [
     # (ring start 3208) at both lane counts.
     Case("odd_start", 717, 7, 3209, 288.0, 3.0, (0.5639 + 0.6915j, 0.4643 - 0.6758j), 1,
          engine_filter_writes(0) + enable_writes(SEARCH_EN | ENGINE_EN | ENGINE_FILTER), 405),
+
+    # side_lobe's window once, late enough that a run started up to 256
+    # samples before the PSS (90 here, on the side lobe at LANES = 42) has
+    # bit 19 of its ring start set when the donor's peak restarts it
+    replace(SIDE_LOBE, name="late_side_lobe", start=(1 << 19) + 256, bursts=1),
 ]
 
 
@@ -195,10 +202,10 @@ def write_case(root, case):
             handle.write("write %03x %08x // %s\n" % (address, value, text))
 
     problems = check_case(case, directory, bits)
-    print("%-10s N_ID %d i_SSB %d, PSS from stream index %d every %d samples, %d burst%s"
+    print("%-14s N_ID %d i_SSB %d, PSS from stream index %d every %d samples, %d burst%s"
           % (case.name, case.nid, case.issb, case.start, SPACING, case.bursts, "" if case.bursts == 1 else "s"))
     for problem in problems:
-        print("%-10s %s" % ("", problem))
+        print("%-14s %s" % ("", problem))
     return not problems
 
 
