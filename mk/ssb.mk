@@ -3,19 +3,26 @@
 SSB_BUILD := build/ssb
 SSB_BENCH := tb/axi_lite_master.sv tb/sample_source.sv tests/benches/ssb_start_tb.sv
 SSB_CASES := tests/cases/ssb_start
-SSB_CASE_NAMES := side_lobe prefix_a prefix_b odd_start
+SSB_CASE_NAMES := side_lobe prefix_a prefix_b odd_start late_side_lobe
 SSB_CASE_FILES := $(foreach case,$(SSB_CASE_NAMES),$(foreach file,case.txt window.hex bits.hex,$(SSB_CASES)/$(case)/$(file)))
 SSB_RTL ?= $(RTL)
 SSB_OUT ?= $(SSB_BUILD)/bench
 
 # A netlist holds LANES = 42 only, so a run on one gives SSB_LANES=42.
 SSB_LANES ?= 42 21
-SSB_RUNS = $(foreach lanes,$(SSB_LANES),$(SSB_CASE_NAMES:%=%_$(lanes)))
+
+# late_side_lobe runs at LANES = 42 alone. It is there for the restart at a
+# ring start with bit 19 set, and at LANES = 21 the search finds only the
+# donor's peak, so no restart happens and the run repeats side_lobe_21.
+SSB_ONLY_42 := late_side_lobe
+ssb_runs = $(foreach lanes,$(1),$(patsubst %,%_$(lanes),$(if $(filter 42,$(lanes)),$(SSB_CASE_NAMES),$(filter-out $(SSB_ONLY_42),$(SSB_CASE_NAMES)))))
+SSB_RUNS = $(call ssb_runs,$(SSB_LANES))
 
 # A run takes a few seconds on the RTL and under a minute on a routed
-# netlist. A simulator that stops making progress is ended well after that
-# and counts as a failure.
-SSB_TIME_LIMIT ?= 600
+# netlist, except late_side_lobe, whose 5.3 million core cycles take about
+# 35 s on the RTL and 5 minutes on a routed netlist. A simulator that stops
+# making progress is ended well after that and counts as a failure.
+SSB_TIME_LIMIT ?= 900
 
 .PHONY: bench-ssb bench-ssb-fails ssb-cases
 
@@ -64,16 +71,22 @@ SSB_EARLY_CAUGHT := $(foreach burst,0 1 2,b$(burst)_cell b$(burst)_ssb_start b$(
 SSB_EARLY_ALLOWED := $(foreach burst,0 1 2,b$(burst)_issb)
 SSB_ODD_CAUGHT := b0_issb b0_soft_bits
 
+# Release 1.5 has no restart, so late_side_lobe at LANES = 42 fails as
+# side_lobe does, on its one burst (N_ID 696, SSB_START 524,454 for 524,544).
+SSB_LATE_CAUGHT := b0_cell b0_ssb_start b0_soft_bits
+SSB_LATE_ALLOWED := b0_issb
+SSB_RELEASE_RUNS = $(call ssb_runs,42 21)
+
 bench-ssb-fails: $(RTL) $(SSB_BENCH) $(SSB_CASE_FILES)
 	@[ -f $(SSB_FIX) ] || { echo "bench-ssb-fails: no $(SSB_FIX), so release 1.5 cannot be rebuilt"; exit 1; }
 	@rm -rf $(SSB_RELEASE) && mkdir -p $(SSB_RELEASE)/src && cp --parents $(RTL) $(SSB_RELEASE)/src/
 	@patch -R --forward -p1 --fuzz=0 --no-backup-if-mismatch -d $(SSB_RELEASE)/src < $(SSB_FIX) > $(SSB_RELEASE)/patch.log || \
 		{ cat $(SSB_RELEASE)/patch.log; echo "bench-ssb-fails: $(SSB_FIX) does not reverse exactly on rtl/"; exit 1; }
-	@for run in $(SSB_CASE_NAMES:%=%_42) $(SSB_CASE_NAMES:%=%_21); do \
+	@for run in $(SSB_RELEASE_RUNS); do \
 		$(call ssb_run,$(SSB_RELEASE_RTL),$(SSB_RELEASE)/bench,$$run); \
 	done
 	@status=0; \
-	for run in $(SSB_CASE_NAMES:%=%_42) $(SSB_CASE_NAMES:%=%_21); do \
+	for run in $(SSB_RELEASE_RUNS); do \
 		log=$(SSB_RELEASE)/bench/$$run.log; \
 		missing=; \
 		tail -n 1 $$log | grep -qx "exit 0" || missing="$$missing clean-exit"; \
@@ -81,6 +94,7 @@ bench-ssb-fails: $(RTL) $(SSB_BENCH) $(SSB_CASE_FILES)
 		case $$run in \
 		side_lobe_42|prefix_a_42|prefix_b_42) caught="$(SSB_EARLY_CAUGHT)"; allowed="$(SSB_EARLY_ALLOWED)";; \
 		odd_start_42|odd_start_21) caught="$(SSB_ODD_CAUGHT)"; allowed=;; \
+		late_side_lobe_42) caught="$(SSB_LATE_CAUGHT)"; allowed="$(SSB_LATE_ALLOWED)";; \
 		*) caught=; allowed=;; \
 		esac; \
 		if [ -n "$$caught" ]; then \
