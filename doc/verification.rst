@@ -1748,6 +1748,19 @@ metric, summed over both DMRS groups of symbol 2, then favours another
 i_SSB. With one antenna's energy in the threshold test, LANES = 21 finds
 only the donor's peak in the first three cases.
 
+``late_side_lobe`` is there for the restart window's subtraction
+``P0' - P0`` at a ring start with bit 19 set. It plays the window of
+``side_lobe`` once, with the useful PSS from stream index 524,544
+(``2^19 + 256``) after silence, so that the run which the side lobe starts
+at LANES = 42 has ``P0`` = 524,454, and the donor's peak 90 ring samples
+later restarts it. In every other case the restart comes at ring indices
+below ``2^19``, where bit 19 of ``P0`` is 0, so bit 19 stuck at 0 there
+(sign-off's mutant ``rtl/ssb_engine.v:122``, ``res_start[19]`` in
+``peak_start - res_start``) changed no result. The run is as short as that
+allows, with one burst and 5,285,509 core cycles, most of them silence.
+At LANES = 21 the search finds only the donor's peak and nothing restarts,
+so the run is made at LANES = 42 alone.
+
 .. list-table::
    :header-rows: 1
 
@@ -1778,6 +1791,13 @@ only the donor's peak in the first three cases.
      - 1
      - 2 fail: ``b0_issb`` (5 for 7) and ``b0_soft_bits`` (429 of 864
        wrong), with SSB_START 3,208 for 3,209
+   * - late_side_lobe_42
+     - 11
+     - 5,285,509
+     - 25 to 34
+     - 4 fail: ``b0_cell``, ``b0_issb``, ``b0_ssb_start`` and
+       ``b0_soft_bits``, with the SSB_ID and soft bits of side_lobe's
+       bursts and SSB_START 524,454 for 524,544
    * - side_lobe_21, prefix_a_21, prefix_b_21
      - 21
      - as at 42
@@ -1797,22 +1817,27 @@ gives on the same streams. A routed netlist takes the same cycles, and its
 runs are far slower.
 
 ``make bench-ssb`` runs every case at each LANES of ``SSB_LANES`` (42 and
-21) on ``SSB_RTL``, the RTL of ``design.json`` unless given, with logs in
-``SSB_OUT`` (``build/ssb/bench``). A run passes only with ``BENCH PASS`` as
-its only verdict and a clean exit within ``SSB_TIME_LIMIT`` (600 s), and
-each log ends with the run's wall time and exit status. A netlist holds
-LANES = 42 alone, so it runs with ``SSB_LANES=42``, and the layout must not
-be rebuilt for it, as in ``make -o build/flow/final.odb bench-ssb
+21), ``late_side_lobe`` at 42 only, on ``SSB_RTL``, the RTL of
+``design.json`` unless given, with logs in ``SSB_OUT``
+(``build/ssb/bench``). A run passes only with ``BENCH PASS`` as its only
+verdict and a clean exit within ``SSB_TIME_LIMIT`` (900 s), and each log
+ends with the run's wall time and exit status. The limit covers
+``late_side_lobe_42`` on a routed netlist, which took 303 s with two
+threads. A netlist holds LANES = 42 alone, so it runs with
+``SSB_LANES=42``, and the layout must not be rebuilt for it, as in ``make -o build/flow/final.odb bench-ssb
 SSB_RTL=build/flow/final.v SSB_LANES=42 SSB_OUT=build/ssb/routed``.
 ``make bench-ssb-fails`` builds release 1.5's RTL as a copy of ``rtl`` with
 ``tests/cases/ssb_start_fix.patch`` (``SSB_FIX``) reversed with no fuzz,
 and stops if the patch is missing or does not reverse exactly. It passes
-only if the LANES = 42 runs of side_lobe, prefix_a and prefix_b end in
-``BENCH FAIL`` on ``_cell``, ``_ssb_start`` and ``_soft_bits`` of every
-burst, both odd_start runs on ``b0_issb`` and ``b0_soft_bits``, each with a
-clean exit and no other failed check but the ``_issb`` of the first three,
-and the other three LANES = 21 runs pass. An i_SSB decoded under the wrong
-cell is right only by chance, so those checks may fail or pass.
+only if the LANES = 42 runs of side_lobe, prefix_a, prefix_b and
+late_side_lobe end in ``BENCH FAIL`` on ``_cell``, ``_ssb_start`` and
+``_soft_bits`` of every burst, both odd_start runs on ``b0_issb`` and
+``b0_soft_bits``, each with a clean exit and no other failed check but the
+``_issb`` of the first four, and the other three LANES = 21 runs pass.
+Release 1.5 has no restart, so late_side_lobe fails there as side_lobe
+does, and every one of the nine runs came out as expected. An i_SSB
+decoded under the wrong cell is right only by chance, so those checks may
+fail or pass.
 
 With ``tests/cases/ssb_start_fix.patch``, which reverses on ``rtl/`` to
 release 1.5's RTL byte for byte, every run came out as expected. Before the
@@ -1823,6 +1848,26 @@ runs in place of the copy, all eight runs were reported as not as expected.
 On release 1.6's RTL every run of ``make bench-ssb`` passes, and so do the
 four LANES = 42 runs on run 41's routed netlist, in 50 to 55 s each for the
 three-burst cases.
+
+On a copy of ``rtl`` with bit 19 of ``P0`` stuck at 0 in the restart
+window's subtraction, written in by hand as ``peak_start -
+{res_start[23:20], 1'b0, res_start[18:0]}`` in place of ``peak_start -
+res_start``, ``late_side_lobe_42`` failed on ``b0_cell``, ``b0_issb``,
+``b0_ssb_start`` and ``b0_soft_bits``, exactly as on release 1.5, and the
+other four LANES = 42 runs and ``late_side_lobe`` at LANES = 21 passed::
+
+   bench-ssb side_lobe_42: pass, RUN side_lobe at LANES 42: 21 checks, 0 failed, 846535 core cycles, time 4 s exit 0
+   bench-ssb prefix_a_42: pass, RUN prefix_a at LANES 42: 21 checks, 0 failed, 871445 core cycles, time 5 s exit 0
+   bench-ssb prefix_b_42: pass, RUN prefix_b at LANES 42: 21 checks, 0 failed, 871409 core cycles, time 5 s exit 0
+   bench-ssb odd_start_42: pass, RUN odd_start at LANES 42: 11 checks, 0 failed, 72169 core cycles, time 1 s exit 0
+   CHECK b0_cell: FAIL SSB_ID 80001ab8 at stream index 526739: valid 1, N_ID 696, N_ID2 0; sent N_ID 373, N_ID2 1
+   CHECK b0_issb: FAIL SSB_ID 80001ab8: i_SSB 6; sent 0
+   CHECK b0_ssb_start: FAIL SSB_START 524454; first useful PSS sample at 524544, even, so exactly it
+   CHECK b0_soft_bits: FAIL 513 of 864 soft bits without the sign of the bit sent, 152 of them zero, first at 0
+   bench-ssb late_side_lobe_42: FAIL, RUN late_side_lobe at LANES 42: 11 checks, 4 failed, 5285509 core cycles, time 25 s exit 0
+
+The bench as sign-off's mutant check builds it failed the same four checks
+on ``late_side_lobe`` with that mutant selected, and passed with none.
 
 Each check was seen to fail, the cell, i_SSB, ring start and soft-bit checks
 on release 1.5 and the others on copies of a case with a fault in it: bursts
