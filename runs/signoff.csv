@@ -2,19 +2,19 @@ name,figure,value
 cerise_sync,bench_sample_drops,0
 cerise_sync,bench_search_cycles_per_sample,19
 cerise_sync,bench_switch_latency_cycles,3
-cerise_sync,cell_area_um2,680698
+cerise_sync,cell_area_um2,686757
 cerise_sync,core_area_um2,4.86082e+06
 cerise_sync,die_area_um2,5.19443e+06
 cerise_sync,excepted_endpoints,101
 cerise_sync,exceptions,16
-cerise_sync,hold_slack_ns,0.102314
+cerise_sync,hold_slack_ns,0.111676
 cerise_sync,max_delays_ns,71.5
 cerise_sync,period_ns,13.0208
-cerise_sync,power_mw,93.4724
-cerise_sync,setup_slack_ns,0.245075
-cerise_sync,synth_cells,40067
-cerise_sync,timed_endpoints,58025
-cerise_sync,wire_length_um,2.74205e+06
+cerise_sync,power_mw,93.1044
+cerise_sync,setup_slack_ns,0.694518
+cerise_sync,synth_cells,40849
+cerise_sync,timed_endpoints,58313
+cerise_sync,wire_length_um,2.69881e+06
 cerise_sync-eco,bench_sample_drops,0
 cerise_sync-eco,bench_search_cycles_per_sample,19
 cerise_sync-eco,bench_switch_latency_cycles,3
