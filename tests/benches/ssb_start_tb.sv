@@ -16,8 +16,11 @@ module ssb_start_tb #(
     localparam logic [11:0] CTRL = 12'h004;
     localparam logic [11:0] STATUS = 12'h008;
     localparam logic [11:0] IRQ_STATUS = 12'h00C;
+    localparam logic [11:0] PEAK_COUNT = 12'h028;
     localparam logic [11:0] SSB_ID = 12'h078;
+    localparam logic [11:0] SSB_POS = 12'h07C;
     localparam logic [11:0] SSB_START = 12'h080;
+    localparam logic [11:0] FRAME_POS = 12'h088;
     localparam logic [11:0] DROP_COUNT = 12'h08C;
     localparam logic [11:0] SKIP_COUNT = 12'h094;
     localparam logic [11:0] SOFTBIT = 12'h800;
@@ -33,6 +36,12 @@ module ssb_start_tb #(
     localparam int SOFT_BITS = 864;
     localparam int MAX_BURSTS = 8;
     localparam int MAX_WRITES = 16;
+    localparam int FRAME = 768000;
+
+    // Cycles from the port to the frame position of input P0 + 257, as the
+    // main testbench measures them
+    localparam int POSITION_LATENCY_MIN = 17;
+    localparam int POSITION_LATENCY_MAX = 20;
 
     // The stream runs on this far past the last burst's PSS, which covers an
     // engine run and firmware's reads.
@@ -216,6 +225,18 @@ module ssb_start_tb #(
     bit          bit_sent [SOFT_BITS];
     int          bit_words = 0;
 
+    // the model's results at this lane count, for a case that has them
+    bit          modelled = 0;
+    bit          model_good = 0;
+    int          model_p0 = -1;
+    int          model_nid = -1;
+    int          model_issb = -1;
+    int          model_peaks = -1;
+    int          model_ignored = -1;
+    int          model_sign_errors = -1;
+    int          model_words = 0;
+    logic [31:0] model_word [SOFT_WORDS];
+
     function automatic string strip_comment(input string line);
         for (int c = 0; c + 1 < line.len(); c++) begin
             if (line[c] == "/" && line[c + 1] == "/") begin
@@ -262,6 +283,7 @@ module ssb_start_tb #(
                     "spacing":  spacing = value;
                     "bursts":   bursts = value;
                     "pss_line": pss_line = value;
+                    "model":    modelled = value != 0;
                     default: ;
                 endcase
             end
@@ -290,9 +312,57 @@ module ssb_start_tb #(
                 ctrl_value = write_data[w];
             end
         end
+        if (modelled) begin
+            load_model(folder);
+        end
         good = nid >= 0 && nid < 1008 && issb >= 0 && issb < 8 && bursts > 0 && bursts <= MAX_BURSTS
                && spacing > window_length && pss_line >= 0 && pss_line < window_length && start >= pss_line
-               && bit_words == SOFT_WORDS && ctrl_value != 0;
+               && bit_words == SOFT_WORDS && ctrl_value != 0 && (!modelled || model_good);
+    endtask
+
+    // expected_LANES.txt and softbits_LANES.hex, as the model writes them
+    task automatic load_model(input string folder);
+        string line;
+        string key;
+        int    file;
+        int    value;
+        logic [31:0] word;
+
+        file = $fopen($sformatf("%s/expected_%0d.txt", folder, LANES), "r");
+        if (file != 0) begin
+            while (!$feof(file)) begin
+                line = "";
+                void'($fgets(line, file));
+                if ($sscanf(strip_comment(line), "%s %d", key, value) == 2) begin
+                    case (key)
+                        "p0":          model_p0 = value;
+                        "nid":         model_nid = value;
+                        "issb":        model_issb = value;
+                        "peaks":       model_peaks = value;
+                        "ignored":     model_ignored = value;
+                        "sign_errors": model_sign_errors = value;
+                        default: ;
+                    endcase
+                end
+            end
+            $fclose(file);
+        end
+        file = $fopen($sformatf("%s/softbits_%0d.hex", folder, LANES), "r");
+        if (file != 0) begin
+            while (!$feof(file) && model_words < SOFT_WORDS) begin
+                line = "";
+                void'($fgets(line, file));
+                if ($sscanf(strip_comment(line), "%h", word) == 1) begin
+                    model_word[model_words] = word;
+                    model_words++;
+                end
+            end
+            $fclose(file);
+        end
+        model_good = model_p0 >= 0 && model_nid == nid && model_issb >= 0 && model_issb < 8 && model_peaks > 0
+                     && model_ignored >= 0 && model_sign_errors >= 0 && model_words == SOFT_WORDS;
+        $display("NOTE model at LANES %0d: P0 %0d, N_ID %0d, i_SSB %0d, %0d peaks and %0d ignored a burst, %0d soft bits without the sent sign, %0d words",
+                 LANES, model_p0, model_nid, model_issb, model_peaks, model_ignored, model_sign_errors, model_words);
     endtask
 
     function automatic longint pss_start(input int k);
@@ -316,6 +386,10 @@ module ssb_start_tb #(
         logic [31:0] events;
         logic [31:0] identity;
         logic [31:0] ring_start;
+        logic [31:0] position;
+        logic [31:0] peaks;
+        logic [31:0] count;
+        longint      count_edge;
         logic [31:0] words [SOFT_WORDS];
         longint      first;
         longint      at;
@@ -337,6 +411,12 @@ module ssb_start_tb #(
         end
         read_register(SSB_ID, identity);
         read_register(SSB_START, ring_start);
+        read_register(SSB_POS, position);
+        read_register(PEAK_COUNT, peaks);
+        if (modelled) begin
+            read_register(FRAME_POS, count);
+            count_edge = axi.ar_edge;
+        end
         for (int w = 0; w < SOFT_WORDS; w++) begin
             read_register(SOFTBIT + 12'(4 * w), words[w]);
         end
@@ -356,6 +436,12 @@ module ssb_start_tb #(
 
         first = pss_start(k);
         name = $sformatf("b%0d", k);
+        if (modelled) begin
+            judge_model(k, identity, ring_start, position, peaks, count, count_edge, words);
+            return;
+        end
+        $display("NOTE edge %0d: burst %0d, SSB_POS %0d, PEAK_COUNT %0d and %0d ignored", core_edge, k,
+                 position[19:0], peaks[15:0], peaks[31:16]);
         check({name, "_cell"}, identity[31] === 1'b1 && identity[9:0] == 10'(nid) && identity[21:20] == 2'(nid % 3),
               $sformatf("SSB_ID %08h at stream index %0d: valid %b, N_ID %0d, N_ID2 %0d; sent N_ID %0d, N_ID2 %0d",
                         identity, at, identity[31], identity[9:0], identity[21:20], nid, nid % 3));
@@ -387,6 +473,73 @@ module ssb_start_tb #(
               (wrong == 0) ? "all 864 soft bits have the sign of the bit sent"
                            : $sformatf("%0d of 864 soft bits without the sign of the bit sent, %0d of them zero, first at %0d",
                                        wrong, zeros, first_wrong));
+    endtask
+
+    // Against the model
+    // Burst K repeats burst 0 K spacings later, so its ring start moves by as
+    // much and PEAK_COUNT holds K + 1 bursts' peaks.
+    function automatic int wrapped(input int distance);
+        return ((distance % FRAME) + FRAME + FRAME / 2) % FRAME - FRAME / 2;
+    endfunction
+
+    task automatic judge_model(input int k, input logic [31:0] identity, input logic [31:0] ring_start,
+                               input logic [31:0] position, input logic [31:0] peaks, input logic [31:0] count,
+                               input longint count_edge, input logic [31:0] words [SOFT_WORDS]);
+        longint      p0;
+        longint      arrival;
+        int          latency;
+        int          wrong;
+        int          zeros;
+        int          differ;
+        int          first_differ;
+        logic signed [7:0] soft_bit;
+        string       name;
+
+        name = $sformatf("b%0d", k);
+        p0 = longint'(model_p0) + longint'(k) * spacing;
+        check({name, "_cell"}, identity[31] === 1'b1 && identity[9:0] == 10'(model_nid)
+                               && identity[21:20] == 2'(model_nid % 3),
+              $sformatf("SSB_ID %08h: valid %b, N_ID %0d, N_ID2 %0d; model N_ID %0d", identity, identity[31],
+                        identity[9:0], identity[21:20], model_nid));
+        check({name, "_issb"}, identity[31] === 1'b1 && identity[12:10] == 3'(model_issb),
+              $sformatf("SSB_ID %08h: i_SSB %0d; model %0d, sent %0d", identity, identity[12:10], model_issb, issb));
+        check({name, "_ssb_start"}, longint'(ring_start[23:0]) == p0,
+              $sformatf("SSB_START %0d; model %0d", ring_start[23:0], p0));
+
+        arrival = source.edge_of_sample(p0 + 257);
+        latency = wrapped(int'(position[19:0]) - (int'(count[19:0]) - int'(count_edge - 1 - arrival)));
+        check({name, "_ssb_pos"}, latency >= POSITION_LATENCY_MIN && latency <= POSITION_LATENCY_MAX,
+              $sformatf("SSB_POS %0d, %0d cycles after input %0d of the model's peak reached the port",
+                        position[19:0], latency, p0 + 257));
+        check({name, "_peak_count"}, peaks[15:0] == 16'((k + 1) * model_peaks)
+                                     && peaks[31:16] == 16'((k + 1) * model_ignored),
+              $sformatf("PEAK_COUNT %0d, %0d ignored; model %0d, %0d ignored", peaks[15:0], peaks[31:16],
+                        (k + 1) * model_peaks, (k + 1) * model_ignored));
+
+        wrong = 0;
+        zeros = 0;
+        differ = 0;
+        first_differ = -1;
+        for (int b = 0; b < SOFT_BITS; b++) begin
+            soft_bit = words[b / 4][8 * (b % 4) +: 8];
+            zeros += (soft_bit === 8'sd0);
+            wrong += !(bit_sent[b] ? soft_bit < 0 : soft_bit > 0) || $isunknown(soft_bit);
+        end
+        for (int w = 0; w < SOFT_WORDS; w++) begin
+            if (words[w] !== model_word[w]) begin
+                differ++;
+                if (first_differ < 0) begin
+                    first_differ = w;
+                end
+            end
+        end
+        check({name, "_soft_bits"}, wrong == model_sign_errors,
+              $sformatf("%0d of 864 soft bits without the sign of the bit sent, %0d of them zero; model %0d", wrong,
+                        zeros, model_sign_errors));
+        check({name, "_soft_words"}, differ == 0,
+              (differ == 0) ? "all 216 words equal the model's"
+                            : $sformatf("%0d of 216 words differ from the model's, first %0d: %08h for %08h", differ,
+                                        first_differ, words[first_differ], model_word[first_differ]));
     endtask
 
     // Run
