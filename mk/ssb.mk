@@ -18,6 +18,24 @@ SSB_ONLY_42 := late_side_lobe
 ssb_runs = $(foreach lanes,$(1),$(patsubst %,%_$(lanes),$(if $(filter 42,$(lanes)),$(SSB_CASE_NAMES),$(filter-out $(SSB_ONLY_42),$(SSB_CASE_NAMES)))))
 SSB_RUNS = $(call ssb_runs,$(SSB_LANES))
 
+# Runs at the edges of the engine's restart rule, each at the lane counts
+# where the rule acts, with the model's results for that count
+SSB_EDGE_RUNS := early_140_42 early_140_21 early_141_42 early_141_21 behind_7db_42 behind_7db_21 \
+	behind_10db_42 behind_filter_42 chain_42 chain_21
+ssb_edge_files = $(foreach run,$(SSB_EDGE_RUNS),$(foreach lanes,$(lastword $(subst _, ,$(run))),\
+	$(foreach folder,$(SSB_CASES)/$(run:%_$(lanes)=%),$(folder)/case.txt $(folder)/window.hex $(folder)/bits.hex \
+	$(folder)/expected_$(lanes).txt $(folder)/softbits_$(lanes).hex)))
+SSB_CASE_FILES += $(sort $(ssb_edge_files))
+SSB_RUNS += $(foreach lanes,$(SSB_LANES),$(filter %_$(lanes),$(SSB_EDGE_RUNS)))
+
+# Release 1.5 has no restart. Its run stays on the early cell in early_140
+# and chain and on the donor in behind_10db, so the cell, ring start,
+# position, ignored count and soft bits of every burst are wrong there, and
+# its i_SSB is right only by chance. It passes the other edge runs.
+SSB_MISSED := cell ssb_start ssb_pos peak_count soft_bits soft_words
+SSB_MISSED_CAUGHT := $(foreach burst,0 1,$(SSB_MISSED:%=b$(burst)_%))
+SSB_MISSED_ALLOWED := b0_issb b1_issb
+
 # A run takes a few seconds on the RTL and under a minute on a routed
 # netlist, except late_side_lobe, whose 5.3 million core cycles take about
 # 35 s on the RTL and 5 minutes on a routed netlist. A simulator that stops
@@ -82,11 +100,11 @@ bench-ssb-fails: $(RTL) $(SSB_BENCH) $(SSB_CASE_FILES)
 	@rm -rf $(SSB_RELEASE) && mkdir -p $(SSB_RELEASE)/src && cp --parents $(RTL) $(SSB_RELEASE)/src/
 	@patch -R --forward -p1 --fuzz=0 --no-backup-if-mismatch -d $(SSB_RELEASE)/src < $(SSB_FIX) > $(SSB_RELEASE)/patch.log || \
 		{ cat $(SSB_RELEASE)/patch.log; echo "bench-ssb-fails: $(SSB_FIX) does not reverse exactly on rtl/"; exit 1; }
-	@for run in $(SSB_RELEASE_RUNS); do \
+	@for run in $(SSB_RELEASE_RUNS) $(SSB_EDGE_RUNS); do \
 		$(call ssb_run,$(SSB_RELEASE_RTL),$(SSB_RELEASE)/bench,$$run); \
 	done
 	@status=0; \
-	for run in $(SSB_RELEASE_RUNS); do \
+	for run in $(SSB_RELEASE_RUNS) $(SSB_EDGE_RUNS); do \
 		log=$(SSB_RELEASE)/bench/$$run.log; \
 		missing=; \
 		tail -n 1 $$log | grep -qx "exit 0" || missing="$$missing clean-exit"; \
@@ -95,6 +113,8 @@ bench-ssb-fails: $(RTL) $(SSB_BENCH) $(SSB_CASE_FILES)
 		side_lobe_42|prefix_a_42|prefix_b_42) caught="$(SSB_EARLY_CAUGHT)"; allowed="$(SSB_EARLY_ALLOWED)";; \
 		odd_start_42|odd_start_21) caught="$(SSB_ODD_CAUGHT)"; allowed=;; \
 		late_side_lobe_42) caught="$(SSB_LATE_CAUGHT)"; allowed="$(SSB_LATE_ALLOWED)";; \
+		early_140_42|early_140_21|behind_10db_42) caught="$(SSB_MISSED_CAUGHT)"; allowed="$(SSB_MISSED_ALLOWED)";; \
+		chain_42|chain_21) caught="$(filter b0_%,$(SSB_MISSED_CAUGHT))"; allowed=b0_issb;; \
 		*) caught=; allowed=;; \
 		esac; \
 		if [ -n "$$caught" ]; then \
@@ -119,3 +139,4 @@ bench-ssb-fails: $(RTL) $(SSB_BENCH) $(SSB_CASE_FILES)
 # The cases come from the model's transmitter.
 ssb-cases:
 	python3 -m model.gen_ssb_start --out $(SSB_CASES)
+	python3 -m model.gen_ssb_edges --out $(SSB_CASES)

@@ -58,13 +58,14 @@ timescale = "1ns/1fs"
 plusargs = ["+test=core_reset_pulse", "+test=freq_strobes", "+test=response_hold"]
 
 # Clean donors whose side lobe in another sequence, or whose own prefix
-# window, is confirmed before the true peak, an odd-timed block, and the side
-# lobe's restart at a ring start with bit 19 set
+# window, is confirmed before the true peak, an odd-timed block, the side
+# lobe's restart at a ring start with bit 19 set, and cells at the edges of
+# the engine's restart span and factor
 [[extra_bench]]
 top = "ssb_start_tb"
 files = ["tb/axi_lite_master.sv", "tb/sample_source.sv", "tests/benches/ssb_start_tb.sv"]
 timescale = "1ns/1fs"
-plusargs = ["+case=side_lobe +cases=tests/cases/ssb_start", "+case=prefix_a +cases=tests/cases/ssb_start", "+case=prefix_b +cases=tests/cases/ssb_start", "+case=odd_start +cases=tests/cases/ssb_start", "+case=late_side_lobe +cases=tests/cases/ssb_start"]
+plusargs = ["+case=side_lobe +cases=tests/cases/ssb_start", "+case=prefix_a +cases=tests/cases/ssb_start", "+case=prefix_b +cases=tests/cases/ssb_start", "+case=odd_start +cases=tests/cases/ssb_start", "+case=late_side_lobe +cases=tests/cases/ssb_start", "+case=early_140 +cases=tests/cases/ssb_start", "+case=early_141 +cases=tests/cases/ssb_start", "+case=behind_7db +cases=tests/cases/ssb_start", "+case=behind_10db +cases=tests/cases/ssb_start", "+case=behind_filter +cases=tests/cases/ssb_start", "+case=chain +cases=tests/cases/ssb_start"]
 
 # SRAMs by the run-time copies of their views
 [[macro]]
