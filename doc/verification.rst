@@ -1890,3 +1890,179 @@ Not covered:
   antenna 0 is searched.
 - rx_clk runs at its nominal rate, and SSB_POS and SSS_METRIC are not
   judged.
+
+Restart edge runs
+~~~~~~~~~~~~~~~~~
+
+A busy run restarts on a peak that passes the start rules, lies 0 to 280
+ring samples after the run's peak and has more than eight times its metric,
+until symbol 2 has been read (Cerise-SYNC specification, SSB engine). The
+clean cases restart only 90 and 256 samples away, with ratios far above
+eight, so they cannot tell a wrong span or factor. The edge runs place the
+donor, cell 529 (N_ID2 1), with cells 66 (N_ID2 0) and 407 (N_ID2 2) at the
+ends of the span and near the factor. Their cases (``tests/cases/README.rst``,
+SSB restart edge cases) hold the model's results at each lane count they run
+at, and every burst is judged against them with the checks below. These take
+the place of the four per-burst checks of the clean cases, whose other
+checks apply unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - passes when
+   * - ``bK_cell``, ``bK_issb``
+     - SSB_ID is valid and holds the model's N_ID, its N_ID2 and the model's
+       i_SSB
+   * - ``bK_ssb_start``
+     - SSB_START is the model's P0, moved on by K burst spacings
+   * - ``bK_ssb_pos``
+     - SSB_POS is the frame count 17 to 20 cycles after input ``P0 + 257``
+       reached the port, the range the main testbench accepts for a peak's
+       position, with the count taken from a FRAME_POS read. A peak one
+       search sample away is 20 cycles off
+   * - ``bK_peak_count``
+     - PEAK_COUNT[15:0] is K + 1 times the model's peaks of a burst, and
+       PEAK_COUNT[31:16] K + 1 times those that came while the run was busy
+       and did not restart it
+   * - ``bK_soft_bits``
+     - exactly as many soft bits as in the model lack the sign of the bit
+       sent, zeros included
+   * - ``bK_soft_words``
+     - all 216 soft-bit words equal the model's, bit for bit
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+     - what the RTL must do
+     - checks
+     - core cycles
+     - time (s)
+   * - ``early_140_42``, ``early_140_21``
+     - cell 66, 12 dB under the donor, 140 search samples ahead, with
+       PEAK_WINDOW 127, two bursts
+     - start on cell 66 and restart on the donor at the span's end (10.9
+       and 10.6 times the metric), decode cell 529
+     - 22
+     - 464,067
+     - 4, 2
+   * - ``early_141_42``, ``early_141_21``
+     - as ``early_140`` with cell 66 141 search samples ahead, one burst
+     - no restart, decode cell 66 and count the donor's peak as ignored
+     - 14
+     - 77,247
+     - 1, 1
+   * - ``behind_7db_42``, ``behind_7db_21``
+     - cell 407, 7 dB above the donor, 5 search samples behind it
+     - no restart (5.2 and 3.6 times), decode the donor
+     - 14
+     - 80,053
+     - 1, 1
+   * - ``behind_10db_42``
+     - as ``behind_7db`` at 10 dB, two bursts
+     - restart in the weights phase (10.0 times), decode cell 407
+     - 22
+     - 464,155
+     - 3
+   * - ``behind_filter_42``
+     - as ``behind_10db`` with ENGINE_FILTER set for N_ID2 1, one burst
+     - no restart on the peak that the filter refuses, decode the donor
+     - 14
+     - 80,079
+     - 1
+   * - ``chain_42``, ``chain_21``
+     - cell 66, 12 dB under the donor, 135 search samples ahead, and cell
+       407 at the donor's level 5 behind it
+     - restart on the donor (12.8 and 12.2 times), then no restart on cell
+       407, which has 12.5 and 12.9 times cell 66's metric but 0.98 and
+       1.05 times the donor's, decode the donor
+     - 14
+     - 80,053
+     - 1, 1
+
+The times are wall times of one run with its build, as above. At
+LANES = 21 the donor 10 dB under cell 407 is no candidate at the reset
+THRESHOLD, since the one-antenna statistic is half the two-antenna one. The
+engine then starts on cell 407 and the rule does not act, so
+``behind_10db`` and ``behind_filter`` run at 42 only.
+
+Runs with probes on the engine's signals show where the restarts fall. In
+``early_140`` the donor's peak reaches the engine as ring index 4,517
+arrives, with 248 of the 256 reads of symbol 2 granted. That is about eight
+ring samples (80 cycles) before the run on cell 66 would have read symbol 2,
+the smallest margin that PEAK_WINDOW 127 and the span allow. One read is in
+flight and the drain takes one cycle. In ``behind_10db`` the restart comes
+in the weights phase after 49 of the 256 weight reads, with two reads in
+flight, and the drain takes five cycles. In ``chain`` the donor's restart
+comes with 112 reads of symbol 2 granted, and cell 407's peak comes in the
+weights phase of the new run.
+
+``make bench-ssb`` runs the edge runs after the clean cases, each at those
+of its lane counts that ``SSB_LANES`` holds, and the sign-off's extra bench
+plays the six cases at LANES = 42. Release 1.5 never restarts. Its run
+stays on cell 66's peak in ``early_140`` and ``chain`` (N_ID 66 from ring
+start 3,720, N_ID 309 from 3,730) and on the donor's in ``behind_10db``
+(N_ID 529 from 4,000). Its ignored count then includes the peak that should
+have restarted the run, and every per-burst check fails, ``bK_issb`` too
+with these draws. It passes ``early_141``, ``behind_7db`` and
+``behind_filter``, whose runs do not restart. ``make bench-ssb-fails``
+therefore also requires ``bK_cell``, ``bK_ssb_start``, ``bK_ssb_pos``,
+``bK_peak_count``, ``bK_soft_bits`` and ``bK_soft_words`` of every burst to
+fail in ``early_140`` and ``chain`` at both lane counts and in
+``behind_10db_42``, allows ``bK_issb`` to fail there, and requires the other
+edge runs to pass. With a stand-in patch whose reversal leaves the present
+RTL, each of these five runs was reported as not as expected and the other
+edge runs as expected.
+
+The new checks were seen to fail on release 1.5, on the copies of the RTL
+below and on a copy of ``chain`` without ``softbits_42.hex``
+(``case_files``). Each copy changes one line of ``rtl/ssb_engine.v`` or
+``rtl/pbch_unit.v``. All of them pass the four clean cases at LANES = 42,
+and every copy but one fails named checks of the edge runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy of the RTL
+     - runs that fail, on the checks of every burst
+   * - no span bound
+     - ``early_141`` at 42 and 21, all seven checks
+   * - a span of 256 ring samples
+     - ``early_140`` and ``chain`` at 42 and 21, all seven
+   * - a factor of 1
+     - ``behind_7db`` at 42 and 21 and ``chain_21``, all seven
+   * - a factor of 15
+     - ``early_140`` and ``chain`` at 42 and 21 and ``behind_10db_42``, all
+       seven
+   * - the first peak's metric kept after a restart
+     - ``chain`` at 42 and 21, all seven
+   * - the filter left out of the restart test
+     - ``behind_filter_42``, all seven
+   * - the buffer cleared at once on a restart, with no drain
+     - ``behind_10db_42``, ``bK_soft_words`` alone
+   * - the i_SSB sums split after 6, 11 or 14 DMRS in place of 12
+     - ``early_141`` at 42 and 21, ``b0_issb`` (7, 3 and 6 for 5),
+       ``b0_soft_bits`` and ``b0_soft_words``
+   * - restarts in every busy state
+     - none
+
+Without the drain the weights take the two reads still in flight, and the
+soft bits of ``behind_10db`` keep their signs while every word changes, so
+only the word check sees it. The copy that restarts in every busy state
+cannot be told apart at the port's rate. A peak confirmed at most
+PEAK_WINDOW (127) search samples after its own, and at most 140 after the
+run's peak, reaches the engine near ring index ``P0 + 796`` of the run,
+before symbol 2's last sample at ``P0 + 803`` is written, so it always finds
+the run reading its weights or symbol 2.
+
+Not covered by the edge runs:
+
+- A factor from 5.3 to 10.0 would pass, since the ratios that decide a
+  restart here are 3.6 to 5.2 below eight and 10.0 to 12.8 above it.
+- The factor and the filter at 10 dB are judged at LANES = 42 only.
+- The i_SSB split is caught only because cell 66's i_SSB under the donor,
+  12 dB stronger and 141 search samples later, depends on it. The draw of
+  ``early_141`` was picked so that the split after 12 DMRS recovers the
+  i_SSB sent and the splits after 6, 11 and 14 do not.
