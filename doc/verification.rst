@@ -1692,8 +1692,8 @@ SSB ring start tests
 blocks of a donor cell and judges what firmware gets from them. It acts as
 firmware does at start-up (Integration notes, Firmware): it waits for
 CORE_IN_RESET to clear, makes the case's register writes, and on each
-SSB_DONE reads IRQ_STATUS, SSB_ID, SSB_START and the 216 soft-bit words,
-clears SSB_DONE and writes SOFTBIT_RELEASE with its CTRL bits. It uses the
+SSB_DONE reads IRQ_STATUS, SSB_ID, SSB_START, SSB_POS, PEAK_COUNT and the
+216 soft-bit words, clears SSB_DONE and writes SOFTBIT_RELEASE with its CTRL bits. It uses the
 ports alone, so that it runs on the RTL and on a routed netlist, and takes
 LANES as a parameter. The shipped 42 is built without the parameter, which a
 netlist does not have. ``tb/sample_source.sv`` places the case's window
@@ -1888,8 +1888,9 @@ Not covered:
   and the case has one burst only.
 - At LANES = 21 every run ends long before the first dwell toggle, so only
   antenna 0 is searched.
-- rx_clk runs at its nominal rate, and SSB_POS and SSS_METRIC are not
-  judged.
+- rx_clk runs at its nominal rate, and SSS_METRIC is not judged. The four
+  clean cases show SSB_POS and PEAK_COUNT in a note, and only the restart
+  edge runs below judge them.
 
 Restart edge runs
 ~~~~~~~~~~~~~~~~~
