@@ -1172,3 +1172,107 @@ are the project's clock check on the routed layout; run 39 is release 1.5.
      - low
      - Done in the text (147 groups, 13,794 um2, 0.28% of the core, 48.3%).
      - reading of the specification
+
+Release 1.6 (R10)
+-----------------
+
+Release 1.6 changes the SSB engine's start rule and its i_SSB metric
+(specification, SSB engine and PBCH DMRS). The change was reviewed by one
+reviewer who saw only the requirements, the specification's peak tracker,
+SSB engine and DMRS sections, the interface, the RTL change, the reference
+model's start-rule study and the SSB ring start testbench, after the RTL and
+before release 1.6 was signed off. The review ran model sweeps and RTL
+simulations of its own cases and of eleven hand-made mutants of the rule.
+It found no fault of the RTL against the specification; R10-1 to R10-8 are
+its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R10-1
+     - The testbench cannot tell a wrong restart rule. Mutants with no span
+       bound, a bound of 256, a factor of 1 or 15, no drain, restarts in
+       every busy state, the filter ignored on restart, the first peak's
+       metric kept, or the DMRS edges split after 6, 11 or 14 terms pass
+       all four cases. The cases restart only at offsets of 90 and 256 ring
+       samples with ratios of 15 to 167, and PEAK_COUNT and SSB_POS are
+       never read.
+     - high
+     - Cases at the rule's edges are added to the testbench: an early cell
+       140 and 141 search samples ahead, a second cell 5 samples behind at
+       7 and 10 dB, and a restart during the weights, with PEAK_COUNT and
+       SSB_POS read at each SSB_DONE (doc/verification.rst, SSB ring start
+       tests).
+     - ``make bench-ssb`` and the sign-off's extra bench
+   * - R10-2
+     - A restart during the weights with ring reads in flight is never
+       exercised, and the soft-bit sign check cannot see stale weights
+       (88 of 864 soft bits are 0 on the right RTL at that level).
+     - medium
+     - The new cases compare the soft-bit words bit for bit with the
+       reference model's, and one restarts during the weights.
+     - ``make bench-ssb``
+   * - R10-3
+     - The factor's margin is smaller than first stated. The study drew the
+       antenna phase at random; a sweep finds a ratio of 11.4 (1.5 dB over
+       eight) at GAIN 48 and 400 LSB, and near full scale an early peak of
+       another N_ID2 reaching a fifth of the donor's, with 1 to 3 of 288
+       runs wrong.
+     - medium
+     - The specification gives the sweep's figures and the level at which
+       the rule stops holding. The factor stays at eight, since sixteen
+       lies above the ratio of 11.4. Deep clipping stays open.
+     - the reference model; no RTL case at the worst point
+   * - R10-4
+     - Data symbols before the block give the both-antenna threshold a
+       statistic of ``2 X`` on the donor's own signal, so early peaks more
+       than 140 search samples ahead start runs that no restart reaches:
+       232 of 1,200 donors at THRESHOLD 1,024 and 752 at 843 in the model,
+       none at LANES = 21.
+     - medium
+     - Stated in the specification (Alternating antennas, SSB engine).
+       Open: the clean stimulus of the requirement has an empty symbol
+       before the PSS, and firmware keeps the donor with ENGINE_FILTER and
+       the window once decoded (integration notes, Firmware).
+     - the reviewer's model run; no project test
+   * - R10-5
+     - The SSS search on odd-timed blocks keeps a loss of 3.9 dB, which a
+       sum in two halves combined with a rotation of 1, j or -j removes
+       (17.2% wrong N_ID at -9 dB, against 0.4%).
+     - medium
+     - Open. The locked cases hold SSS_METRIC exactly, and a metric taken
+       as the largest of three rotated sums can change it. No run with
+       clean input failed on it.
+     - not covered
+   * - R10-6
+     - The split i_SSB metric costs about 1 dB on even-timed blocks near
+       the detection limit (19.0% against 13.8% wrong at -9 dB); the
+       largest of ``|D_lo + r D_hi|`` for r = 1, j and -j recovers most of
+       it.
+     - low
+     - Open. Clean donors decode right with the split metric at every
+       timing in the study and the testbench.
+     - the reviewer's model run
+   * - R10-7
+     - The timing sentences gave no number that verification can hold,
+       and the interface gave no direction for the 140 search samples.
+     - low
+     - Done in the text: the report latency of 5 ring samples, the margin
+       of about 9 ring samples at 140 search samples and PEAK_WINDOW 127,
+       the drain's delay and the end of the restart window, and "0 to 140
+       search samples after" in the interface.
+     - the span140 case at PEAK_WINDOW 127
+   * - R10-8
+     - The outcome for a second cell more than 3 dB stronger was not
+       stated: 10 dB up and 5 samples behind, it takes the run.
+     - low
+     - Done in the text: any admitted peak that meets the rule takes the
+       run, whatever its cell, and firmware sets ENGINE_FILTER and the
+       window once the donor is decoded.
+     - the second7 and second10 cases
