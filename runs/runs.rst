@@ -214,6 +214,22 @@ global routing.
      - 2 tracks over the adjusted capacity on 2 gcell edges, with free tracks
      - 0
      - see the release record
+   * - 40, release 1.6's SSB change with a restart factor of four, before the study set eight (:doc:`ssb_start`)
+     - routed; sign-off's corners, parasitics and slack only
+     - +0.873 (core, global route), +0.920 (sign-off)
+     - 0.0
+     - +0.103 (sign-off)
+     - not kept (its logs were overwritten by run 41)
+     - 0
+     - not kept
+   * - 41, release 1.6 (:doc:`ssb_start`, :doc:`release`)
+     - routed, every check, both modes
+     - +0.715 (core, global route), +0.695 (sign-off)
+     - 0.0
+     - +0.112 (sign-off)
+     - 1 track over the adjusted capacity on 1 gcell edge, with free tracks
+     - 0
+     - 686,757
 
 Area is that of all cells and macros at the last stage reached. The core is
 2,687.32 x 1,808.80 um (4.861 mm2) in runs 10 to 12 and 22 to 24 (up to 2,690.08 um wide in runs 13 to 21), with an aspect of 1.486.
