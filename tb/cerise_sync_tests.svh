@@ -965,6 +965,183 @@
                     HALF_FRAME - 1000, 0);
         period_miss("period_160ms_index_wraps", (PERIOD_160MS << 4) | (0 << 8) | (31 << 16) | 3, 2000,
                     HALF_FRAME - 1000, 1);
+
+        // engine restarts at the edges of the span and of the factor
+        restart_case("early_140");
+        restart_case("early_141");
+        restart_case("behind_7db");
+        restart_case("behind_10db");
+        restart_case("chain");
+    endtask
+
+    // Engine restart cases
+    // A case of tests/cases/ssb_start with the model's results at LANES = 42
+    // (tests/cases/README.rst): the window, the PSS's first useful sample in
+    // it and its stream index, the search settings and the run's peak, cell,
+    // peak counts and soft-bit words.
+    int restart_start;
+    int restart_line;
+    int restart_p0;
+    int restart_nid2;
+    int restart_nid;
+    int restart_issb;
+    int restart_sss_metric;
+    int restart_peaks;
+    int restart_ignored;
+    int restart_length;
+
+    task automatic load_restart_case(input string name, output bit good);
+        string       folder;
+        string       line;
+        string       key;
+        int          file;
+        int          value;
+        int          words;
+        logic [31:0] word;
+
+        good = 0;
+        restart_start = -1;
+        restart_line = -1;
+        restart_p0 = -1;
+        restart_nid2 = -1;
+        restart_nid = -1;
+        restart_issb = -1;
+        restart_sss_metric = -1;
+        restart_peaks = -1;
+        restart_ignored = -1;
+        folder = {"tests/cases/ssb_start/", name};
+
+        file = $fopen({folder, "/case.txt"}, "r");
+        if (file == 0) begin
+            return;
+        end
+        while (!$feof(file)) begin
+            line = "";
+            void'($fgets(line, file));
+            if ($sscanf(line, "%s %d", key, value) == 2) begin
+                case (key)
+                    "start":    restart_start = value;
+                    "pss_line": restart_line = value;
+                    default: ;
+                endcase
+            end
+        end
+        $fclose(file);
+
+        file = $fopen({folder, "/expected_42.txt"}, "r");
+        if (file == 0) begin
+            return;
+        end
+        while (!$feof(file)) begin
+            line = "";
+            void'($fgets(line, file));
+            if ($sscanf(line, "%s %d", key, value) == 2) begin
+                case (key)
+                    "gain0":        gain0 = value;
+                    "gain1":        gain1 = value;
+                    "search_shift": search_shift = value;
+                    "peak_window":  peak_window = value;
+                    "threshold":    threshold = value;
+                    "soft_shift":   soft_shift = value;
+                    "p0":           restart_p0 = value;
+                    "nid2":         restart_nid2 = value;
+                    "nid":          restart_nid = value;
+                    "issb":         restart_issb = value;
+                    "sss_metric":   restart_sss_metric = value;
+                    "peaks":        restart_peaks = value;
+                    "ignored":      restart_ignored = value;
+                    default: ;
+                endcase
+            end
+        end
+        $fclose(file);
+
+        words = 0;
+        file = $fopen({folder, "/softbits_42.hex"}, "r");
+        if (file != 0) begin
+            while (!$feof(file) && words < SOFT_WORDS) begin
+                line = "";
+                void'($fgets(line, file));
+                if ($sscanf(line, "%h", word) == 1) begin
+                    expected_words[words] = word;
+                    words++;
+                end
+            end
+            $fclose(file);
+        end
+
+        source.load(CASE_STREAM, {folder, "/window.hex"}, restart_length);
+        good = restart_start >= restart_line && restart_line >= 0 && restart_line < restart_length
+               && restart_p0 >= 0 && restart_nid2 >= 0 && restart_nid >= 0 && restart_issb >= 0
+               && restart_sss_metric >= 0 && restart_peaks > 0 && restart_ignored >= 0 && words == SOFT_WORDS;
+    endtask
+
+    // The window is played once after silence, shifted by an even number of
+    // samples from the model's stream, so the ring start moves by the same
+    // amount and everything else stays as the model has it.
+    task automatic restart_case(input string name);
+        logic [31:0] data;
+        logic [31:0] count_before;
+        bit          good;
+        bit          done;
+        longint      base;
+        longint      shift;
+        longint      p0;
+
+        load_restart_case(name, good);
+        check({name, "_case"}, good, $sformatf("start %0d, line %0d, P0 %0d, N_ID %0d, %0d samples", restart_start,
+                                               restart_line, restart_p0, restart_nid, restart_length));
+        if (!good) begin
+            return;
+        end
+
+        // silence long enough to empty the delay line and confirm any candidate
+        source.set_noise(0, seed);
+        write_register(CTRL, SEARCH_EN);
+        write_search_settings();
+        base = ((source.samples + 1200) / 2) * 2 + (restart_start - restart_line) % 2;
+        shift = base - (restart_start - restart_line);
+        p0 = restart_p0 + shift;
+        source.wait_samples(base - 400);
+        read_status(data);
+        check({name, "_engine_free"}, data[ENGINE_BUSY] == 0 && data[SOFTBITS_HELD] == 0,
+              $sformatf("STATUS %08h before the window", data));
+        write_register(CTRL, SEARCH_EN | ENGINE_EN);
+        read_register(PEAK_COUNT, count_before);
+        source.place(CASE_STREAM, base, 16);
+        source.wait_samples(base + restart_line);
+
+        wait_ssb_done(80000, done);
+        check({name, "_ssb_done"}, done, "SSB_DONE within 80,000 cycles of the PSS");
+        if (!done) begin
+            return;
+        end
+        read_register(SSB_ID, data);
+        check({name, "_ssb_id"}, data[31] && data[9:0] == 10'(restart_nid) && data[12:10] == 3'(restart_issb)
+              && data[21:20] == 2'(restart_nid2),
+              $sformatf("SSB_ID %08h: N_ID %0d i_SSB %0d N_ID2 %0d, expected N_ID %0d i_SSB %0d N_ID2 %0d", data,
+                        data[9:0], data[12:10], data[21:20], restart_nid, restart_issb, restart_nid2));
+        read_register(SSS_METRIC, data);
+        check({name, "_sss_metric"}, data[23:0] == 24'(restart_sss_metric),
+              $sformatf("SSS_METRIC %0d, expected %0d", data[23:0], restart_sss_metric));
+        read_register(SSB_START, data);
+        check({name, "_ssb_start"}, data[23:0] == 24'(p0),
+              $sformatf("SSB_START %0d, expected P0 %0d (the model's %0d moved by %0d)", data[23:0], p0, restart_p0,
+                        shift));
+        read_register(SSB_POS, data);
+        peak_position = int'(data[19:0]);
+        check_peak_position({name, "_ssb_pos"}, p0);
+        compare_soft_bits({name, "_soft_bits"});
+        wait_cycles(2000);
+        read_register(PEAK_COUNT, data);
+        check({name, "_peak_count"}, data[15:0] - count_before[15:0] == 16'(restart_peaks)
+              && data[31:16] - count_before[31:16] == 16'(restart_ignored),
+              $sformatf("%0d peaks, %0d ignored while busy, expected %0d and %0d", data[15:0] - count_before[15:0],
+                        data[31:16] - count_before[31:16], restart_peaks, restart_ignored));
+        read_register(DROP_COUNT, data);
+        check({name, "_no_overrun"}, data == 0, $sformatf("DROP_COUNT %08h", data));
+        write_register(CTRL, SEARCH_EN | ENGINE_EN | SOFTBIT_RELEASE);
+        wait_cycles(20);
     endtask
 
     // Lock with no beam, landing before a window start, and read the miss
@@ -1591,6 +1768,21 @@
         write_register(LEAD + 12'h004, 12'hFFF);
         read_register(LEAD + 12'h004, data);
         check("axi_lead_clamp", data == 2700, $sformatf("LEAD_1 %0d after writing 4095", data));
+        // 3,072 has bit 10 set, and each lead has a clamp of its own
+        for (int i = 0; i < 8; i++) begin
+            write_register(LEAD + 12'(4 * i), 12'hC00);
+            read_register(LEAD + 12'(4 * i), data);
+            check($sformatf("axi_lead%0d_clamp_3072", i), data == 2700,
+                  $sformatf("LEAD_%0d %0d after writing 3072", i, data));
+            write_register(LEAD + 12'(4 * i), 0);
+        end
+        // 2,701 is the smallest value that clamps
+        write_register(LEAD + 12'h004, 2701);
+        read_register(LEAD + 12'h004, data);
+        check("axi_lead_clamp_2701", data == 2700, $sformatf("LEAD_1 %0d after writing 2701", data));
+        write_register(LEAD + 12'h004, 2700);
+        read_register(LEAD + 12'h004, data);
+        check("axi_lead_2700", data == 2700, $sformatf("LEAD_1 %0d after writing 2700", data));
         write_register(LEAD + 12'h004, 0);
         write_register(NCO_FREQ, 32'h1234_5678);
         wait_cycles(10);
