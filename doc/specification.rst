@@ -262,8 +262,9 @@ Peaks confirmed at the same sample are reported one per cycle, lowest
 - ``N_ID2 = s`` and the metric ``M_s``,
 - its frame position, the frame count of the core cycle in which sample ``m``
   entered the delay line,
-- its ring start ``P0 = 2m - 256`` in ring write index units, the first
-  useful sample of the PSS symbol at 7.68 Msps. SSB symbol ``l`` (0 to 3)
+- its ring start ``P0 = 2m - 256`` in ring write index units, which is
+  even: the first useful sample of the PSS symbol at 7.68 Msps, or the index
+  one either side of it when that sample is odd. SSB symbol ``l`` (0 to 3)
   then starts at ``P0 + 274 l``.
 
 SSB engine
@@ -337,9 +338,9 @@ Each run takes these steps in order.
 5. Symbol 1, then symbol 3: combine, transform, estimate the channel and
    equalize.
 
-The engine holds its results (cell identity, ``i_SSB``, metrics, the
-starting peak's frame position, ``N_ID2`` and ``P0``) with the soft bits until
-firmware writes SOFTBIT_RELEASE. This ties the soft bits to the peak that
+The engine holds its results (cell identity, ``i_SSB``, metrics, and the
+frame position, ``N_ID2`` and ``P0`` of the run's peak) with the soft bits
+until firmware writes SOFTBIT_RELEASE. This ties the soft bits to the peak that
 produced them.
 
 Ring indices are 24 bits and wrap. Before each read the engine forms
