@@ -49,7 +49,9 @@ Runs
 ----
 
 The times are the processor seconds of each run in the bench check of
-``build/signoff-tests-after2``. All twelve runs took 33.2 s together there
+``build/signoff-tests-after2``, but for the axi and cases rows, which come
+from the bench check of release 1.6's release run on commit 94e21aa
+(``runs/release.rst``) with the present testbench. All twelve runs took 33.2 s together there
 against a budget of 40 s, 39.2 s in ``build/signoff-tests-after3`` and
 32.6 s in ``build/signoff-tests-before``. Other sign-off runs shared the
 machine each time. The beams run, which did not change, took 9.6 s in the
@@ -96,12 +98,13 @@ was taken out or shortened. On the gated RTL the whole bench check took
      - 1.3
      - cfg reset on a live lock, ready outputs low, SAFE_STATE 0, relock
    * - axi
-     - 40
-     - 226,567
-     - 3.0
+     - 50
+     - 226,672
+     - 1.3
      - reset values, masks, strobes, read-only and unmapped addresses,
        read and write in one cycle, interrupts, the ``ssb_beams`` case,
-       pattern writes around their event, and the register clamps below
+       pattern writes around their event, and the register clamps below,
+       each LEAD_i's among them
    * - beams
      - 19
      - 719,829
@@ -132,11 +135,12 @@ was taken out or shortened. On the gated RTL the whole bench check took
      - core and cfg resets on both core phases of a cfg cycle, at a switch
        event and with a read in flight
    * - cases
-     - 50
-     - 301,847
-     - 5.4
+     - 100
+     - 523,422
+     - 3.1
      - held results and skipped peaks, the engine filter, a cfg reset on a
-       lock, the SSB period and half-frame phase
+       lock, the SSB period and half-frame phase, then five SSB restart
+       cases against the model (Restart edge runs)
 
 The peak position is checked on every peak that comes before a lock, 13 in
 all. The specification defines it as the frame count of the cycle in which
@@ -179,6 +183,11 @@ arithmetic.
      - 4,095 and 2,701
      - ``fe_ctrl`` matches the reference with leads of 2,700 through 13
        pattern writes
+     - axi
+   * - LEAD_0 to LEAD_7, then LEAD_1
+     - 3,072 to each, then 2,701 and 2,700 to LEAD_1
+     - each reads 2,700 back. 3,072 has bit 10 set, so a lead whose own
+       clamp compare lost that bit would store it as written
      - axi
    * - ENGINE_WIN_START
      - 1,048,575, ENGINE_FILTER set
@@ -341,9 +350,10 @@ Verilator, from all ones.
 
 A third testbench, ``register_tb`` in ``tests/benches/register_tb.sv``, is
 listed as a second ``[[extra_bench]]`` for the mutant ``axi_regs.v:347``,
-which holds bit 10 of ``lead_merged`` at 0 in its compare with 2,700. The
-main testbench writes only 4,095 to LEAD_i, which is still clamped with that
-bit lost, whereas 3,072 is then stored as written. Its one run,
+which holds bit 10 of ``lead_merged`` at 0 in its compare with 2,700. With
+that bit lost 4,095 is still clamped, whereas 3,072 is stored as written.
+The main testbench's axi run writes 3,072 to every LEAD_i and reads each
+back (Register clamps). The register testbench goes further. Its one run,
 ``lead_clamp``, uses the ports alone. It writes 35 values to each of the
 eight LEAD_i registers and expects the smaller of bits 11:0 and 2,700 back.
 The values are 0, 1, 2,699 to 2,701, 3,071, 3,072, 3,772, 4,095, each bit
@@ -409,6 +419,14 @@ Coverage
      - main, internal, register, clock-phase and crossing
      - 99.8% (1,734 of 1,738)
      - 99.2% (940 of 948)
+   * - release 1.6, the ``--record`` run of commit 0dbec15
+     - every bench of the sign-off
+     - 99.8% (1,759 of 1,763)
+     - 99.2% (951 of 959)
+   * - release 1.6, the ``--release`` run of commit 94e21aa
+     - main
+     - 99.4% (1,752 of 1,763)
+     - 98.1% (941 of 959)
 
 The main testbench alone reaches 99.4% of lines and 98.2% of branches in
 ``signoff-tests-after3``, which is what binds at a release. The clamps, the
@@ -456,6 +474,13 @@ logic, and the bench must catch 26 and 14 of them.
      - 20 of 20 (1 more proved equivalent)
    * - RTL with release 1.4's fix, commit 4e177c4's RTL
      - 30 of 30 (27 by the main testbench alone)
+     - 20 of 20 (1 more proved equivalent)
+   * - release 1.6, the ``--record`` run of commit 0dbec15
+     - 29 of 30 (26 by the main testbench alone)
+     - 20 of 20 (1 more proved equivalent)
+   * - release 1.6, the ``--release`` run of commit 94e21aa (main testbench
+       alone)
+     - 26 of 30
      - 20 of 20 (1 more proved equivalent)
 
 The last survivor, ``ring_ctrl.v:51`` (bit 23 of the read index stuck at 0
@@ -515,6 +540,32 @@ equivalent the same two as above. One mutant fell in the TDD switch's new
 event logic (``tdd_switch.v:106``, bit 6 of ``distance_after`` stuck at 1 in
 the compare with the lead), and reset_cfg caught it. The LEAD-write
 testbench is not among the sign-off's testbenches.
+
+Release 1.6 draws again from its RTL. In its ``--release`` run the main
+testbench alone caught 26 of the 30, the fewest that meet the 85% bar, so
+one more survivor would fail it. The axi run caught ``axi_regs.v:351``, the
+LEAD_i clamp's bit 10, with its write of 3,072. The four survivors are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why the main testbench misses it, and what catches it
+   * - ``ssb_engine.v:122``, bit 19 of the run's ring start stuck at 0 in
+       the restart window
+     - the restart cases' ring starts stay below 2^19; the SSB ring start
+       testbench's late_side_lobe run restarts above it and catches it
+   * - ``ring_ctrl.v:52``, bit 23 of the read index stuck at 0
+     - internal testbench, wrap
+   * - ``clock_gate.v:9``, clock inverted at the gate of ``u_fft.u_buf0``
+     - clock-phase testbench, ssb
+   * - ``ssb_engine.v:125``, the overrun term of the restart stuck at 0
+     - none: a ring overrun while the weights or symbol 2 are read needs the
+       run to lag its peak by 2,048 samples, and a run starts at most about
+       510 samples after its P0, so the term cannot act
+
+In the ``--record`` run of commit 0dbec15, with every bench, only the last
+survived.
 
 These survivors of ``signoff-mutE`` were caught before:
 
@@ -1890,7 +1941,7 @@ Not covered:
   antenna 0 is searched.
 - rx_clk runs at its nominal rate, and SSS_METRIC is not judged. The four
   clean cases show SSB_POS and PEAK_COUNT in a note, and only the restart
-  edge runs below judge them.
+  edge runs below and the main testbench's restart cases judge them.
 
 Restart edge runs
 ~~~~~~~~~~~~~~~~~
@@ -2016,6 +2067,21 @@ fail in ``early_140`` and ``chain`` at both lane counts and in
 edge runs to pass. With a stand-in patch whose reversal leaves the present
 RTL, each of these five runs was reported as not as expected and the other
 edge runs as expected.
+
+The main testbench's cases run ends with five of these cases at LANES = 42:
+``early_140``, ``early_141``, ``behind_7db``, ``behind_10db`` and ``chain``.
+It plays each window once after silence, shifted by an even number of
+samples from the model's stream, with the settings of its
+``expected_42.txt``, and judges the first SSB_DONE against that file and
+``softbits_42.hex``: SSB_ID (N_ID, i_SSB, N_ID2), SSS_METRIC, SSB_START
+(the model's P0 plus the shift), SSB_POS (17 to 20 cycles after input
+``P0 + 257`` reached the port), both PEAK_COUNT fields over the window, all
+216 soft-bit words and DROP_COUNT 0. The four files of each of these
+folders are locked with the testbench. On release 1.5's RTL, rebuilt by
+reversing ``tests/cases/ssb_start_fix.patch`` on a copy, sign-off's bench
+check failed 18 of the run's 100 checks: SSB_ID, SSS_METRIC, SSB_START,
+SSB_POS, soft bits and PEAK_COUNT of ``early_140``, ``behind_10db`` and
+``chain``. ``early_141`` and ``behind_7db``, which do not restart, passed.
 
 The new checks were seen to fail on release 1.5, on the copies of the RTL
 below and on a copy of ``chain`` without ``softbits_42.hex``
