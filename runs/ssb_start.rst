@@ -154,14 +154,14 @@ compared.
 Open
 ----
 
-- At a release only the locked testbench counts for the mutant check, and
-  it has no input on which the restart rule acts. Two of the draw's 30
-  mutants lie in that rule (the span's subtraction with bit 19 of the run's
-  ring start stuck at 0, and the overrun term stuck at 0), so the locked
-  testbench catches 25 of 30 against the 85% bar, and ``--release`` fails
-  ``mutants`` (README, Release 1.6). The late_side_lobe run catches the
-  first. The second cannot act, since a ring overrun while the weights or
-  symbol 2 are read needs a run 2,048 samples behind its peak.
+- At a release only the locked testbench counts for the mutant check. Its
+  cases run plays five of the edge cases, and it catches 26 of the draw's
+  30 mutants, the fewest that meet the 85% bar, so ``--release`` passes
+  (``runs/release.rst``). Two survivors lie in the restart rule: bit 19 of
+  the run's ring start stuck at 0 in the span's subtraction, which the
+  late_side_lobe run catches, and the overrun term stuck at 0, which cannot
+  act, since a ring overrun while the weights or symbol 2 are read needs a
+  run 2,048 samples behind its peak.
 
 - An odd-timed block is still read one sample from its first useful
   sample, early or late as the noise falls: the locked test data fix
