@@ -32,7 +32,14 @@ LOCKSTEP_FILES = $(SIM_MODELS) $(wildcard $(LOCKSTEP_OUT)/release/*.v) $(wildcar
 # ends with SLVERR and a STATUS read shows CORE_IN_RESET, where release 1.0
 # gives OKAY and 0. An entry gives the run, its number of mismatches and the
 # only ones allowed, as output=value/value of release 1.0.
-LOCKSTEP_EXPECTED := reset_core:32:s_axi_bresp=2/0,s_axi_rdata=8/0 reset_phase:34:s_axi_bresp=2/0,s_axi_rdata=8/0
+# The cases run ends with five SSB restart cases, on which the engine of
+# release 1.6 restarts its run and release 1.0, which has no restart, decodes
+# another peak; the testbench judges those cases against the model. Its entry
+# gives the number of mismatches and, as from=CHECK, the testbench check that
+# opens the first restart case: every mismatch must come after that check's
+# line in the log, so the rest of the run stays equal to release 1.0.
+LOCKSTEP_EXPECTED := reset_core:32:s_axi_bresp=2/0,s_axi_rdata=8/0 reset_phase:34:s_axi_bresp=2/0,s_axi_rdata=8/0 \
+	cases:150216:from=early_140_case
 
 # The shim prints the first 20 mismatches of a run. The count in the entry
 # stands for those it leaves out.
@@ -78,8 +85,18 @@ lockstep:
 			[ "$${found:-0}" -lt $(LOCKSTEP_REPORTED) ] && reported=$${found:-0} || reported=$(LOCKSTEP_REPORTED); \
 			[ "$$found" = "$$want" ] || note="$$note count"; \
 			[ "$$printed" -eq "$$reported" ] || note="$$note printed"; \
-			echo "$$kinds" | grep -vxF "$$allowed" | grep -q . && note="$$note unexpected"; \
-			for kind in $$allowed; do echo "$$kinds" | grep -qxF "$$kind" || note="$$note $$kind-missing"; done; \
+			case "$$allowed" in \
+			from=*) \
+				marker=$${allowed#from=}; \
+				opened=$$(grep -n -m 1 "^CHECK $$marker: " $$log | cut -d: -f1); \
+				first=$$(grep -n -m 1 "LOCKSTEP MISMATCH" $$log | cut -d: -f1); \
+				[ -n "$$opened" ] || note="$$note $$marker-missing"; \
+				[ -n "$$opened" ] && [ -n "$$first" ] && [ "$$first" -le "$$opened" ] && note="$$note before-$$marker"; \
+				allowed="mismatches after CHECK $$marker";; \
+			*) \
+				echo "$$kinds" | grep -vxF "$$allowed" | grep -q . && note="$$note unexpected"; \
+				for kind in $$allowed; do echo "$$kinds" | grep -qxF "$$kind" || note="$$note $$kind-missing"; done;; \
+			esac; \
 			$(call lockstep_errors,$$log) | grep -v "LOCKSTEP MISMATCH\|lockstep failed: " | grep -q . && note="$$note other-error"; \
 			[ "$$bench" = "BENCH PASS" ] || note="$$note bench"; \
 			[ "$$verdict" = "LOCKSTEP FAIL" ] || note="$$note verdict"; \
