@@ -1293,6 +1293,30 @@ expected differences::
 The first 20 mismatches of that reset_core run were all allowed ones, so
 only the count told the planted fault apart there.
 
+The cases run ends with five SSB restart cases (`Restart edge runs`_). On
+them the engine restarts its run, which release 1.0 cannot, so release 1.0
+decodes another peak, answers STATUS polls with other busy bits and gives
+other results and soft bits. The testbench judges these cases against the
+model. Their mismatches are too many and too varied to list by kind, so the
+run's entry in ``LOCKSTEP_EXPECTED`` gives their count and the testbench
+check that opens the first restart case (``cases:150216:from=early_140_case``).
+The run passes when the count is exact, the log holds that check's line, the
+first mismatch comes after it, and the other conditions above hold. Everything
+before the restart cases, the first 48 of the run's 100 checks, is thus
+still equal to release 1.0 at every edge, while the restart cases are
+compared with the model alone. ``make lockstep`` on commit 5874b2b::
+
+   lockstep cases: pass with its expected differences (mismatches after CHECK early_140_case), BENCH PASS, LOCKSTEP FAIL, 1465354 comparisons, 150216 mismatches, exit 1 after 16.3 s
+   lockstep: 12 of 12 runs passed against 7258639, 3 with their expected differences, in 32 s
+
+The first mismatch is at 4,417,665.467 ns, after ``early_140``'s
+engine_free check: ``s_axi_rdata`` holds 1 where release 1.0 gives 3. The rule was seen to
+fail with the marker set to a later check of the same case
+(``from=early_140_ssb_done``: ``not as expected: before-early_140_ssb_done``)
+and to a check that no run prints (``no_such_check-missing``), and in
+``make lockstep-fault``, where the planted bit shows in the cases run before
+the restart cases (``count before-early_140_case other-error bench``).
+
 LEAD-write tests
 ----------------
 
